@@ -1,0 +1,165 @@
+=======================
+Gatun-SSU Design Review
+=======================
+
+The plan was reviewed against the statement of work before design work
+began, and the slice boundary, test and reset rules were reviewed a second
+time. Each finding below has its failing case, its severity, the fix that
+the specification now carries and the test or run that covers it. Testbench
+runs are named as ``testbench +test=run``.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 7 32 28 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - Steering each quad by lane 0's tile quarter sent four neighbouring
+       screen quads on ports 0 to 3 to one slice. The top sustained 1,000
+       quads per kcycle instead of 4,000, and a quad granted fourth waited 3
+       cycles beyond the 16-cycle latency.
+     - Request port k feeds slice k and result port k carries its results.
+     - ``gatun_ssu_tb +test=workload`` with all ports in one atlas region,
+       against the goal of 4,000 quads per kcycle, and its latency assertion
+       of 16 cycles port to port.
+   * - DR-02
+     - high
+     - Bank and descriptor SRAM outputs served as pipeline stages. With
+       ``res_ready`` low for 3 cycles a quad's texels existed only on
+       ``rd_out``, which the next read or a fill overwrote, so the quad
+       returned a wrong visibility.
+     - A read is issued only when the register behind it can take the data,
+       and the registers of cycles 2 and 8 keep a spare entry.
+     - ``ssu_slice_tb`` runs backpressure, misses, conflicts, config and
+       random; ``gatun_ssu_tb +test=backpressure``; an assertion that SRAM
+       read data is captured in the cycle after its read.
+   * - DR-03
+     - high
+     - A scan-mode port budget held against the clock pin with a minimum of
+       zero made about 1,425 inputs need the whole insertion delay as hold
+       padding in capture, about 7,100 buffers.
+     - Every port budget counts from the mean clock arrival at the port
+       registers.
+     - ``signoff run --early`` and the timing checks in every mode; the
+       hold-buffer share script at both levels.
+   * - DR-04
+     - high
+     - ``rst_n`` alone with a burst outstanding: a new miss reused ARID 0
+       and took the old burst's eight beats as its data.
+     - ``rst_n`` is the AXI link's reset, and a burst outstanding at reset
+       is never delivered.
+     - ``gatun_ssu_tb +test=reset_clk``, whose L2 model drops outstanding
+       reads at reset, then misses the same sets and checks the data.
+   * - DR-05
+     - high
+     - With ``tck`` parked and ``trst_n`` low at power-up, a TAP reset
+       through a ``tck`` synchronizer never happened, and an unscanned MBIST
+       start bit could power up at 1.
+     - TAP registers are asynchronous-reset flops cleared by ``trst_n``, and
+       the MBIST start enters ``clk`` through a synchronizer reset by
+       ``rst_n``.
+     - Four-state simulation from reset with ``tck`` stopped, no MBIST
+       control output unknown or active; ``gatun_ssu_tb +test=tap_reset``.
+   * - DR-06
+     - high
+     - The top SRAMs' 2,170 inputs each needed about five hold buffers
+       (630 um\ :sup:`2` against about 300), and about 2,000 boundary bits
+       needed about 95 ps more hold at 120 ps of skew.
+     - SRAMs clocked from an early branch about 50 ps ahead; the two
+       registers of each boundary crossing within 20 ps at FF.
+     - Hold-buffer area script at each level and over the hierarchy; flat
+       timing report of the boundary register pairs at FF.
+   * - DR-07
+     - high
+     - At 2.4 to 3 W/mm\ :sup:`2` the top's drop from a 50 um bump grid was
+       1.9 to 2.4%, above a 2.0% share, while the slice used about 0.2 to
+       0.5% of its 1.0%.
+     - Static drop shared as 0.5% slice and 2.5% top; bumps modelled as
+       several feed points; M8 and M9 straps sized for 3 W/mm\ :sup:`2`.
+     - ``signoff`` ir check at both levels; the script that adds both levels'
+       drops at 1.25 times gather power and at the MBIST peak.
+   * - DR-08
+     - medium
+     - A row of eight 256x256 SRAMs (266 um) was wider than the slice column
+       and two channels (about 244 um).
+     - Two rows of four as mirrored pairs; every gap around the slices is a
+       channel of at most 12 um.
+     - The floorplan check in CI (channels, macro orientation, pin sides).
+   * - DR-09
+     - medium
+     - With eight chains per slice fixed at hardening, separate top chains
+       met the 2% rule only for a top flop count between about 6,170 and
+       6,430.
+     - Each top chain is a slice chain plus an equal share of the top's
+       flops, stitched near that slice.
+     - The scan length and hop script; the shift simulation through every
+       chain.
+   * - DR-10
+     - medium
+     - ``presetn`` alone during a descriptor write broadcast a mix of reset
+       and held values, then ran a phantom transfer. ``rst_n`` alone after
+       an odd number of transfers replayed the last one.
+     - Both toggles reset together; held address and data load only on a
+       new transfer; ``apb_pready`` low while the ``clk`` side is in reset;
+       a cut transfer is dropped.
+     - ``gatun_ssu_tb`` runs reset_apb and reset_clk, with the reset in each
+       cycle of an APB write, checking the descriptor copies.
+   * - DR-11
+     - medium
+     - A reference of -0.25 against a texel of 0.6 with lequal compared as
+       unsigned patterns and gave 0 instead of 255. A reference of 0.0 with
+       a negative bias wrapped to 0xFFFFFE00.
+     - Both operands map to an ordered key (-0 equals +0), and the bias
+       saturates at both ends.
+     - ``ssu_slice_tb +test=depth`` and ``gatun_ssu_tb +test=depth`` with the
+       directed depth vectors; the reference model's self-test.
+   * - DR-12
+     - medium
+     - Choosing ``LANES`` by the nearest cell count could pick three lanes
+       and leave the throughput goals and the 89-SRAM count out of reach.
+     - Partly adopted. ``LANES`` is set once at the first synthesis, and the
+       throughput goals and SRAM count are set again from it before RTL
+       freeze.
+     - The cell count recorded at the first synthesis; the throughput goals
+       in ``signoff``.
+   * - R2-1
+     - high
+     - An APB access cut by ``rst_n`` alone: the toggles reset together, so
+       the ``pclk`` side waited for an answer that never came, and the APB
+       bus hung.
+     - The cut access is not executed and completes once after the ``clk``
+       side leaves reset, with ``apb_pready`` and ``apb_pslverr`` high.
+     - ``gatun_ssu_tb +test=reset_clk`` with ``rst_n`` in each cycle of an
+       APB transfer, and an access in the first cycle after reset.
+   * - R2-2
+     - medium
+     - MBIST drives the SRAMs from the test side of the collar mux, and
+       scan ends at the macro pins, so a fault on a functional SRAM input
+       between the last flop and the mux was found by neither.
+     - In ``scan_mode`` each collar folds the functional inputs into an
+       observation register on the chains, and the read data returns it.
+     - The shift simulation through every chain on the final netlists;
+       ``ssu_slice_tb +test=mbist`` and ``gatun_ssu_tb +test=mbist``.
+   * - R2-3
+     - high
+     - With valid and ready registered on both sides of the slice boundary,
+       the sender saw ready fall a cycle late, and the quads it sent in that
+       cycle were lost.
+     - The permit handshake: a transfer in every cycle with valid high, and
+       ready high only while the receiver has room for every transfer still
+       allowed.
+     - ``ssu_slice_tb +test=backpressure`` with senders at 0, 1 and 2 cycles
+       of lag; ``gatun_ssu_tb +test=backpressure``.
+   * - R2-4
+     - medium
+     - A capture cycle that pulsed ``clk`` and ``pclk`` together timed the
+       APB crossing as a synchronous path, so the captured values depended
+       on the tester's clock skew.
+     - Only one of ``clk`` and ``pclk`` is pulsed in each capture cycle, and
+       the capture-mode constraints time each clock alone.
+     - Capture-mode timing in ``signoff``; the scan description.

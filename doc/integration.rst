@@ -1,0 +1,100 @@
+===========================
+Gatun-SSU Integration Notes
+===========================
+
+Gatun-SSU is delivered as the hardened top ``gatun_ssu`` with its four
+slices inside. The port list is in *Gatun-SSU Interface*, and the behaviour
+behind it in *Gatun-SSU Specification*. This page gives what the chip around
+the block must provide.
+
+Ports and Edges
+===============
+
+.. table:: Pin edges
+
+   ========  ==============================================================
+   Edge      Ports
+   ========  ==============================================================
+   west      ``req_*``, port k's pins at the height of slice k
+   east      ``res_*``, port k's pins at the height of slice k
+   north     ``m_axi_*``
+   south     ``apb_*``, ``jtag_*``, ``scan_*``, clocks and resets, with the
+             clock pins at the middle of the edge
+   ========  ==============================================================
+
+The shader cluster sits next to the west edge. Port budgets are 290 ps for
+requests, 330 ps for results, 365 ps for AXI, 4 ns for APB and 40% of the
+period for JTAG and scan, in both directions, counted from the mean clock
+arrival at the block's port registers. The block has no pads, and every port
+is a digital pin on the block edge.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   =========  ===========  ====================================================
+   Clock      Period       Source
+   =========  ===========  ====================================================
+   ``clk``    727 ps       core clock, twice the LPDDR5-5500 command clock, and
+                           10 ns from the tester in scan
+   ``pclk``   10 ns        APB clock, asynchronous to ``clk``
+   ``tck``    40 ns        JTAG clock, asynchronous to both
+   =========  ===========  ====================================================
+
+The L2 side of the AXI port runs at half the ``clk`` rate with a fixed phase.
+The chip must drive ``m_axi_aclken`` high in exactly the ``clk`` cycles that
+end on an L2 clock edge, with the port budget of the AXI interface. The block
+then samples and changes every AXI handshake signal only in those cycles,
+and the link needs no multicycle exception.
+
+Resets
+======
+
+Each reset is asynchronous and active low. The chip must hold each one low
+for at least its minimum length:
+
+.. table:: Reset lengths
+
+   ============  ===============================================
+   Reset         Minimum low time
+   ============  ===============================================
+   ``rst_n``     64 ``clk`` cycles and 4 ``pclk`` cycles
+   ``presetn``   4 ``pclk`` cycles and 64 ``clk`` cycles
+   ``trst_n``    5 ns, with ``tck`` running or stopped
+   ============  ===============================================
+
+Both clocks named for a reset must run while it is held, because the
+synchronous resets act only on clock edges. Any reset may be given alone and
+at any time. After ``rst_n`` the descriptors must be written again, as
+STATUS.descriptors lost shows. ``presetn`` alone leaves lookups running.
+
+AXI Link Reset
+--------------
+
+``rst_n`` is also the reset of the AXI link, so the L2 port must be reset
+whenever ``rst_n`` asserts. A read burst outstanding at that moment must
+never be delivered afterwards, because the block reuses the same ARID values
+after reset and would take the old beats as new data.
+
+Test
+====
+
+In ``scan_mode`` the reset synchronizers pass the reset ports directly, so
+the tester controls the resets. In the capture mode the tester must pulse
+only one of ``clk`` and ``pclk`` in each capture cycle, because the two
+domains are asynchronous in function and the capture timing covers each
+clock alone. The TAP and its ``tck`` registers are outside scan.
+
+MBIST is started and read through the TAP. A test drains the block first
+and stops requests until it ends, so it may be started with traffic running.
+After a test the descriptors must be written again.
+
+Floorplan and Power
+===================
+
+The block routes signals up to M7, and M8 and M9 carry power only. Its power
+grid is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard. The
+static drop allowed inside the block is 3% per rail, of which 2.5% is the
+top's and 0.5% the slices'. It holds at 1.25 times full-rate gather power and
+at the MBIST peak, when all five controllers run at once.
