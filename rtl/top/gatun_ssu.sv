@@ -1,0 +1,536 @@
+module gatun_ssu (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          pclk,
+  input  logic          presetn,
+  input  logic          tck,
+  input  logic          trst_n,
+
+  // requests, west
+  input  logic [3:0]    req_valid,
+  output logic [3:0]    req_ready,
+  input  logic [255:0]  req_u,
+  input  logic [255:0]  req_v,
+  input  logic [511:0]  req_depth,
+  input  logic [95:0]   req_light,
+  input  logic [31:0]   req_tag,
+
+  // results, east
+  output logic [3:0]    res_valid,
+  input  logic [3:0]    res_ready,
+  output logic [127:0]  res_vis,
+  output logic [31:0]   res_tag,
+
+  // l2 read port, north
+  input  logic          m_axi_aclken,
+  output logic          m_axi_arvalid,
+  input  logic          m_axi_arready,
+  output logic [2:0]    m_axi_arid,
+  output logic [39:0]   m_axi_araddr,
+  output logic [7:0]    m_axi_arlen,
+  output logic [2:0]    m_axi_arsize,
+  output logic [1:0]    m_axi_arburst,
+  output logic [3:0]    m_axi_arcache,
+  output logic [2:0]    m_axi_arprot,
+  input  logic          m_axi_rvalid,
+  output logic          m_axi_rready,
+  input  logic [2:0]    m_axi_rid,
+  input  logic [255:0]  m_axi_rdata,
+  input  logic [1:0]    m_axi_rresp,
+  input  logic          m_axi_rlast,
+
+  // apb, south
+  input  logic          apb_psel,
+  input  logic          apb_penable,
+  input  logic          apb_pwrite,
+  input  logic [11:0]   apb_paddr,
+  input  logic [31:0]   apb_pwdata,
+  output logic [31:0]   apb_prdata,
+  output logic          apb_pready,
+  output logic          apb_pslverr,
+
+  // jtag, south
+  input  logic          jtag_tms,
+  input  logic          jtag_tdi,
+  output logic          jtag_tdo,
+
+  // scan, south
+  input  logic          scan_en,
+  input  logic          scan_mode,
+  input  logic [31:0]   scan_in,
+  output logic [31:0]   scan_out
+);
+
+  // resets
+  logic core_reset_n;
+  logic apb_reset_n;
+
+  ssu_reset_sync u_reset_core (
+    .clk(clk),
+    .rst_async_n(rst_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(core_reset_n)
+  );
+
+  ssu_reset_sync u_reset_apb (
+    .clk(pclk),
+    .rst_async_n(presetn),
+    .scan_mode(scan_mode),
+    .rst_sync_n(apb_reset_n)
+  );
+
+  // slice side of every crossing
+  logic [3:0]        slice_req_valid;
+  logic [3:0]        slice_req_ready;
+  logic [255:0]      slice_req_u;
+  logic [255:0]      slice_req_v;
+  logic [511:0]      slice_req_depth;
+  logic [95:0]       slice_req_light;
+  logic [31:0]       slice_req_tag;
+  logic [3:0]        slice_res_valid;
+  logic [3:0]        slice_res_ready;
+  logic [127:0]      slice_res_vis;
+  logic [31:0]       slice_res_tag;
+  logic [3:0]        miss_valid;
+  logic [3:0]        miss_ready;
+  logic [3:0][17:0]  miss_line;
+  logic [3:0]        fill_valid;
+  logic [3:0][17:0]  fill_line;
+  logic [3:0][3:0]   fill_beat;
+  logic [3:0][127:0] fill_data;
+  logic [3:0]        cfg_valid;
+  logic [3:0]        cfg_write;
+  logic [3:0][5:0]   cfg_addr;
+  logic [3:0][27:0]  cfg_wdata;
+  logic [3:0]        cfg_rvalid;
+  logic [3:0][27:0]  cfg_rdata;
+  logic [3:0]        cfg_invalidate;
+  logic [3:0]        cfg_busy;
+  logic [3:0]        cfg_idle;
+  logic [4:0]        bist_en;
+  logic [4:0]        bist_ce;
+  logic [4:0]        bist_we;
+  logic [4:0][7:0]   bist_addr;
+  logic [4:0]        bist_data;
+  logic [4:0]        bist_cmp;
+  logic [4:0]        bist_clear;
+  logic [3:0][19:0]  slice_fail;
+  logic [8:0]        cache_fail;
+
+  // control between units
+  logic              request_hold;
+  logic              cache_hold;
+  logic              cache_idle;
+  logic              cache_invalidate;
+  logic              cache_invalidate_busy;
+  logic [39:8]       atlas_base;
+  logic              axi_error;
+  logic [3:0]        slice_idle;
+  logic              invalidate_busy;
+  logic              mbist_running;
+  logic              mbist_invalidate;
+  logic              mbist_descriptors_lost;
+  logic [4:0]        controller_start;
+  logic [4:0]        controller_done;
+  logic              start_request;
+  logic [4:0]        start_mask;
+  logic              start_ack;
+  logic              status_toggle;
+  logic [94:0]       status_word;
+
+  ssu_reqdist u_reqdist (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .hold(request_hold),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_u(req_u),
+    .req_v(req_v),
+    .req_depth(req_depth),
+    .req_light(req_light),
+    .req_tag(req_tag),
+    .slice_valid(slice_req_valid),
+    .slice_ready(slice_req_ready),
+    .slice_u(slice_req_u),
+    .slice_v(slice_req_v),
+    .slice_depth(slice_req_depth),
+    .slice_light(slice_req_light),
+    .slice_tag(slice_req_tag)
+  );
+
+  ssu_rescol u_rescol (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .slice_valid(slice_res_valid),
+    .slice_ready(slice_res_ready),
+    .slice_vis(slice_res_vis),
+    .slice_tag(slice_res_tag),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_vis(res_vis),
+    .res_tag(res_tag)
+  );
+
+  ssu_scache u_scache (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_mode(scan_mode),
+    .hold(cache_hold),
+    .invalidate(cache_invalidate),
+    .invalidate_busy(cache_invalidate_busy),
+    .idle(cache_idle),
+    .atlas_base(atlas_base),
+    .axi_error(axi_error),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_line(miss_line),
+    .fill_valid(fill_valid),
+    .fill_line(fill_line),
+    .fill_beat(fill_beat),
+    .fill_data(fill_data),
+    .m_axi_aclken(m_axi_aclken),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .bist_en(bist_en[4]),
+    .bist_ce(bist_ce[4]),
+    .bist_we(bist_we[4]),
+    .bist_addr(bist_addr[4]),
+    .bist_data(bist_data[4]),
+    .bist_cmp(bist_cmp[4]),
+    .bist_clear(bist_clear[4]),
+    .bist_fail(cache_fail)
+  );
+
+  // fixed burst of one line, eight beats of 32 bytes
+  assign m_axi_arlen = 8'd7;
+  assign m_axi_arsize = 3'b101;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_arcache = 4'b0011;
+  assign m_axi_arprot = 3'b000;
+
+  ssu_apb u_apb (
+    .pclk(pclk),
+    .presetn(apb_reset_n),
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rvalid(cfg_rvalid[0]),
+    .cfg_rdata(cfg_rdata[0]),
+    .cfg_invalidate(cfg_invalidate),
+    .cfg_busy(cfg_busy),
+    .cfg_idle(cfg_idle),
+    .slice_idle(slice_idle),
+    .atlas_base(atlas_base),
+    .cache_invalidate(cache_invalidate),
+    .cache_invalidate_busy(cache_invalidate_busy),
+    .axi_error(axi_error),
+    .mbist_active(request_hold),
+    .mbist_running(mbist_running),
+    .mbist_invalidate(mbist_invalidate),
+    .mbist_descriptors_lost(mbist_descriptors_lost),
+    .invalidate_busy(invalidate_busy)
+  );
+
+  ssu_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(jtag_tms),
+    .tdi(jtag_tdi),
+    .tdo(jtag_tdo),
+    .start_request(start_request),
+    .start_mask(start_mask),
+    .start_ack(start_ack),
+    .status_toggle(status_toggle),
+    .status_word(status_word)
+  );
+
+  ssu_mbist_seq u_mbist_seq (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .start_request(start_request),
+    .start_mask(start_mask),
+    .start_ack(start_ack),
+    .status_toggle(status_toggle),
+    .status_word(status_word),
+    .slice_idle(slice_idle),
+    .cache_idle(cache_idle),
+    .invalidate_busy(invalidate_busy),
+    .request_hold(request_hold),
+    .cache_hold(cache_hold),
+    .running(mbist_running),
+    .invalidate(mbist_invalidate),
+    .descriptors_lost(mbist_descriptors_lost),
+    .controller_start(controller_start),
+    .controller_done(controller_done),
+    .slice_fail(slice_fail),
+    .cache_fail(cache_fail)
+  );
+
+  // memory test controllers, 0 to 3 beside their slices and 4 beside the cache memories
+  ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist0 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .start(controller_start[0]),
+    .done(controller_done[0]),
+    .bist_en(bist_en[0]),
+    .bist_ce(bist_ce[0]),
+    .bist_we(bist_we[0]),
+    .bist_addr(bist_addr[0]),
+    .bist_data(bist_data[0]),
+    .bist_cmp(bist_cmp[0]),
+    .bist_clear(bist_clear[0])
+  );
+
+  ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist1 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .start(controller_start[1]),
+    .done(controller_done[1]),
+    .bist_en(bist_en[1]),
+    .bist_ce(bist_ce[1]),
+    .bist_we(bist_we[1]),
+    .bist_addr(bist_addr[1]),
+    .bist_data(bist_data[1]),
+    .bist_cmp(bist_cmp[1]),
+    .bist_clear(bist_clear[1])
+  );
+
+  ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist2 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .start(controller_start[2]),
+    .done(controller_done[2]),
+    .bist_en(bist_en[2]),
+    .bist_ce(bist_ce[2]),
+    .bist_we(bist_we[2]),
+    .bist_addr(bist_addr[2]),
+    .bist_data(bist_data[2]),
+    .bist_cmp(bist_cmp[2]),
+    .bist_clear(bist_clear[2])
+  );
+
+  ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist3 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .start(controller_start[3]),
+    .done(controller_done[3]),
+    .bist_en(bist_en[3]),
+    .bist_ce(bist_ce[3]),
+    .bist_we(bist_we[3]),
+    .bist_addr(bist_addr[3]),
+    .bist_data(bist_data[3]),
+    .bist_cmp(bist_cmp[3]),
+    .bist_clear(bist_clear[3])
+  );
+
+  ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist4 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .start(controller_start[4]),
+    .done(controller_done[4]),
+    .bist_en(bist_en[4]),
+    .bist_ce(bist_ce[4]),
+    .bist_we(bist_we[4]),
+    .bist_addr(bist_addr[4]),
+    .bist_data(bist_data[4]),
+    .bist_cmp(bist_cmp[4]),
+    .bist_clear(bist_clear[4])
+  );
+
+  // slices
+  ssu_slice #(.LANES(4)) u_slice0 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .req_valid(slice_req_valid[0]),
+    .req_ready(slice_req_ready[0]),
+    .req_u(slice_req_u[63:0]),
+    .req_v(slice_req_v[63:0]),
+    .req_depth(slice_req_depth[127:0]),
+    .req_light(slice_req_light[23:0]),
+    .req_tag(slice_req_tag[7:0]),
+    .res_valid(slice_res_valid[0]),
+    .res_ready(slice_res_ready[0]),
+    .res_vis(slice_res_vis[31:0]),
+    .res_tag(slice_res_tag[7:0]),
+    .miss_valid(miss_valid[0]),
+    .miss_ready(miss_ready[0]),
+    .miss_line(miss_line[0]),
+    .fill_valid(fill_valid[0]),
+    .fill_line(fill_line[0]),
+    .fill_beat(fill_beat[0]),
+    .fill_data(fill_data[0]),
+    .cfg_valid(cfg_valid[0]),
+    .cfg_write(cfg_write[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_wdata(cfg_wdata[0]),
+    .cfg_rvalid(cfg_rvalid[0]),
+    .cfg_rdata(cfg_rdata[0]),
+    .cfg_invalidate(cfg_invalidate[0]),
+    .cfg_busy(cfg_busy[0]),
+    .cfg_idle(cfg_idle[0]),
+    .bist_en(bist_en[0]),
+    .bist_ce(bist_ce[0]),
+    .bist_we(bist_we[0]),
+    .bist_addr(bist_addr[0]),
+    .bist_data(bist_data[0]),
+    .bist_cmp(bist_cmp[0]),
+    .bist_clear(bist_clear[0]),
+    .bist_fail(slice_fail[0]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[7:0]),
+    .scan_out(scan_out[7:0])
+  );
+
+  ssu_slice #(.LANES(4)) u_slice1 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .req_valid(slice_req_valid[1]),
+    .req_ready(slice_req_ready[1]),
+    .req_u(slice_req_u[127:64]),
+    .req_v(slice_req_v[127:64]),
+    .req_depth(slice_req_depth[255:128]),
+    .req_light(slice_req_light[47:24]),
+    .req_tag(slice_req_tag[15:8]),
+    .res_valid(slice_res_valid[1]),
+    .res_ready(slice_res_ready[1]),
+    .res_vis(slice_res_vis[63:32]),
+    .res_tag(slice_res_tag[15:8]),
+    .miss_valid(miss_valid[1]),
+    .miss_ready(miss_ready[1]),
+    .miss_line(miss_line[1]),
+    .fill_valid(fill_valid[1]),
+    .fill_line(fill_line[1]),
+    .fill_beat(fill_beat[1]),
+    .fill_data(fill_data[1]),
+    .cfg_valid(cfg_valid[1]),
+    .cfg_write(cfg_write[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_wdata(cfg_wdata[1]),
+    .cfg_rvalid(cfg_rvalid[1]),
+    .cfg_rdata(cfg_rdata[1]),
+    .cfg_invalidate(cfg_invalidate[1]),
+    .cfg_busy(cfg_busy[1]),
+    .cfg_idle(cfg_idle[1]),
+    .bist_en(bist_en[1]),
+    .bist_ce(bist_ce[1]),
+    .bist_we(bist_we[1]),
+    .bist_addr(bist_addr[1]),
+    .bist_data(bist_data[1]),
+    .bist_cmp(bist_cmp[1]),
+    .bist_clear(bist_clear[1]),
+    .bist_fail(slice_fail[1]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[15:8]),
+    .scan_out(scan_out[15:8])
+  );
+
+  ssu_slice #(.LANES(4)) u_slice2 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .req_valid(slice_req_valid[2]),
+    .req_ready(slice_req_ready[2]),
+    .req_u(slice_req_u[191:128]),
+    .req_v(slice_req_v[191:128]),
+    .req_depth(slice_req_depth[383:256]),
+    .req_light(slice_req_light[71:48]),
+    .req_tag(slice_req_tag[23:16]),
+    .res_valid(slice_res_valid[2]),
+    .res_ready(slice_res_ready[2]),
+    .res_vis(slice_res_vis[95:64]),
+    .res_tag(slice_res_tag[23:16]),
+    .miss_valid(miss_valid[2]),
+    .miss_ready(miss_ready[2]),
+    .miss_line(miss_line[2]),
+    .fill_valid(fill_valid[2]),
+    .fill_line(fill_line[2]),
+    .fill_beat(fill_beat[2]),
+    .fill_data(fill_data[2]),
+    .cfg_valid(cfg_valid[2]),
+    .cfg_write(cfg_write[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_wdata(cfg_wdata[2]),
+    .cfg_rvalid(cfg_rvalid[2]),
+    .cfg_rdata(cfg_rdata[2]),
+    .cfg_invalidate(cfg_invalidate[2]),
+    .cfg_busy(cfg_busy[2]),
+    .cfg_idle(cfg_idle[2]),
+    .bist_en(bist_en[2]),
+    .bist_ce(bist_ce[2]),
+    .bist_we(bist_we[2]),
+    .bist_addr(bist_addr[2]),
+    .bist_data(bist_data[2]),
+    .bist_cmp(bist_cmp[2]),
+    .bist_clear(bist_clear[2]),
+    .bist_fail(slice_fail[2]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[23:16]),
+    .scan_out(scan_out[23:16])
+  );
+
+  ssu_slice #(.LANES(4)) u_slice3 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .req_valid(slice_req_valid[3]),
+    .req_ready(slice_req_ready[3]),
+    .req_u(slice_req_u[255:192]),
+    .req_v(slice_req_v[255:192]),
+    .req_depth(slice_req_depth[511:384]),
+    .req_light(slice_req_light[95:72]),
+    .req_tag(slice_req_tag[31:24]),
+    .res_valid(slice_res_valid[3]),
+    .res_ready(slice_res_ready[3]),
+    .res_vis(slice_res_vis[127:96]),
+    .res_tag(slice_res_tag[31:24]),
+    .miss_valid(miss_valid[3]),
+    .miss_ready(miss_ready[3]),
+    .miss_line(miss_line[3]),
+    .fill_valid(fill_valid[3]),
+    .fill_line(fill_line[3]),
+    .fill_beat(fill_beat[3]),
+    .fill_data(fill_data[3]),
+    .cfg_valid(cfg_valid[3]),
+    .cfg_write(cfg_write[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_wdata(cfg_wdata[3]),
+    .cfg_rvalid(cfg_rvalid[3]),
+    .cfg_rdata(cfg_rdata[3]),
+    .cfg_invalidate(cfg_invalidate[3]),
+    .cfg_busy(cfg_busy[3]),
+    .cfg_idle(cfg_idle[3]),
+    .bist_en(bist_en[3]),
+    .bist_ce(bist_ce[3]),
+    .bist_we(bist_we[3]),
+    .bist_addr(bist_addr[3]),
+    .bist_data(bist_data[3]),
+    .bist_cmp(bist_cmp[3]),
+    .bist_clear(bist_clear[3]),
+    .bist_fail(slice_fail[3]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in[31:24]),
+    .scan_out(scan_out[31:24])
+  );
+
+endmodule

@@ -1,0 +1,188 @@
+module ssu_mbist_seq (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // test access port, held in its own clock domain
+  input  logic             start_request,
+  input  logic [4:0]       start_mask,
+  output logic             start_ack,
+  output logic             status_toggle,
+  output logic [94:0]      status_word,
+
+  // drain
+  input  logic [3:0]       slice_idle,
+  input  logic             cache_idle,
+  input  logic             invalidate_busy,
+  output logic             request_hold,
+  output logic             cache_hold,
+  output logic             running,
+  output logic             invalidate,
+  output logic             descriptors_lost,
+
+  // controllers
+  output logic [4:0]       controller_start,
+  input  logic [4:0]       controller_done,
+  input  logic [3:0][19:0] slice_fail,
+  input  logic [8:0]       cache_fail
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETTLE,
+    DRAIN,
+    RUN,
+    RESTORE,
+    FINISH
+  } phase_t;
+
+  // start from the test clock; a request seen in the first cycles after reset
+  // is a leftover from before it and only updates the edge detector
+  logic       request_sync;
+  logic       request_seen;
+  logic [1:0] armed_count;
+  logic       start_edge;
+
+  ssu_sync #(.WIDTH(1)) u_start_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(start_request),
+    .q(request_sync)
+  );
+
+  assign start_ack = request_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      armed_count <= 2'd0;
+    end else begin
+      request_seen <= request_sync;
+      if (armed_count != 2'd3) begin
+        armed_count <= armed_count + 2'd1;
+      end
+    end
+  end
+
+  assign start_edge = (armed_count == 2'd3) & request_sync & ~request_seen;
+
+  // fail flags from the slices, registered at the top side
+  logic [3:0][19:0] slice_fail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_fail_q <= '0;
+    end else begin
+      slice_fail_q <= slice_fail;
+    end
+  end
+
+  // sequence
+  phase_t     phase;
+  logic [4:0] mask;
+  logic [4:0] pending;
+  logic [3:0] wait_count;
+  logic       busy;
+  logic [4:0] done_flags;
+  logic [88:0] fail_flags;
+  logic       publish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      mask <= 5'd0;
+      pending <= 5'd0;
+      wait_count <= 4'd0;
+      busy <= 1'b0;
+      done_flags <= 5'd0;
+      fail_flags <= '0;
+      controller_start <= 5'd0;
+      invalidate <= 1'b0;
+      descriptors_lost <= 1'b0;
+      publish <= 1'b1;
+    end else begin
+      controller_start <= 5'd0;
+      invalidate <= 1'b0;
+      descriptors_lost <= 1'b0;
+      publish <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (start_edge && start_mask != 5'd0) begin
+            phase <= SETTLE;
+            mask <= start_mask;
+            wait_count <= 4'd15;
+            busy <= 1'b1;
+            done_flags <= 5'd0;
+            for (int k = 0; k < 4; k++) begin
+              if (start_mask[k]) begin
+                fail_flags[20*k +: 20] <= '0;
+              end
+            end
+            if (start_mask[4]) begin
+              fail_flags[88:80] <= '0;
+            end
+            publish <= 1'b1;
+          end
+        end
+        SETTLE: begin
+          wait_count <= wait_count - 4'd1;
+          if (wait_count == 4'd0) begin
+            phase <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if ((&slice_idle) && cache_idle && !invalidate_busy) begin
+            phase <= RUN;
+            controller_start <= mask;
+            pending <= mask;
+          end
+        end
+        RUN: begin
+          pending <= pending & ~controller_done;
+          if ((pending & ~controller_done) == 5'd0) begin
+            phase <= RESTORE;
+            invalidate <= 1'b1;
+            descriptors_lost <= 1'b1;
+            wait_count <= 4'd7;
+            for (int k = 0; k < 4; k++) begin
+              if (mask[k]) begin
+                fail_flags[20*k +: 20] <= slice_fail_q[k];
+              end
+            end
+            if (mask[4]) begin
+              fail_flags[88:80] <= cache_fail;
+            end
+          end
+        end
+        RESTORE: begin
+          if (wait_count != 4'd0) begin
+            wait_count <= wait_count - 4'd1;
+          end else if (!invalidate_busy) begin
+            phase <= FINISH;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+          busy <= 1'b0;
+          done_flags <= mask;
+          publish <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign request_hold = phase != IDLE;
+  assign cache_hold = phase == RUN;
+  assign running = busy;
+
+  // status toward the test clock changes only here, one cycle before its toggle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_toggle <= 1'b0;
+    end else if (publish) begin
+      status_toggle <= ~status_toggle;
+    end
+  end
+
+  assign status_word = {fail_flags, done_flags, busy};
+
+endmodule

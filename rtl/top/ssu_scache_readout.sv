@@ -1,0 +1,151 @@
+module ssu_scache_readout (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  output logic                  accept,
+  input  logic                  start,
+  input  logic [17:0]           start_line,
+  input  logic [3:0]            start_mask,
+  output logic                  finish,
+  input  logic                  write_valid,
+  input  logic [2:0]            write_row,
+  output logic                  read_valid,
+  output logic [2:0]            read_row,
+  output logic [7:0]            read_set,
+  input  logic [7:0][255:0]     read_data,
+  output logic [3:0]            fill_valid,
+  output logic [3:0][17:0]      fill_line,
+  output logic [3:0][3:0]       fill_beat,
+  output logic [3:0][127:0]     fill_data,
+  output logic                  idle
+);
+
+  logic        active;
+  logic [17:0] line;
+  logic [3:0]  mask;
+  logic [2:0]  row;
+  logic        sram_valid;
+  logic [2:0]  sram_row;
+  logic [17:0] sram_line;
+  logic [3:0]  sram_mask;
+
+  // a row is read every other cycle and leaves as two half-rows, and a line
+  // write into the same data memory takes the cycle first
+  assign read_valid = active & ~sram_valid & ~(write_valid & (write_row == row));
+  assign read_row = row;
+  assign read_set = line[7:0];
+  assign finish = read_valid & (row == 3'd7);
+  assign accept = ~active | finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (accept) begin
+      active <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && start) begin
+      line <= start_line;
+      mask <= start_mask;
+      row <= 3'd0;
+    end else if (read_valid) begin
+      row <= row + 3'd1;
+    end
+  end
+
+  // memory output stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_valid <= 1'b0;
+    end else begin
+      sram_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      sram_row <= row;
+      sram_line <= line;
+      sram_mask <= mask;
+    end
+  end
+
+  // upper half-row, sent one cycle after the lower
+  logic         upper_valid;
+  logic [2:0]   upper_row;
+  logic [17:0]  upper_line;
+  logic [3:0]   upper_mask;
+  logic [127:0] upper_data;
+  logic [255:0] row_data;
+
+  assign row_data = read_data[sram_row];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_valid <= 1'b0;
+    end else begin
+      upper_valid <= sram_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sram_valid) begin
+      upper_row <= sram_row;
+      upper_line <= sram_line;
+      upper_mask <= sram_mask;
+      upper_data <= row_data[255:128];
+    end
+  end
+
+  // fill register in the cache
+  logic         bus_valid;
+  logic [3:0]   bus_mask;
+  logic [17:0]  bus_line;
+  logic [3:0]   bus_beat;
+  logic [127:0] bus_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= sram_valid | upper_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sram_valid) begin
+      bus_mask <= sram_mask;
+      bus_line <= sram_line;
+      bus_beat <= {sram_row, 1'b0};
+      bus_data <= row_data[127:0];
+    end else if (upper_valid) begin
+      bus_mask <= upper_mask;
+      bus_line <= upper_line;
+      bus_beat <= {upper_row, 1'b1};
+      bus_data <= upper_data;
+    end
+  end
+
+  // one register at each slice's north edge
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_valid[k] <= 1'b0;
+      end else begin
+        fill_valid[k] <= bus_valid & bus_mask[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bus_valid && bus_mask[k]) begin
+        fill_line[k] <= bus_line;
+        fill_beat[k] <= bus_beat;
+        fill_data[k] <= bus_data;
+      end
+    end
+  end
+
+  assign idle = ~active & ~sram_valid & ~upper_valid & ~bus_valid & (fill_valid == 4'd0);
+
+endmodule

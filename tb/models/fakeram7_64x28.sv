@@ -1,0 +1,40 @@
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input logic [5:0] addr_in,
+  input logic we_in,
+  input logic [27:0] wd_in,
+  input logic clk,
+  input logic ce_in
+);
+
+  logic [27:0] memory [64];
+  logic [27:0] fault_mask;
+
+  // +sram_fault=TEXT inverts bit 0 of every read in instances whose path contains TEXT
+  initial begin
+    string pattern;
+    string path;
+    fault_mask = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", pattern) && pattern.len() > 0) begin
+      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+          fault_mask = 28'd1;
+        end
+      end
+    end
+  end
+
+  // a write returns the old word, and a cycle without ce_in leaves no valid data
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in] ^ fault_mask;
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 28'($urandom);
+    end
+  end
+
+endmodule
