@@ -21,42 +21,10 @@ module ssu_sram #(
   output logic             bist_fail
 );
 
-  localparam int OBS_W = (WIDTH < 32) ? WIDTH : 32;
-  localparam int FOLDS = WIDTH / OBS_W;
-
-  // test bus register
-  logic       test_select;
-  logic       test_ce;
-  logic       test_we;
-  logic [7:0] test_addr;
-  logic       test_data;
-  logic       test_cmp;
-  logic       test_clear;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      test_select <= 1'b0;
-      test_ce <= 1'b0;
-      test_we <= 1'b0;
-      test_addr <= '0;
-      test_data <= 1'b0;
-      test_cmp <= 1'b0;
-      test_clear <= 1'b0;
-    end else begin
-      test_select <= bist_en;
-      test_ce <= bist_ce;
-      test_we <= bist_we;
-      test_addr <= bist_addr;
-      test_data <= bist_data;
-      test_cmp <= bist_cmp;
-      test_clear <= bist_clear;
-    end
-  end
-
   // shallow macros ignore test addresses beyond their depth
   logic test_in_range;
 
-  assign test_in_range = (test_addr >> AW) == 8'd0;
+  assign test_in_range = (bist_addr >> AW) == 8'd0;
 
   // collar mux
   logic             macro_ce;
@@ -65,10 +33,12 @@ module ssu_sram #(
   logic [WIDTH-1:0] macro_wdata;
   logic [WIDTH-1:0] macro_rdata;
 
-  assign macro_ce = test_select ? (test_ce & test_in_range) : ce;
-  assign macro_we = test_select ? test_we : we;
-  assign macro_addr = test_select ? test_addr[AW-1:0] : addr;
-  assign macro_wdata = test_select ? {WIDTH{test_data}} : wdata;
+  // the test bus comes straight from a register of the level, so the collar
+  // adds no cycle of its own between the controller and the macro
+  assign macro_ce = bist_en ? (bist_ce & test_in_range) : ce;
+  assign macro_we = bist_en ? bist_we : we;
+  assign macro_addr = bist_en ? bist_addr[AW-1:0] : addr;
+  assign macro_wdata = bist_en ? {WIDTH{bist_data}} : wdata;
 
   // macro
   if (DEPTH == 64 && WIDTH == 28) begin : g_64x28
@@ -110,8 +80,8 @@ module ssu_sram #(
       check_pending <= 1'b0;
       check_expect <= 1'b0;
     end else begin
-      check_pending <= test_select & test_ce & test_in_range & ~test_we & test_cmp;
-      check_expect <= test_data;
+      check_pending <= bist_en & bist_ce & test_in_range & ~bist_we & bist_cmp;
+      check_expect <= bist_data;
     end
   end
 
@@ -120,23 +90,31 @@ module ssu_sram #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (test_clear) begin
+    end else if (bist_clear) begin
       bist_fail <= 1'b0;
     end else if (check_pending && check_mismatch) begin
       bist_fail <= 1'b1;
     end
   end
 
-  // scan observation of the macro inputs
-  logic [OBS_W-1:0] observe_fold;
-  logic [OBS_W-1:0] observe;
+  // scan observation of the macro inputs, folded into 8 bits so that a single
+  // stuck input still flips one observed bit
+  localparam int INPUTS = WIDTH + AW + 2;
+  localparam int OBSERVED = 8;
+  localparam int COPIES = (WIDTH + OBSERVED - 1) / OBSERVED;
+
+  logic [INPUTS-1:0]   observe_inputs;
+  logic [OBSERVED-1:0] observe_fold;
+  logic [OBSERVED-1:0] observe;
+  logic [COPIES*OBSERVED-1:0] observe_copies;
+
+  assign observe_inputs = {macro_wdata, macro_addr, macro_we, macro_ce};
 
   always_comb begin
     observe_fold = '0;
-    for (int k = 0; k < FOLDS; k++) begin
-      observe_fold = observe_fold ^ macro_wdata[k*OBS_W +: OBS_W];
+    for (int i = 0; i < INPUTS; i++) begin
+      observe_fold[i % OBSERVED] = observe_fold[i % OBSERVED] ^ observe_inputs[i];
     end
-    observe_fold[AW+1:0] = observe_fold[AW+1:0] ^ {macro_addr, macro_we, macro_ce};
   end
 
   always_ff @(posedge clk) begin
@@ -147,8 +125,9 @@ module ssu_sram #(
     end
   end
 
-  // in scan mode the macro output is replaced by the observation word, so the
-  // register behind rdata loads a scan-controlled value instead of an unmodelled one
-  assign rdata = scan_mode ? {FOLDS{observe}} : macro_rdata;
+  // in scan mode the macro output is replaced by the observation register, so
+  // the register behind rdata loads a scan-controlled value instead of an unmodelled one
+  assign observe_copies = {COPIES{observe}};
+  assign rdata = scan_mode ? observe_copies[WIDTH-1:0] : macro_rdata;
 
 endmodule

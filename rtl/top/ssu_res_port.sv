@@ -15,7 +15,6 @@ module ssu_res_port #(
   // three more transfers, the most that a falling permit still lets through
   localparam int SPARE = 4;
 
-  logic             drain;
   logic             out_free;
   logic             out_load;
   logic             out_from_slice;
@@ -28,8 +27,7 @@ module ssu_res_port #(
   logic             pop;
   logic [3:0]       held_next;
 
-  assign drain = port_valid & port_ready;
-  assign out_free = ~port_valid | drain;
+  assign out_free = ~port_valid | port_ready;
   assign out_load = out_free & ((count != 3'd0) | slice_valid);
   assign out_from_slice = count == 3'd0;
   assign pop = out_load & ~out_from_slice;
@@ -44,8 +42,10 @@ module ssu_res_port #(
     end
   end
 
+  // the data loads whenever the register is free, so the late res_ready sees
+  // one gate ahead of the enables
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (out_free) begin
       port_data <= out_from_slice ? slice_data : entry[read_pointer];
     end
   end

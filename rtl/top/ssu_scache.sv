@@ -43,6 +43,7 @@ module ssu_scache (
 );
 
   logic [3:0]           head_valid;
+  logic [3:0]           head_new;
   logic [3:0][17:0]     head_line;
   logic [3:0]           pop;
   logic [3:0]           queue_empty;
@@ -80,6 +81,7 @@ module ssu_scache (
       .miss_ready(miss_ready[k]),
       .miss_line(miss_line[k]),
       .head_valid(head_valid[k]),
+      .head_new(head_new[k]),
       .head_line(head_line[k]),
       .pop(pop[k]),
       .empty(queue_empty[k])
@@ -96,6 +98,7 @@ module ssu_scache (
     .atlas_base(atlas_base),
     .axi_error(axi_error),
     .head_valid(head_valid),
+    .head_new(head_new),
     .head_line(head_line),
     .pop(pop),
     .tag_ce(tag_ce),

@@ -12,6 +12,7 @@ module ssu_scache_ctrl #(
 
   // miss queues
   input  logic [3:0]        head_valid,
+  input  logic [3:0]        head_new,
   input  logic [3:0][17:0]  head_line,
   output logic [3:0]        pop,
 
@@ -135,7 +136,10 @@ module ssu_scache_ctrl #(
 
   // miss arbitration
   logic             arbitrate;
+  logic             lookup_settled;
   logic [IW-1:0]    free_pick;
+  logic [MSHRS-1:0] readout_taken;
+  logic [3:0][MSHRS-1:0] line_match;
   logic [3:0]       merge_any;
   logic [3:0][IW-1:0] merge_index;
   logic [3:0]       set_busy;
@@ -143,25 +147,52 @@ module ssu_scache_ctrl #(
   logic [1:0]       grant;
   logic             grant_valid;
 
-  assign arbitrate = (lookup_state == LOOKUP_IDLE) & ~hold & ~clear_pending & ~clear_active;
+  // head compares are registered a cycle ahead of the grant, so a head that
+  // changed at the last edge, or any head after a lookup left COMPARE with a new
+  // line in its entry, waits one cycle. The registered set check can hold a
+  // head one cycle after its entry became FREE.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      set_busy[k] <= 1'b0;
+      for (int i = 0; i < MSHRS; i++) begin
+        line_match[k][i] <= line[i] == head_line[k];
+        if (!is_free[i] && line[i][7:0] == head_line[k][7:0]) begin
+          set_busy[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_settled <= 1'b0;
+    end else begin
+      lookup_settled <= lookup_state != LOOKUP_COMPARE;
+    end
+  end
+
+  assign arbitrate = (lookup_state == LOOKUP_IDLE) & lookup_settled & ~hold & ~clear_pending & ~clear_active;
   assign free_pick = first_from(is_free, '0);
+
+  // an entry whose readout starts in this cycle has already taken its mask
+  always_comb begin
+    readout_taken = '0;
+    if (readout_start) begin
+      readout_taken[readout_pick] = 1'b1;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       merge_any[k] = 1'b0;
       merge_index[k] = '0;
-      set_busy[k] = 1'b0;
       for (int i = 0; i < MSHRS; i++) begin
-        if (!is_free[i] && line[i][7:0] == head_line[k][7:0]) begin
-          set_busy[k] = 1'b1;
-        end
-        // an entry whose readout starts in this cycle has already taken its mask
-        if (is_mergeable[i] && line[i] == head_line[k] && !(readout_start && readout_pick == IW'(i))) begin
+        if (line_match[k][i] && is_mergeable[i] && !readout_taken[i]) begin
           merge_any[k] = 1'b1;
           merge_index[k] = IW'(i);
         end
       end
-      eligible[k] = arbitrate & head_valid[k] & (merge_any[k] | (~set_busy[k] & (|is_free)));
+      eligible[k] = arbitrate & head_valid[k] & ~head_new[k] & ~pop[k] & (merge_any[k] | (~set_busy[k] & (|is_free)));
     end
   end
 
@@ -178,10 +209,16 @@ module ssu_scache_ctrl #(
     end
   end
 
-  always_comb begin
-    pop = '0;
-    if (grant_valid) begin
-      pop[grant] = 1'b1;
+  // the granted head leaves its queue one cycle later, which keeps the grant
+  // off the shift enables of the queues, and it is not granted again meanwhile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= '0;
+    end else begin
+      pop <= '0;
+      if (grant_valid) begin
+        pop[grant] <= 1'b1;
+      end
     end
   end
 
@@ -283,10 +320,11 @@ module ssu_scache_ctrl #(
 
   assign invalidate_busy = clear_pending | clear_active;
 
-  // next address, prepared a cycle ahead so that the enable only selects it
+  // next line, picked a cycle ahead so that the enable only selects it, and the
+  // base is added on the way into the port register
   logic          next_valid;
   logic [IW-1:0] next_id;
-  logic [39:0]   next_address;
+  logic [17:0]   next_line;
   logic          address_free;
   logic          address_load;
   logic [IW-1:0] issue_id;
@@ -301,7 +339,7 @@ module ssu_scache_ctrl #(
 
   always_ff @(posedge clk) begin
     next_id <= first_from(is_request, '0);
-    next_address <= {atlas_base + {14'd0, line[first_from(is_request, '0)]}, 8'h00};
+    next_line <= line[first_from(is_request, '0)];
   end
 
   // address channel, changed only in enabled cycles
@@ -321,7 +359,7 @@ module ssu_scache_ctrl #(
     if (address_load) begin
       m_axi_arid <= 3'(next_id);
       issue_id <= next_id;
-      m_axi_araddr <= next_address;
+      m_axi_araddr <= {atlas_base + {14'd0, next_line}, 8'h00};
     end
   end
 

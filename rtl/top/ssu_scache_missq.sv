@@ -8,6 +8,7 @@ module ssu_scache_missq #(
   output logic        miss_ready,
   input  logic [17:0] miss_line,
   output logic        head_valid,
+  output logic        head_new,
   output logic [17:0] head_line,
   input  logic        pop,
   output logic        empty
@@ -66,8 +67,10 @@ module ssu_scache_missq #(
     if (!rst_n) begin
       count <= '0;
       miss_ready <= 1'b0;
+      head_new <= 1'b0;
     end else begin
       count <= count_next;
+      head_new <= pop | (crossing_valid & (count == CW'(pop)));
       miss_ready <= ~hold & (held <= CW'(DEPTH - 3));
     end
   end

@@ -72,10 +72,9 @@ module ssu_scache_readout (
   end
 
   // upper half-row, sent one cycle after the lower
+  // reads are at least two cycles apart, so the memory output stage still
+  // holds the row, line and mask of the upper half
   logic         upper_valid;
-  logic [2:0]   upper_row;
-  logic [17:0]  upper_line;
-  logic [3:0]   upper_mask;
   logic [127:0] upper_data;
   logic [255:0] row_data;
 
@@ -91,9 +90,6 @@ module ssu_scache_readout (
 
   always_ff @(posedge clk) begin
     if (sram_valid) begin
-      upper_row <= sram_row;
-      upper_line <= sram_line;
-      upper_mask <= sram_mask;
       upper_data <= row_data[255:128];
     end
   end
@@ -120,9 +116,9 @@ module ssu_scache_readout (
       bus_beat <= {sram_row, 1'b0};
       bus_data <= row_data[127:0];
     end else if (upper_valid) begin
-      bus_mask <= upper_mask;
-      bus_line <= upper_line;
-      bus_beat <= {upper_row, 1'b1};
+      bus_mask <= sram_mask;
+      bus_line <= sram_line;
+      bus_beat <= {sram_row, 1'b1};
       bus_data <= upper_data;
     end
   end
