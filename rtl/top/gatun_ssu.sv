@@ -79,6 +79,21 @@ module gatun_ssu (
     .rst_sync_n(apb_reset_n)
   );
 
+  // core reset tree of equal depth to every region, so every clk register of
+  // the top and the slices leaves reset in the same cycle. The chains load
+  // these flops in scan, so they have no bypass.
+  logic       reset_root_q;
+  logic       reset_north_q;
+  logic       reset_south_q;
+  logic [3:0] reset_slice_q;
+
+  always_ff @(posedge clk) begin
+    reset_root_q <= core_reset_n;
+    reset_north_q <= reset_root_q;
+    reset_south_q <= reset_root_q;
+    reset_slice_q <= {4{reset_root_q}};
+  end
+
   // slice side of every crossing
   logic [3:0]        slice_req_valid;
   logic [3:0]        slice_req_ready;
@@ -140,7 +155,7 @@ module gatun_ssu (
 
   ssu_reqdist u_reqdist (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q),
     .hold(request_hold),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -160,7 +175,7 @@ module gatun_ssu (
 
   ssu_rescol u_rescol (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q),
     .slice_valid(slice_res_valid),
     .slice_ready(slice_res_ready),
     .slice_vis(slice_res_vis),
@@ -173,7 +188,8 @@ module gatun_ssu (
 
   ssu_scache u_scache (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_north_q),
+    .slice_rst_n(reset_slice_q),
     .scan_mode(scan_mode),
     .hold(cache_hold),
     .invalidate(cache_invalidate),
@@ -220,7 +236,7 @@ module gatun_ssu (
     .pclk(pclk),
     .presetn(apb_reset_n),
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_south_q),
     .psel(apb_psel),
     .penable(apb_penable),
     .pwrite(apb_pwrite),
@@ -265,7 +281,7 @@ module gatun_ssu (
 
   ssu_mbist_seq u_mbist_seq (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_south_q),
     .start_request(start_request),
     .start_mask(start_mask),
     .start_ack(start_ack),
@@ -288,7 +304,7 @@ module gatun_ssu (
   // memory test controllers, 0 to 3 beside their slices and 4 beside the cache memories
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[0]),
     .start(controller_start[0]),
     .done(controller_done[0]),
     .bist_en(bist_en[0]),
@@ -302,7 +318,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[1]),
     .start(controller_start[1]),
     .done(controller_done[1]),
     .bist_en(bist_en[1]),
@@ -316,7 +332,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[2]),
     .start(controller_start[2]),
     .done(controller_done[2]),
     .bist_en(bist_en[2]),
@@ -330,7 +346,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[3]),
     .start(controller_start[3]),
     .done(controller_done[3]),
     .bist_en(bist_en[3]),
@@ -344,7 +360,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist4 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_north_q),
     .start(controller_start[4]),
     .done(controller_done[4]),
     .bist_en(bist_en[4]),
@@ -362,7 +378,7 @@ module gatun_ssu (
   // slices
   ssu_slice #(.LANES(4)) u_slice0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[0]),
     .req_valid(slice_req_valid[0]),
     .req_ready(slice_req_ready[0]),
     .req_u(slice_req_u[63:0]),
@@ -406,7 +422,7 @@ module gatun_ssu (
 
   ssu_slice #(.LANES(4)) u_slice1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[1]),
     .req_valid(slice_req_valid[1]),
     .req_ready(slice_req_ready[1]),
     .req_u(slice_req_u[127:64]),
@@ -450,7 +466,7 @@ module gatun_ssu (
 
   ssu_slice #(.LANES(4)) u_slice2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[2]),
     .req_valid(slice_req_valid[2]),
     .req_ready(slice_req_ready[2]),
     .req_u(slice_req_u[191:128]),
@@ -494,7 +510,7 @@ module gatun_ssu (
 
   ssu_slice #(.LANES(4)) u_slice3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(reset_slice_q[3]),
     .req_valid(slice_req_valid[3]),
     .req_ready(slice_req_ready[3]),
     .req_u(slice_req_u[255:192]),

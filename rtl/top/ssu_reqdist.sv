@@ -1,6 +1,6 @@
 module ssu_reqdist (
   input  logic          clk,
-  input  logic          rst_n,
+  input  logic [3:0]    rst_n,
   input  logic          hold,
   input  logic [3:0]    req_valid,
   output logic [3:0]    req_ready,
@@ -26,7 +26,7 @@ module ssu_reqdist (
 
     ssu_req_port #(.WIDTH(288)) u_port (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n[k]),
       .hold(hold),
       .port_valid(req_valid[k]),
       .port_ready(req_ready[k]),

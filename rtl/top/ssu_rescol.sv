@@ -1,6 +1,6 @@
 module ssu_rescol (
   input  logic          clk,
-  input  logic          rst_n,
+  input  logic [3:0]    rst_n,
   input  logic [3:0]    slice_valid,
   output logic [3:0]    slice_ready,
   input  logic [127:0]  slice_vis,
@@ -16,7 +16,7 @@ module ssu_rescol (
 
     ssu_res_port #(.WIDTH(40)) u_port (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n[k]),
       .slice_valid(slice_valid[k]),
       .slice_ready(slice_ready[k]),
       .slice_data({slice_tag[8*k +: 8], slice_vis[32*k +: 32]}),

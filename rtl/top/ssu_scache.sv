@@ -1,6 +1,7 @@
 module ssu_scache (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [3:0]            slice_rst_n,
   input  logic                  scan_mode,
   input  logic                  hold,
   input  logic                  invalidate,
@@ -75,7 +76,7 @@ module ssu_scache (
   for (genvar k = 0; k < 4; k++) begin : g_queue
     ssu_scache_missq u_missq (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(slice_rst_n[k]),
       .hold(hold),
       .miss_valid(miss_valid[k]),
       .miss_ready(miss_ready[k]),
@@ -131,6 +132,7 @@ module ssu_scache (
   ssu_scache_readout u_readout (
     .clk(clk),
     .rst_n(rst_n),
+    .fill_rst_n(slice_rst_n),
     .accept(readout_accept),
     .start(readout_start),
     .start_line(readout_line),

@@ -385,10 +385,13 @@ module ssu_scache_ctrl #(
     beat_last <= m_axi_rlast;
   end
 
-  // a beat for an entry that is not waiting is dropped
+  // a beat for an entry that is not waiting is dropped and reported, since only
+  // an L2 that kept a burst across rst_n can send one
+  logic beat_expected;
   logic beat_write;
 
-  assign beat_write = beat_valid & (state[IW'(beat_id)] == WAIT);
+  assign beat_expected = state[IW'(beat_id)] == WAIT;
+  assign beat_write = beat_valid & beat_expected;
 
   // an error response, or a last flag that disagrees with the beat count, is
   // reported and the data is still used
@@ -396,7 +399,7 @@ module ssu_scache_ctrl #(
     if (!rst_n) begin
       axi_error <= 1'b0;
     end else begin
-      axi_error <= beat_valid & (beat_error | (beat_last != (write_row == 3'd7)));
+      axi_error <= beat_valid & (beat_error | ~beat_expected | (beat_last != (write_row == 3'd7)));
     end
   end
   assign write_valid = beat_write;

@@ -1,6 +1,7 @@
 module ssu_scache_readout (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [3:0]            fill_rst_n,
   output logic                  accept,
   input  logic                  start,
   input  logic [17:0]           start_line,
@@ -126,7 +127,7 @@ module ssu_scache_readout (
   // one register at each slice's north edge
   for (genvar k = 0; k < 4; k++) begin : g_slice
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!fill_rst_n[k]) begin
         fill_valid[k] <= 1'b0;
       end else begin
         fill_valid[k] <= bus_valid & bus_mask[k];
