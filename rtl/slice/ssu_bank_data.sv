@@ -1,6 +1,6 @@
 module ssu_bank_data #(
-  parameter int WIDTH = 600,
-  parameter int DEPTH = 3,
+  parameter int WIDTH = 512,
+  parameter int DEPTH = 2,
   localparam int CW = $clog2(DEPTH + 1)
 ) (
   input  logic             clk,

@@ -82,19 +82,37 @@ module ssu_cfg (
     end
   end
 
-  // read return, three cycles after the command at the pins
-  logic reading;
+  // read return, four cycles after the command at the pins
+  logic        reading;
+  logic        read_valid;
+  logic [27:0] read_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      reading <= go && !current_write;
+      read_valid <= reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      read_data <= desc_rdata;
+    end
+  end
+
+  // the answer passes a second register so that layout can place the output
+  // stage at the north pins, far from the descriptor macros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      reading <= go && !current_write;
-      cfg_rvalid <= reading;
-      if (reading) begin
-        cfg_rdata <= desc_rdata;
+      cfg_rvalid <= read_valid;
+      if (read_valid) begin
+        cfg_rdata <= read_data;
       end
     end
   end

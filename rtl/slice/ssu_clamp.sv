@@ -1,6 +1,6 @@
 module ssu_clamp #(
   parameter int LANES = 4,
-  parameter int META_W = 16
+  parameter int META_W = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -8,9 +8,10 @@ module ssu_clamp #(
   input  logic                   in_valid,
   input  logic [LANES-1:0][11:0] in_x_int,
   input  logic [LANES-1:0][7:0]  in_x_frac,
+  input  logic [LANES-1:0]       in_x_edge,
   input  logic [LANES-1:0][11:0] in_y_int,
   input  logic [LANES-1:0][7:0]  in_y_frac,
-  input  logic [LANES-1:0][2:0]  in_size_log,
+  input  logic [LANES-1:0]       in_y_edge,
   input  logic [LANES-1:0][7:0]  in_origin_x,
   input  logic [LANES-1:0][7:0]  in_origin_y,
   input  logic [LANES-1:0][2:0]  in_func,
@@ -29,22 +30,28 @@ module ssu_clamp #(
   output logic [META_W-1:0]      out_meta
 );
 
-  // clamp a tap to the tile, then place it in the atlas
-  function automatic logic [11:0] atlas_coord(input logic signed [12:0] tap, input logic [2:0] size_log,
-                                              input logic [7:0] origin);
-    logic [11:0] last;
-    logic [10:0] clamped;
-    logic [12:0] placed;
-    last = (12'd16 << size_log) - 12'd1;
-    if (tap < 0) begin
-      clamped = 11'd0;
-    end else if (tap > $signed({1'b0, last})) begin
-      clamped = last[10:0];
+  // the first tap lies between -1 and the tile's last texel, so the tile
+  // bound reduces to its sign and the edge flag, and the second tap is the
+  // first plus one except at either bound
+  function automatic logic [1:0][11:0] atlas_pair(input logic [11:0] first, input logic at_last,
+                                                  input logic [7:0] origin);
+    logic [12:0] base;
+    logic [12:0] near;
+    logic [12:0] next;
+    logic [11:0] near_atlas;
+    logic [11:0] next_atlas;
+    base = {1'b0, origin, 4'd0};
+    near = base + {2'b00, first[10:0]};
+    next = base + {2'b00, first[10:0]} + 13'd1;
+    near_atlas = near[12] ? 12'hFFF : near[11:0];
+    next_atlas = next[12] ? 12'hFFF : next[11:0];
+    if (first[11]) begin
+      return {base[11:0], base[11:0]};
+    end else if (at_last) begin
+      return {near_atlas, near_atlas};
     end else begin
-      clamped = tap[10:0];
+      return {next_atlas, near_atlas};
     end
-    placed = {1'b0, origin, 4'd0} + {2'b00, clamped};
-    return placed[12] ? 12'hFFF : placed[11:0];
   endfunction
 
   logic [LANES-1:0][11:0] x0;
@@ -54,14 +61,8 @@ module ssu_clamp #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic signed [12:0] x_first;
-      logic signed [12:0] y_first;
-      x_first = {in_x_int[l][11], in_x_int[l]};
-      y_first = {in_y_int[l][11], in_y_int[l]};
-      x0[l] = atlas_coord(x_first, in_size_log[l], in_origin_x[l]);
-      x1[l] = atlas_coord(x_first + 13'sd1, in_size_log[l], in_origin_x[l]);
-      y0[l] = atlas_coord(y_first, in_size_log[l], in_origin_y[l]);
-      y1[l] = atlas_coord(y_first + 13'sd1, in_size_log[l], in_origin_y[l]);
+      {x1[l], x0[l]} = atlas_pair(in_x_int[l], in_x_edge[l], in_origin_x[l]);
+      {y1[l], y0[l]} = atlas_pair(in_y_int[l], in_y_edge[l], in_origin_y[l]);
     end
   end
 
@@ -90,13 +91,14 @@ module ssu_clamp #(
     end
   end
 
+  // the lookup's ready only loads the output; the spare follows the arriving
+  // footprint whenever it is empty, to keep that late signal off its enables
   always_ff @(posedge clk) begin
-    if (leave && spare_valid) begin
-      {out_x0, out_x1, out_y0, out_y1, out_x_frac, out_y_frac, out_func, out_reference, out_meta} <= spare;
-    end else if (leave && in_valid) begin
-      {out_x0, out_x1, out_y0, out_y1, out_x_frac, out_y_frac, out_func, out_reference, out_meta} <= arriving;
+    if (leave) begin
+      {out_x0, out_x1, out_y0, out_y1, out_x_frac, out_y_frac, out_func, out_reference, out_meta} <=
+          spare_valid ? spare : arriving;
     end
-    if (!leave && in_valid && accept) begin
+    if (accept) begin
       spare <= arriving;
     end
   end

@@ -8,6 +8,7 @@ module ssu_desc_stage #(
   input  logic                   pass_valid,
   input  logic                   pass_first,
   input  logic [LANES-1:0][5:0]  pass_light,
+  input  logic [LANES-1:0][31:0] pass_depth,
   input  logic [PAYLOAD_W-1:0]   pass_payload,
   output logic                   pass_take,
   input  logic                   start_block,
@@ -19,6 +20,7 @@ module ssu_desc_stage #(
   output logic                   busy,
   output logic                   out_valid,
   output logic [LANES-1:0][27:0] out_desc,
+  output logic [LANES-1:0][31:0] out_key,
   output logic [PAYLOAD_W-1:0]   out_payload,
   input  logic                   out_take,
   input  logic                   scan_mode,
@@ -35,7 +37,7 @@ module ssu_desc_stage #(
   // a split quad reserves room for all its passes when its first pass reads
   localparam int SLOTS = (PASSES == 1) ? 2 : PASSES + 1;
   localparam int SW = $clog2(SLOTS + 2) + 1;
-  localparam int ENTRY_W = LANES * 28 + PAYLOAD_W;
+  localparam int ENTRY_W = LANES * 60 + PAYLOAD_W;
 
   // cycle-2 buffer
   logic [ENTRY_W-1:0] slot [SLOTS];
@@ -46,6 +48,7 @@ module ssu_desc_stage #(
 
   assign out_valid = count != '0;
   assign out_desc = slot[0][ENTRY_W-1 -: LANES*28];
+  assign out_key = slot[0][PAYLOAD_W + LANES*32 - 1 : PAYLOAD_W];
   assign out_payload = slot[0][PAYLOAD_W-1:0];
 
   // a read is issued only if its data has a slot in the next cycle
@@ -54,8 +57,22 @@ module ssu_desc_stage #(
   assign pass_take = pass_valid && !cfg_access && !bist_en && !(pass_first && start_block)
                      && (level + need <= SW'(SLOTS));
 
+  // the reference depth gets its ordered key on the way from the cycle-1
+  // payload into the slot, the shortest path that it passes
+  function automatic logic [31:0] order_key(input logic [31:0] value);
+    if (value == 32'h8000_0000) begin
+      return 32'h8000_0000;
+    end else if (value[31]) begin
+      return ~value;
+    end else begin
+      return value | 32'h8000_0000;
+    end
+  endfunction
+
   // cycle 1: payload beside the read
-  logic [PAYLOAD_W-1:0] read_payload;
+  logic [LANES-1:0][31:0] read_depth;
+  logic [LANES-1:0][31:0] read_key;
+  logic [PAYLOAD_W-1:0]   read_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +84,14 @@ module ssu_desc_stage #(
 
   // loaded every cycle to keep the issue decision off a wide enable
   always_ff @(posedge clk) begin
+    read_depth <= pass_depth;
     read_payload <= pass_payload;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      read_key[l] = order_key(read_depth[l]);
+    end
   end
 
   // descriptor copies, one per lane
@@ -121,7 +145,7 @@ module ssu_desc_stage #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (arriving && SW'(s) == fill) begin
-        slot[s] <= {read_desc, read_payload};
+        slot[s] <= {read_desc, read_key, read_payload};
       end else if (out_take && out_valid && s + 1 < SLOTS) begin
         slot[s] <= slot[s+1 < SLOTS ? s+1 : s];
       end

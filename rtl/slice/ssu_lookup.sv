@@ -40,11 +40,11 @@ module ssu_lookup #(
   localparam int LANE_PAIRS = (LANES * (LANES - 1) / 2 > 0) ? LANES * (LANES - 1) / 2 : 1;
   localparam int SLOTS = 64;
   localparam int SW = 6;
-  localparam int ENTRY_W = 16 * 32 + TAPS + TAPS * 4 + 1 + SIDE_W;
-  localparam int BUFFER_DEPTH = 3;
+  localparam int META_W = TAPS + 8 * LANES + 1 + SIDE_W;
 
   // tag passes of the quad at stage 4
   logic [1:0]             pass;
+  logic [LANES-1:0]       first_pass;
   logic [1:0]             last_pass;
   logic [LANES-1:0]       pass_active;
   logic [LANES-1:0][17:0] pass_line;
@@ -53,6 +53,8 @@ module ssu_lookup #(
   logic [TAP_PAIRS-1:0]   pass_conflict;
   logic [LANES-1:0][17:0] held_line;
   logic [LANES-1:0][17:0] next_line;
+  logic [LANE_PAIRS-1:0]  held_same_line;
+  logic [LANE_PAIRS-1:0]  next_same_line;
 
   ssu_tag_pass #(.LANES(LANES)) u_tag_pass (
     .x0(in_x0),
@@ -60,8 +62,11 @@ module ssu_lookup #(
     .y0(in_y0),
     .y1(in_y1),
     .pass(pass),
+    .first_pass(first_pass),
     .held_line(held_line),
+    .held_same_line(held_same_line),
     .next_line(next_line),
+    .next_same_line(next_same_line),
     .last_pass(last_pass),
     .lane_active(pass_active),
     .lane_line(pass_line),
@@ -88,6 +93,7 @@ module ssu_lookup #(
   logic                        s5_last;
   logic [SIDE_W-1:0]           s5_side;
   logic [LANES-1:0]            s5_active;
+  logic [LANES-1:0]            s5_unmatched;
   logic [LANES-1:0][17:0]      s5_line;
   logic [LANES-1:0][SLOTS-1:0] s5_match;
   logic [LANES-1:0][2:0]       s5_x0;
@@ -101,28 +107,33 @@ module ssu_lookup #(
   logic                        s5_leave;
   logic                        s5_open;
   logic                        s5_load;
+  logic                        s5_lines_ready;
 
   assign s5_open = ~s5_valid | s5_leave;
   assign s5_load = in_valid & s5_open;
   assign in_ready = s5_open & (~in_valid | (pass == last_pass));
 
+  // pass 0 is also kept once per lane, which splits the select of the line
+  // multiplexers in front of the compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= 2'd0;
+      first_pass <= '1;
     end else if (s5_load) begin
       pass <= (pass == last_pass) ? 2'd0 : pass + 2'd1;
+      first_pass <= {LANES{pass == last_pass}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (s5_load) begin
       held_line <= next_line;
+      held_same_line <= next_same_line;
     end
   end
 
   // misses of the held pass
   logic [LANES-1:0]       lane_alloc;
-  logic [LANES-1:0]       lane_ready;
   logic [LANES-1:0]       first_alloc;
   logic [LANES-1:0]       alloc_lanes;
   logic                   alloc_any;
@@ -132,12 +143,10 @@ module ssu_lookup #(
   logic [SLOTS-1:0]       pinned;
   logic [SLOTS-1:0]       victim;
   logic [SW-1:0]          victim_slot;
+  logic                   victim_free;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_alloc[l] = s5_valid & s5_active[l] & ~|s5_match[l];
-      lane_ready[l] = ~s5_active[l] | |(s5_match[l] & line_valid);
-    end
+    lane_alloc = s5_unmatched;
     alloc_any = |lane_alloc;
     first_alloc = lane_alloc & ~(lane_alloc - LANES'(1));
     alloc_line = '0;
@@ -153,7 +162,7 @@ module ssu_lookup #(
       end
       alloc_lanes[b] = alloc_lanes[b] & lane_alloc[b];
     end
-    allocate = alloc_any & table_has_free;
+    allocate = alloc_any & table_has_free & victim_free;
   end
 
   // the held pass pins its lines, and pending lines are never taken
@@ -187,7 +196,8 @@ module ssu_lookup #(
     .advance(allocate),
     .restart(clear_tags),
     .victim(victim),
-    .victim_slot(victim_slot)
+    .victim_slot(victim_slot),
+    .victim_free(victim_free)
   );
 
   // fill stage
@@ -196,7 +206,6 @@ module ssu_lookup #(
   logic [3:0]    write_beat;
   logic [127:0]  write_data;
   logic          table_empty;
-  logic [15:0]   fill_banks;
   logic [7:0]    fill_entry;
   logic          fill_done;
 
@@ -222,12 +231,6 @@ module ssu_lookup #(
   );
 
   // half-row {row, half} writes banks {row[1:0], 0..3} at entry {slot, row[2], half}
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      fill_banks[b] = write_valid & (b[3:2] == write_beat[2:1]);
-    end
-  end
-
   assign fill_entry = {write_slot, write_beat[3], write_beat[0]};
   assign fill_done = write_valid & (write_beat == 4'd15);
 
@@ -254,8 +257,9 @@ module ssu_lookup #(
   logic [TAPS-1:0]          grant;
   logic                     complete;
   logic                     s5_ready;
-  logic                     credit;
   logic                     gather;
+  logic                     issue;
+  logic                     s6_valid;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -284,12 +288,89 @@ module ssu_lookup #(
     .complete(complete)
   );
 
-  assign s5_ready = s5_valid & ~alloc_any & (&lane_ready);
-  // a fill write takes the whole bank cycle, which is simpler than a per-bank
-  // hold and costs nothing, since the held pass never waits on hits while fills run
-  assign gather = s5_ready & credit & ~write_valid;
+  // whether a bank cycle is the last of its pass is known one cycle ahead, so
+  // in_ready does not wait for the schedule
+  logic            first_complete;
+  logic [TAPS-1:0] next_remaining;
+  logic            next_complete;
+  logic            s5_complete;
+
+  ssu_bank_schedule #(.TAPS(TAPS)) u_first_schedule (
+    .remaining(pass_mask),
+    .conflict(pass_conflict),
+    .grant(),
+    .complete(first_complete)
+  );
+
+  assign next_remaining = remaining & ~grant_free;
+
+  ssu_bank_schedule #(.TAPS(TAPS)) u_next_schedule (
+    .remaining(next_remaining),
+    .conflict(s5_conflict),
+    .grant(),
+    .complete(next_complete)
+  );
+
+  assign s5_ready = s5_valid & s5_lines_ready;
+  assign gather = s5_ready & (~s6_valid | issue);
   assign grant = gather ? grant_free : '0;
-  assign s5_leave = gather & complete;
+  assign s5_leave = gather & s5_complete;
+
+  always_ff @(posedge clk) begin
+    if (s5_load) begin
+      s5_complete <= first_complete;
+    end else if (gather) begin
+      s5_complete <= next_complete;
+    end
+  end
+
+  // lines ready at stage 5, registered one cycle ahead from the next valid bits so
+  // that in_ready sees no tag reduction. A loaded and a held value are both kept,
+  // which keeps the load off the compare path.
+  logic [SLOTS-1:0] next_valid;
+  logic [LANES-1:0] next_loaded_ready;
+  logic [LANES-1:0] next_held_ready;
+  logic [LANES-1:0] loaded_lanes_ready;
+  logic             held_lines_ready;
+  logic             s5_loaded;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      next_valid[s] = (line_valid[s] | (fill_done & (write_slot == SW'(s)))) & ~clear_tags;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      next_loaded_ready[l] = ~pass_active[l] | |(compare_match[l] & next_valid);
+      next_held_ready[l] = ~s5_active[l] | |(s5_match[l] & next_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_loaded <= 1'b0;
+      loaded_lanes_ready <= '0;
+      held_lines_ready <= 1'b0;
+    end else begin
+      s5_loaded <= s5_load;
+      loaded_lanes_ready <= next_loaded_ready;
+      held_lines_ready <= &next_held_ready;
+    end
+  end
+
+  assign s5_lines_ready = s5_loaded ? &loaded_lanes_ready : held_lines_ready;
+
+  // a pass leaves stage 5 only with every lane matched, so the unmatched bits are
+  // clear whenever stage 5 is empty and need no valid of their own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_unmatched <= '0;
+    end else if (s5_load) begin
+      for (int l = 0; l < LANES; l++) begin
+        s5_unmatched[l] <= pass_active[l] & ~|compare_match[l];
+      end
+    end else if (allocate) begin
+      s5_unmatched <= s5_unmatched & ~alloc_lanes;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,30 +410,38 @@ module ssu_lookup #(
   end
 
   // stage 6: bank requests
-  logic [15:0]         request_ce;
-  logic [15:0]         request_we;
-  logic [15:0][7:0]    request_addr;
-  logic [15:0][31:0]   bank_data;
+  logic [15:0]              request_ce;
+  logic [15:0][7:0]         request_addr;
+  logic [15:0][31:0]        bank_data;
+  logic                     write_pending;
+  logic [LANES-1:0][7:0]    lane_bank;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_bank[l] = {s5_y1[l][1:0], s5_y0[l][1:0], s5_x1[l][1:0], s5_x0[l][1:0]};
+    end
+  end
 
   ssu_addr_xbar #(.TAPS(TAPS)) u_addr_xbar (
-    .grant(grant),
+    .grant(grant_free),
     .tap_bank(tap_bank),
     .tap_entry(tap_entry),
-    .fill_banks(fill_banks),
-    .fill_entry(fill_entry),
     .bank_ce(request_ce),
-    .bank_we(request_we),
     .bank_addr(request_addr)
   );
 
   ssu_bank_array u_bank_array (
     .clk(clk),
     .rst_n(rst_n),
-    .request_ce(request_ce),
-    .request_we(request_we),
-    .request_addr(request_addr),
-    .request_write(write_valid),
-    .request_wdata(write_data),
+    .read_load(gather),
+    .read_ce(request_ce),
+    .read_addr(request_addr),
+    .read_issue(issue),
+    .write_valid(write_valid),
+    .write_row(write_beat[2:1]),
+    .write_entry(fill_entry),
+    .write_data(write_data),
+    .write_pending(write_pending),
     .bank_data(bank_data),
     .scan_mode(scan_mode),
     .bist_en(bist_en),
@@ -365,94 +454,98 @@ module ssu_lookup #(
     .bist_fail(bist_fail)
   );
 
-  logic                   s6_valid;
   logic                   s6_last;
   logic [TAPS-1:0]        s6_mask;
-  logic [TAPS-1:0][3:0]   s6_bank;
+  logic [LANES-1:0][7:0]  s6_bank;
   logic [SIDE_W-1:0]      s6_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
-    end else begin
-      s6_valid <= gather;
+    end else if (gather) begin
+      s6_valid <= 1'b1;
+    end else if (issue) begin
+      s6_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (gather) begin
-      s6_last <= s5_last & complete;
-      s6_mask <= grant;
-      s6_bank <= tap_bank;
+      s6_last <= s5_last & s5_complete;
+      s6_mask <= grant_free;
+      s6_bank <= lane_bank;
       s6_side <= s5_side;
     end
   end
 
-  // stage 7: bank SRAM output
-  logic                   s7_valid;
-  logic                   s7_last;
-  logic [TAPS-1:0]        s7_mask;
-  logic [TAPS-1:0][3:0]   s7_bank;
-  logic [SIDE_W-1:0]      s7_side;
+  // stage 8: bank data, with one spare entry
+  logic [1:0]                meta_count;
+  logic [1:0]                data_count;
+  logic                      pop;
+  logic                      s7_valid;
+  logic                      s9_full;
+  logic                      s9_partial;
+  logic                      s9_accept;
+  logic [META_W-1:0]         head_meta;
+  logic [15:0][31:0]         head_data;
+  logic [TAPS-1:0]           head_mask;
+  logic [LANES-1:0][7:0]     head_bank;
+  logic                      head_last;
+  logic [SIDE_W-1:0]         head_side;
+
+  // a read is issued only in a cycle in which stage 8 is sure to take its data
+  // in the next one: the entry of the read already at the macro output counts,
+  // and the entry popped now frees one
+  assign issue = s6_valid & ~write_pending & (~meta_count[1] | pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s7_valid <= 1'b0;
     end else begin
-      s7_valid <= s6_valid;
+      s7_valid <= issue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s6_valid) begin
-      s7_last <= s6_last;
-      s7_mask <= s6_mask;
-      s7_bank <= s6_bank;
-      s7_side <= s6_side;
-    end
-  end
+  // the entry takes its side and masks when the read is issued and its data one
+  // cycle later, so stage 7 holds no copy of them
+  ssu_bank_data #(.WIDTH(META_W), .DEPTH(2)) u_bank_meta (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(issue),
+    .push_data({s6_mask, s6_bank, s6_last, s6_side}),
+    .pop(pop),
+    .head(head_meta),
+    .count(meta_count)
+  );
 
-  // stage 8: bank data, with two spare entries
-  logic [ENTRY_W-1:0]        head;
-  logic [1:0]                buffered;
-  logic                      pop;
-  logic                      s9_full;
-  logic                      s9_partial;
-  logic                      s9_accept;
-  logic [15:0][31:0]         head_data;
-  logic [TAPS-1:0]           head_mask;
-  logic [TAPS-1:0][3:0]      head_bank;
-  logic                      head_last;
-  logic [SIDE_W-1:0]         head_side;
-
-  ssu_bank_data #(.WIDTH(ENTRY_W), .DEPTH(BUFFER_DEPTH)) u_bank_data (
+  ssu_bank_data #(.WIDTH(512), .DEPTH(2)) u_bank_data (
     .clk(clk),
     .rst_n(rst_n),
     .push(s7_valid),
-    .push_data({bank_data, s7_mask, s7_bank, s7_last, s7_side}),
+    .push_data(bank_data),
     .pop(pop),
-    .head(head),
-    .count(buffered)
+    .head(head_data),
+    .count(data_count)
   );
 
-  assign {head_data, head_mask, head_bank, head_last, head_side} = head;
+  assign {head_mask, head_bank, head_last, head_side} = head_meta;
   assign s9_accept = ~s9_full | out_ready;
-  assign pop = (buffered != 2'd0) & s9_accept;
-
-  // the bank request register loads one cycle before the read, so a pass is sent
-  // only if the stage-8 register still has room when its data arrives two cycles
-  // later, counting the passes already read and the one popped now
-  logic [2:0] in_flight;
-
-  assign in_flight = 3'(buffered) + 3'(s7_valid) + 3'(s6_valid);
-  assign credit = in_flight <= (pop ? 3'd3 : 3'd2);
+  assign pop = (data_count != 2'd0) & s9_accept;
 
   // stage 9: texel per tap
+  logic [TAPS-1:0][3:0]  head_tap_bank;
   logic [TAPS-1:0][31:0] head_texel;
+
+  always_comb begin
+    for (int i = 0; i < TAPS; i++) begin
+      head_tap_bank[i][1:0] = i[0] ? head_bank[i/4][3:2] : head_bank[i/4][1:0];
+      head_tap_bank[i][3:2] = i[1] ? head_bank[i/4][7:6] : head_bank[i/4][5:4];
+    end
+  end
 
   ssu_data_xbar #(.TAPS(TAPS)) u_data_xbar (
     .bank_data(head_data),
-    .tap_bank(head_bank),
+    .tap_bank(head_tap_bank),
     .texel(head_texel)
   );
 
@@ -481,9 +574,18 @@ module ssu_lookup #(
 
   assign out_valid = s9_full;
 
-  assign idle = ~s5_valid & (pass == 2'd0) & ~s6_valid & ~s7_valid & (buffered == 2'd0) & ~s9_full & ~s9_partial & table_empty & ~write_valid;
+  assign idle = ~s5_valid & (pass == 2'd0) & ~s6_valid & ~s7_valid & (meta_count == 2'd0) & ~s9_full & ~s9_partial
+                & table_empty & ~write_valid & ~write_pending;
+
+  assert property (@(posedge clk) disable iff (!rst_n) first_pass == {LANES{pass == 2'd0}});
+
+  assert property (@(posedge clk) disable iff (!rst_n) s5_valid |-> s5_complete == complete);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_check_lane
+    assert property (@(posedge clk) disable iff (!rst_n) s5_unmatched[l] == (s5_valid & s5_active[l] & ~|s5_match[l]));
+  end
 
   // every bank read is captured in the cycle after its data appears
-  assert property (@(posedge clk) disable iff (!rst_n) s7_valid |-> (buffered != 2'd3) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) s7_valid |-> (data_count != 2'd2) || pop);
 
 endmodule

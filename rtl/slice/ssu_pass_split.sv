@@ -14,7 +14,6 @@ module ssu_pass_split #(
   output logic                   pass_first,
   output logic                   pass_last,
   output logic [1:0]             pass_index,
-  output logic [LANES-1:0]       pass_mask,
   output logic [LANES-1:0][15:0] pass_u,
   output logic [LANES-1:0][15:0] pass_v,
   output logic [LANES-1:0][31:0] pass_depth,
@@ -27,7 +26,6 @@ module ssu_pass_split #(
     assign pass_index = 2'd0;
     assign pass_first = 1'b1;
     assign pass_last = 1'b1;
-    assign pass_mask = '1;
     assign pass_u = quad_u;
     assign pass_v = quad_v;
     assign pass_depth = quad_depth;
@@ -57,7 +55,6 @@ module ssu_pass_split #(
         int first;
         first = int'(index) * LANES;
         lane = first + l;
-        pass_mask[l] = lane < 4;
         if (lane >= 4) begin
           lane = first;
         end

@@ -44,9 +44,12 @@ module ssu_slice #(
   output logic [7:0]        scan_out
 );
 
-  // pass bookkeeping carried beside the data: {tag, pass index, last pass, lane mask}
-  localparam int META_W = 8 + 2 + 1 + LANES;
-  localparam int PAYLOAD_W = LANES * 64 + META_W;
+  // a quad's tag travels with each pass, and the pass index only where a quad
+  // takes more than one pass
+  localparam int PASSES = (4 + LANES - 1) / LANES;
+  localparam int INDEX_W = $clog2(PASSES);
+  localparam int META_W = 8 + INDEX_W;
+  localparam int PAYLOAD_W = LANES * 32 + META_W;
   localparam int SIDE_W = LANES * 51 + META_W;
 
   // a split quad holds the queue head for several cycles, so the queue needs
@@ -123,7 +126,6 @@ module ssu_slice #(
   logic                   pass_first;
   logic                   pass_last;
   logic [1:0]             pass_index;
-  logic [LANES-1:0]       pass_mask;
   logic [LANES-1:0][15:0] pass_u;
   logic [LANES-1:0][15:0] pass_v;
   logic [LANES-1:0][31:0] pass_depth;
@@ -145,7 +147,6 @@ module ssu_slice #(
     .pass_first(pass_first),
     .pass_last(pass_last),
     .pass_index(pass_index),
-    .pass_mask(pass_mask),
     .pass_u(pass_u),
     .pass_v(pass_v),
     .pass_depth(pass_depth),
@@ -163,9 +164,18 @@ module ssu_slice #(
   logic                   desc_busy;
   logic                   desc_valid;
   logic [LANES-1:0][27:0] desc_word;
+  logic [LANES-1:0][31:0] desc_key;
   logic [PAYLOAD_W-1:0]   desc_payload;
   logic                   front_advance;
   logic [LANES-1:0]       bist_fail_copy;
+
+  logic [META_W-1:0] pass_meta;
+
+  if (INDEX_W > 0) begin : g_index
+    assign pass_meta = {queue_data[287:280], pass_index[INDEX_W-1:0]};
+  end else begin : g_tag
+    assign pass_meta = queue_data[287:280];
+  end
 
   ssu_desc_stage #(
     .LANES(LANES),
@@ -176,7 +186,8 @@ module ssu_slice #(
     .pass_valid(pass_valid),
     .pass_first(pass_first),
     .pass_light(pass_light),
-    .pass_payload({queue_data[287:280], pass_index, pass_last, pass_mask, pass_depth, pass_v, pass_u}),
+    .pass_depth(pass_depth),
+    .pass_payload({pass_meta, pass_v, pass_u}),
     .pass_take(pass_take),
     .start_block(start_block),
     .cfg_access(desc_access),
@@ -187,6 +198,7 @@ module ssu_slice #(
     .busy(desc_busy),
     .out_valid(desc_valid),
     .out_desc(desc_word),
+    .out_key(desc_key),
     .out_payload(desc_payload),
     .out_take(front_advance),
     .scan_mode(scan_mode),
@@ -204,9 +216,10 @@ module ssu_slice #(
   logic                   scaled_valid;
   logic [LANES-1:0][11:0] scaled_x_int;
   logic [LANES-1:0][7:0]  scaled_x_frac;
+  logic [LANES-1:0]       scaled_x_edge;
   logic [LANES-1:0][11:0] scaled_y_int;
   logic [LANES-1:0][7:0]  scaled_y_frac;
-  logic [LANES-1:0][2:0]  scaled_size_log;
+  logic [LANES-1:0]       scaled_y_edge;
   logic [LANES-1:0][7:0]  scaled_origin_x;
   logic [LANES-1:0][7:0]  scaled_origin_y;
   logic [LANES-1:0][2:0]  scaled_func;
@@ -224,14 +237,15 @@ module ssu_slice #(
     .in_desc(desc_word),
     .in_u(desc_payload[LANES*16-1:0]),
     .in_v(desc_payload[LANES*32-1:LANES*16]),
-    .in_depth(desc_payload[LANES*64-1:LANES*32]),
-    .in_meta(desc_payload[PAYLOAD_W-1:LANES*64]),
+    .in_key(desc_key),
+    .in_meta(desc_payload[PAYLOAD_W-1:LANES*32]),
     .out_valid(scaled_valid),
     .out_x_int(scaled_x_int),
     .out_x_frac(scaled_x_frac),
+    .out_x_edge(scaled_x_edge),
     .out_y_int(scaled_y_int),
     .out_y_frac(scaled_y_frac),
-    .out_size_log(scaled_size_log),
+    .out_y_edge(scaled_y_edge),
     .out_origin_x(scaled_origin_x),
     .out_origin_y(scaled_origin_y),
     .out_func(scaled_func),
@@ -262,9 +276,10 @@ module ssu_slice #(
     .in_valid(scaled_valid),
     .in_x_int(scaled_x_int),
     .in_x_frac(scaled_x_frac),
+    .in_x_edge(scaled_x_edge),
     .in_y_int(scaled_y_int),
     .in_y_frac(scaled_y_frac),
-    .in_size_log(scaled_size_log),
+    .in_y_edge(scaled_y_edge),
     .in_origin_x(scaled_origin_x),
     .in_origin_y(scaled_origin_y),
     .in_func(scaled_func),
@@ -365,6 +380,8 @@ module ssu_slice #(
   logic [LANES-1:0][7:0]  filter_visibility;
   logic [META_W-1:0]      filter_meta;
   logic                   result_partial;
+  logic [1:0]             result_pass_index;
+  logic                   result_pass_last;
 
   ssu_filter #(
     .LANES(LANES),
@@ -385,6 +402,14 @@ module ssu_slice #(
     .out_meta(filter_meta)
   );
 
+  if (INDEX_W > 0) begin : g_result_index
+    assign result_pass_index = 2'(filter_meta[INDEX_W-1:0]);
+  end else begin : g_result_whole
+    assign result_pass_index = 2'd0;
+  end
+
+  assign result_pass_last = result_pass_index == 2'(PASSES - 1);
+
   ssu_result #(
     .LANES(LANES)
   ) u_result (
@@ -393,8 +418,8 @@ module ssu_slice #(
     .in_valid(filter_valid),
     .in_visibility(filter_visibility),
     .in_tag(filter_meta[META_W-1 -: 8]),
-    .in_pass_index(filter_meta[LANES+2 -: 2]),
-    .in_pass_last(filter_meta[LANES]),
+    .in_pass_index(result_pass_index),
+    .in_pass_last(result_pass_last),
     .advance(back_advance),
     .partial(result_partial),
     .res_valid(res_valid),

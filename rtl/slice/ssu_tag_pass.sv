@@ -9,8 +9,11 @@ module ssu_tag_pass #(
   input  logic [LANES-1:0][11:0] y0,
   input  logic [LANES-1:0][11:0] y1,
   input  logic [1:0]             pass,
+  input  logic [LANES-1:0]       first_pass,
   input  logic [LANES-1:0][17:0] held_line,
+  input  logic [LANE_PAIRS-1:0]  held_same_line,
   output logic [LANES-1:0][17:0] next_line,
+  output logic [LANE_PAIRS-1:0]  next_same_line,
   output logic [1:0]             last_pass,
   output logic [LANES-1:0]       lane_active,
   output logic [LANES-1:0][17:0] lane_line,
@@ -68,7 +71,7 @@ module ssu_tag_pass #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      if (pass == 2'd0) begin
+      if (first_pass[l]) begin
         lane_line[l] = {y0[l][11:3], x0[l][11:3]};
       end else begin
         lane_line[l] = held_line[l];
@@ -80,12 +83,25 @@ module ssu_tag_pass #(
     end
   end
 
-  // lanes sharing a line
+  // lanes sharing a line; pass 0 compares the stage-4 coordinates directly and
+  // later passes take the comparison registered with their held lines, which
+  // keeps the line multiplexers out of the conflict path
+  logic [LANES-1:0][17:0] first_line;
+
   always_comb begin
     same_line = '0;
+    next_same_line = '0;
+    for (int l = 0; l < LANES; l++) begin
+      first_line[l] = {y0[l][11:3], x0[l][11:3]};
+    end
     for (int b = 1; b < LANES; b++) begin
       for (int a = 0; a < b; a++) begin
-        same_line[b*(b-1)/2 + a] = lane_line[a] == lane_line[b];
+        next_same_line[b*(b-1)/2 + a] = next_line[a] == next_line[b];
+        if (first_pass[b]) begin
+          same_line[b*(b-1)/2 + a] = first_line[a] == first_line[b];
+        end else begin
+          same_line[b*(b-1)/2 + a] = held_same_line[b*(b-1)/2 + a];
+        end
       end
     end
   end

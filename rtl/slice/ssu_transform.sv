@@ -1,6 +1,6 @@
 module ssu_transform #(
   parameter int LANES = 4,
-  parameter int META_W = 16
+  parameter int META_W = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -9,30 +9,21 @@ module ssu_transform #(
   input  logic [LANES-1:0][27:0] in_desc,
   input  logic [LANES-1:0][15:0] in_u,
   input  logic [LANES-1:0][15:0] in_v,
-  input  logic [LANES-1:0][31:0] in_depth,
+  input  logic [LANES-1:0][31:0] in_key,
   input  logic [META_W-1:0]      in_meta,
   output logic                   out_valid,
   output logic [LANES-1:0][11:0] out_x_int,
   output logic [LANES-1:0][7:0]  out_x_frac,
+  output logic [LANES-1:0]       out_x_edge,
   output logic [LANES-1:0][11:0] out_y_int,
   output logic [LANES-1:0][7:0]  out_y_frac,
-  output logic [LANES-1:0][2:0]  out_size_log,
+  output logic [LANES-1:0]       out_y_edge,
   output logic [LANES-1:0][7:0]  out_origin_x,
   output logic [LANES-1:0][7:0]  out_origin_y,
   output logic [LANES-1:0][2:0]  out_func,
   output logic [LANES-1:0][31:0] out_reference,
   output logic [META_W-1:0]      out_meta
 );
-
-  function automatic logic [31:0] order_key(input logic [31:0] value);
-    if (value == 32'h8000_0000) begin
-      return 32'h8000_0000;
-    end else if (value[31]) begin
-      return ~value;
-    end else begin
-      return value | 32'h8000_0000;
-    end
-  endfunction
 
   // position in 1/65536 texel, half a texel back from the sample point
   function automatic logic signed [27:0] position(input logic [15:0] coord, input logic [2:0] size_log);
@@ -41,10 +32,20 @@ module ssu_transform #(
     return $signed({1'b0, scaled}) - 28'sd32768;
   endfunction
 
+  // the first tap sits on the last texel of the tile exactly when the top
+  // 5 + size_log bits of the coordinate are all ones, so the clamp needs no size
+  function automatic logic at_edge(input logic [15:0] coord, input logic [2:0] size_log);
+    logic [15:0] mask;
+    mask = ~(16'hFFFF >> (5 + size_log));
+    return (coord & mask) == mask;
+  endfunction
+
   logic [LANES-1:0][11:0] x_int;
   logic [LANES-1:0][7:0]  x_frac;
+  logic [LANES-1:0]       x_edge;
   logic [LANES-1:0][11:0] y_int;
   logic [LANES-1:0][7:0]  y_frac;
+  logic [LANES-1:0]       y_edge;
   logic [LANES-1:0][31:0] reference;
 
   always_comb begin
@@ -60,12 +61,14 @@ module ssu_transform #(
       y_pos = position(in_v[l], size_log);
       x_int[l] = x_pos[27:16];
       x_frac[l] = x_pos[15:8];
+      x_edge[l] = at_edge(in_u[l], size_log);
       y_int[l] = y_pos[27:16];
       y_frac[l] = y_pos[15:8];
+      y_edge[l] = at_edge(in_v[l], size_log);
 
       // bias in units of 256 key steps, saturating at both ends
       bias = in_desc[l][24:19];
-      biased = $signed({2'b00, order_key(in_depth[l])}) + $signed({{20{bias[5]}}, bias, 8'd0});
+      biased = $signed({2'b00, in_key[l]}) + $signed({{20{bias[5]}}, bias, 8'd0});
       if (biased < 0) begin
         reference[l] = 32'h0000_0000;
       end else if (biased > 34'sh0_FFFF_FFFF) begin
@@ -88,10 +91,11 @@ module ssu_transform #(
     if (advance && in_valid) begin
       out_x_int <= x_int;
       out_x_frac <= x_frac;
+      out_x_edge <= x_edge;
       out_y_int <= y_int;
       out_y_frac <= y_frac;
+      out_y_edge <= y_edge;
       for (int l = 0; l < LANES; l++) begin
-        out_size_log[l] <= in_desc[l][18:16];
         out_origin_x[l] <= in_desc[l][7:0];
         out_origin_y[l] <= in_desc[l][15:8];
         out_func[l] <= in_desc[l][27:25];

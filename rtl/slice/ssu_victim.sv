@@ -8,41 +8,42 @@ module ssu_victim #(
   input  logic             advance,
   input  logic             restart,
   output logic [SLOTS-1:0] victim,
-  output logic [SW-1:0]    victim_slot
+  output logic [SW-1:0]    victim_slot,
+  output logic             victim_free
 );
 
-  logic [SLOTS-1:0] last_victim;
-
-  // lowest set bit, with a log-depth prefix OR
-  function automatic logic [SLOTS-1:0] first_one(input logic [SLOTS-1:0] vector);
-    logic [SLOTS-1:0] below;
-    below = vector;
-    for (int d = 1; d < SLOTS; d = d * 2) begin
-      below = below | (below << d);
-    end
-    return vector & ~(below << 1);
-  endfunction
-
-  // round robin over the slots that are not pinned, starting after the last
-  // victim; the last victim is kept one-hot so that no encoder or adder sits
-  // on the path from the pins back into this register
-  logic [SLOTS-1:0] free;
-  logic [SLOTS-1:0] after_last;
-  logic [SLOTS-1:0] upper;
+  // the candidate is chosen in the cycle before its use, so the round robin stays
+  // off the path into the tags; a candidate pinned since then is not used and
+  // moves on in the same cycle. The register holds the slots above the candidate
+  // rather than the candidate, which the prefix of the choice yields for free.
+  logic [SLOTS-1:0] above;
 
   always_comb begin
-    free = ~pinned;
-    after_last = last_victim;
+    for (int s = 0; s < SLOTS - 1; s++) begin
+      victim[s] = ~above[s] & above[s+1];
+    end
+    victim[SLOTS-1] = ~above[SLOTS-1];
+  end
+
+  assign victim_free = ~|(victim & pinned);
+
+  // first free slot above the candidate, else the first free slot from slot 0
+  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] upper;
+  logic [SLOTS-1:0] upper_prefix;
+  logic [SLOTS-1:0] free_prefix;
+  logic [SLOTS-1:0] next_above;
+
+  always_comb begin
+    free = ~pinned & ~victim;
+    upper = free & above;
+    upper_prefix = upper;
+    free_prefix = free;
     for (int d = 1; d < SLOTS; d = d * 2) begin
-      after_last = after_last | (after_last << d);
+      upper_prefix = upper_prefix | (upper_prefix << d);
+      free_prefix = free_prefix | (free_prefix << d);
     end
-    after_last = after_last << 1;
-    upper = free & after_last;
-    if (|upper) begin
-      victim = first_one(upper);
-    end else begin
-      victim = first_one(free);
-    end
+    next_above = upper_prefix[SLOTS-1] ? upper_prefix << 1 : free_prefix << 1;
   end
 
   always_comb begin
@@ -56,11 +57,11 @@ module ssu_victim #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_victim <= '0;
+      above <= {{(SLOTS - 1){1'b1}}, 1'b0};
     end else if (restart) begin
-      last_victim <= '0;
-    end else if (advance) begin
-      last_victim <= victim;
+      above <= {{(SLOTS - 1){1'b1}}, 1'b0};
+    end else if ((advance || !victim_free) && free_prefix[SLOTS-1]) begin
+      above <= next_above;
     end
   end
 
