@@ -46,6 +46,7 @@
    "tb/models/fakeram7_64x28.sv",
    "tb/models/ICGx1_ASAP7_75t_R.sv",
    "tb/slice/ssu_slice_ref_pkg.sv",
+   "tb/slice/ssu_slice_stimulus_pkg.sv",
    "tb/slice/ssu_slice_tb.sv"
   ],
   "inc": [],
@@ -62,7 +63,7 @@
    "+test=config",
    "+test=depth",
    "+test=reset",
-   "+test=mbist +sram_fault=u_lookup.u_bank_array.g_bank[5]",
+   "+test=mbist +sram_fault=u_lookup.u_bank_array.g_bank[5] +fault_flag=5",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]
