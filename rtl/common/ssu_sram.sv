@@ -85,7 +85,14 @@ module ssu_sram #(
     end
   end
 
-  assign check_mismatch = macro_rdata != {WIDTH{check_expect}};
+  // the expected word is a solid background, so the expected bit selects
+  // between two reductions of the read word instead of driving a per-bit compare
+  logic read_all_ones;
+  logic read_any_one;
+
+  assign read_all_ones = &macro_rdata;
+  assign read_any_one = |macro_rdata;
+  assign check_mismatch = check_expect ? !read_all_ones : read_any_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

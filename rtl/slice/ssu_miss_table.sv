@@ -117,10 +117,23 @@ module ssu_miss_table #(
     end
   end
 
+  // the banks hold each texel as its ordered key, so the depth compare needs
+  // no sign handling; beat and data load in every cycle and are used only
+  // with write_valid
+  function automatic logic [31:0] order_key(input logic [31:0] value);
+    if (value == 32'h8000_0000) begin
+      return 32'h8000_0000;
+    end else if (value[31]) begin
+      return ~value;
+    end else begin
+      return value | 32'h8000_0000;
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (|fill_hit) begin
-      write_beat <= fill_beat;
-      write_data <= fill_data;
+    write_beat <= fill_beat;
+    for (int i = 0; i < 4; i++) begin
+      write_data[32*i +: 32] <= order_key(fill_data[32*i +: 32]);
     end
     write_slot <= '0;
     for (int e = 0; e < ENTRIES; e++) begin

@@ -52,7 +52,21 @@ module ssu_req_queue #(
   // with the queue empty the input register feeds the pipeline directly; the
   // select is its own register because it steers the descriptor read address
   assign head_valid = occupied || in_valid;
-  assign head_data = occupied ? entry[read_ptr] : in_data;
+
+  // the head select drives every payload bit, so each part of the payload gets
+  // its own copy of the read pointer and of the occupied flag
+  localparam int PARTS = 4;
+  localparam int PART_W = (WIDTH + PARTS - 1) / PARTS;
+
+  logic [PW-1:0] read_ptr_copy [PARTS];
+  logic          occupied_copy [PARTS];
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      head_data[i] = occupied_copy[i / PART_W] ? entry[read_ptr_copy[i / PART_W]][i] : in_data[i];
+    end
+  end
+
   assign queue_pop = head_pop && occupied;
   assign push = in_valid && !(head_pop && !occupied);
   assign count_next = count + CW'(push) - CW'(queue_pop);
@@ -76,7 +90,23 @@ module ssu_req_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (!rst_n) begin
+        read_ptr_copy[p] <= '0;
+        occupied_copy[p] <= 1'b0;
+      end else begin
+        if (queue_pop) begin
+          read_ptr_copy[p] <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        end
+        occupied_copy[p] <= count_next != '0;
+      end
+    end
+  end
+
+  // an arrival that bypasses the empty queue also writes the free entry under
+  // the write pointer, which keeps the pop decision off the entry enables
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
       entry[write_ptr] <= in_data;
     end
   end

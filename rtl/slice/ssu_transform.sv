@@ -54,7 +54,13 @@ module ssu_transform #(
       logic signed [27:0] y_pos;
       logic [2:0]         size_log;
       logic [5:0]         bias;
-      logic signed [33:0] biased;
+      logic [6:0]         middle;
+      logic [17:0]        upper;
+      logic [17:0]        upper_up;
+      logic [17:0]        upper_down;
+      logic [17:0]        upper_biased;
+      logic               saturate_high;
+      logic               saturate_low;
 
       size_log = in_desc[l][18:16];
       x_pos = position(in_u[l], size_log);
@@ -67,14 +73,29 @@ module ssu_transform #(
       y_edge[l] = at_edge(in_v[l], size_log);
 
       // bias in units of 256 key steps, saturating at both ends
+      // The sign-extended bias only reaches bit 13, so the low bits are added
+      // on their own and their carry picks the upper key bits, once more or
+      // once less, which are formed beside the add.
       bias = in_desc[l][24:19];
-      biased = $signed({2'b00, in_key[l]}) + $signed({{20{bias[5]}}, bias, 8'd0});
-      if (biased < 0) begin
-        reference[l] = 32'h0000_0000;
-      end else if (biased > 34'sh0_FFFF_FFFF) begin
-        reference[l] = 32'hFFFF_FFFF;
+      middle = {1'b0, in_key[l][13:8]} + {1'b0, bias};
+      upper = in_key[l][31:14];
+      upper_up = upper + 18'd1;
+      upper_down = upper - 18'd1;
+      if (!bias[5]) begin
+        saturate_high = middle[6] && upper == '1;
+        saturate_low = 1'b0;
+        upper_biased = middle[6] ? upper_up : upper;
       end else begin
-        reference[l] = biased[31:0];
+        saturate_high = 1'b0;
+        saturate_low = !middle[6] && upper == '0;
+        upper_biased = middle[6] ? upper : upper_down;
+      end
+      if (saturate_high) begin
+        reference[l] = 32'hFFFF_FFFF;
+      end else if (saturate_low) begin
+        reference[l] = 32'h0000_0000;
+      end else begin
+        reference[l] = {upper_biased, middle[5:0], in_key[l][7:0]};
       end
     end
   end
