@@ -140,23 +140,282 @@ module gatun_ssu (
   logic              cache_invalidate_busy;
   logic [39:8]       atlas_base;
   logic              axi_error;
-  logic [3:0]        slice_idle;
+  logic              slice_idle;
   logic              invalidate_busy;
   logic              mbist_running;
   logic              mbist_invalidate;
   logic              mbist_descriptors_lost;
   logic [4:0]        controller_start;
   logic [4:0]        controller_done;
+  logic [4:0]        fail_clear;
+  logic [4:0]        fail_capture;
   logic              start_request;
   logic [4:0]        start_mask;
   logic              start_ack;
   logic              status_toggle;
+  logic [5:0]        sequence_status;
   logic [94:0]       status_word;
+
+  // Every control or bus that runs between the south band, the slices and the
+  // north band passes one register in each region on its way, so no path
+  // crosses more than about two slice heights. Relays that serve the whole
+  // column stand near slice 1, halfway between the bands.
+
+  // configuration command, a chain up the east strip from slice 3 to slice 0
+  logic [3:0]        link_valid;
+  logic [3:0]        link_invalidate;
+  logic [3:0]        link_write;
+  logic [3:0][5:0]   link_addr;
+  logic [3:0][27:0]  link_wdata;
+
+  for (genvar k = 0; k < 3; k++) begin : g_link
+    always_ff @(posedge clk) begin
+      if (!reset_slice_q[k]) begin
+        link_valid[k] <= 1'b0;
+        link_invalidate[k] <= 1'b0;
+      end else begin
+        link_valid[k] <= link_valid[k + 1];
+        link_invalidate[k] <= link_invalidate[k + 1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (link_valid[k + 1]) begin
+        link_write[k] <= link_write[k + 1];
+        link_addr[k] <= link_addr[k + 1];
+        link_wdata[k] <= link_wdata[k + 1];
+      end
+    end
+  end
+
+  // Slice k waits k more cycles, so every slice sees a command in the same
+  // cycle. The data of a link is already held then, because commands are
+  // always more than four cycles apart.
+  logic [3:1][2:0]   lag_valid;
+  logic [3:1][2:0]   lag_invalidate;
+
+  for (genvar k = 1; k < 4; k++) begin : g_lag
+    always_ff @(posedge clk) begin
+      if (!reset_slice_q[k]) begin
+        lag_valid[k][k-1:0] <= '0;
+        lag_invalidate[k][k-1:0] <= '0;
+      end else begin
+        lag_valid[k][0] <= link_valid[k] & link_write[k];
+        lag_invalidate[k][0] <= link_invalidate[k];
+        for (int j = 1; j < k; j++) begin
+          lag_valid[k][j] <= lag_valid[k][j - 1];
+          lag_invalidate[k][j] <= lag_invalidate[k][j - 1];
+        end
+      end
+    end
+  end
+
+  assign cfg_valid = {lag_valid[3][2], lag_valid[2][1], lag_valid[1][0], link_valid[0]};
+  assign cfg_invalidate = {lag_invalidate[3][2], lag_invalidate[2][1], lag_invalidate[1][0], link_invalidate[0]};
+  assign cfg_write = link_write;
+  assign cfg_addr = link_addr;
+  assign cfg_wdata = link_wdata;
+
+  // configuration returns; busy and idle merge on the way down, and the read
+  // data of slice 0 passes one relay near slice 1
+  logic [3:0]        merge_busy;
+  logic [3:0]        merge_idle;
+  logic              read_relay_valid;
+  logic [27:0]       read_relay_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_slice_q[0]) begin
+      merge_busy[0] <= 1'b0;
+      merge_idle[0] <= 1'b0;
+    end else begin
+      merge_busy[0] <= cfg_busy[0];
+      merge_idle[0] <= cfg_idle[0];
+    end
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_merge
+    always_ff @(posedge clk) begin
+      if (!reset_slice_q[k]) begin
+        merge_busy[k] <= 1'b0;
+        merge_idle[k] <= 1'b0;
+      end else begin
+        merge_busy[k] <= cfg_busy[k] | merge_busy[k - 1];
+        merge_idle[k] <= cfg_idle[k] & merge_idle[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_slice_q[1]) begin
+      read_relay_valid <= 1'b0;
+    end else begin
+      read_relay_valid <= cfg_rvalid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_rvalid[0]) begin
+      read_relay_data <= cfg_rdata[0];
+    end
+  end
+
+  // request hold, south band to the west edge register of every port
+  logic              hold_relay;
+  logic [3:0]        hold_port;
+
+  always_ff @(posedge clk) begin
+    if (!reset_slice_q[1]) begin
+      hold_relay <= 1'b0;
+    end else begin
+      hold_relay <= request_hold;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!reset_slice_q[k]) begin
+        hold_port[k] <= 1'b0;
+      end else begin
+        hold_port[k] <= hold_relay;
+      end
+    end
+  end
+
+  // controls between the south band and the shared cache, one relay near
+  // slice 1 and one register in the north band
+  logic              cache_hold_relay;
+  logic              cache_hold_north;
+  logic              cache_invalidate_relay;
+  logic              cache_invalidate_north;
+  logic              cache_busy_north;
+  logic              cache_busy_relay;
+  logic              cache_idle_north;
+  logic              cache_idle_relay;
+  logic              axi_error_north;
+  logic              axi_error_relay;
+  logic [39:8]       atlas_base_relay;
+  logic [39:8]       atlas_base_north;
+
+  always_ff @(posedge clk) begin
+    if (!reset_slice_q[1]) begin
+      cache_hold_relay <= 1'b0;
+      cache_invalidate_relay <= 1'b0;
+      cache_busy_relay <= 1'b0;
+      cache_idle_relay <= 1'b0;
+      axi_error_relay <= 1'b0;
+    end else begin
+      cache_hold_relay <= cache_hold;
+      cache_invalidate_relay <= cache_invalidate;
+      cache_busy_relay <= cache_busy_north;
+      cache_idle_relay <= cache_idle_north;
+      axi_error_relay <= axi_error_north;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_north_q) begin
+      cache_hold_north <= 1'b0;
+      cache_invalidate_north <= 1'b0;
+      cache_busy_north <= 1'b0;
+      cache_idle_north <= 1'b0;
+    end else begin
+      cache_hold_north <= cache_hold_relay;
+      cache_invalidate_north <= cache_invalidate_relay;
+      cache_busy_north <= cache_invalidate_busy;
+      cache_idle_north <= cache_idle;
+    end
+  end
+
+  // the base is static while misses are outstanding, so it needs no reset here
+  always_ff @(posedge clk) begin
+    atlas_base_relay <= atlas_base;
+    atlas_base_north <= atlas_base_relay;
+  end
+
+  // memory test commands out to the controllers and done flags back, a relay
+  // and a register in the region of each controller
+  logic [4:0]        start_relay;
+  logic [4:0]        start_region;
+  logic [4:0]        clear_relay;
+  logic [4:0]        clear_region;
+  logic [4:0]        capture_relay;
+  logic [4:0]        capture_region;
+  logic [4:0]        done_relay;
+  logic [4:0]        done_south;
+  logic [4:0]        region_reset_n;
+
+  assign region_reset_n = {reset_north_q, reset_slice_q};
+
+  always_ff @(posedge clk) begin
+    if (!reset_slice_q[1]) begin
+      start_relay <= 5'd0;
+      clear_relay <= 5'd0;
+      capture_relay <= 5'd0;
+      done_relay <= 5'd0;
+    end else begin
+      start_relay <= controller_start;
+      clear_relay <= fail_clear;
+      capture_relay <= fail_capture;
+      done_relay <= controller_done;
+    end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_region
+    always_ff @(posedge clk) begin
+      if (!region_reset_n[k]) begin
+        start_region[k] <= 1'b0;
+        clear_region[k] <= 1'b0;
+        capture_region[k] <= 1'b0;
+      end else begin
+        start_region[k] <= start_relay[k];
+        clear_region[k] <= clear_relay[k];
+        capture_region[k] <= capture_relay[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_south_q) begin
+      done_south <= 5'd0;
+    end else begin
+      done_south <= done_relay;
+    end
+  end
+
+  // fail flags, kept in the region of their memories; the test clock reads
+  // them only after the status toggle, so they need not reach the south band
+  // in one cycle
+  logic [3:0][19:0]  slice_fail_flags;
+  logic [8:0]        cache_fail_flags;
+
+  for (genvar k = 0; k < 4; k++) begin : g_fail
+    always_ff @(posedge clk) begin
+      if (!reset_slice_q[k]) begin
+        slice_fail_flags[k] <= '0;
+      end else if (clear_region[k]) begin
+        slice_fail_flags[k] <= '0;
+      end else if (capture_region[k]) begin
+        slice_fail_flags[k] <= slice_fail[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_north_q) begin
+      cache_fail_flags <= '0;
+    end else if (clear_region[4]) begin
+      cache_fail_flags <= '0;
+    end else if (capture_region[4]) begin
+      cache_fail_flags <= cache_fail;
+    end
+  end
+
+  assign status_word = {cache_fail_flags, slice_fail_flags, sequence_status};
 
   ssu_reqdist u_reqdist (
     .clk(clk),
     .rst_n(reset_slice_q),
-    .hold(request_hold),
+    .hold(hold_port),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_u(req_u),
@@ -191,12 +450,12 @@ module gatun_ssu (
     .rst_n(reset_north_q),
     .slice_rst_n(reset_slice_q),
     .scan_mode(scan_mode),
-    .hold(cache_hold),
-    .invalidate(cache_invalidate),
+    .hold(cache_hold_north),
+    .invalidate(cache_invalidate_north),
     .invalidate_busy(cache_invalidate_busy),
     .idle(cache_idle),
-    .atlas_base(atlas_base),
-    .axi_error(axi_error),
+    .atlas_base(atlas_base_north),
+    .axi_error(axi_error_north),
     .miss_valid(miss_valid),
     .miss_ready(miss_ready),
     .miss_line(miss_line),
@@ -245,20 +504,20 @@ module gatun_ssu (
     .prdata(apb_prdata),
     .pready(apb_pready),
     .pslverr(apb_pslverr),
-    .cfg_valid(cfg_valid),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rvalid(cfg_rvalid[0]),
-    .cfg_rdata(cfg_rdata[0]),
-    .cfg_invalidate(cfg_invalidate),
-    .cfg_busy(cfg_busy),
-    .cfg_idle(cfg_idle),
+    .cfg_valid(link_valid[3]),
+    .cfg_write(link_write[3]),
+    .cfg_addr(link_addr[3]),
+    .cfg_wdata(link_wdata[3]),
+    .cfg_rvalid(read_relay_valid),
+    .cfg_rdata(read_relay_data),
+    .cfg_invalidate(link_invalidate[3]),
+    .cfg_busy(merge_busy[3]),
+    .cfg_idle(merge_idle[3]),
     .slice_idle(slice_idle),
     .atlas_base(atlas_base),
     .cache_invalidate(cache_invalidate),
-    .cache_invalidate_busy(cache_invalidate_busy),
-    .axi_error(axi_error),
+    .cache_invalidate_busy(cache_busy_relay),
+    .axi_error(axi_error_relay),
     .mbist_active(request_hold),
     .mbist_running(mbist_running),
     .mbist_invalidate(mbist_invalidate),
@@ -286,9 +545,9 @@ module gatun_ssu (
     .start_mask(start_mask),
     .start_ack(start_ack),
     .status_toggle(status_toggle),
-    .status_word(status_word),
+    .status_word(sequence_status),
     .slice_idle(slice_idle),
-    .cache_idle(cache_idle),
+    .cache_idle(cache_idle_relay),
     .invalidate_busy(invalidate_busy),
     .request_hold(request_hold),
     .cache_hold(cache_hold),
@@ -296,16 +555,16 @@ module gatun_ssu (
     .invalidate(mbist_invalidate),
     .descriptors_lost(mbist_descriptors_lost),
     .controller_start(controller_start),
-    .controller_done(controller_done),
-    .slice_fail(slice_fail),
-    .cache_fail(cache_fail)
+    .controller_done(done_south),
+    .fail_clear(fail_clear),
+    .fail_capture(fail_capture)
   );
 
   // memory test controllers, 0 to 3 beside their slices and 4 beside the cache memories
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist0 (
     .clk(clk),
     .rst_n(reset_slice_q[0]),
-    .start(controller_start[0]),
+    .start(start_region[0]),
     .done(controller_done[0]),
     .bist_en(bist_en[0]),
     .bist_ce(bist_ce[0]),
@@ -319,7 +578,7 @@ module gatun_ssu (
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist1 (
     .clk(clk),
     .rst_n(reset_slice_q[1]),
-    .start(controller_start[1]),
+    .start(start_region[1]),
     .done(controller_done[1]),
     .bist_en(bist_en[1]),
     .bist_ce(bist_ce[1]),
@@ -333,7 +592,7 @@ module gatun_ssu (
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist2 (
     .clk(clk),
     .rst_n(reset_slice_q[2]),
-    .start(controller_start[2]),
+    .start(start_region[2]),
     .done(controller_done[2]),
     .bist_en(bist_en[2]),
     .bist_ce(bist_ce[2]),
@@ -347,7 +606,7 @@ module gatun_ssu (
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist3 (
     .clk(clk),
     .rst_n(reset_slice_q[3]),
-    .start(controller_start[3]),
+    .start(start_region[3]),
     .done(controller_done[3]),
     .bist_en(bist_en[3]),
     .bist_ce(bist_ce[3]),
@@ -361,7 +620,7 @@ module gatun_ssu (
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist4 (
     .clk(clk),
     .rst_n(reset_north_q),
-    .start(controller_start[4]),
+    .start(start_region[4]),
     .done(controller_done[4]),
     .bist_en(bist_en[4]),
     .bist_ce(bist_ce[4]),

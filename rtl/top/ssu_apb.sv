@@ -15,16 +15,16 @@ module ssu_apb (
   output logic             pslverr,
 
   // slices
-  output logic [3:0]       cfg_valid,
-  output logic [3:0]       cfg_write,
-  output logic [3:0][5:0]  cfg_addr,
-  output logic [3:0][27:0] cfg_wdata,
+  output logic             cfg_valid,
+  output logic             cfg_write,
+  output logic [5:0]       cfg_addr,
+  output logic [27:0]      cfg_wdata,
   input  logic             cfg_rvalid,
   input  logic [27:0]      cfg_rdata,
-  output logic [3:0]       cfg_invalidate,
-  input  logic [3:0]       cfg_busy,
-  input  logic [3:0]       cfg_idle,
-  output logic [3:0]       slice_idle,
+  output logic             cfg_invalidate,
+  input  logic             cfg_busy,
+  input  logic             cfg_idle,
+  output logic             slice_idle,
 
   // shared cache and memory test
   output logic [39:8]      atlas_base,

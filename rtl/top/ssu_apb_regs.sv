@@ -14,16 +14,16 @@ module ssu_apb_regs (
   output logic             response_error,
 
   // configuration ports of the slices
-  output logic [3:0]       cfg_valid,
-  output logic [3:0]       cfg_write,
-  output logic [3:0][5:0]  cfg_addr,
-  output logic [3:0][27:0] cfg_wdata,
+  output logic             cfg_valid,
+  output logic             cfg_write,
+  output logic [5:0]       cfg_addr,
+  output logic [27:0]      cfg_wdata,
   input  logic             cfg_rvalid,
   input  logic [27:0]      cfg_rdata,
-  output logic [3:0]       cfg_invalidate,
-  input  logic [3:0]       cfg_busy,
-  input  logic [3:0]       cfg_idle,
-  output logic [3:0]       slice_idle,
+  output logic             cfg_invalidate,
+  input  logic             cfg_busy,
+  input  logic             cfg_idle,
+  output logic             slice_idle,
 
   // shared cache and memory test
   output logic [39:8]      atlas_base,
@@ -134,16 +134,16 @@ module ssu_apb_regs (
 
   assign status_value = {28'd0, axi_error_flag, mbist_running, descriptors_lost, invalidate_busy};
 
-  // configuration inputs, registered at the top side
+  // returns from the slices, already merged over the column
   logic        read_valid_q;
   logic [27:0] read_data_q;
-  logic [3:0]  busy_q;
+  logic        busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
-      busy_q <= 4'd0;
-      slice_idle <= 4'd0;
+      busy_q <= 1'b0;
+      slice_idle <= 1'b0;
     end else begin
       read_valid_q <= cfg_rvalid;
       busy_q <= cfg_busy;
@@ -254,27 +254,27 @@ module ssu_apb_regs (
 
   assign invalidate_request = (write_strobe & is_ctrl & access_data[0]) | mbist_invalidate;
 
-  // configuration commands, one register per slice
+  // configuration command, head of the chain along the slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_valid <= 4'd0;
+      cfg_valid <= 1'b0;
     end else begin
-      cfg_valid <= command_write ? {4{command_valid}} : {3'd0, command_valid};
+      cfg_valid <= command_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (command_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        cfg_write[k] <= command_write;
-        cfg_addr[k] <= access_address[7:2];
-        cfg_wdata[k] <= access_data[27:0];
-      end
+      cfg_write <= command_write;
+      cfg_addr <= access_address[7:2];
+      cfg_wdata <= access_data[27:0];
     end
   end
 
   // invalidate of both cache levels; a request during one is kept and issued
-  // after it, because a slice takes a new invalidate only when idle
+  // after it, because a slice takes a new invalidate only when idle. The settle
+  // time covers the command chain to the slices and the busy chain back, so a
+  // busy flag that has not yet arrived is never read as done.
   logic       invalidate_pending;
   logic       invalidate_active;
   logic [3:0] settle_count;
@@ -284,10 +284,10 @@ module ssu_apb_regs (
       invalidate_pending <= 1'b0;
       invalidate_active <= 1'b0;
       settle_count <= 4'd0;
-      cfg_invalidate <= 4'd0;
+      cfg_invalidate <= 1'b0;
       cache_invalidate <= 1'b0;
     end else begin
-      cfg_invalidate <= 4'd0;
+      cfg_invalidate <= 1'b0;
       cache_invalidate <= 1'b0;
       if (invalidate_request) begin
         invalidate_pending <= 1'b1;
@@ -295,13 +295,13 @@ module ssu_apb_regs (
       if (!invalidate_active && (invalidate_pending || invalidate_request)) begin
         invalidate_pending <= 1'b0;
         invalidate_active <= 1'b1;
-        settle_count <= 4'd7;
-        cfg_invalidate <= 4'hF;
+        settle_count <= 4'd11;
+        cfg_invalidate <= 1'b1;
         cache_invalidate <= 1'b1;
       end else if (invalidate_active) begin
         if (settle_count != 4'd0) begin
           settle_count <= settle_count - 4'd1;
-        end else if (busy_q == 4'd0 && !cache_invalidate_busy) begin
+        end else if (!busy_q && !cache_invalidate_busy) begin
           invalidate_active <= 1'b0;
         end
       end

@@ -7,10 +7,10 @@ module ssu_mbist_seq (
   input  logic [4:0]       start_mask,
   output logic             start_ack,
   output logic             status_toggle,
-  output logic [94:0]      status_word,
+  output logic [5:0]       status_word,
 
   // drain
-  input  logic [3:0]       slice_idle,
+  input  logic             slice_idle,
   input  logic             cache_idle,
   input  logic             invalidate_busy,
   output logic             request_hold,
@@ -22,8 +22,8 @@ module ssu_mbist_seq (
   // controllers
   output logic [4:0]       controller_start,
   input  logic [4:0]       controller_done,
-  input  logic [3:0][19:0] slice_fail,
-  input  logic [8:0]       cache_fail
+  output logic [4:0]       fail_clear,
+  output logic [4:0]       fail_capture
 );
 
   typedef enum logic [2:0] {
@@ -65,16 +65,9 @@ module ssu_mbist_seq (
 
   assign start_edge = (armed_count == 2'd3) & request_sync & ~request_seen;
 
-  // fail flags from the slices, registered at the top side
-  logic [3:0][19:0] slice_fail_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_fail_q <= '0;
-    end else begin
-      slice_fail_q <= slice_fail;
-    end
-  end
+  // the start is published once the clear has passed the two relay registers
+  // to the fail flags of the farthest region
+  localparam logic [3:0] PUBLISH_COUNT = 4'd12;
 
   // sequence
   phase_t     phase;
@@ -83,7 +76,6 @@ module ssu_mbist_seq (
   logic [3:0] wait_count;
   logic       busy;
   logic [4:0] done_flags;
-  logic [88:0] fail_flags;
   logic       publish;
 
   always_ff @(posedge clk) begin
@@ -94,13 +86,16 @@ module ssu_mbist_seq (
       wait_count <= 4'd0;
       busy <= 1'b0;
       done_flags <= 5'd0;
-      fail_flags <= '0;
+      fail_clear <= 5'd0;
+      fail_capture <= 5'd0;
       controller_start <= 5'd0;
       invalidate <= 1'b0;
       descriptors_lost <= 1'b0;
       publish <= 1'b1;
     end else begin
       controller_start <= 5'd0;
+      fail_clear <= 5'd0;
+      fail_capture <= 5'd0;
       invalidate <= 1'b0;
       descriptors_lost <= 1'b0;
       publish <= 1'b0;
@@ -112,25 +107,20 @@ module ssu_mbist_seq (
             wait_count <= 4'd15;
             busy <= 1'b1;
             done_flags <= 5'd0;
-            for (int k = 0; k < 4; k++) begin
-              if (start_mask[k]) begin
-                fail_flags[20*k +: 20] <= '0;
-              end
-            end
-            if (start_mask[4]) begin
-              fail_flags[88:80] <= '0;
-            end
-            publish <= 1'b1;
+            fail_clear <= start_mask;
           end
         end
         SETTLE: begin
           wait_count <= wait_count - 4'd1;
+          if (wait_count == PUBLISH_COUNT) begin
+            publish <= 1'b1;
+          end
           if (wait_count == 4'd0) begin
             phase <= DRAIN;
           end
         end
         DRAIN: begin
-          if ((&slice_idle) && cache_idle && !invalidate_busy) begin
+          if (slice_idle && cache_idle && !invalidate_busy) begin
             phase <= RUN;
             controller_start <= mask;
             pending <= mask;
@@ -143,14 +133,7 @@ module ssu_mbist_seq (
             invalidate <= 1'b1;
             descriptors_lost <= 1'b1;
             wait_count <= 4'd7;
-            for (int k = 0; k < 4; k++) begin
-              if (mask[k]) begin
-                fail_flags[20*k +: 20] <= slice_fail_q[k];
-              end
-            end
-            if (mask[4]) begin
-              fail_flags[88:80] <= cache_fail;
-            end
+            fail_capture <= mask;
           end
         end
         RESTORE: begin
@@ -174,7 +157,8 @@ module ssu_mbist_seq (
   assign cache_hold = phase == RUN;
   assign running = busy;
 
-  // status toward the test clock changes only here, one cycle before its toggle
+  // status toward the test clock changes only here and in the fail flag
+  // registers of each region, at least one cycle before its toggle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_toggle <= 1'b0;
@@ -183,6 +167,6 @@ module ssu_mbist_seq (
     end
   end
 
-  assign status_word = {fail_flags, done_flags, busy};
+  assign status_word = {done_flags, busy};
 
 endmodule

@@ -1,7 +1,7 @@
 module ssu_reqdist (
   input  logic          clk,
   input  logic [3:0]    rst_n,
-  input  logic          hold,
+  input  logic [3:0]    hold,
   input  logic [3:0]    req_valid,
   output logic [3:0]    req_ready,
   input  logic [255:0]  req_u,
@@ -27,7 +27,7 @@ module ssu_reqdist (
     ssu_req_port #(.WIDTH(288)) u_port (
       .clk(clk),
       .rst_n(rst_n[k]),
-      .hold(hold),
+      .hold(hold[k]),
       .port_valid(req_valid[k]),
       .port_ready(req_ready[k]),
       .port_data(port_data),

@@ -72,9 +72,9 @@ module ssu_scache (
   logic [7:0]           read_set;
   logic [7:0][255:0]    read_data;
 
-  // miss queues
+  // miss queues; slices 2 and 3 are far enough south to need a relay pair
   for (genvar k = 0; k < 4; k++) begin : g_queue
-    ssu_scache_missq u_missq (
+    ssu_scache_missq #(.DEPTH(8), .LAG(k >= 2 ? 1 : 0)) u_missq (
       .clk(clk),
       .rst_n(slice_rst_n[k]),
       .hold(hold),

@@ -1,5 +1,6 @@
 module ssu_scache_missq #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int LAG = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,18 +24,53 @@ module ssu_scache_missq #(
   logic [CW-1:0] count_next;
   logic [CW-1:0] held;
 
+  // relay registers for a slice far down the column, one in each direction
+  logic        arrive_valid;
+  logic [17:0] arrive_line;
+  logic        permit;
+
+  if (LAG == 0) begin : g_near
+    assign arrive_valid = miss_valid;
+    assign arrive_line = miss_line;
+    assign miss_ready = permit;
+  end else begin : g_far
+    logic        relay_valid;
+    logic [17:0] relay_line;
+    logic        relay_ready;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        relay_valid <= 1'b0;
+        relay_ready <= 1'b0;
+      end else begin
+        relay_valid <= miss_valid;
+        relay_ready <= permit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (miss_valid) begin
+        relay_line <= miss_line;
+      end
+    end
+
+    assign arrive_valid = relay_valid;
+    assign arrive_line = relay_line;
+    assign miss_ready = relay_ready;
+  end
+
   // crossing register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crossing_valid <= 1'b0;
     end else begin
-      crossing_valid <= miss_valid;
+      crossing_valid <= arrive_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (miss_valid) begin
-      crossing_line <= miss_line;
+    if (arrive_valid) begin
+      crossing_line <= arrive_line;
     end
   end
 
@@ -59,24 +95,27 @@ module ssu_scache_missq #(
   end
 
   // the permit stays up only while the queue has room for three more transfers
-  // beyond everything held; a pop in this cycle is not credited, which keeps
-  // the arbiter out of the permit path
-  assign held = count + CW'(crossing_valid) + CW'(miss_valid);
+  // beyond everything held, and for two more for each relay pair, which
+  // lengthens the loop by one cycle each way; a pop in this cycle is not
+  // credited, which keeps the arbiter out of the permit path
+  localparam int ROOM = DEPTH - 3 - 2 * LAG;
+
+  assign held = count + CW'(crossing_valid) + CW'(arrive_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      miss_ready <= 1'b0;
+      permit <= 1'b0;
       head_new <= 1'b0;
     end else begin
       count <= count_next;
       head_new <= pop | (crossing_valid & (count == CW'(pop)));
-      miss_ready <= ~hold & (held <= CW'(DEPTH - 3));
+      permit <= ~hold & (held <= CW'(ROOM));
     end
   end
 
   assign head_valid = count != '0;
   assign head_line = entry[0];
-  assign empty = (count == '0) & ~crossing_valid;
+  assign empty = (count == '0) & ~crossing_valid & ~((LAG != 0) & arrive_valid);
 
 endmodule

@@ -124,25 +124,61 @@ module ssu_scache_readout (
     end
   end
 
-  // one register at each slice's north edge
+  // chain down the east strip, one register at each slice's north edge. A
+  // stage passes on every half-row for its own slice or one further south, so
+  // slice k sees the fill bus k cycles after slice 0. Bit j of a stage marks a
+  // half-row for slice j, and stage k keeps bits k to 3 only.
+  logic [3:0][3:0] pass;
+
   for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic [3:k]   take;
+    logic [17:0]  take_line;
+    logic [3:0]   take_beat;
+    logic [127:0] take_data;
+
+    if (k == 0) begin : g_head
+      assign take = bus_valid ? bus_mask : 4'd0;
+      assign take_line = bus_line;
+      assign take_beat = bus_beat;
+      assign take_data = bus_data;
+    end else begin : g_link
+      assign take = pass[k - 1][3:k];
+      assign take_line = fill_line[k - 1];
+      assign take_beat = fill_beat[k - 1];
+      assign take_data = fill_data[k - 1];
+    end
+
     always_ff @(posedge clk) begin
       if (!fill_rst_n[k]) begin
-        fill_valid[k] <= 1'b0;
+        pass[k][3:k] <= '0;
       end else begin
-        fill_valid[k] <= bus_valid & bus_mask[k];
+        pass[k][3:k] <= take;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (bus_valid && bus_mask[k]) begin
-        fill_line[k] <= bus_line;
-        fill_beat[k] <= bus_beat;
-        fill_data[k] <= bus_data;
+      if (take != '0) begin
+        fill_line[k] <= take_line;
+        fill_beat[k] <= take_beat;
+        fill_data[k] <= take_data;
       end
+    end
+
+    assign fill_valid[k] = pass[k][k];
+  end
+
+  // the last stage empties four cycles after a half-row leaves the bus
+  // register; a local copy of that keeps the far stages out of the idle flag
+  logic [3:0] chain_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_busy <= 4'd0;
+    end else begin
+      chain_busy <= {chain_busy[2:0], bus_valid};
     end
   end
 
-  assign idle = ~active & ~sram_valid & ~upper_valid & ~bus_valid & (fill_valid == 4'd0);
+  assign idle = ~active & ~sram_valid & ~upper_valid & ~bus_valid & (chain_busy == 4'd0);
 
 endmodule
