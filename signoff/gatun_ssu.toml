@@ -25,10 +25,50 @@ sdc = ["constraints/gatun_ssu_mbist.sdc"]
 name = "jtag"
 sdc = ["constraints/gatun_ssu_jtag.sdc"]
 
+# scan pins at functional rate, 40% of the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist", "jtag"]
+input_ns = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+# clocks and resets, driver only
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift", "capture", "mbist", "jtag"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func", "shift", "capture", "mbist", "jtag"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tck"
+modes = ["func", "shift", "capture", "mbist", "jtag"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist", "jtag"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "mbist", "jtag"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "trst_n"
+modes = ["func", "mbist", "jtag"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[macro]]
 name = "ssu_slice"
 lef = "build/flow/ssu_slice/views/ssu_slice.lef"
-lib = { slow = "build/flow/ssu_slice/views/ssu_slice_slow.lib", fast = "build/flow/ssu_slice/views/ssu_slice_fast.lib" }
+lib = { slow = "build/flow/ssu_slice/views/ssu_slice_slow.lib", typical = "build/flow/ssu_slice/views/ssu_slice_typical.lib", fast = "build/flow/ssu_slice/views/ssu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"

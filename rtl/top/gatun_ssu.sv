@@ -635,7 +635,7 @@ module gatun_ssu (
   assign scan_out = '0;
 
   // slices
-  ssu_slice #(.LANES(4)) u_slice0 (
+  ssu_slice u_slice0 (
     .clk(clk),
     .rst_n(reset_slice_q[0]),
     .req_valid(slice_req_valid[0]),
@@ -679,7 +679,7 @@ module gatun_ssu (
     .scan_out()
   );
 
-  ssu_slice #(.LANES(4)) u_slice1 (
+  ssu_slice u_slice1 (
     .clk(clk),
     .rst_n(reset_slice_q[1]),
     .req_valid(slice_req_valid[1]),
@@ -723,7 +723,7 @@ module gatun_ssu (
     .scan_out()
   );
 
-  ssu_slice #(.LANES(4)) u_slice2 (
+  ssu_slice u_slice2 (
     .clk(clk),
     .rst_n(reset_slice_q[2]),
     .req_valid(slice_req_valid[2]),
@@ -767,7 +767,7 @@ module gatun_ssu (
     .scan_out()
   );
 
-  ssu_slice #(.LANES(4)) u_slice3 (
+  ssu_slice u_slice3 (
     .clk(clk),
     .rst_n(reset_slice_q[3]),
     .req_valid(slice_req_valid[3]),
