@@ -1,0 +1,171 @@
+Memory built-in self-test
+=========================
+
+All 89 SRAMs are tested by March C- at the core clock rate (727 ps). Five controllers on ``clk``
+(``ssu_mbist``) drive the test buses. A sequencer (``ssu_mbist_seq``) drains the traffic, starts
+the controllers, gathers the fail flags and restores the caches afterwards. Every SRAM wrapper
+(``ssu_sram``) holds a collar that applies the bus to its macro, compares the read data and
+keeps a sticky fail flag. The TAP starts the test and reads the results on ``tck``.
+
+Controllers
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Controller
+     - Place
+     - SRAMs
+   * - ``u_mbist0`` to ``u_mbist3``
+     - channel at the south edge of slice 0 to 3
+     - 16 banks (256x32) and 4 descriptor copies (64x28) of that slice
+   * - ``u_mbist4``
+     - north band
+     - 8 data SRAMs (256x256) and the tag SRAM (256x32) of the shared cache
+
+Each controller sweeps addresses 0 to 255, one operation a cycle, and its bus reaches all of its
+SRAMs at once. A 64x28 macro acts only on addresses 0 to 63 and is idle for the rest of each
+element.
+
+.. list-table:: March C- as run
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+     - Cycles
+   * - 0
+     - up
+     - w0
+     - 256
+   * - 1
+     - up
+     - r0, w1
+     - 512
+   * - 2
+     - up
+     - r1, w0
+     - 512
+   * - 3
+     - down
+     - r0, w1
+     - 512
+   * - 4
+     - down
+     - r1, w0
+     - 512
+   * - 5
+     - up
+     - r0
+     - 256
+
+The data bit is written to, and expected in, every bit of the word. A controller takes one cycle
+to clear the fail flags, 2,560 cycles of operations and 8 cycles for its last reads to be
+compared, about 1.9 us. The peak of the schedule is all five controllers at once.
+
+Collar
+------
+
+The collar registers the test bus once, next to its macro, so that a controller may stand one
+register away (the slice's own port registers add one more). While the registered ``bist_en`` is
+high the collar multiplexer takes the macro's ``ce``, ``we``, address and write data from the bus.
+In the cycle after a read with ``bist_cmp`` set, the collar compares ``rd_out`` with the expected
+bit repeated over the word and sets its fail flag on any difference. The flag stays set until
+``bist_clear``, which the controller sends as the test starts.
+
+Fail bit map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fail index
+     - SRAM
+   * - 20k + m, m = 0 to 15
+     - bank m of slice k
+   * - 20k + 16 + l, l = 0 to 3
+     - descriptor copy of lane l of slice k
+   * - 80 + r, r = 0 to 7
+     - shared cache data SRAM r (row r of each line)
+   * - 88
+     - shared cache tag SRAM
+
+The map is for ``LANES`` = 4. Fail index n is bit 6 + n of the ``MBIST_STATUS`` register.
+
+TAP instructions
+----------------
+
+The instruction register has 4 bits and loads ``0001`` in Capture-IR. Test-Logic-Reset selects
+``IDCODE``. Registers shift least significant bit first, and TDO changes on the falling edge of
+``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Register
+     - Length
+     - Capture-DR
+     - Update-DR
+   * - ``0001``
+     - ``IDCODE``
+     - 32
+     - 0x0A55_0001
+     -
+   * - ``1000``
+     - ``MBIST_CTRL``
+     - 5
+     - the last start mask
+     - a nonzero mask starts the controllers of its set bits (bit 4 is the top)
+   * - ``1001``
+     - ``MBIST_STATUS``
+     - 95
+     - bit 0 busy, bits 5:1 done of controllers 4 to 0, bits 94:6 fail flags
+     -
+   * - all others
+     - ``BYPASS``
+     - 1
+     - 0
+     -
+
+A start is taken only when no earlier start is still crossing into ``clk``. The TAP holds the
+request until the ``clk`` side returns it through a synchronizer, which takes a few ``tck``
+cycles. A request that is already present when ``rst_n`` ends is ignored.
+``MBIST_STATUS`` captures a copy of the status held on the ``tck`` side. That copy is reloaded
+whenever the ``clk`` side publishes a change: after reset, when a test starts and when it ends.
+``tck`` must run for the copy to follow.
+
+Start and read
+--------------
+
+#. Hold ``trst_n`` low for at least 5 ns, or clock ``tck`` five times with TMS high.
+#. Shift ``1000`` into the instruction register and pass Update-IR.
+#. Shift the 5-bit mask into the data register, controller 0 first, and pass Update-DR. A mask of
+   ``11111`` tests all 89 SRAMs.
+#. Wait about 2,600 ``clk`` cycles plus the time needed to drain the traffic, then poll the
+   status.
+#. Shift ``1001`` into the instruction register, then capture and shift out the 95-bit status.
+   While bit 0 is 1 the test is still running. When it reads 0, each of bits 5:1 that was in the
+   mask reads 1, and every fail bit of the tested SRAMs reads 0 for a good part.
+
+Sequence in the core
+--------------------
+
+When a start arrives the sequencer clears the fail and done flags of the selected controllers and
+sets busy. From then until the test ends every ``req_ready`` and miss permit stays low. After 16
+cycles the sequencer waits until every slice reports ``cfg_idle``, the shared cache is idle and no
+invalidate is running. Then it
+starts the selected controllers together and waits for all of them. When they finish it copies
+their fail flags, invalidates both cache levels and waits for the invalidate to end. Finally it
+clears busy, sets the done flags and resumes traffic. ``STATUS`` bit 2 (MBIST running) is 1 from
+the start until busy clears.
+
+After a test
+------------
+
+The test overwrites every SRAM, so nothing cached or configured survives it:
+
+* the slice tag arrays and the shared cache tags are invalid;
+* the descriptor copies hold the test's last data and must be written again through ``DESC[n]``,
+  which ``STATUS`` bit 1 (descriptors lost) shows until it is cleared by writing 1;
+* the fail flags keep their values until the next start of their controller.
