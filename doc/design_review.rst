@@ -4,7 +4,8 @@ Gatun-SSU Design Review
 
 The plan was reviewed against the statement of work before design work
 began, and the slice boundary, test and reset rules were reviewed a second
-time. Each finding below has its failing case, its severity, the fix that
+time. Findings R2-5 and R2-6 came later, from the first scan stitch and from
+the protocol models. Each finding below has its failing case, its severity, the fix that
 the specification now carries and the test or run that covers it. Testbench
 runs are named as ``testbench +test=run``.
 
@@ -163,3 +164,30 @@ runs are named as ``testbench +test=run``.
      - Only one of ``clk`` and ``pclk`` is pulsed in each capture cycle, and
        the capture-mode constraints time each clock alone.
      - Capture-mode timing in ``signoff``; the scan description.
+   * - R2-5
+     - high
+     - The first scan stitch held about 11,650 flops a slice and 7,990 at the
+       top. Each of the top's 32 chains holds one slice chain and a 1/32
+       share of the top's flops, so a top chain held
+       (4 x 11,650 + 7,990) / 32 = 1,706 flops, over the limit of 1,500.
+     - Flops held to at most 10,200 a slice and 5,600 at the top (1,450 a
+       chain) without removing function. The request ports' skid buffers are
+       dropped, the cycle-8 register has one spare entry, and the collar's
+       observation register is 8 bits with the test bus registered once per
+       level.
+     - The scan check script (``scripts/scan_check.py``) on each level's
+       placed design and the shift simulation script
+       (``scripts/shift_sim.py``) through every chain.
+   * - R2-6
+     - high
+     - The plan does not forbid choosing a victim in the cycle of a line's
+       first compare. A crossing quad needs lines A and B, with B valid in
+       slot 0. A is compared and misses, then B is compared and hits slot 0,
+       and in that cycle slot 0 is taken as A's victim because the hit is not
+       yet registered. A is filled into slot 0, and the quad reads slot 0 for
+       both lines.
+     - No victim is taken before every line of the held pass has been
+       compared once. The slice compares every line of a tag pass in one
+       cycle on entry to the tag stage and pins its matches.
+     - The tag and bank model run (``make model``), which checks that a bank
+       read finds only filled lines of its own quad.

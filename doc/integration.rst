@@ -66,16 +66,25 @@ for at least its minimum length:
 
 Both clocks named for a reset must run while it is held, because the
 synchronous resets act only on clock edges. Any reset may be given alone and
-at any time. After ``rst_n`` the descriptors must be written again, as
-STATUS.descriptors lost shows. ``presetn`` alone leaves lookups running.
+at any time. The block's ports close at the fifth ``clk`` edge after ``rst_n``
+falls, when the reset has passed the synchronizer and the two levels of the
+block's reset tree. A quad accepted before that is lost with the rest of the
+traffic. After ``rst_n`` the descriptors must be written again, as
+STATUS.descriptors lost shows, and the block sweeps its shared-cache tags for
+256 cycles before it serves a miss. ``presetn`` alone leaves lookups running.
 
 AXI Link Reset
 --------------
 
 ``rst_n`` is also the reset of the AXI link, so the L2 port must be reset
-whenever ``rst_n`` asserts. A read burst outstanding at that moment must
-never be delivered afterwards, because the block reuses the same ARID values
-after reset and would take the old beats as new data.
+whenever ``rst_n`` asserts, and must ignore the read port while ``rst_n`` is
+low. For the first four or five ``clk`` cycles of a reset, and at power-up,
+the block's AXI outputs still hold their earlier or power-up values. A read
+burst outstanding when ``rst_n`` asserts must never be delivered afterwards,
+because the block reuses the same ARID values after reset and would take the
+old beats as new data. A beat that arrives for an ARID with no burst
+outstanding is dropped and sets STATUS.AXI error, so such a fault of the link
+is visible.
 
 Test
 ====
@@ -88,7 +97,9 @@ clock alone. The TAP and its ``tck`` registers are outside scan.
 
 MBIST is started and read through the TAP. A test drains the block first
 and stops requests until it ends, so it may be started with traffic running.
-After a test the descriptors must be written again.
+The fail flags are published at the start and at the end of a test only, so
+the status is read once the busy bit has cleared. After a test the
+descriptors must be written again.
 
 Floorplan and Power
 ===================

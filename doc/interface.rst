@@ -77,13 +77,19 @@ Request and Result Ports
 ------------------------
 
 A quad is transferred on port k in every cycle in which ``req_valid[k]`` and
-``req_ready[k]`` are both high. ``req_ready`` is registered, and it is low
-while ``rst_n`` holds the core in reset, during an invalidate and from the
-start of an MBIST test to its end. A result is transferred in every cycle in
-which ``res_valid[k]`` and ``res_ready[k]`` are both high, and it is held
-unchanged until then. Results of a port leave in the order in which its quads
-were accepted. A hitting quad without bank conflicts or line crossings leaves
-14 cycles after its request was accepted when ``res_ready`` is high.
+``req_ready[k]`` are both high. ``req_ready[k]`` is a register that follows
+slice k's permit one cycle late. It is low from the fifth ``clk`` edge after
+``rst_n`` falls until the slice has left reset, while the slice is busy with
+an invalidate or its queue is full, and from 3 cycles after the start of an
+MBIST test to its end. A quad accepted in the four cycles after ``rst_n``
+falls is lost with the rest of the traffic.
+
+A result is transferred in every cycle in which ``res_valid[k]`` and
+``res_ready[k]`` are both high, and ``res_vis`` and ``res_tag`` are held
+unchanged until then. While ``res_valid[k]`` is low they may change. Results
+of a port leave in the order in which its quads were accepted. A hitting quad
+without bank conflicts or line crossings leaves 14 cycles after its request
+was accepted when ``res_ready`` is high.
 
 AXI Read Port
 -------------
@@ -91,19 +97,23 @@ AXI Read Port
 Every AXI handshake signal is sampled and changed only in ``clk`` cycles with
 ``m_axi_aclken`` high. At most eight reads are outstanding, one per ARID. R
 beats of different IDs may interleave, and beat j of a burst is row j of the
-line. ``m_axi_arvalid`` and ``m_axi_rready`` are low while ``rst_n`` holds the
-core in reset. The L2 port must be reset with ``rst_n``, and a burst
-outstanding at reset must never be delivered afterwards.
+line. ``m_axi_arvalid`` and ``m_axi_rready`` are low from the fifth ``clk``
+edge after ``rst_n`` falls until the core has left reset. Before that, and
+at power-up, they hold their previous or power-up values. The L2 port must be
+reset with ``rst_n`` and ignore the read port while ``rst_n`` is low, and a
+burst outstanding at reset must never be delivered afterwards. A beat for an
+ARID with no burst outstanding is dropped and sets STATUS.AXI error.
 
 Slice Ports
 ===========
 
-All slice ports are on ``clk`` and are registered inside the slice. The
-request, result and miss interfaces use the permit handshake of the
-specification (section Slice Boundary): a transfer takes place in every cycle
-in which valid is high, and the sender may raise valid in cycle c only if
-ready was high in cycle c - 2. The fill, configuration and MBIST buses have no
-ready.
+All slice ports are on ``clk`` and are registered inside the slice, except
+``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``, which the scan
+stitch connects. The request, result and miss interfaces use the permit
+handshake of *Gatun-SSU Specification* (section Slice Boundary). A transfer
+takes place in every cycle in which valid is high, and the sender may raise
+valid in cycle c only if ready was high in cycle c - 2. The fill,
+configuration and MBIST buses have no ready.
 
 .. table:: Slice ports
 
@@ -153,9 +163,37 @@ ready.
    ``scan_out``            out    8            chain outputs
    ======================  =====  ===========  =========================================================
 
-The descriptor read data appears on ``cfg_rvalid`` and ``cfg_rdata`` a fixed
-number of cycles after the read command. The fill bus sends the 16 beats of a
-line in order, possibly with gaps, and one line at a time.
+The slice behaves at these ports as follows.
+
+.. table:: Slice port timing
+
+   ==============================  ============================================================
+   Event at the pins               Response
+   ==============================  ============================================================
+   ``rst_n`` rises                 ``req_ready`` rises 2 cycles later
+   ``rst_n`` low                   ``req_ready``, ``res_valid``, ``miss_valid`` and
+                                   ``cfg_rvalid`` low from the third cycle of reset
+   ``cfg_valid`` with              all copies written 1 cycle later; a quad on the request pins
+   ``cfg_write``                   2 or more cycles after the command uses the new word
+   ``cfg_valid`` without           ``cfg_rvalid`` and ``cfg_rdata`` exactly 4 cycles later
+   ``cfg_write``
+   two configuration commands      at least 2 cycles apart, otherwise the result is undefined
+   ``cfg_invalidate``              ``req_ready`` low and ``cfg_busy`` high from 2 cycles
+                                   later until the slice is idle and the tags are clear
+   ``bist_en`` high                no functional SRAM access, ``req_ready`` low,
+                                   configuration commands not executed
+   ``bist_en`` falls               the tags are cleared, as by an invalidate
+   ``bist_*`` command              acts on the macros one cycle later (boundary register)
+   fill beat                       written 3 cycles later if its line is pending and it is the
+                                   next beat, otherwise ignored
+   ==============================  ============================================================
+
+``res_vis``, ``res_tag``, ``miss_line`` and ``cfg_rdata`` hold their last
+values while their valid is low. ``cfg_idle`` is a register, high when the
+request queue and every stage are empty, no miss is outstanding and no fill
+is pending. The fill bus sends the 16 beats of a line in order, possibly with
+gaps, and one line at a time. Slices 1 to 3 can see their fill pins change
+while ``fill_valid`` is low, as half-rows for slices further south pass.
 
 APB Registers
 =============
@@ -163,7 +201,10 @@ APB Registers
 Registers are 32 bits wide at byte addresses. An access to any other address,
 including an address that is not a multiple of 4, completes with
 ``apb_pslverr`` high and has no effect. Bits not listed read 0. Every transfer
-has wait states while it crosses into ``clk`` and back.
+has wait states while it crosses into ``clk`` and back, 5 to 7 ``pclk`` cycles
+from ``apb_penable`` to ``apb_pready`` and up to one more for a read of DESC.
+From the start of an MBIST test to its end, accesses to CTRL and DESC answer
+``apb_pslverr`` with no effect.
 
 .. table:: Register map
 
@@ -189,12 +230,16 @@ has wait states while it crosses into ``clk`` and back.
                                      after ``rst_n``, is in progress
    1     descriptors lost    W1C     set by ``rst_n`` and at the end of every MBIST test
    2     MBIST running       RO      a test holds the SRAMs
-   3     AXI error           W1C     an R beat had a response other than OKAY
+   3     AXI error           W1C     an R beat had a response other than OKAY, an RLAST
+                                     that disagreed with the beat count, or an ID with no
+                                     burst outstanding
    ====  ==================  ======  ========================================================
 
-A write to DESC[n] goes to all copies in every slice. A read of DESC[n] returns
-the copy of lane 0 in slice 0. The reset values are those after ``rst_n``.
-``presetn`` alone does not change any register.
+A write to DESC[n] goes to all copies in every slice, and reaches all four
+slices in the same cycle. A read of DESC[n] returns the copy of lane 0 in
+slice 0. Writing 1 to CTRL bit 0 keeps STATUS.invalidate busy high for at least
+13 ``clk`` cycles. The reset values are those after ``rst_n``. ``presetn``
+alone does not change any register.
 
 TAP Instructions
 ================
@@ -225,7 +270,11 @@ The instruction register has 4 bits and holds IDCODE after Test-Logic-Reset.
    88              shared cache tag SRAM
    ==============  ===================================================
 
-Done bits and fail flags are kept until the next start. ``rst_n`` clears them.
+Done bits and fail flags are kept until the next start of their controller.
+``rst_n`` clears them. The ``clk`` side publishes the status word only at the
+start of a test (busy set, the selected done bits and fail flags cleared) and
+at its end (busy clear, results set), so MBIST_STATUS shows no flag found
+during a test before the test ends.
 
 Requests That Meet
 ==================
@@ -241,13 +290,15 @@ testbench must accept both.
    ===================================  ==========================================================
    Two slices miss one line             One MSHR, one AXI read and one readout with a valid for
                                         each slice that joined before the readout began. A slice
-                                        that misses after that is served by a later readout from
-                                        the shared cache. The order of the two misses is free.
+                                        that misses after that waits until the readout ends and
+                                        is served by a later readout from the shared cache. The
+                                        order of the two misses is free.
    A slice misses a line twice          One miss request. The second quad waits on the same fill.
-   A miss whose shared-cache set is     The miss is held until the set is free. The line in flight
-   held for another line                completes and is read out first.
-   A fill and a gather read on one      The fill write wins, and the read is issued again in the
-   bank                                 next cycle.
+   A miss whose shared-cache set is     The miss is held at the head of its queue until the set
+   held for another line                is free, without holding the other slices' misses. The
+                                        line in flight completes and is read out first.
+   A fill and a gather read on one      The fill write wins. No bank read is issued in a cycle
+   bank                                 with a fill beat to write, and the read waits one cycle.
    Two lanes on one bank                Same entry: one read serves both. Different entries: a
                                         bank conflict, and the later lane is served in a later
                                         cycle.
@@ -266,14 +317,16 @@ testbench must accept both.
                                         tag of both levels is cleared. STATUS.invalidate busy is
                                         high until both levels are clear. A second invalidate
                                         while one is in progress clears the tags once more.
-   MBIST start with traffic in flight   Requests and miss permits stop. Accepted quads complete
-                                        with correct results before ``bist_en`` rises. After the
-                                        test both cache levels are invalid and STATUS.descriptors
-                                        lost is set.
+   MBIST start with traffic in flight   Requests stop 3 cycles after the start. Miss permits stay
+                                        up until the slices and the shared cache have drained, so
+                                        accepted quads complete with correct results before
+                                        ``bist_en`` rises. After the test both cache levels are
+                                        invalid and STATUS.descriptors lost is set.
    APB and TAP read MBIST status        Both only read. STATUS.MBIST running and MBIST_STATUS
                                         busy come from one bit through separate synchronizers, so
                                         each may lag the other by its synchronizer delay. A read
-                                        while a test runs shows the flags found so far.
+                                        while a test runs shows the flags as published at its
+                                        start.
    APB access cut by ``rst_n`` alone    Not executed. It completes once after reset ends, with
                                         ``apb_pready`` and ``apb_pslverr`` high.
    APB access cut by ``presetn``        Dropped and never replayed. A write takes place only if

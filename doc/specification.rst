@@ -28,19 +28,33 @@ k, and result port k carries slice k's results.
                                                                 1 of 256x32 (cache tags)
    ======  =============  ===========================  =======  ======================================
 
-The cell counts are the planned figures.
+The cell counts are the planned estimates.
 
 Every SRAM is a kit fakeram (``fakeram7_256x32``, ``fakeram7_64x28``,
 ``fakeram7_256x256``) behind the wrapper ``ssu_sram``, which holds its MBIST
-collar. The slice parameter ``LANES`` (default 4, accepted 2 to 4) sets the
-number of lane datapaths from descriptor to filter. It is fixed once, at the
-first synthesis, to the value whose cell count comes nearest 62,000 a slice.
-The SRAM count, 4 x (16 + ``LANES``) + 9, is 89 with four lanes, and the
-throughput goals are 250 x ``LANES`` quads per thousand cycles for a slice and
-1,000 x ``LANES`` for the top.
+collar. The slice parameter ``LANES`` (accepted 2 to 4) sets the number of
+lane datapaths from descriptor to filter. It was fixed at the first synthesis
+of the slice (commit a56a1ce, the project's synthesis script at the slow
+corner) to the value whose cell count came nearest the estimate of 62,000:
+
+.. table:: First synthesis of the slice by ``LANES``
+
+   =========  =======  =========
+   ``LANES``  Cells    Registers
+   =========  =======  =========
+   4          50,449   9,725
+   3          45,397   9,380
+   2          37,016   8,082
+   =========  =======  =========
+
+``LANES`` is therefore 4, its default. The gap to the estimate is left as it
+is, because no logic is added to reach a size. With four lanes the SRAM count,
+4 x (16 + ``LANES``) + 9, is 89, and the throughput goals are 250 x ``LANES``
+= 1,000 quads per thousand cycles for a slice and 4,000 for the top.
 
 Ports and registers are listed in *Gatun-SSU Interface*. Integration rules for
-the surrounding chip are in *Gatun-SSU Integration Notes*.
+the surrounding chip are in *Gatun-SSU Integration Notes*, and the
+verification of the design in *Gatun-SSU Test Plan*.
 
 Clocks and Resets
 =================
@@ -73,40 +87,76 @@ Resets
 
 Each reset (``rst_n``, ``presetn``, ``trst_n``) is an asynchronous active-low
 input. ``rst_n`` and ``presetn`` each pass a two-stage synchronizer in their
-own domain, and every register of ``clk`` and ``pclk`` has a synchronous
-reset, because no ASAP7 scan flop has an asynchronous reset. The synchronizer
-flops themselves are not reset, so assertion and release each take two edges
-of the domain's clock. In ``scan_mode`` the synchronizers pass the port
-directly. The slice registers its ``rst_n`` input once more.
+own domain (``u_reset_core`` and ``u_reset_apb``), and every register of
+``clk`` and ``pclk`` has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. The synchronizer flops themselves are not reset, so
+assertion and release each take two edges of the domain's clock. In
+``scan_mode`` the synchronizers pass the port directly. Wide data registers
+(request and result payloads, fill data, held APB fields, beat data) have no
+reset. Each is qualified by a valid or state bit that has one.
+
+The synchronized core reset reaches its loads through a tree of plain flops
+without reset, so that no reset net crosses the die in one cycle. Every
+destination is exactly two registers behind ``u_reset_core``.
+
+.. table:: Core reset tree
+
+   ======================  ==============  ====================================================
+   Register                Region          Loads
+   ======================  ==============  ====================================================
+   ``reset_root_q``        south band      the six region registers
+   ``reset_slice_q[k]``    beside slice k  ``u_slice``\ k, request port k, result port k,
+                                           ``u_mbist``\ k, miss queue k and fill register k
+                                           of the shared cache, the relays of the column
+                                           (slice 1's copy)
+   ``reset_north_q``       north band      shared cache control, readout and collars,
+                                           ``u_mbist4``
+   ``reset_south_q``       south band      ``clk`` side of ``u_apb``, ``u_mbist_seq``
+   ======================  ==============  ====================================================
+
+The slice registers its ``rst_n`` input once more. An assertion or a release
+of ``rst_n`` therefore reaches the registers of the top at the fifth ``clk``
+edge after the port changes and those of the slices at the sixth, with one
+cycle of uncertainty from the synchronizer. The tree delays the reset window
+and never shortens it, so every ``clk`` register is in reset for as many
+cycles as the port is low. The tree flops are ordinary scan flops without a
+bypass, so in capture every region's reset comes from the scan load.
+
+No port accepts a transfer while the logic behind it is in reset.
+``req_ready``, ``res_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are
+registers that reset to 0, so they are low from the fifth ``clk`` edge after
+``rst_n`` falls until the logic behind them has left reset. A transfer made in
+the four cycles before is lost with the rest of the traffic. At power-up the
+same outputs hold their power-up values until the fifth edge, which is why the
+L2 must ignore the read port while ``rst_n`` is low. ``apb_pready`` stays low
+from the cycle in which the ``pclk`` side sees, through its synchronizer, that
+the ``clk`` side is in reset.
 
 The TAP follows IEEE 1149.1. Its registers are asynchronous-reset flops
 (``DFFASRHQNx1``) cleared directly by ``trst_n``, so the TAP is in
-Test-Logic-Reset at power-up even with ``tck`` stopped.
+Test-Logic-Reset at power-up even with ``tck`` stopped. The two ``tck``
+synchronizers of the TAP have no reset. Their outputs are used only in ways
+that leave every TAP output at its reset value until ``tck`` runs.
 
 .. table:: Minimum reset lengths
 
    ============  =====================================  ==========================================
    Reset         Minimum low time                       Reason
    ============  =====================================  ==========================================
-   ``rst_n``     64 ``clk`` cycles and 4 ``pclk``       2 synchronizer stages, the slice's own
-                 cycles                                 reset register and one cycle in reset need
-                                                        5 ``clk`` cycles. The ``pclk`` side needs
-                                                        3 ``pclk`` cycles to see the synchronized
-                                                        reset and clear its toggle.
+   ``rst_n``     64 ``clk`` cycles and 4 ``pclk``       One cycle in reset clears every ``clk``
+                 cycles                                 register, since the tree keeps the
+                                                        length. The ``pclk`` side needs up to 3
+                                                        ``pclk`` cycles to see the ``clk`` side
+                                                        in reset and restart the toggle pair.
    ``presetn``   4 ``pclk`` cycles and 64 ``clk``       2 synchronizer stages and one cycle in
-                 cycles                                 reset on ``pclk``. The ``clk`` side sees
-                                                        ``presetn`` through its own synchronizer
-                                                        and must clear its toggle before release.
+                 cycles                                 reset on ``pclk``, then 3 ``clk`` cycles
+                                                        for the ``clk`` side to see it and clear
+                                                        its toggle before release.
    ``trst_n``    5 ns                                   asynchronous clear, ``tck`` may be stopped
    ============  =====================================  ==========================================
 
-The 64-cycle figure leaves a wide margin over the 5 cycles needed. At the
-functional rate it is 46.5 ns, longer than 4 ``pclk`` cycles (40 ns), so a
-reset held for 5 ``pclk`` cycles meets both minimums.
-
-No port accepts a transfer while the logic behind it is in reset. While
-``clk`` logic is in reset, ``req_ready``, ``res_valid``, ``m_axi_arvalid`` and
-``m_axi_rready`` are low, and ``apb_pready`` stays low for any APB transfer.
+At the functional rate 64 ``clk`` cycles are 46.5 ns, longer than 4 ``pclk``
+cycles (40 ns), so a reset held for 5 ``pclk`` cycles meets both minimums.
 
 .. table:: A reset of one domain alone
 
@@ -117,18 +167,21 @@ No port accepts a transfer while the logic behind it is in reset. While
                 are lost, tag lines of both cache levels become invalid, and
                 every outstanding AXI burst is dropped (see *AXI Read Port*).
                 After release the shared cache clears its tags in 256 cycles,
-                and misses wait until it is done.
-                SRAM contents are kept but not trusted, so STATUS.descriptors
-                lost is set and the descriptors must be written again. An APB
-                access cut by ``rst_n`` alone is not executed and completes
-                once after the ``clk`` side leaves reset, with ``apb_pready``
-                and ``apb_pslverr`` high. A running MBIST test stops, and its
-                done and fail flags are cleared.
-   ``presetn``  The ``pclk`` side of the APB slave is cleared. The ``clk`` side
-                drops a transfer in progress (no write takes place unless it
-                was already applied) and clears its toggle. Lookups, fills and
-                the ``clk`` registers (CTRL, STATUS, ATLAS_BASE) are not
-                affected.
+                and misses wait until it is done, so STATUS reads 0x3 right
+                after ``rst_n``. SRAM contents are kept but not trusted, so
+                STATUS.descriptors lost is set and the descriptors must be
+                written again. An APB access cut by ``rst_n`` alone is not
+                executed and completes once after the ``clk`` side leaves
+                reset, with ``apb_pready`` and ``apb_pslverr`` high. An access
+                that starts while the ``clk`` side is in reset waits and is
+                executed normally after it. A running MBIST test stops, and
+                its done and fail flags are cleared.
+   ``presetn``  The ``pclk`` side of the APB slave returns to idle with
+                ``apb_pready`` low. The ``clk`` side drops an access that it
+                has not yet accepted, finishes one that it has (a write may
+                take place), discards its acknowledge and clears its toggle.
+                No access is replayed. Lookups, fills and the ``clk``
+                registers (CTRL, STATUS, ATLAS_BASE) are not affected.
    ``trst_n``   The TAP enters Test-Logic-Reset, IR holds IDCODE and the
                 MBIST_CTRL register clears. A test already started runs to its
                 end, and its results stay readable.
@@ -164,36 +217,44 @@ Pipeline
 
 A slice accepts one quad a cycle with four lanes. With fewer lanes the
 request stage splits a quad into ceil(4 / ``LANES``) passes and the result
-stage joins them again, so a slice accepts one quad every ceil(4 / ``LANES``)
-cycles. The pipeline is in order, and results leave in the order in which the
-quads were accepted. The table gives the cycle in which each register stage is
-valid, counted from the request register.
+stage joins them again. The pipeline is in order, and results leave in the
+order in which the quads were accepted. The table gives the cycle in which
+each register stage is valid, counted from the request register.
 
 .. table:: Slice pipeline
 
-   =====  =========================  ===============================================
-   Cycle  Register                   Logic ahead of it
-   =====  =========================  ===============================================
-   0      request                    slice input ports
-   1      descriptor SRAM output     collar mux, SRAM read at the light index
-   2      descriptor                 none
-   3      scaled coordinates         shift by tile size, half-texel offset, integer
-                                     and fraction split, bias add
-   4      texel addresses            clamp to tile and atlas, origin add, line and
-                                     bank numbers, bilinear weights
-   5      tag hit vectors            four-port compare against the 64 line tags
-   6      bank requests              hit encode, miss hold, bank conflict schedule,
-                                     address crossbar
-   7      bank SRAM output           collar mux, SRAM read
-   8      bank data                  none
-   9      texel per tap              16-by-16 data crossbar
-   10     compare bits               depth compare of each texel
-   11     result                     masked weight sum and rounding
-   =====  =========================  ===============================================
+   =====  ==============================  ===============================================
+   Cycle  Register                        Logic ahead of it
+   =====  ==============================  ===============================================
+   0      request (or request queue       slice input ports
+          head)
+   1      descriptor SRAM output,         collar mux, SRAM read at the light index
+          payload beside it
+   2      descriptor and payload, two     ordered key of the reference depth
+          entries
+   3      scaled coordinates, fractions,  shift by tile size, half-texel offset, integer
+          reference key                   and fraction split, bias add with saturation,
+                                          a flag per axis for the tile's last texel
+   4      texel addresses, with a spare   clamp to the tile, origin add, clamp to the
+          entry                           atlas
+   5      tag hit vectors                 four-port compare against the 64 line tags
+   6      bank read request               hit encode, miss hold, bank conflict schedule,
+                                          address crossbar
+   7      bank SRAM output                collar mux, SRAM read
+   8      bank data, two entries          none
+   9      texel per tap                   16-by-16 data crossbar
+   10     compare bits, fractions and     unsigned compare of the reference key with each
+          their product                   texel key, fx x fy
+   11     result                          weight terms, sum and rounding to 8 bits
+   =====  ==============================  ===============================================
 
 A quad that hits every line it needs, has no bank conflict and crosses no line
-edge reaches the result register 11 cycles after its request register. The
-limit is 12, and the spare cycle is kept for a split that placement may need.
+edge reaches the result register 11 cycles after its request register, 12
+cycles from its request pins to its result pins. The limit is 12 register to
+register, and the spare cycle is kept for a split that placement may need.
+The bilinear weights are formed in cycles 10 and 11 from the two 8-bit
+fractions carried through the lookup, which keeps them out of the lookup's
+side band.
 
 SRAM Read Rule
 --------------
@@ -201,11 +262,28 @@ SRAM Read Rule
 A fakeram's read data is valid on its output pins for exactly one cycle after
 the read, and with ``ce_in`` low the pins carry undefined data. A read is
 therefore issued only when the register behind it can take the data in the
-next cycle. The registers of cycles 2 and 8 each keep a spare entry for the
-read already in flight when a hold starts. No stage relies on an SRAM output
-keeping its value through back-pressure on the result port, a miss, a bank
-conflict, a line crossing, a fill that wins a bank or a descriptor write. A
-read during a write of the same address returns the old word.
+next cycle. No stage relies on an SRAM output keeping its value through
+back-pressure on the result port, a miss, a bank conflict, a line crossing, a
+fill that wins a bank or a descriptor write. A read during a write of the same
+address returns the old word.
+
+The registers of cycles 2 and 8 each hold two entries, one of them the spare
+for the read already in flight when a hold starts.
+
+* A descriptor read is issued only if the cycle-2 register, after this
+  cycle's departure and counting the read arriving now, holds at most one
+  entry. The decision uses registered state only.
+* A bank cycle waits in the read request register until it is issued. It is
+  issued in a cycle with no fill beat in the write request register and in
+  which the entries reserved in stage 8 (data held plus the read at the SRAM
+  outputs), less the entry leaving stage 8 in that cycle, are at most one.
+  Stage 5 sends a new bank cycle only into an empty read request register or
+  in the cycle in which its read is issued.
+
+Because the stage-8 decision is taken in the cycle of the read from the
+occupancy of that cycle, one spare entry sustains one quad a cycle. An
+assertion in the RTL checks that bank read data is always taken in the cycle
+after its read.
 
 Descriptors
 -----------
@@ -225,12 +303,20 @@ All copies hold the same words.
    27:25    ``func``        compare function
    =======  ==============  ==================================================
 
-A descriptor write reaches every slice on the configuration bus and is
-written into all ``LANES`` copies of a slice in one cycle. It takes the SRAM
-ports from lookups for that cycle, and the lookup read is issued again in the
-next cycle. Each quad sees either the old or the new descriptor, the same one
-in all its lanes. For quads already inside a slice when the write arrives the
-order is free. A descriptor read returns lane 0's copy of slice 0.
+A slice takes one-cycle configuration commands without a ready, so commands
+must reach its pins at least 2 cycles apart. The result of closer commands is
+undefined. A write is written into all ``LANES`` copies in one cycle, one
+cycle after the command is at the pins. It takes the SRAM ports from lookups
+for that cycle, and the lookup read is issued again in the next cycle. A read
+returns lane 0's copy on ``cfg_rvalid`` and ``cfg_rdata`` exactly 4 cycles
+after ``cfg_valid`` at the pins. Commands given while ``bist_en`` is high are
+not executed on the SRAMs, and a read then returns undefined data.
+
+Each quad sees either the old or the new descriptor, the same one in all its
+lanes. For quads already inside a slice when the write arrives the order is
+free, and a quad on the request pins 2 or more cycles after the write was on
+the configuration pins uses the new word. With fewer than four lanes a write
+is held while a quad is between its passes, so both passes see one version.
 
 Lookup Arithmetic
 -----------------
@@ -309,38 +395,123 @@ line is row j.
 Tags, Misses and Fills
 ----------------------
 
-The tag array holds 64 lines in flops, each with an 18-bit line address and a
-valid bit. It is fully associative with one compare port per lane. A
-footprint that crosses a line edge needs up to four lines and takes extra tag
-cycles, one line a cycle.
+The tag array holds 64 lines in flops, each with an 18-bit line address, a
+valid bit and a pending bit. It is fully associative with one compare port
+per lane. The compare matches a slot whose valid or pending bit is set, so a
+line is never allocated twice.
 
-A quad that misses is held at the tag stage until every line it needs is
-valid. Each missing line gets a victim slot that no quad in flight or held
-uses, chosen round-robin over the slots that are not pinned, and the held
-quad's lines are pinned until it leaves the tag stage. One
-miss request is sent for each missing line, and none for a line that is
-already pending.
+A lane's footprint covers 1, 2 or 4 lines. A quad takes K tag passes, K = 4
+if any lane crosses both an x and a y line edge, 2 if any lane crosses one,
+and 1 otherwise. The quad stays in the cycle-4 register for K cycles, and all
+lanes step together. A lane with fewer lines is idle in the later passes, and
+each tap belongs to the pass of its own line.
+
+.. table:: Line compared in each tag pass
+
+   ====  =======================================================
+   Pass  Line of a lane
+   ====  =======================================================
+   0     (x0, y0)
+   1     (x1, y0) if the lane crosses in x, otherwise (x0, y1)
+   2     (x0, y1)
+   3     (x1, y1)
+   ====  =======================================================
+
+A pass stays at stage 5 until every active lane's line is valid. A missing
+line is allocated one per cycle, lowest-numbered missing lane first, and every
+lane of the pass with the same line takes the same slot. The slot gets the
+line address with pending set and valid clear, and a miss table entry (at most
+``LANES``, since only the held pass allocates). Requests leave lowest entry
+first, at most one a cycle, under the permit of *Slice Boundary*. No second
+request is made for a pending line.
+
+The victim register holds one candidate slot, chosen in the cycle before it is
+used. A slot is pinned while it is pending or matched by the pass held at
+stage 5. An allocation takes the candidate only if it is not pinned in that
+cycle, and otherwise waits one cycle. In a cycle with an allocation, or while
+the candidate is pinned, the candidate moves to the next slot after it
+(wrapping) that is neither pinned nor the candidate. Victims therefore go
+round the slots in order. The order restarts at slot 0 after reset, an
+invalidate and the end of an MBIST test. At most 8 slots are pinned, so a
+free slot always exists.
 
 The fill bus delivers one line at a time as its 16 half-rows in order (beat 0
 to 15), possibly with gaps. Beat {row, half} carries texels 4 x half to
-4 x half + 3 of that row. The line becomes valid after beat 15 is written. A
-fill for a line that the slice has no pending miss for is ignored. A slice
-always accepts a fill beat, and a fill write wins over a gather read of the
-same bank.
+4 x half + 3 of that row and writes banks {row[1:0], 0 to 3} at entry
+{slot, row[2], half}. A beat is written only if its line has a miss table
+entry whose request has left and the beat is that entry's next expected one.
+Any other beat is ignored, including a beat for a line that the slice has no
+pending miss for and a repeated or out-of-order beat. A beat on the fill pins
+in cycle f is written into the banks at the end of cycle f + 3, counting the
+slice's boundary register. After beat 15 the line is valid, and its first read
+is issued one cycle later at the earliest. A slice always accepts a fill beat.
+A cycle with a fill beat to write issues no bank read, which makes a fill win
+over a gather read of the same bank.
 
-An invalidate (``cfg_invalidate``) makes the slice stop taking requests,
-wait until it is idle (no quad inside, no miss outstanding, no fill pending),
-clear every valid bit and resume. ``cfg_busy`` is high meanwhile.
+An invalidate (``cfg_invalidate``) makes the slice stop taking requests
+(``req_ready`` low from 2 cycles after the command at the pins), let every
+accepted quad finish, wait at least 5 cycles and until it is idle (no quad
+inside, no miss outstanding, no fill pending), clear every valid and pending
+bit and resume. ``cfg_busy`` is high from 2 cycles after the command until
+the cycle after the tag clear, and ``req_ready`` rises one cycle after
+``cfg_busy`` falls. A second ``cfg_invalidate`` during the sequence is
+absorbed by it. The fall of ``bist_en`` starts the same sequence.
+
+Protocol Rules from the Models
+------------------------------
+
+The miss and fill protocol was model-checked in Murphi before its RTL was
+written (see *Gatun-SSU Test Plan*). The models led to these rules, which the
+RTL follows.
+
+* The victim is never a pending slot or a slot of the held pass, and no victim
+  is taken before every line of the held pass has been compared once. The tag
+  model as first written broke this. A crossing quad needed lines A and B with
+  B valid in slot 0. A was compared and missed, then B was compared and hit
+  slot 0, and in the same cycle slot 0 was taken as A's victim because the hit
+  was not yet registered. A was filled into slot 0, and the quad read slot 0
+  for both lines. The RTL compares every line of a pass in one cycle on entry
+  to stage 5 and pins the matches, so the race cannot occur there. The rule
+  must hold again if the compare is ever spread over cycles.
+* An allocation is visible to the next cycle's victim decision of the same
+  pass, so one line gets exactly one miss.
+* A bank read is issued only if stage 8 has room counting every read already
+  issued and not yet in stage 8.
+* In the shared cache a miss for a line whose readout has started is not
+  merged into that MSHR. It waits at the head of its queue until the MSHR is
+  free and is then looked up again, normally as a hit with a second readout.
+  The slice mask is frozen when the readout starts. A merge after the start
+  made the late slice receive beat 1 without beat 0.
+* A miss to a set held by any non-free MSHR of another line waits, and the
+  set's tag is invalidated when an MSHR is allocated, before the first R beat
+  of the new line can be written.
+
+Note that the tag model also requires the slots of a pass to stay pinned if
+the pass can be held after it leaves stage 5. In the RTL a bank cycle can wait
+in the read request register while stage 8 is full, after its pass has left
+stage 5, and its slots are then not pinned. Whether a fill can reach such a
+slot before the read is issued has not been shown either way. The bench
+scenario that would show it is listed as not yet covered in
+*Gatun-SSU Test Plan*.
 
 Banks and Conflicts
 -------------------
 
 Texel (x, y) of the line in tag slot s is stored in bank ``{y[1:0], x[1:0]}``
 at entry ``{s[5:0], y[2], x[2]}``. The four taps of a footprint therefore
-always read four different banks. Two lanes that need one bank at different
-entries are a bank conflict, and the later lane is served in a later cycle.
-Lanes that read the same entry of a bank share the read. A half-row fill
+always read four different banks. Taps are numbered 4 x lane + tap. A tap
+waits for a later bank cycle if a lower-numbered tap that is still waiting
+needs the same bank at a different entry (a bank conflict). Taps that read the
+same entry of a bank share the read. Each bank cycle of a pass goes down
+stages 6 to 8 as its own item, and the cycle-9 register collects the taps of
+every bank cycle and tag pass of a quad before it leaves. A half-row fill
 writes four different banks in one cycle.
+
+The banks hold each texel as its ordered key, not as its FP32 pattern. The
+key is formed on the fill path, between the fill boundary register and the
+fill write register, so the fill bus and the shared cache carry raw patterns
+and the cycle-10 compare is a plain unsigned compare of two keys. MBIST
+writes and reads the banks through the collar and does not see the mapping.
 
 Slice Boundary
 --------------
@@ -363,51 +534,195 @@ This replaces a valid and ready pair registered on both sides, which loses
 transfers in flight when ready falls. The fill bus, the configuration bus and
 the MBIST bus have no ready.
 
+Every sender of the design uses the c - 2 case. The slice loads ``res_valid``
+and ``miss_valid`` into its output registers only while its registered copy of
+the ready is high, and the top's request port loads the west-edge register
+only while its registered copy of the slice's ``req_ready`` is high. Each
+receiver counts as follows, with a departure in the same cycle not credited.
+
+.. table:: Permit of each receiver
+
+   ======================  ==========================  ==========================================
+   Receiver                Storage                     Ready in the next cycle while
+   ======================  ==========================  ==========================================
+   slice request queue     input register and 4        the queue has room for 4 more quads after
+                           entries (6 with fewer than  this cycle's arrival and departure, no
+                           four lanes)                 invalidate is in progress and ``bist_en``
+                                                       is low
+   top result port k       output register and 4       entries held plus the arrival of this
+                           spare entries               cycle are at most 2
+   shared cache miss       crossing register and 8     entries held (queue, crossing register and
+   queue, slices 0 and 1   entries                     the arrival of this cycle) are at most 5
+   shared cache miss       as above and one relay      entries held, relay included, are at most
+   queue, slices 2 and 3   each way                    3
+   ======================  ==========================  ==========================================
+
+The relays on the miss bus of slices 2 and 3 add one cycle each way, so up to 5
+transfers can follow a fall of the permit instead of 3. In general the bound
+is 8 - 3 - 2 x LAG, with LAG the number of relay pairs. The miss permit is low
+in reset and while the MBIST controllers run, but stays up during the drain
+before a test. The lower bound of slices 2 and 3 only shortens their bursts of
+misses, which the fill rate of one line every 16 cycles hides.
+
 Top
 ===
 
 Requests and Results
 --------------------
 
-``u_reqdist`` gives each outer request port a two-entry skid buffer, so
-``req_ready`` is registered. The outer request and result ports use the usual
-valid and ready handshake (a transfer in every cycle with both high). A port's
-288 payload bits enter slice k at its own height. Results of one port leave in
-the order in which its quads were accepted, and the order across ports is
-free. A hitting quad without conflicts or crossings leaves the result port
-14 cycles after the cycle in which its request port accepted it: 1 cycle
-into the west-edge register (the skid buffer is passed when empty), 1 cycle
-into the slice request register, 11 cycles in the slice and 1 cycle into the
-top's result register. The limit is 16.
+The outer request and result ports use the usual valid and ready handshake
+(a transfer in every cycle with both high). Request port k has no buffer of
+its own. Its ``req_ready`` is a register that holds the slice's permit as it
+was at the slice pins one cycle earlier, cleared while an MBIST test holds the
+port. An outer transfer in cycle c loads the west-edge register, which is
+valid at the slice pins in cycle c + 1 for exactly one cycle, so the slice
+sees valid only two cycles after a permit (the c - 2 case). Every outer
+transfer makes exactly one slice transfer, and nothing waits in the top. A
+port's 288 payload bits enter slice k at its own height.
+
+Result port k has an output register, which is also the top side of the
+crossing, and four spare entries. A result from the slice goes straight into
+the output register when that is free and no spare is in use. The outer
+``res_valid``, ``res_vis`` and ``res_tag`` come from registers. They are held
+while ``res_valid`` is high and ``res_ready`` low, and may change while
+``res_valid`` is low. With the outer ``res_ready`` always high a slice returns
+one result a cycle.
+
+Results of one port leave in the order in which its quads were accepted, and
+the order across ports is free. A hitting quad without conflicts or crossings
+leaves the result port 14 cycles after the cycle in which its request port
+accepted it.
+
+.. table:: Latency port to port
+
+   =====  ===================================================
+   Cycle  Register
+   =====  ===================================================
+   0      transfer at the outer request port
+   1      west-edge register, driving the slice pins
+   2      slice request register (slice cycle 0)
+   13     slice result register (slice cycle 11)
+   14     result output register, driving the outer port
+   =====  ===================================================
+
+A slice at its limit of 12 cycles would give 15, within the 16 allowed.
+
+Column Pipeline
+---------------
+
+Every control signal and bus that runs between the south band, the slices
+and the north band passes one register in each region on its way, so that no
+path crosses more than about two slice heights in one cycle. Relays that
+serve the whole column stand near slice 1, halfway between the bands, and are
+reset with slice 1's region. No multicycle exception is used.
+
+.. table:: Registers on the buses of the column
+
+   =============================  ==============================================  ==========================
+   Path                           Registers                                       Cycles
+   =============================  ==============================================  ==========================
+   configuration command, clk     a chain up the east strip from slice 3 to       4 from execution to every
+   side of ``u_apb`` to the       slice 0, and 1 to 3 delay stages at slices 1    slice's pins
+   slices                         to 3
+   ``cfg_rvalid``, ``cfg_rdata``  a relay near slice 1 and the receiving          2
+   of slice 0 back                register in ``u_apb``
+   ``cfg_busy``, ``cfg_idle``     one register per slice region, which ORs busy   5 - k from slice k
+   back                           and ANDs idle with the region to its north
+   request hold to the west-edge  a relay and one register per port               ``req_ready`` falls 3
+   registers                                                                      cycles after a test starts
+   hold, clear request, clear     a relay near slice 1 and a north band register  2 each way, 1 for the AXI
+   busy, idle, AXI error between  (the AXI error has the relay only)              error
+   south band and shared cache
+   ``atlas_base`` to the read     a relay and a north band copy, without reset    2
+   address
+   controller start, fail clear   a relay and a register in each controller's     2
+   and capture                    region
+   controller done back           a relay and a south band register               2
+   miss bus of slices 2 and 3     a relay each way                                1 each way
+   fill bus                       a chain of the four north-edge registers down   slice k gets a half-row k
+                                  the east strip, slice 0 first                   cycles after slice 0
+   =============================  ==============================================  ==========================
+
+The order in which slices see the buses is therefore fixed.
+
+* A configuration write or invalidate reaches all four slices in the same
+  cycle, 4 cycles after the ``clk`` side of ``u_apb`` executes it. The data
+  registers of slices 1 to 3 load 1 to 3 cycles before the valid arrives and
+  hold, because two commands are always more than 4 cycles apart at the top
+  (each needs a full toggle handshake through two synchronizers). A read goes
+  to slice 0 only, and its answer is in ``u_apb`` 10 cycles after the read
+  executes.
+* A fill half-row reaches slice k k cycles after slice 0. Every bit of a
+  half-row moves through a stage together and the bus has no ready, so the
+  fill protocol is unchanged. A slice can see its fill pins change while its
+  ``fill_valid`` is low, when a half-row for a slice further south passes.
 
 Shared Cache
 ------------
 
 ``u_scache`` holds 256 direct-mapped lines of 256 bytes (64 KB). A line's set
-is ``L[7:0]`` and its tag is ``L[17:8]``, held with a valid bit in the 256x32
-tag SRAM. Row r of a line is stored in data SRAM r at the set's entry.
+is ``L[7:0]`` and its tag is ``L[17:8]``, held with a valid bit (bit 10) in
+the 256x32 tag SRAM. Row r of a line is stored in data SRAM r at the set's
+entry. The tag SRAM's contents survive ``rst_n``, so the tags are cleared by a
+sweep after every reset.
 
-Miss requests from the slices are arbitrated round-robin. A miss that hits is
-sent to its slice by a readout of the line. A miss that finds its line in an
-MSHR joins it, and the MSHR records the slice. Otherwise the miss allocates
-one of the eight MSHRs, which invalidates the set's tag and issues one AXI
-read for the line. A miss whose set is held by an MSHR or a readout for
-another line waits at the head of its slice's miss queue until that set is
-free, so at most one line is in flight in each set.
+Each slice's misses enter a crossing register and an eight-entry queue whose
+head is a register. One request is granted a cycle, round-robin over the four
+heads from the slice after the last one granted, while no tag lookup is in
+flight, no tag clear is pending or running and no MBIST controller runs. A
+head is eligible in one of two cases:
 
-When all eight beats of a line are written, the tag is made valid and the
-line is read out on the fill bus, one half-row a cycle, with a valid for each
-recorded slice, so one readout serves every slice that missed the line. A
-slice whose miss arrives after the readout of its line has started is served
-by a later readout from the shared cache. The cache and the AXI port deliver
-one line every 16 cycles, which matches the fill bus.
+* merge: an MSHR holds the same line in a state from REQUEST to READY. The
+  slice is added to that MSHR's slice mask and the head leaves without a
+  lookup.
+* lookup: no MSHR other than a FREE one holds the same set, and an MSHR is
+  free. The head leaves and a lookup reads the tag, compares it in the next
+  cycle and, on a miss, writes the set's tag invalid.
 
-The 256 tags are cleared by a sweep of 256 cycles after ``rst_n`` and after
-an invalidate. The sweep starts once no MSHR is in use, and no miss is
-accepted from the start of an invalidate until the sweep ends. Fills already
-in flight therefore complete, and the quads held on them finish with that
-data. STATUS.invalidate busy is high from the request to the end of the
-sweep and of the slices' own invalidates.
+A head that is neither waits without blocking the other slices. A head is not
+granted in the cycle after it became the head, nothing is granted in the cycle
+after a lookup, and a granted head leaves its queue one cycle after the grant.
+Lookups that follow each other are therefore granted every 4 cycles, merges of
+different slices one a cycle and merges of one slice one every 3 cycles. None
+of these limits throughput, since the fill bus takes 16 cycles a line.
+
+.. table:: MSHR states
+
+   ===========  ===========================================  ================================
+   State        Meaning                                      Leaves when
+   ===========  ===========================================  ================================
+   FREE         unused                                       a lookup allocates it
+   REQUEST      miss, read address not yet presented         it is loaded into the AR register
+   ISSUE        presented on AR, ARID is the MSHR index      AR handshake
+   WAIT         burst outstanding                            its eighth beat is written
+   VALIDATE     line complete in the data SRAMs              its tag write gets the tag port
+   READY        shared-cache hit, or line validated          the readout takes it
+   READOUT      line being sent on the fill bus              its row 7 is read, then FREE
+   ===========  ===========================================  ================================
+
+An MSHR is allocated for a hit as well, so a readout also holds its set. The
+tag port serves one user a cycle, in this order: lookup read, lookup
+invalidate, VALIDATE writes (lowest MSHR first), tag clear. The read address
+is prepared one cycle ahead from the lowest-numbered MSHR in REQUEST.
+
+The readout takes READY MSHRs round-robin by index and sends one line at a
+time. It reads row 0 to 7, one row every other cycle, and sends each row as
+half 0 (texels 0 to 3) and then half 1, so ``fill_beat`` runs from 0 to 15 in
+order. A beat write into the same data SRAM takes precedence, and the read
+moves one cycle later, which leaves a gap on the fill bus. The slice mask is
+taken when the readout starts, and ``fill_valid[k]`` is high only for slices
+in it. The first half-row is at slice 0's pins 4 cycles after the readout
+starts. The shared cache and the AXI port can deliver one line every 16
+cycles, which matches the fill bus.
+
+The 256 tags are cleared by a sweep, one word a cycle, after ``rst_n``, after
+an invalidate and after every MBIST test. A sweep waits until every MSHR is
+FREE and no lookup is in flight. Arbitration is held from the cycle after the
+clear is requested, so no MSHR is allocated and no merge made meanwhile. Every
+MSHR that is not FREE moves on without a grant, so the wait is bounded by the
+bursts already issued. Misses that arrive meanwhile queue under the permit
+rule and are served after the sweep. A second invalidate during a sweep causes
+one more sweep.
 
 AXI Read Port
 -------------
@@ -426,9 +741,16 @@ AXI Read Port
    ARPROT         0
    =============  ==================================
 
-R beats of different IDs may interleave, and beat j of an ID's burst is row j
-of the line. An RRESP other than OKAY sets the sticky STATUS.AXI error bit,
-and the data is used as returned.
+Every AXI handshake signal is sampled and changed only in cycles with
+``m_axi_aclken`` high. ``m_axi_rready`` is a register, low in reset and high
+from the first enabled cycle after it. R beats of different IDs may
+interleave. Each accepted beat is registered and written one cycle later into
+data SRAM j at the set's entry, where j is its MSHR's beat count, so beat j of
+an ID's burst is row j of the line. An RRESP other than OKAY, or an RLAST that
+disagrees with the beat count, sets the sticky STATUS.AXI error bit, and the
+data is used as returned. A beat whose ID names an MSHR that is not in WAIT is
+dropped and also sets STATUS.AXI error, so an L2 that kept a burst across
+``rst_n`` is visible.
 
 ``rst_n`` is the reset of the AXI link, and the L2 port must be reset with it.
 A burst outstanding when ``rst_n`` asserts is dropped and is never delivered
@@ -454,6 +776,25 @@ toggle handshake with held address and data. The register map is given in
 * A transfer cut by ``presetn`` is dropped and never replayed. A transfer cut
   by ``rst_n`` alone is not executed, and it completes once after the ``clk``
   side leaves reset, with ``apb_pready`` and ``apb_pslverr`` high.
+
+An access takes 5 to 7 ``pclk`` cycles from ``apb_penable`` to
+``apb_pready``. A descriptor read waits for slice 0's answer, 10 ``clk``
+cycles after it executes, which adds at most one ``pclk`` cycle. A write to
+DESC reaches every slice 4 ``clk`` cycles after it executes, far sooner than
+its ``apb_pready`` returns through the ``pclk`` synchronizer, so a quad
+accepted after that ``apb_pready`` sees the new descriptor. From the start of
+an MBIST test to its end, CTRL and DESC accesses answer ``apb_pslverr`` with no
+effect.
+
+An invalidate (CTRL bit 0, or the end of an MBIST test) sends
+``cfg_invalidate`` to all four slices in one cycle and the clear request to
+the shared cache. The ``clk`` side holds it for at least 12 cycles, which
+covers the command chain to the slices, the slices' own 2 cycles to raise
+``cfg_busy`` and the merged busy chain back. STATUS.invalidate busy is
+therefore high for at least 13 cycles, and until no slice reports
+``cfg_busy`` and the shared cache has finished its sweep. A request that
+arrives during an invalidate is kept and issued once the first one ends,
+because a slice must not get a second invalidate while one is in progress.
 
 TAP
 ---
@@ -486,26 +827,54 @@ algorithm below at speed with 10 operations per address over addresses 0 to
    M5       r0              up
    =======  ==============  =========
 
-The controller drives a collar bus (enable, chip enable, write enable, 8-bit
-address, one background data bit and a compare flag). The collar registers
-this bus once before the macro, then compares the read data with the
-background bit replicated over the word in the cycle after each read with the
-compare flag set. A mismatch sets the macro's sticky fail flag, which is
-cleared at the next start.
+Each controller drives a collar bus (enable, chip enable, write enable, 8-bit
+address, one background data bit, a compare flag and a clear) from its output
+registers. The bus is registered once per level, by the controller at the top
+and by the slice's boundary registers in a slice, and the collar applies it
+to its macro in the cycle in which it arrives. In the cycle after a read with
+the compare flag set, the collar compares the read data with the background
+bit. The expected word is a solid background, so the compare checks that the
+word is all ones or all zeros. A mismatch sets the macro's sticky fail flag.
 
 A test is started from the TAP (MBIST_CTRL with a nonzero mask at
-Update-DR), by any set of controllers at once. Before the collars take the
-SRAMs, the top drops every ``req_ready`` and miss permit, waits until every
-slice is idle and the shared cache has no MSHR or readout active, and only
-then raises ``bist_en``. Quads already accepted complete with correct results,
-and no request is accepted during the test. While ``bist_en`` is high a slice
-issues no functional SRAM access. After the test both cache levels are
-invalid, STATUS.descriptors lost is set, the done bits are set and traffic
-resumes. The descriptors must be written again before the next lookup.
+Update-DR), by any set of controllers at once, and runs in these steps.
 
-Each controller issues one operation a cycle to all its collars at once,
-so the march takes 2,560 cycles (1.9 us) after the drain. The schedule's
-power peak is all five controllers running at once.
+#. The TAP holds its start request level with the mask. The ``clk`` side
+   synchronizes it with ``ssu_sync`` (reset by ``rst_n``) and takes a rising
+   edge as a start, only when no test runs and the mask is nonzero. For the
+   first three cycles after ``rst_n`` the ``clk`` side only samples the
+   level, so a request left from before the reset never starts a test.
+#. Start. The fail flags of the selected controllers are cleared in their
+   regions, busy is set, STATUS.MBIST running rises and MBIST_STATUS is
+   published 6 cycles after the start is seen. Every outer ``req_ready``
+   falls 3 cycles after the start.
+#. Drain. After 16 cycles the sequencer waits until every slice reports
+   ``cfg_idle``, the shared cache is idle (queues empty, no lookup, every
+   MSHR FREE, readout and fill registers empty) and no invalidate is busy.
+   Miss permits stay up during the drain, because a slice holding a quad on
+   a miss that it has not yet sent can only drain once the miss is accepted.
+#. Run. The selected controllers start together, 2 cycles after the drain
+   ends, and raise ``bist_en`` of their collars. The shared cache takes no
+   miss while they run. Each controller sends one cycle of clear, 2,560
+   operations one a cycle, and 8 cycles with ``bist_en`` still high, so that
+   the last compare reaches the fail flag.
+#. End. The fail flags of the selected controllers are captured from the
+   collars 3 cycles after the run ends, into registers in the region of their
+   memories. An invalidate of both levels is issued and STATUS.descriptors
+   lost is set, whichever controllers ran. Once the invalidate has ended,
+   busy falls, the done bits of the selected controllers are set, requests
+   are accepted again and MBIST_STATUS is published.
+
+The fail flags are published only at the start (cleared) and at the end of a
+test, so a status read during a test shows the flags of the start. Flags stay
+until the next start of their controller or ``rst_n``. Quads already accepted
+complete with correct results, and no request is accepted during the test.
+While ``bist_en`` is high a slice issues no functional SRAM access, and when
+it falls the slice clears its tags. The descriptors must be written again
+before the next lookup.
+
+The march takes 2,560 cycles (1.9 us) after the drain. The schedule's power
+peak is all five controllers running at once.
 
 Scan
 ====
@@ -515,7 +884,8 @@ test mode. Scan flops are inserted after the floorplan and stitched by
 placement after the first global placement. Each slice has eight chains of
 equal length. Each of the top's 32 chains is one slice chain plus an equal
 share of the top's own flops, stitched near that slice, so every chain is
-within 2% of the mean and none exceeds 1,500 flops.
+within 2% of the mean by construction. The chains, lockup latches and the
+chain description are given in *Scan*.
 
 A chain passes a lockup latch (``DLLx1``) wherever it enters or leaves a slice
 and wherever it changes clock. No other scan hop is longer than 30 um. Clock
@@ -528,13 +898,50 @@ pulsed both would time the asynchronous crossings as if they were
 synchronous.
 
 The SRAMs are tested by MBIST, not by scan. So that their functional inputs
-are still observed, each collar holds an observation register of up to 32
-bits, which in ``scan_mode`` loads the XOR fold of the macro's functional
-inputs after the collar mux (write data folded to the register width, XORed
-with address, write enable and chip enable in the low bits). In
-``scan_mode`` the wrapper's read data returns this register replicated to the
-word width, so the registers of cycles 2 and 8 load known, scan-controlled
-values.
+are still observed, each collar holds an 8-bit observation register. In
+``scan_mode`` it loads the XOR fold of the macro's inputs after the collar
+mux, where input bit i of ``{wdata, addr, we, ce}`` goes to bit i mod 8. A
+single stuck input therefore still flips one observed bit. In ``scan_mode`` the
+wrapper's read data returns this register repeated to the word width, so the
+registers behind the SRAMs (among them cycles 2 and 8) load known,
+scan-controlled values.
+
+Flop Budget
+-----------
+
+A top chain holds one slice chain and a 1/32 share of the top's flops, so
+with F\ :sub:`s` flops in a slice and F\ :sub:`t` at the top every top chain
+holds (4 F\ :sub:`s` + F\ :sub:`t`) / 32 flops. The limit of 1,500 a chain
+is held with margin by keeping that figure at most 1,450, which allows at
+most 10,200 flops a slice and 5,600 at the top.
+
+The first stitch held about 11,650 flops a slice and 7,990 at the top, 1,706
+a chain. These changes brought the counts under the budget, and none of them
+removes function:
+
+* The two-entry skid buffer of each request port is gone. Under the permit
+  handshake the outer ``req_ready`` is the registered copy of the slice's
+  permit, and an outer transfer goes straight into the west-edge register
+  (about 2,300 flops).
+* The cycle-8 register has one spare entry, as the SRAM read rule needs,
+  instead of two. The read is decided in the cycle in which it is issued,
+  from that cycle's occupancy, so one spare sustains one quad a cycle.
+* The collar's observation register is 8 bits instead of up to 32, and the
+  collar no longer registers the test bus, which each level registers once.
+  This left 11 flops a collar (744 fewer a slice).
+
+.. table:: Flops per level
+
+   ==========  ==========  ===========================================================
+   Level       Flops       Run
+   ==========  ==========  ===========================================================
+   slice       9,721       synthesis of the slice at commit d735247
+   top         5,497       synthesis of the top at commit b9929d5, slices as black
+                           boxes
+   top chain   1,387       (4 x 9,721 + 5,497) / 32
+   ==========  ==========  ===========================================================
+
+The slice figure leaves 479 flops of room and the top 103.
 
 Floorplan and Physical Design
 =============================
@@ -594,9 +1001,12 @@ The macro sizes are those of the kit's LEF views.
    Core at 63% utilization                  24,240 um\ :sup:`2`
    =======================================  ===================
 
-The mean cell area is an estimate for a mix of about one flop in four, and
-the outline is set again from the first synthesis. A 2:1 core of 24,240
-um\ :sup:`2` is 220 by 110 um. A row of eight banks is 67 um long and 42 um
+The mean cell area is an estimate for a mix of about one flop in four. A 2:1
+core of 24,240 um\ :sup:`2` is 220 by 110 um. The floorplan script sets the
+outline from the synthesized netlist instead (cell area with the growth of the
+scan flop swap, plus 6%, plus the macros, over 0.63, at 2:1). The second
+placement of the slice by the flow (52,768 synthesized cells) gave a die of
+218.5 by 111.5 um at 62.9% utilization. A row of eight banks is 67 um long and 42 um
 high without its pin channels, so the two rows take about 67 by 84 um of the
 core and leave room for the crossbars between them.
 
@@ -652,12 +1062,77 @@ Budgets
                    and scan 40% of their periods, each counted from the mean
                    clock arrival at the port registers
    Latency         11 of 12 cycles in the slice, 14 of 16 port to port
-   Throughput      250 x ``LANES`` quads per thousand cycles a slice, 1,000 x
-                   ``LANES`` at the top
+   Throughput      1,000 quads per thousand cycles a slice, 4,000 at the top
+   Scan            at most 1,450 flops a top chain against the limit of 1,500
    Static drop     0.5% slice, 2.5% top
    Skew            60 ps slice, 120 ps hierarchy
    Threshold       SLVT at most 28% of cells
    ==============  ==============================================================
+
+
+Timing Constraints
+------------------
+
+Each level has one constraint file per mode, which sets the clocks and the
+case analysis and reads the level's interface file (derates, drivers, loads
+and port delays by interface). Cells and nets are derated by 5%, and the
+SRAMs by 10%, because their Liberty views hold one table for every corner.
+The top's functional-rate modes also read its reset file. No blanket false
+path and no clock group is used.
+
+.. table:: Case analysis by mode
+
+   ===========  ===============================================  =====================================
+   Mode         Slice                                            Top
+   ===========  ===============================================  =====================================
+   ``func``     ``scan_mode``, ``scan_en``, ``bist_en`` at 0     ``scan_mode``, ``scan_en`` at 0
+   ``shift``    ``scan_mode``, ``scan_en`` at 1                  ``scan_mode``, ``scan_en`` at 1
+   ``capture``  ``scan_mode`` at 1, ``scan_en`` at 0             ``scan_mode`` at 1, ``scan_en`` at 0
+   ``mbist``    ``scan_mode``, ``scan_en`` at 0, ``bist_en``     ``scan_mode``, ``scan_en`` at 0
+                at 1
+   ``jtag``     not a slice mode                                 ``scan_mode``, ``scan_en`` at 0
+   ===========  ===============================================  =====================================
+
+The MBIST selection at the top is controller state, not a port, so the top's
+``mbist`` and ``jtag`` modes carry the functional constraints. The crossings
+between the top's clocks are bounded in every mode with
+``set_max_delay -ignore_clock_latency`` and have their hold check cut:
+``pclk`` to ``clk``, ``clk`` to ``pclk`` and ``tck`` to ``clk`` at 727 ps,
+because each feeds a synchronizer or a register qualified by one, and ``clk``
+to ``tck`` at 2,000 ps, because the done and fail flags it carries change only
+one cycle before the status toggle. In ``func``, ``mbist`` and ``jtag`` the
+asynchronous reset ports are bounded the same way, ``rst_n`` and ``presetn`` at
+727 ps and ``trst_n`` at 2,000 ps. In ``shift`` and ``capture`` they are
+ordinary inputs at 40% of their clock, since ``scan_mode`` takes them past the
+synchronizers.
+
+The slice's port budgets are derived from the crossing between two registers.
+Every slice port has a register on each side with only a wire between (the
+top's register, a channel of at most 12 um, and the slice's register within
+about 20 um of its pin). The path has one period less the setup uncertainty,
+727 - 25 = 702 ps. Each side needs a clock-to-output of 50 to 70 ps, a port
+buffer of about 20 ps, a few ps of wire and a setup of about 40 ps, about
+100 ps on the top side and 70 ps inside. Where both wires are alike the period
+is split evenly, 351 ps rounded to 350. The north buses and the slice's
+``rst_n`` come from the north and south bands over up to about 510 um of
+repeated wire, about 250 ps at SS on top of the register, so the top gets 70%
+of the 702 ps (490 ps) and the slice keeps 212 ps, still three times what its
+side needs. Minimum delays are 0, because the two registers of a crossing are
+held within 20 ps of each other at FF.
+
+.. table:: Slice port budgets (input and output delay)
+
+   ==================================  ===================  ===================
+   Ports                               ``func``, ``mbist``  ``shift``, ``capture``
+   ==================================  ===================  ===================
+   ``req_*`` (west)                    350 ps               40% of 10 ns
+   ``res_*`` (east)                    350 ps               40% of 10 ns
+   ``miss_*``, ``fill_*``, ``cfg_*``   490 ps               40% of 10 ns
+   (north)
+   ``bist_*`` (south)                  350 ps               40% of 10 ns
+   ``rst_n`` (south)                   490 ps               40% of 10 ns
+   ``scan_*`` (south)                  350 ps               40% of 10 ns
+   ==================================  ===================  ===================
 
 Verification
 ============
@@ -687,32 +1162,6 @@ Texels are floats in [0.125, 0.5), about one in sixteen negated. Texel (0, 0)
 is 0x3E6D8125. No texel is a zero, so the signed-zero and other compare
 cases that need a chosen texel value are checked against the model alone.
 
-Testbenches
------------
 
-Each level has a self-checking testbench written from this specification,
-which ends with ``BENCH PASS`` or ``BENCH FAIL``. The clock periods are 727 ps,
-10 ns and 40 ns. The workload run measures throughput over a hitting stream
-without conflicts or crossings as 1000 x (quads retired - 1) / (cycle of the
-last retirement - cycle of the first).
-
-.. table:: Testbench runs
-
-   ==================  =========================================================
-   Testbench           Runs (``+test=``)
-   ==================  =========================================================
-   ``ssu_slice_tb``    workload, misses, conflicts, backpressure, config, depth,
-                       reset, mbist, random (seeds 1 and 2)
-   ``gatun_ssu_tb``    workload, misses, backpressure, apb, reset_clk,
-                       reset_apb, reset_all, mbist, tap_reset, depth, random
-                       (seed 1)
-   ==================  =========================================================
-
-The miss and fill protocol is model-checked in Murphi. The message model
-holds two slices with two tag slots each, three lines of which two share a
-shared-cache set, two MSHRs, lines of two beats and an L2 that returns beats
-of any ID in any order, together with an atlas rewrite followed by an
-invalidate, and ``rst_n``. It checks that only one readout runs at a time,
-that each line has at most one MSHR, that an MSHR records only slices that
-wait for its line, that a valid shared-cache line holds current data and
-that no tag slot holds a line twice.
+The testbench runs, the protocol models and the project's check scripts are
+described in *Gatun-SSU Test Plan*.
