@@ -23,6 +23,7 @@ module ssu_clamp #(
   output logic [LANES-1:0][11:0] out_x1,
   output logic [LANES-1:0][11:0] out_y0,
   output logic [LANES-1:0][11:0] out_y1,
+  output logic [LANES-1:0][17:0] out_next_line,
   output logic [LANES-1:0][7:0]  out_x_frac,
   output logic [LANES-1:0][7:0]  out_y_frac,
   output logic [LANES-1:0][2:0]  out_func,
@@ -71,11 +72,13 @@ module ssu_clamp #(
   localparam int ENTRY_W = LANES * (4 * 12 + 8 + 8 + 3 + 32) + META_W;
 
   logic [ENTRY_W-1:0] arriving;
+  logic [ENTRY_W-1:0] next_entry;
   logic [ENTRY_W-1:0] spare;
   logic               spare_valid;
   logic               leave;
 
   assign arriving = {x0, x1, y0, y1, in_x_frac, in_y_frac, in_func, in_reference, in_meta};
+  assign next_entry = spare_valid ? spare : arriving;
   assign accept = !spare_valid;
   assign leave = !out_valid || out_ready;
 
@@ -95,11 +98,24 @@ module ssu_clamp #(
   // footprint whenever it is empty, to keep that late signal off its enables
   always_ff @(posedge clk) begin
     if (leave) begin
-      {out_x0, out_x1, out_y0, out_y1, out_x_frac, out_y_frac, out_func, out_reference, out_meta} <=
-          spare_valid ? spare : arriving;
+      {out_x0, out_x1, out_y0, out_y1, out_x_frac, out_y_frac, out_func, out_reference, out_meta} <= next_entry;
     end
     if (accept) begin
       spare <= arriving;
+    end
+  end
+
+  // first line of the footprint that the output register takes when it loads,
+  // for the lookup's compare line registers
+  logic [LANES-1:0][11:0] next_x0;
+  logic [LANES-1:0][11:0] next_y0;
+
+  assign next_x0 = next_entry[ENTRY_W-1 -: LANES*12];
+  assign next_y0 = next_entry[ENTRY_W-1-2*LANES*12 -: LANES*12];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      out_next_line[l] = {next_y0[l][11:3], next_x0[l][11:3]};
     end
   end
 

@@ -17,31 +17,63 @@ module ssu_filter #(
   output logic [META_W-1:0]           out_meta
 );
 
-  // the banks hold texels as ordered keys, so the compare is unsigned
-  function automatic logic compare(input logic [2:0] func, input logic [31:0] reference, input logic [31:0] texel);
-    if (reference < texel) begin
+  // the banks hold texels as ordered keys, so the compare is unsigned; it is
+  // written as a tree of 4-bit groups because synthesis otherwise chains the
+  // bits, and the placed wires make that chain too slow
+  function automatic logic [1:0] order_group(input logic [3:0] reference, input logic [3:0] texel);
+    logic [3:0] less;
+    logic [3:0] equal;
+    less = ~reference & texel;
+    equal = ~(reference ^ texel);
+    return {less[3] | (equal[3] & less[2]) | (equal[3] & equal[2] & less[1]) | (equal[3] & equal[2] & equal[1] & less[0]),
+            &equal};
+  endfunction
+
+  function automatic logic [1:0] order_half(input logic [15:0] reference, input logic [15:0] texel);
+    logic [3:0] less;
+    logic [3:0] equal;
+    for (int g = 0; g < 4; g++) begin
+      {less[g], equal[g]} = order_group(reference[4*g +: 4], texel[4*g +: 4]);
+    end
+    return {less[3] | (equal[3] & less[2]) | (equal[3] & equal[2] & less[1]) | (equal[3] & equal[2] & equal[1] & less[0]),
+            &equal};
+  endfunction
+
+  function automatic logic compare(input logic [2:0] func, input logic [1:0] order);
+    if (order[1]) begin
       return func[0];
-    end else if (reference == texel) begin
+    end else if (order[0]) begin
       return func[1];
     end else begin
       return func[2];
     end
   endfunction
 
-  // cycle 10: compare bits, fractions and their product
-  logic [LANES-1:0][3:0]  pass;
+  // cycle 10: compare bits of each half, fractions and their product
+  // The halves are joined in cycle 11, so no cycle holds the whole 32-bit compare.
+  logic [LANES-1:0][3:0]  pass_high;
+  logic [LANES-1:0][3:0]  pass_low;
+  logic [LANES-1:0][3:0]  high_equal;
   logic [LANES-1:0][15:0] corner;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int t = 0; t < 4; t++) begin
-        pass[l][t] = compare(in_func[l], in_reference[l], in_texel[l][t]);
+        logic [1:0] high;
+        logic [1:0] low;
+        high = order_half(in_reference[l][31:16], in_texel[l][t][31:16]);
+        low = order_half(in_reference[l][15:0], in_texel[l][t][15:0]);
+        pass_high[l][t] = high[1] ? in_func[l][0] : in_func[l][2];
+        pass_low[l][t] = compare(in_func[l], low);
+        high_equal[l][t] = high[0];
       end
       corner[l] = in_x_frac[l] * in_y_frac[l];
     end
   end
 
-  logic [LANES-1:0][3:0]  pass_q;
+  logic [LANES-1:0][3:0]  pass_high_q;
+  logic [LANES-1:0][3:0]  pass_low_q;
+  logic [LANES-1:0][3:0]  high_equal_q;
   logic [LANES-1:0][7:0]  x_frac_q;
   logic [LANES-1:0][7:0]  y_frac_q;
   logic [LANES-1:0][15:0] corner_q;
@@ -56,7 +88,9 @@ module ssu_filter #(
 
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
-      pass_q <= pass;
+      pass_high_q <= pass_high;
+      pass_low_q <= pass_low;
+      high_equal_q <= high_equal;
       x_frac_q <= in_x_frac;
       y_frac_q <= in_y_frac;
       corner_q <= corner;
@@ -92,7 +126,9 @@ module ssu_filter #(
       logic [7:0]        low;
       logic              lower;
 
-      p = pass_q[l];
+      for (int t = 0; t < 4; t++) begin
+        p[t] = high_equal_q[l][t] ? pass_low_q[l][t] : pass_high_q[l][t];
+      end
       x_on = p[1] != p[0];
       y_on = p[2] != p[0];
       flip = p[0];

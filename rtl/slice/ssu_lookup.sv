@@ -10,6 +10,7 @@ module ssu_lookup #(
   input  logic [LANES-1:0][11:0]      in_x1,
   input  logic [LANES-1:0][11:0]      in_y0,
   input  logic [LANES-1:0][11:0]      in_y1,
+  input  logic [LANES-1:0][17:0]      in_next_line,
   input  logic [SIDE_W-1:0]           in_side,
   output logic                        out_valid,
   input  logic                        out_ready,
@@ -40,6 +41,7 @@ module ssu_lookup #(
   localparam int LANE_PAIRS = (LANES * (LANES - 1) / 2 > 0) ? LANES * (LANES - 1) / 2 : 1;
   localparam int SLOTS = 64;
   localparam int SW = 6;
+  localparam int GROUPS = 4;
   localparam int META_W = TAPS + 8 * LANES + 1 + SIDE_W;
 
   // tag passes of the quad at stage 4
@@ -47,11 +49,9 @@ module ssu_lookup #(
   logic [LANES-1:0]       first_pass;
   logic [1:0]             last_pass;
   logic [LANES-1:0]       pass_active;
-  logic [LANES-1:0][17:0] pass_line;
   logic [TAPS-1:0]        pass_mask;
   logic [LANE_PAIRS-1:0]  pass_same_line;
   logic [TAP_PAIRS-1:0]   pass_conflict;
-  logic [LANES-1:0][17:0] held_line;
   logic [LANES-1:0][17:0] next_line;
   logic [LANE_PAIRS-1:0]  held_same_line;
   logic [LANE_PAIRS-1:0]  next_same_line;
@@ -63,29 +63,14 @@ module ssu_lookup #(
     .y1(in_y1),
     .pass(pass),
     .first_pass(first_pass),
-    .held_line(held_line),
     .held_same_line(held_same_line),
     .next_line(next_line),
     .next_same_line(next_same_line),
     .last_pass(last_pass),
     .lane_active(pass_active),
-    .lane_line(pass_line),
     .tap_mask(pass_mask),
     .same_line(pass_same_line),
     .conflict(pass_conflict)
-  );
-
-  // tag compare
-  logic [SLOTS-1:0][17:0]      tag;
-  logic [SLOTS-1:0]            line_valid;
-  logic [SLOTS-1:0]            line_pending;
-  logic [LANES-1:0][SLOTS-1:0] compare_match;
-
-  ssu_tag_compare #(.LANES(LANES), .SLOTS(SLOTS)) u_tag_compare (
-    .tag(tag),
-    .allocated(line_valid | line_pending),
-    .line(pass_line),
-    .match(compare_match)
   );
 
   // stage 5: tag hit vectors
@@ -113,8 +98,37 @@ module ssu_lookup #(
   assign s5_load = in_valid & s5_open;
   assign in_ready = s5_open & (~in_valid | (pass == last_pass));
 
-  // pass 0 is also kept once per lane, which splits the select of the line
-  // multiplexers in front of the compare
+  // compare lines, one copy per group of 16 slots
+  // A copy loads the first line of the footprint that stage 4 takes next, or the
+  // line of the next pass, so the compare starts at a register of small fan-out.
+  logic [GROUPS-1:0][LANES-1:0][17:0] compare_line;
+
+  always_ff @(posedge clk) begin
+    if (!in_valid || s5_open) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!in_valid || pass == last_pass) begin
+          compare_line[g] <= in_next_line;
+        end else begin
+          compare_line[g] <= next_line;
+        end
+      end
+    end
+  end
+
+  // tag compare
+  logic [SLOTS-1:0][17:0]      tag;
+  logic [SLOTS-1:0]            line_valid;
+  logic [SLOTS-1:0]            line_pending;
+  logic [LANES-1:0][SLOTS-1:0] compare_match;
+
+  ssu_tag_compare #(.LANES(LANES), .SLOTS(SLOTS), .GROUPS(GROUPS)) u_tag_compare (
+    .tag(tag),
+    .allocated(line_valid | line_pending),
+    .line(compare_line),
+    .match(compare_match)
+  );
+
+  // pass 0 is also kept once per lane for the same-line selects
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= 2'd0;
@@ -127,7 +141,6 @@ module ssu_lookup #(
 
   always_ff @(posedge clk) begin
     if (s5_load) begin
-      held_line <= next_line;
       held_same_line <= next_same_line;
     end
   end
@@ -140,6 +153,9 @@ module ssu_lookup #(
   logic [17:0]            alloc_line;
   logic                   allocate;
   logic                   table_has_free;
+  logic [SLOTS-1:0]       held_slots;
+  logic [SLOTS-1:0]       read_slots;
+  logic                   s6_valid;
   logic [SLOTS-1:0]       pinned;
   logic [SLOTS-1:0]       victim;
   logic [SW-1:0]          victim_slot;
@@ -165,13 +181,19 @@ module ssu_lookup #(
     allocate = alloc_any & table_has_free & victim_free;
   end
 
-  // the held pass pins its lines, and pending lines are never taken
+  // the held pass and a read waiting in the read request register pin their
+  // lines, and pending lines are never taken
   always_comb begin
+    held_slots = '0;
+    for (int l = 0; l < LANES; l++) begin
+      held_slots = held_slots | s5_match[l];
+    end
     pinned = line_pending;
     if (s5_valid) begin
-      for (int l = 0; l < LANES; l++) begin
-        pinned = pinned | s5_match[l];
-      end
+      pinned = pinned | held_slots;
+    end
+    if (s6_valid) begin
+      pinned = pinned | read_slots;
     end
   end
 
@@ -259,7 +281,6 @@ module ssu_lookup #(
   logic                     s5_ready;
   logic                     gather;
   logic                     issue;
-  logic                     s6_valid;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -387,7 +408,7 @@ module ssu_lookup #(
       s5_last <= pass == last_pass;
       s5_side <= in_side;
       s5_active <= pass_active;
-      s5_line <= pass_line;
+      s5_line <= compare_line[0];
       s5_match <= compare_match;
       s5_mask <= pass_mask;
       s5_served <= '0;
@@ -469,8 +490,11 @@ module ssu_lookup #(
     end
   end
 
+  // the read can wait here after its pass has left stage 5, so its slots stay
+  // pinned until it is issued; a fill into one of them would return the new line
   always_ff @(posedge clk) begin
     if (gather) begin
+      read_slots <= held_slots;
       s6_last <= s5_last & s5_complete;
       s6_mask <= grant_free;
       s6_bank <= lane_bank;
@@ -578,6 +602,14 @@ module ssu_lookup #(
                 & table_empty & ~write_valid & ~write_pending;
 
   assert property (@(posedge clk) disable iff (!rst_n) first_pass == {LANES{pass == 2'd0}});
+
+  for (genvar l = 0; l < LANES; l++) begin : g_check_line
+    assert property (@(posedge clk) disable iff (!rst_n) in_valid && first_pass[l] |-> compare_line[0][l] == {in_y0[l][11:3], in_x0[l][11:3]});
+  end
+
+  for (genvar g = 1; g < GROUPS; g++) begin : g_check_copy
+    assert property (@(posedge clk) compare_line[g] == compare_line[0]);
+  end
 
   assert property (@(posedge clk) disable iff (!rst_n) s5_valid |-> s5_complete == complete);
 

@@ -259,6 +259,7 @@ module ssu_slice #(
   logic [LANES-1:0][11:0] texel_x1;
   logic [LANES-1:0][11:0] texel_y0;
   logic [LANES-1:0][11:0] texel_y1;
+  logic [LANES-1:0][17:0] texel_next_line;
   logic [LANES-1:0][7:0]  texel_x_frac;
   logic [LANES-1:0][7:0]  texel_y_frac;
   logic [LANES-1:0][2:0]  texel_func;
@@ -291,6 +292,7 @@ module ssu_slice #(
     .out_x1(texel_x1),
     .out_y0(texel_y0),
     .out_y1(texel_y1),
+    .out_next_line(texel_next_line),
     .out_x_frac(texel_x_frac),
     .out_y_frac(texel_y_frac),
     .out_func(texel_func),
@@ -350,6 +352,7 @@ module ssu_slice #(
     .in_x1(texel_x1),
     .in_y0(texel_y0),
     .in_y1(texel_y1),
+    .in_next_line(texel_next_line),
     .in_side({texel_meta, texel_reference, texel_func, texel_y_frac, texel_x_frac}),
     .out_valid(gather_valid),
     .out_ready(back_advance),

@@ -10,13 +10,11 @@ module ssu_tag_pass #(
   input  logic [LANES-1:0][11:0] y1,
   input  logic [1:0]             pass,
   input  logic [LANES-1:0]       first_pass,
-  input  logic [LANES-1:0][17:0] held_line,
   input  logic [LANE_PAIRS-1:0]  held_same_line,
   output logic [LANES-1:0][17:0] next_line,
   output logic [LANE_PAIRS-1:0]  next_same_line,
   output logic [1:0]             last_pass,
   output logic [LANES-1:0]       lane_active,
-  output logic [LANES-1:0][17:0] lane_line,
   output logic [TAPS-1:0]        tap_mask,
   output logic [LANE_PAIRS-1:0]  same_line,
   output logic [TAP_PAIRS-1:0]   conflict
@@ -60,9 +58,7 @@ module ssu_tag_pass #(
     end
   end
 
-  // the line of pass 0 goes to the compare straight from the stage-4 register,
-  // and the lines of later passes from a register loaded one pass ahead, so the
-  // compare sees no crossing logic in front of its 64-way fan-out
+  // line of the next pass, for the compare line registers
   logic [1:0] later_pass;
   logic       use_x1;
   logic       use_y1;
@@ -71,11 +67,6 @@ module ssu_tag_pass #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      if (first_pass[l]) begin
-        lane_line[l] = {y0[l][11:3], x0[l][11:3]};
-      end else begin
-        lane_line[l] = held_line[l];
-      end
       use_x1 = (later_pass == 2'd3) | ((later_pass == 2'd1) & cross_x[l]);
       use_y1 = later_pass[1] | ((later_pass == 2'd1) & ~cross_x[l]);
       next_line[l][8:0] = use_x1 ? x1[l][11:3] : x0[l][11:3];
