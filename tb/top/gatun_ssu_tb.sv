@@ -1,0 +1,1539 @@
+`timescale 1ns/1ps
+
+module gatun_ssu_tb;
+  import gatun_ssu_tb_pkg::*;
+
+  // clk edges from rst_n falling until every port must be closed: two synchronizer stages, the
+  // reset tree of the top (its region registers take reset at the fifth edge) and one edge of
+  // synchronizer uncertainty
+  localparam int RESET_LAG = 6;
+  localparam int PCLK_RESET_LAG = 3;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int RESET_CLK_CYCLES = 64;
+  localparam int STALL_LIMIT = 20000;
+  localparam logic [31:0] ID_VALUE = 32'h0A55_0001;
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_BASE_LOW = 12'h00C;
+  localparam logic [11:0] ADDRESS_BASE_HIGH = 12'h010;
+  localparam logic [11:0] ADDRESS_DESCRIPTOR = 12'h100;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam longint NEVER_ENDED = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         tck;
+  logic         trst_n;
+  logic [3:0]   req_valid;
+  logic [3:0]   req_ready;
+  logic [255:0] req_u;
+  logic [255:0] req_v;
+  logic [511:0] req_depth;
+  logic [95:0]  req_light;
+  logic [31:0]  req_tag;
+  logic [3:0]   res_valid;
+  logic [3:0]   res_ready;
+  logic [127:0] res_vis;
+  logic [31:0]  res_tag;
+  logic         m_axi_aclken;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [2:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [2:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  logic         jtag_tdo;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  gatun_ssu dut (.*);
+
+  // run state
+
+  string  test_name;
+  int     seed;
+  int     errors;
+  longint cycle;
+  real    period_ns;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 50) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    period_ns = 0.727;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = int'(period_ns * 500.0);
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk = 0;
+    forever begin
+      #(real'(low_ps) / 1000.0) clk = 1;
+      #(real'(high_ps) / 1000.0) clk = 0;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    #3.1;
+    forever #5 pclk = ~pclk;
+  end
+
+  // l2, apb master and tap driver
+
+  logic [39:0] atlas_base;
+  int          l2_latency_min;
+  int          l2_latency_max;
+  int          l2_arready_percent;
+  int          l2_rvalid_percent;
+  logic        l2_error;
+
+  gatun_ssu_tb_l2 l2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclken(m_axi_aclken),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .arid(m_axi_arid),
+    .araddr(m_axi_araddr),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .rid(m_axi_rid),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .base(atlas_base),
+    .latency_min(l2_latency_min),
+    .latency_max(l2_latency_max),
+    .arready_percent(l2_arready_percent),
+    .rvalid_percent(l2_rvalid_percent),
+    .error_response(l2_error)
+  );
+
+  gatun_ssu_tb_apb apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  bit tck_running;
+
+  gatun_ssu_tb_jtag jtag (
+    .running(tck_running),
+    .tck(tck),
+    .tms(jtag_tms),
+    .tdi(jtag_tdi),
+    .tdo(jtag_tdo)
+  );
+
+  // descriptor mirror and write log
+
+  typedef struct {
+    int          light;
+    logic [27:0] value;
+    longint      started;
+    longint      ended;
+  } write_t;
+
+  logic [27:0] descriptor [64];
+  bit          descriptor_known [64];
+  write_t      writes [$];
+
+  // scoreboard
+
+  typedef struct {
+    quad_t            quad;
+    logic [7:0]       tag;
+    longint           accepted;
+    logic [3:0][27:0] descriptor;
+    logic [3:0]       known;
+  } entry_t;
+
+  quad_t  pending [4][$];
+  entry_t expected [4][$];
+  logic [7:0] next_tag [4];
+  int     valid_percent [4];
+  int     ready_percent [4];
+  bit     lockstep;
+  longint last_progress;
+  int     retired;
+  int     unchecked_lanes;
+
+  int     hit_retired;
+  longint hit_first;
+  longint hit_last;
+  int     worst_latency;
+
+  // l2 read bookkeeping
+
+  int     set_line [256];
+  bit     needed_line [logic [17:0]];
+  int     line_reads [logic [17:0]];
+  int     read_count;
+  int     redundant_reads;
+  logic [7:0] outstanding_ids;
+  bit     reads_unchecked;
+
+  // reset control
+
+  int     rst_request;
+  int     rst_left;
+  int     rst_low_run;
+  longint rst_rise_cycle;
+  longint rst_fall_cycle;
+  int     rst_low_pclk;
+
+  // external window in which no port may accept or return anything
+  bit     quiet_window;
+
+  function automatic void forget_shared_cache();
+    for (int set = 0; set < 256; set++) set_line[set] = -1;
+  endfunction
+
+  function automatic void add_lines(input lane_t lane, input logic [27:0] value);
+    footprint_t taps = arithmetic::footprint(lane, value);
+    for (int t = 0; t < 4; t++) needed_line[arithmetic::line_address(int'(taps.x[t]), int'(taps.y[t]))] = 1;
+  endfunction
+
+  function automatic bit write_in_progress(input int light, output logic [27:0] value);
+    foreach (writes[index]) begin
+      if (writes[index].light == light && writes[index].ended == NEVER_ENDED) begin
+        value = writes[index].value;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // each quad sees the descriptor of its acceptance or one written while it was in flight,
+  // the same version in every lane that uses that light
+  function automatic bit visibility_matches(input entry_t entry, input logic [31:0] visibility, input longint now);
+    int          lights [$];
+    logic [27:0] options [4][$];
+    int          slot [4];
+    int          combinations = 1;
+    for (int l = 0; l < 4; l++) begin
+      int light = int'(entry.quad.lane[l].light);
+      int found = -1;
+      slot[l] = -1;
+      if (!entry.known[l]) continue;
+      foreach (lights[index]) if (lights[index] == light) found = index;
+      if (found < 0) begin
+        found = lights.size();
+        lights.push_back(light);
+        options[found].push_back(entry.descriptor[l]);
+        foreach (writes[index]) begin
+          if (writes[index].light == light && writes[index].started <= now && writes[index].ended >= entry.accepted) begin
+            bit seen = 0;
+            foreach (options[found][option]) if (options[found][option] == writes[index].value) seen = 1;
+            if (!seen && options[found].size() < 4) options[found].push_back(writes[index].value);
+          end
+        end
+        combinations *= options[found].size();
+      end
+      slot[l] = found;
+    end
+    for (int combination = 0; combination < combinations; combination++) begin
+      int choice [4];
+      int rest = combination;
+      bit good = 1;
+      foreach (lights[index]) begin
+        choice[index] = rest % options[index].size();
+        rest = rest / options[index].size();
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (slot[l] >= 0 && arithmetic::lane_visibility(entry.quad.lane[l], options[slot[l]][choice[slot[l]]]) != visibility[8*l +: 8]) good = 0;
+      end
+      if (good) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string describe(input entry_t entry);
+    string text = "";
+    for (int l = 0; l < 4; l++) begin
+      text = {text, $sformatf("%0d: u %h v %h depth %h light %0d desc %h; ", l, entry.quad.lane[l].u, entry.quad.lane[l].v,
+                              entry.quad.lane[l].depth, entry.quad.lane[l].light, entry.descriptor[l])};
+    end
+    return text;
+  endfunction
+
+  function automatic logic [31:0] snapshot_visibility(input entry_t entry);
+    logic [31:0] visibility = '0;
+    for (int l = 0; l < 4; l++) visibility[8*l +: 8] = arithmetic::lane_visibility(entry.quad.lane[l], entry.descriptor[l]);
+    return visibility;
+  endfunction
+
+  // port, l2 and reset process on clk
+
+  logic         previous_aclken;
+  logic [64:0]  previous_axi;
+  logic         previous_arvalid;
+  logic         previous_arready;
+  logic [3:0]   previous_res_valid;
+  logic [3:0]   previous_res_ready;
+  logic [127:0] previous_res_vis;
+  logic [31:0]  previous_res_tag;
+  bit           presented [4];
+  quad_t        presenting [4];
+
+  initial begin
+    rst_n = 0;
+    rst_request = 0;
+    rst_left = RESET_CLK_CYCLES;
+    rst_low_run = 0;
+    m_axi_aclken = 0;
+    req_valid = '0;
+    req_u = '0;
+    req_v = '0;
+    req_depth = '0;
+    req_light = '0;
+    req_tag = '0;
+    res_ready = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    cycle = 0;
+    previous_aclken = 0;
+    previous_axi = '0;
+    previous_arvalid = 0;
+    previous_arready = 0;
+    previous_res_valid = '0;
+    previous_res_ready = '0;
+    outstanding_ids = '0;
+    for (int k = 0; k < 4; k++) begin
+      next_tag[k] = 8'(17 * k);
+      valid_percent[k] = 100;
+      ready_percent[k] = 100;
+      presented[k] = 0;
+    end
+    for (int light = 0; light < 64; light++) begin
+      descriptor[light] = '0;
+      descriptor_known[light] = 0;
+    end
+    forget_shared_cache();
+  end
+
+  wire [64:0] axi_outputs = {m_axi_arvalid, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize,
+                             m_axi_arburst, m_axi_arcache, m_axi_arprot, m_axi_rready};
+  wire axi_moved = axi_outputs[64] != previous_axi[64] || axi_outputs[0] != previous_axi[0]
+                   || (axi_outputs[64] && previous_axi[64] && axi_outputs[63:1] != previous_axi[63:1]);
+
+  always @(posedge clk) begin
+    bit in_reset;
+    bit reset_quiet;
+    cycle++;
+
+    if (!rst_n) begin
+      rst_low_run++;
+      if (rst_low_run == 1) rst_fall_cycle = cycle;
+    end else begin
+      if (rst_low_run > 0) rst_rise_cycle = cycle;
+      rst_low_run = 0;
+    end
+    in_reset = !rst_n && rst_low_run > RESET_LAG;
+    reset_quiet = rst_n && (cycle - rst_rise_cycle > 2) && (cycle > RESET_LAG + 2);
+
+    // l2 port: outputs move only after an aclken cycle, and the address channel holds until taken
+    if (reset_quiet && !previous_aclken && axi_moved) begin
+      fail($sformatf("AXI outputs changed after a cycle without aclken (%h to %h)", previous_axi, axi_outputs));
+    end
+    if (reset_quiet && previous_arvalid && !(previous_arready && previous_aclken) && axi_outputs[64:1] != previous_axi[64:1]) begin
+      fail("AR request changed or withdrew before arready");
+    end
+    if (in_reset && m_axi_aclken && (m_axi_arvalid || m_axi_rready)) begin
+      fail($sformatf("arvalid %0d rready %0d in an aclken cycle %0d cycles into reset", m_axi_arvalid, m_axi_rready, rst_low_run));
+    end
+    if (rst_n && m_axi_aclken && m_axi_rvalid && m_axi_rready && m_axi_rlast) outstanding_ids[m_axi_rid] = 0;
+    if (rst_n && m_axi_aclken && m_axi_arvalid && m_axi_arready) check_read_request();
+    if (!rst_n) outstanding_ids = '0;
+    previous_axi = axi_outputs;
+    previous_aclken = m_axi_aclken;
+    previous_arvalid = m_axi_arvalid;
+    previous_arready = m_axi_arready;
+
+    // result ports
+    for (int k = 0; k < 4; k++) begin
+      if (reset_quiet && previous_res_valid[k] && !previous_res_ready[k]) begin
+        if (!res_valid[k] || res_vis[32*k +: 32] != previous_res_vis[32*k +: 32] || res_tag[8*k +: 8] != previous_res_tag[8*k +: 8]) begin
+          fail($sformatf("result port %0d withdrew or changed a result before res_ready", k));
+        end
+      end
+      if (res_valid[k] && res_ready[k]) begin
+        if (in_reset) begin
+          fail($sformatf("result port %0d returned a result %0d cycles into reset", k, rst_low_run));
+        end else if (rst_n) begin
+          retire(k, res_vis[32*k +: 32], res_tag[8*k +: 8]);
+        end
+        if (quiet_window) fail($sformatf("result port %0d returned a result while MBIST was running", k));
+      end
+    end
+    previous_res_valid = res_valid;
+    previous_res_ready = res_ready;
+    previous_res_vis = res_vis;
+    previous_res_tag = res_tag;
+
+    // request ports
+    for (int k = 0; k < 4; k++) begin
+      if (req_valid[k] && req_ready[k]) begin
+        if (in_reset) fail($sformatf("request port %0d accepted a quad %0d cycles into reset", k, rst_low_run));
+        if (quiet_window) fail($sformatf("request port %0d accepted a quad while MBIST was running", k));
+        accept(k);
+        presented[k] = 0;
+      end
+    end
+    if (in_reset && req_ready != 0) fail($sformatf("req_ready %b high %0d cycles into reset", req_ready, rst_low_run));
+    if (in_reset && res_valid != 0) fail($sformatf("res_valid %b high %0d cycles into reset", res_valid, rst_low_run));
+    if (quiet_window && m_axi_arvalid) fail("AR request while MBIST was running");
+
+    // a reset drops every quad in flight
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) expected[k].delete();
+      for (int light = 0; light < 64; light++) descriptor_known[light] = 0;
+      forget_shared_cache();
+      atlas_base = '0;
+    end
+
+    if (idle()) begin
+      reads_unchecked = 0;
+      last_progress = cycle;
+    end
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("no quad accepted or retired for %0d cycles: %s", STALL_LIMIT, traffic_state()));
+      finish_run();
+    end
+
+    // next cycle's inputs
+    if (rst_request > 0) begin
+      rst_left = rst_request;
+      rst_request = 0;
+    end
+    if (rst_left > 0) begin
+      rst_n <= 0;
+      rst_left--;
+    end else begin
+      rst_n <= 1;
+    end
+    m_axi_aclken <= !m_axi_aclken;
+    drive_requests();
+    for (int k = 0; k < 4; k++) res_ready[k] <= random_source::chance(ready_percent[k]);
+  end
+
+  function automatic string traffic_state();
+    string text = "";
+    for (int k = 0; k < 4; k++) begin
+      text = {text, $sformatf("port %0d waiting %0d offered %0d in flight %0d ready %0d; ", k, pending[k].size(),
+                              presented[k], expected[k].size(), req_ready[k])};
+    end
+    text = {text, $sformatf("L2 bursts %0d, arvalid %0d, outstanding ids %b", l2.bursts.size(), m_axi_arvalid, outstanding_ids)};
+    return text;
+  endfunction
+
+  function automatic bit idle();
+    bit empty = (l2.bursts.size() == 0) && !m_axi_arvalid;
+    for (int k = 0; k < 4; k++) if (pending[k].size() != 0 || expected[k].size() != 0 || presented[k]) empty = 0;
+    return empty;
+  endfunction
+
+  task automatic drive_requests();
+    bit start = 1;
+    if (lockstep) begin
+      for (int k = 0; k < 4; k++) if (presented[k] || pending[k].size() == 0) start = 0;
+      if (start) start = random_source::chance(valid_percent[0]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!presented[k] && pending[k].size() != 0 && (lockstep ? start : random_source::chance(valid_percent[k]))) begin
+        quad_t quad = pending[k].pop_front();
+        for (int l = 0; l < 4; l++) begin
+          req_u[64*k + 16*l +: 16] <= quad.lane[l].u;
+          req_v[64*k + 16*l +: 16] <= quad.lane[l].v;
+          req_depth[128*k + 32*l +: 32] <= quad.lane[l].depth;
+          req_light[24*k + 6*l +: 6] <= quad.lane[l].light;
+        end
+        req_tag[8*k +: 8] <= next_tag[k];
+        presenting[k] = quad;
+        presented[k] = 1;
+      end
+      req_valid[k] <= presented[k];
+    end
+  endtask
+
+  function automatic void accept(input int k);
+    entry_t entry;
+    logic [27:0] value;
+    entry.quad = presenting[k];
+    entry.tag = req_tag[8*k +: 8];
+    entry.accepted = cycle;
+    for (int l = 0; l < 4; l++) begin
+      int light = int'(entry.quad.lane[l].light);
+      entry.descriptor[l] = descriptor[light];
+      entry.known[l] = descriptor_known[light];
+      if (entry.known[l]) begin
+        add_lines(entry.quad.lane[l], descriptor[light]);
+        if (write_in_progress(light, value)) add_lines(entry.quad.lane[l], value);
+      end else begin
+        reads_unchecked = 1;
+      end
+    end
+    expected[k].push_back(entry);
+    next_tag[k] = next_tag[k] + 1;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void retire(input int k, input logic [31:0] visibility, input logic [7:0] tag);
+    entry_t entry;
+    int latency;
+    if (expected[k].size() == 0) begin
+      fail($sformatf("result port %0d returned tag %h with no quad outstanding", k, tag));
+      return;
+    end
+    entry = expected[k].pop_front();
+    latency = int'(cycle - entry.accepted);
+    retired++;
+    last_progress = cycle;
+    if (tag != entry.tag) begin
+      fail($sformatf("result port %0d returned tag %h, expected %h", k, tag, entry.tag));
+    end else if (!visibility_matches(entry, visibility, cycle)) begin
+      fail($sformatf("result port %0d tag %h: visibility %h, expected %h (lanes %s)", k, tag, visibility, snapshot_visibility(entry), describe(entry)));
+    end
+    for (int l = 0; l < 4; l++) if (!entry.known[l]) unchecked_lanes++;
+    if (entry.quad.hit) begin
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("hitting quad tag %h on port %0d took %0d cycles from port to port", tag, k, latency));
+      end
+      if (latency > worst_latency) worst_latency = latency;
+      if (hit_retired == 0) hit_first = cycle;
+      hit_last = cycle;
+      hit_retired++;
+    end
+  endfunction
+
+  // every read must be for a line some quad needs, at most once while the line can still be in its set
+  function automatic void check_read_request();
+    logic [39:0] offset = m_axi_araddr - atlas_base;
+    logic [17:0] line = 18'(offset >> 8);
+    int set = int'(line[7:0]);
+    if (m_axi_arlen != 8'd7 || m_axi_arsize != 3'b101 || m_axi_arburst != 2'b01 || m_axi_arcache != 4'b0011 || m_axi_arprot != 3'b000) begin
+      fail($sformatf("AR attributes len %0d size %0d burst %0d cache %0d prot %0d", m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot));
+    end
+    if (m_axi_araddr < atlas_base || offset >= 40'h400_0000 || offset[7:0] != 0) begin
+      fail($sformatf("araddr %h is not a line of the atlas at %h", m_axi_araddr, atlas_base));
+      return;
+    end
+    if (outstanding_ids[m_axi_arid]) fail($sformatf("ARID %0d reused while its burst is outstanding (line %h)", m_axi_arid, line));
+    outstanding_ids[m_axi_arid] = 1;
+    read_count++;
+    if (line_reads.exists(line)) line_reads[line]++;
+    else line_reads[line] = 1;
+    if (!reads_unchecked && !needed_line.exists(line)) fail($sformatf("L2 read of line %h that no quad needs", line));
+    if (set_line[set] == int'(line)) begin
+      redundant_reads++;
+      fail($sformatf("line %h read again from L2 although no other line used set %0d since", line, set));
+    end
+    set_line[set] = int'(line);
+  endfunction
+
+  // pclk side: pready must stay low while the clk side is in reset
+
+  always @(posedge pclk) begin
+    if (!rst_n) rst_low_pclk++;
+    else rst_low_pclk = 0;
+    if (apb_psel && apb_penable && apb_pready && rst_low_pclk > PCLK_RESET_LAG) begin
+      fail($sformatf("pready high %0d pclk cycles into rst_n", rst_low_pclk));
+    end
+  end
+
+  // sequence tasks
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int waited = 0;
+    @(posedge clk);
+    while (!idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain: %s", traffic_state()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int limit);
+    int waited = 0;
+    bit empty = 0;
+    while (!empty) begin
+      @(posedge clk);
+      empty = 1;
+      for (int k = 0; k < 4; k++) if (pending[k].size() != 0 || presented[k]) empty = 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("quads were not accepted: %s", traffic_state()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic reset_clk_domain(input int cycles);
+    @(posedge clk);
+    rst_request = cycles;
+    @(posedge clk);
+    while (rst_left > 0) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    apb_outcome_t outcome;
+    apb.transfer(write, address, wdata, rdata, error, outcome);
+    if (outcome != APB_DONE) begin
+      fail($sformatf("APB %s of %h did not complete (%s)", write ? "write" : "read", address, outcome.name()));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    apb_access(1, address, data, ignored, error);
+    if (error) fail($sformatf("APB write of %h answered pslverr", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 32'h0, data, error);
+    if (error) fail($sformatf("APB read of %h answered pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != value) fail($sformatf("APB read of %h gave %h, expected %h under mask %h", address, data, value, mask));
+  endtask
+
+  task automatic write_descriptor(input int light, input logic [27:0] value);
+    write_t record;
+    int index;
+    record.light = light;
+    record.value = value;
+    record.started = cycle;
+    record.ended = NEVER_ENDED;
+    writes.push_back(record);
+    index = writes.size() - 1;
+    for (int k = 0; k < 4; k++) begin
+      foreach (expected[k][entry]) begin
+        for (int l = 0; l < 4; l++) begin
+          if (int'(expected[k][entry].quad.lane[l].light) == light) add_lines(expected[k][entry].quad.lane[l], value);
+        end
+      end
+    end
+    apb_write(ADDRESS_DESCRIPTOR + 12'(4 * light), {4'h0, value});
+    writes[index].ended = cycle;
+    descriptor[light] = value;
+    descriptor_known[light] = 1;
+  endtask
+
+  task automatic set_atlas_base(input logic [39:0] base);
+    apb_write(ADDRESS_BASE_LOW, {base[31:8], 8'h00});
+    apb_write(ADDRESS_BASE_HIGH, {24'h0, base[39:32]});
+    atlas_base = base;
+  endtask
+
+  task automatic wait_invalidate();
+    logic [31:0] data;
+    apb_read(ADDRESS_STATUS, data);
+    for (int poll = 0; poll < 100 && data[0]; poll++) apb_read(ADDRESS_STATUS, data);
+    if (data[0]) fail("STATUS.invalidate busy did not clear");
+  endtask
+
+  task automatic clear_lost();
+    apb_write(ADDRESS_STATUS, 32'h2);
+  endtask
+
+  function automatic void send(input int k, input quad_t quad);
+    pending[k].push_back(quad);
+  endfunction
+
+  function automatic void send_all(input quad_t quad);
+    for (int k = 0; k < 4; k++) pending[k].push_back(quad);
+  endfunction
+
+  function automatic void set_ready(input int percent);
+    for (int k = 0; k < 4; k++) ready_percent[k] = percent;
+  endfunction
+
+  function automatic void set_valid(input int percent);
+    for (int k = 0; k < 4; k++) valid_percent[k] = percent;
+  endfunction
+
+  function automatic void set_l2(input int latency_min, input int latency_max, input int arready, input int rvalid);
+    l2_latency_min = latency_min;
+    l2_latency_max = latency_max;
+    l2_arready_percent = arready;
+    l2_rvalid_percent = rvalid;
+  endfunction
+
+  // test vectors from the reference model
+
+  localparam int COMPARE_CASES = 3920;
+  localparam int DEPTH_CASES = 34;
+  localparam int QUAD_CASES = 320;
+
+  logic [143:0] compare_cases [COMPARE_CASES];
+  logic [447:0] depth_cases [DEPTH_CASES];
+  logic [447:0] quad_cases [QUAD_CASES];
+  logic [27:0]  case_descriptors [64];
+
+  // the bench's arithmetic must agree with the reference model's vectors before any run
+  task automatic check_vectors();
+    int mismatches = 0;
+    for (int index = 0; index < COMPARE_CASES; index++) compare_cases[index] = '1;
+    for (int index = 0; index < DEPTH_CASES; index++) depth_cases[index] = '1;
+    for (int index = 0; index < QUAD_CASES; index++) quad_cases[index] = '1;
+    for (int index = 0; index < 64; index++) case_descriptors[index] = '1;
+    $readmemh("tests/cases/compare_cases.hex", compare_cases);
+    $readmemh("tests/cases/depth_cases.hex", depth_cases);
+    $readmemh("tests/cases/quad_cases.hex", quad_cases);
+    $readmemh("tests/cases/descriptors.hex", case_descriptors);
+    foreach (compare_cases[index]) begin
+      logic [143:0] line = compare_cases[index];
+      logic [31:0] reference = arithmetic::reference_key(line[131:100], line[137:132]);
+      logic [31:0] texel = arithmetic::ordered_key(line[99:68]);
+      if (line == '1 || reference != line[67:36] || texel != line[35:4] || arithmetic::passes(line[142:140], reference, texel) != line[0]) begin
+        if (mismatches < 5) fail($sformatf("compare case %0d disagrees with the bench arithmetic: %h", index, line));
+        mismatches++;
+      end
+    end
+    foreach (case_descriptors[index]) begin
+      if (case_descriptors[index] == '1) begin
+        fail($sformatf("descriptor case %0d missing", index));
+        mismatches++;
+      end
+    end
+    for (int index = 0; index < DEPTH_CASES + QUAD_CASES; index++) begin
+      logic [447:0] bits = index < DEPTH_CASES ? depth_cases[index] : quad_cases[index - DEPTH_CASES];
+      logic [31:0] visibility;
+      quad_t quad = stimulus::case_quad(bits, visibility);
+      for (int l = 0; l < 4; l++) begin
+        logic [27:0] value = case_descriptors[quad.lane[l].light];
+        if (bits == '1 || bits[112*l + 80 +: 32] != {4'h0, value} || arithmetic::lane_visibility(quad.lane[l], value) != visibility[8*l +: 8]) begin
+          if (mismatches < 5) fail($sformatf("quad case %0d lane %0d disagrees with the bench arithmetic", index, l));
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("%0d reference vectors disagree with the bench arithmetic", mismatches));
+      finish_run();
+    end
+  endtask
+
+  // power-up and common set-up
+
+  logic [39:0] default_base = 40'h12_3456_7800;
+
+  task automatic power_up(input bit run_tck);
+    trst_n = 0;
+    presetn = 0;
+    tck_running = 0;
+    #5;
+    trst_n = 1;
+    tck_running = run_tck;
+    repeat (5) @(posedge pclk);
+    presetn <= 1;
+    while (rst_left > 0 || !rst_n) @(posedge clk);
+    wait_cycles(8);
+  endtask
+
+  task automatic standard_start();
+    set_l2(4, 40, 80, 85);
+    l2_error = 0;
+    atlas_base = default_base;
+    power_up(1);
+    set_atlas_base(default_base);
+  endtask
+
+  // atlas region sampled by all four ports: 32 by 32 texels at origin (40, 24), sixteen lines
+  function automatic logic [27:0] region_descriptor(input int index);
+    case (index)
+      0: return arithmetic::make_descriptor(40, 24, 1, 0, 3);
+      1: return arithmetic::make_descriptor(40, 24, 1, -3, 4);
+      2: return arithmetic::make_descriptor(40, 24, 0, 2, 1);
+      3: return arithmetic::make_descriptor(41, 24, 0, 0, 6);
+      4: return arithmetic::make_descriptor(40, 25, 0, -1, 3);
+      5: return arithmetic::make_descriptor(41, 25, 0, 5, 4);
+      6: return arithmetic::make_descriptor(40, 24, 1, 0, 7);
+      default: return arithmetic::make_descriptor(40, 24, 1, -32, 1);
+    endcase
+  endfunction
+
+  task automatic region_descriptors();
+    for (int index = 0; index < 8; index++) write_descriptor(0 + index, region_descriptor(index));
+  endtask
+
+  function automatic quad_t region_quad(input bit hit);
+    quad_t quad;
+    quad.hit = hit;
+    for (int l = 0; l < 4; l++) begin
+      int light = random_source::random_range(0, 7);
+      if (!stimulus::hit_lane(l, light, descriptor[light], quad.lane[l])) fail($sformatf("no hitting footprint for light %0d", light));
+    end
+    return quad;
+  endfunction
+
+  task automatic warm_region();
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        quad_t quad;
+        quad.hit = 0;
+        for (int l = 0; l < 4; l++) quad.lane[l] = stimulus::lane_at(0, descriptor[0], 8 * column + 2 * l, 8 * row + 3, 64, 64, random_source::random_float(0.1, 0.55));
+        send_all(quad);
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int hit_quads = 600;
+    int reads_before;
+    standard_start();
+    region_descriptors();
+    clear_lost();
+    warm_region();
+    set_valid(100);
+    set_ready(100);
+    reads_before = read_count;
+    hit_retired = 0;
+    worst_latency = 0;
+    for (int index = 0; index < hit_quads; index++) begin
+      for (int k = 0; k < 4; k++) send(k, region_quad(1));
+    end
+    wait_idle(20000);
+    if (read_count != reads_before) fail($sformatf("the hitting stream read %0d lines from L2", read_count - reads_before));
+    if (hit_retired != 4 * hit_quads) fail($sformatf("%0d hitting quads retired, expected %0d", hit_retired, 4 * hit_quads));
+    if (hit_last > hit_first) begin
+      longint figure = 1000 * longint'(hit_retired - 1) / (hit_last - hit_first);
+      $display("hitting stream: %0d quads in cycles %0d to %0d, worst latency %0d cycles", hit_retired, hit_first, hit_last, worst_latency);
+      $display("FIGURE quads_per_kcycle %0d", figure);
+      if (figure < 4000) fail($sformatf("throughput %0d quads per kcycle is below 4000", figure));
+    end else begin
+      fail("the hitting stream did not retire");
+    end
+  endtask
+
+  // tiles of lights 8 to 11 are stacked vertically, so their lines share shared-cache sets 20 and 21
+  function automatic logic [27:0] miss_descriptor(input int index);
+    case (index)
+      0: return arithmetic::make_descriptor(10, 0, 0, 0, 3);
+      1: return arithmetic::make_descriptor(10, 16, 0, -2, 4);
+      2: return arithmetic::make_descriptor(10, 32, 0, 1, 1);
+      3: return arithmetic::make_descriptor(10, 48, 0, 0, 6);
+      4: return arithmetic::make_descriptor(60, 60, 1, 0, 3);
+      5: return arithmetic::make_descriptor(62, 60, 1, 3, 4);
+      6: return arithmetic::make_descriptor(60, 62, 1, 0, 1);
+      default: return arithmetic::make_descriptor(200, 30, 1, -4, 6);
+    endcase
+  endfunction
+
+  task automatic miss_descriptors();
+    for (int index = 0; index < 8; index++) write_descriptor(8 + index, miss_descriptor(index));
+  endtask
+
+  task automatic run_misses();
+    int quads = 160;
+    int lines;
+    standard_start();
+    miss_descriptors();
+    clear_lost();
+    set_l2(10, 60, 70, 90);
+    lockstep = 1;
+    set_valid(100);
+    set_ready(100);
+    for (int index = 0; index < quads; index++) send_all(stimulus::random_quad(8, 15));
+    wait_idle(40000);
+    lockstep = 0;
+    lines = line_reads.num();
+    $display("misses: %0d quads a port, %0d lines read from L2 in %0d bursts, %0d retired", quads, lines, read_count, retired);
+    if (lines < 64) fail($sformatf("only %0d distinct lines were read, the run did not exercise evictions", lines));
+  endtask
+
+  task automatic run_backpressure();
+    standard_start();
+    miss_descriptors();
+    region_descriptors();
+    clear_lost();
+    set_l2(2, 50, 50, 60);
+    for (int k = 0; k < 4; k++) begin
+      valid_percent[k] = random_source::random_range(40, 100);
+      ready_percent[k] = random_source::random_range(20, 90);
+    end
+    for (int index = 0; index < 150; index++) begin
+      for (int k = 0; k < 4; k++) send(k, random_source::chance(50) ? region_quad(0) : stimulus::random_quad(0, 15));
+    end
+    wait_idle(60000);
+    $display("backpressure: %0d quads retired, %0d L2 bursts", retired, read_count);
+  endtask
+
+  function automatic quad_t single_light_quad(input int light);
+    quad_t quad;
+    quad.hit = 0;
+    for (int l = 0; l < 4; l++) begin
+      quad.lane[l] = stimulus::random_lane(light, light);
+      quad.lane[l].depth = random_source::random_float(0.1, 0.55);
+    end
+    return quad;
+  endfunction
+
+  function automatic logic [11:0] unmapped_address(input int index);
+    case (index)
+      0: return 12'h014;
+      1: return 12'h018;
+      2: return 12'h0F0;
+      3: return 12'h0FC;
+      4: return 12'h200;
+      5: return 12'h400;
+      6: return 12'h800;
+      7: return 12'hFFC;
+      8: return 12'h001;
+      default: return 12'h102;
+    endcase
+  endfunction
+
+  task automatic run_apb();
+    logic [31:0] data;
+    bit error;
+    int reads_before;
+    logic [17:0] probe_line;
+    standard_start();
+
+    // reset values and the register map
+    wait_invalidate();
+    apb_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h2);
+    apb_expect(ADDRESS_CTRL, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_write(ADDRESS_BASE_LOW, 32'hFFFF_FFFF);
+    apb_expect(ADDRESS_BASE_LOW, 32'hFFFF_FFFF, 32'hFFFF_FF00);
+    apb_write(ADDRESS_BASE_HIGH, 32'h0000_00A5);
+    apb_write(ADDRESS_BASE_HIGH, 32'hFFFF_FFA5);
+    apb_expect(ADDRESS_BASE_HIGH, 32'hFFFF_FFFF, 32'h0000_00A5);
+    apb_write(ADDRESS_DESCRIPTOR, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_DESCRIPTOR + 12'd4, 32'h0000_0000);
+    apb_write(ADDRESS_DESCRIPTOR + 12'd252, 32'h0A5A_5A5A);
+    apb_expect(ADDRESS_DESCRIPTOR, 32'hFFFF_FFFF, 32'h0FFF_FFFF);
+    apb_expect(ADDRESS_DESCRIPTOR + 12'd4, 32'hFFFF_FFFF, 32'h0000_0000);
+    apb_expect(ADDRESS_DESCRIPTOR + 12'd252, 32'hFFFF_FFFF, 32'h0A5A_5A5A);
+    for (int index = 0; index < 10; index++) begin
+      logic [11:0] address = unmapped_address(index);
+      apb_access(1, address, 32'hFFFF_FFFF, data, error);
+      if (!error) fail($sformatf("APB write of unmapped %h did not answer pslverr", address));
+      apb_access(0, address, 32'h0, data, error);
+      if (!error) fail($sformatf("APB read of unmapped %h did not answer pslverr", address));
+    end
+    apb_expect(ADDRESS_BASE_LOW, 32'hFFFF_FFFF, 32'hFFFF_FF00);
+    apb_expect(ADDRESS_DESCRIPTOR + 12'd252, 32'hFFFF_FFFF, 32'h0A5A_5A5A);
+    apb_expect(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+    set_atlas_base(default_base);
+    apb_expect(ADDRESS_BASE_LOW, 32'hFFFF_FFFF, {default_base[31:8], 8'h00});
+    clear_lost();
+    apb_expect(ADDRESS_STATUS, 32'hF, 32'h0);
+
+    // broadcast: every lane copy of every slice answers with the written descriptor
+    miss_descriptors();
+    region_descriptors();
+    for (int light = 8; light < 16; light++) begin
+      apb_expect(ADDRESS_DESCRIPTOR + 12'(4 * light), 32'hFFFF_FFFF, {4'h0, descriptor[light]});
+      send_all(single_light_quad(light));
+    end
+    wait_idle(20000);
+
+    // descriptor writes while lookups use them
+    set_l2(4, 30, 80, 80);
+    for (int index = 0; index < 60; index++) for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(8, 15));
+    wait_cycles(20);
+    write_descriptor(9, arithmetic::make_descriptor(12, 16, 1, 0, 6));
+    write_descriptor(12, arithmetic::make_descriptor(61, 61, 0, -5, 3));
+    write_descriptor(14, arithmetic::make_descriptor(60, 62, 2, 0, 7));
+    wait_idle(30000);
+
+    // invalidate during fills: the L2 holds its answers long enough for the write to land mid-fill
+    set_l2(150, 200, 100, 100);
+    probe_line = arithmetic::line_address(160, 3);
+    if (!line_reads.exists(probe_line)) begin
+      quad_t quad;
+      quad.hit = 0;
+      for (int l = 0; l < 4; l++) quad.lane[l] = stimulus::lane_at(8, descriptor[8], 2, 3, 0, 0, random_source::random_float(0.1, 0.55));
+      send(0, quad);
+      wait_idle(20000);
+    end
+    for (int index = 0; index < 30; index++) for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(12, 15));
+    wait_cycles(60);
+    if (l2.bursts.size() == 0) fail("no fill was outstanding when the invalidate was written");
+    forget_shared_cache();
+    apb_write(ADDRESS_CTRL, 32'h1);
+    apb_read(ADDRESS_STATUS, data);
+    if (!data[0]) fail("STATUS shows no invalidate in progress while fills are outstanding");
+    for (int poll = 0; poll < 100 && data[0]; poll++) apb_read(ADDRESS_STATUS, data);
+    if (data[0]) fail("the invalidate did not finish");
+    wait_idle(30000);
+
+    // both levels were invalidated: a line held before must come from L2 again
+    set_l2(4, 20, 90, 90);
+    reads_before = line_reads[probe_line];
+    begin
+      quad_t quad;
+      quad.hit = 0;
+      for (int l = 0; l < 4; l++) quad.lane[l] = stimulus::lane_at(8, descriptor[8], 2, 3, 0, 0, random_source::random_float(0.1, 0.55));
+      send_all(quad);
+    end
+    wait_idle(20000);
+    if (line_reads[probe_line] != reads_before + 1) begin
+      fail($sformatf("line %h was read %0d times after the invalidate, expected once", probe_line, line_reads[probe_line] - reads_before));
+    end
+
+    // an error response is flagged, and the data is used as returned
+    l2_error = 1;
+    for (int index = 0; index < 4; index++) for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(8, 11));
+    wait_idle(20000);
+    l2_error = 0;
+    apb_expect(ADDRESS_STATUS, 32'hF, 32'h8);
+    apb_write(ADDRESS_STATUS, 32'h8);
+    apb_expect(ADDRESS_STATUS, 32'hF, 32'h0);
+    $display("apb: %0d APB transfers, %0d quads retired", apb.completions, retired);
+  endtask
+
+  task automatic run_reset_clk();
+    int dropped_before;
+    logic [27:0] old_value;
+    logic [27:0] new_value;
+    int normal_cycles;
+    standard_start();
+    miss_descriptors();
+    clear_lost();
+
+    // rst_n alone with bursts outstanding, and an access on every port in the first cycle after it
+    set_l2(60, 120, 100, 100);
+    for (int index = 0; index < 40; index++) send_all(stimulus::random_quad(8, 15));
+    wait_cycles(150);
+    if (l2.bursts.size() == 0) fail("no burst was outstanding when rst_n asserted");
+    dropped_before = l2.dropped;
+    reset_clk_domain(RESET_CLK_CYCLES);
+    if (l2.dropped == dropped_before) fail("the L2 dropped no burst at rst_n");
+    set_l2(4, 40, 80, 85);
+    wait_idle(40000);
+
+    // the same lines after the reset
+    miss_descriptors();
+    for (int index = 0; index < 40; index++) send_all(stimulus::random_quad(8, 15));
+    wait_idle(40000);
+
+    // rst_n alone in each pclk cycle of a descriptor write
+    begin
+      longint started;
+      logic [31:0] data;
+      bit error;
+      apb_outcome_t outcome;
+      old_value = arithmetic::make_descriptor(3, 3, 0, 0, 0);
+      write_descriptor(20, old_value);
+      started = cycle;
+      write_descriptor(21, arithmetic::make_descriptor(4, 4, 0, 0, 0));
+      normal_cycles = int'(real'(cycle - started) * period_ns / 10.0) + 1;
+      for (int offset = 0; offset <= normal_cycles; offset++) begin
+        bit requested = 0;
+        bit done = 0;
+        bit cut;
+        longint completed = 0;
+        int completions = apb.completions;
+        new_value = arithmetic::make_descriptor(5 + offset, 9, 1, 3, 7);
+        fork
+          begin
+            apb.transfer(1, ADDRESS_DESCRIPTOR + 12'(4 * 20), {4'h0, new_value}, data, error, outcome);
+            completed = cycle;
+            done = 1;
+          end
+          begin
+            @(posedge pclk);
+            repeat (offset) @(posedge pclk);
+            if (!done) begin
+              rst_request = RESET_CLK_CYCLES;
+              requested = 1;
+            end
+          end
+        join
+        while (rst_request > 0 || rst_left > 0 || !rst_n) @(posedge clk);
+        cut = requested && rst_fall_cycle <= completed;
+        if (outcome != APB_DONE) fail($sformatf("APB write with rst_n at pclk cycle %0d did not complete", offset));
+        if (apb.completions != completions + 1) fail($sformatf("APB write with rst_n at pclk cycle %0d completed %0d times", offset, apb.completions - completions));
+        if (cut && !error) fail($sformatf("APB write cut by rst_n at pclk cycle %0d completed without pslverr", offset));
+        if (cut && completed < rst_rise_cycle) fail($sformatf("APB write cut at pclk cycle %0d completed before the clk side left reset", offset));
+        wait_cycles(4);
+        apb_read(ADDRESS_DESCRIPTOR + 12'(4 * 20), data);
+        if (data[27:0] != old_value && data[27:0] != new_value) begin
+          fail($sformatf("descriptor 20 reads %h after a cut write, neither %h nor %h", data, old_value, new_value));
+        end else if (!error && data[27:0] != new_value) begin
+          fail($sformatf("write completed without error at pclk cycle %0d but descriptor 20 reads %h", offset, data));
+        end else if (offset == 0 && data[27:0] != old_value) begin
+          fail("a write whose access phase began in reset was executed");
+        end
+        $display("rst_n at pclk cycle %0d of a write: pslverr %0d, descriptor %s", offset, error, data[27:0] == new_value ? "new" : "old");
+        write_descriptor(20, old_value);
+      end
+    end
+
+    // lookups after the last reset
+    clear_lost();
+    miss_descriptors();
+    for (int index = 0; index < 20; index++) send_all(stimulus::random_quad(8, 15));
+    wait_idle(40000);
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    bit error;
+    apb_outcome_t outcome;
+    logic [27:0] old_value;
+    logic [27:0] new_value;
+    logic [27:0] after;
+    int light = 22;
+    standard_start();
+    miss_descriptors();
+    clear_lost();
+    old_value = arithmetic::make_descriptor(2, 2, 0, 0, 0);
+    write_descriptor(light, old_value);
+    set_l2(4, 40, 80, 85);
+    set_valid(60);
+
+    // presetn alone in each pclk cycle of a descriptor write, clk side busy meanwhile
+    for (int offset = 0; offset < 6; offset++) begin
+      bit reached;
+      new_value = arithmetic::make_descriptor(30 + offset, 7, 1, -3, 7);
+      for (int index = 0; index < 6; index++) for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(8, 15));
+      fork
+        apb.transfer(1, ADDRESS_DESCRIPTOR + 12'(4 * light), {4'h0, new_value}, data, error, outcome);
+        begin
+          @(posedge pclk);
+          repeat (offset) @(posedge pclk);
+          reached = apb_psel && apb_penable;
+          presetn <= 0;
+        end
+      join
+      descriptor_known[light] = 0;
+      if (outcome == APB_TIMED_OUT) fail($sformatf("APB write with presetn at pclk cycle %0d hung", offset));
+
+      // the first access starts in the first cycle after presetn ends
+      repeat (4) @(posedge pclk);
+      fork
+        begin
+          @(posedge pclk);
+          presetn <= 1;
+        end
+        apb_read(ADDRESS_DESCRIPTOR + 12'(4 * light), data);
+      join
+      after = data[27:0];
+      if (after != old_value && after != new_value) begin
+        fail($sformatf("descriptor %0d reads %h after presetn at pclk cycle %0d, neither %h nor %h", light, after, offset, old_value, new_value));
+      end else if (!reached && after != old_value) begin
+        fail($sformatf("a write cut by presetn before its access phase was executed (pclk cycle %0d)", offset));
+      end
+      $display("presetn at pclk cycle %0d of a write: descriptor %s", offset, after == new_value ? "new" : "old");
+
+      // every copy must hold the value read back, and no late write may follow
+      descriptor[light] = after;
+      descriptor_known[light] = 1;
+      send_all(single_light_quad(light));
+      wait_cycles(300);
+      apb_expect(ADDRESS_DESCRIPTOR + 12'(4 * light), 32'hFFFF_FFFF, {4'h0, after});
+      write_descriptor(light, old_value);
+      apb_expect(ADDRESS_DESCRIPTOR + 12'(4 * light), 32'hFFFF_FFFF, {4'h0, old_value});
+      apb_expect(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+    end
+    wait_idle(40000);
+  endtask
+
+  task automatic tap_expect_idcode(input string when);
+    logic [127:0] captured;
+    bit ignored;
+    jtag.step(0, 0, ignored);
+    jtag.shift_dr(128'h0, 32, captured);
+    if (captured[31:0] != ID_VALUE) fail($sformatf("IDCODE %h %s", captured[31:0], when));
+  endtask
+
+  task automatic run_reset_all();
+    logic [31:0] data;
+    set_l2(4, 40, 80, 85);
+    l2_error = 0;
+    atlas_base = default_base;
+
+    // all resets together from the power-up state, each at its minimum length
+    for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(8, 15));
+    fork
+      power_up(1);
+      begin
+        @(posedge pclk);
+        repeat (4) @(posedge pclk);
+        apb_read(ADDRESS_ID, data);
+        if (data != ID_VALUE) fail($sformatf("ID reads %h after the power-up reset", data));
+      end
+      begin
+        #5;
+        tap_expect_idcode("after the power-up reset");
+      end
+    join
+    wait_idle(20000);
+    set_atlas_base(default_base);
+    miss_descriptors();
+    clear_lost();
+    for (int index = 0; index < 8; index++) send_all(stimulus::random_quad(8, 15));
+    wait_idle(20000);
+
+    // rst_n alone, quads waiting on every port
+    for (int index = 0; index < 30; index++) send_all(stimulus::random_quad(8, 15));
+    wait_cycles(40);
+    reset_clk_domain(RESET_CLK_CYCLES);
+    wait_idle(40000);
+    apb_expect(ADDRESS_STATUS, 32'h2, 32'h2);
+    miss_descriptors();
+    clear_lost();
+    for (int index = 0; index < 8; index++) send_all(stimulus::random_quad(8, 15));
+    wait_idle(20000);
+
+    // presetn alone with lookups running: the clk side keeps its state
+    for (int index = 0; index < 30; index++) send_all(stimulus::random_quad(8, 15));
+    @(posedge pclk);
+    presetn <= 0;
+    repeat (4) @(posedge pclk);
+    fork
+      begin
+        @(posedge pclk);
+        presetn <= 1;
+      end
+      apb_read(ADDRESS_ID, data);
+    join
+    if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after presetn", data));
+    wait_idle(40000);
+    apb_expect(ADDRESS_DESCRIPTOR + 12'(4 * 8), 32'hFFFF_FFFF, {4'h0, descriptor[8]});
+
+    // trst_n alone with tck running, in the middle of a shift
+    begin
+      logic [127:0] captured;
+      logic [3:0] instruction;
+      jtag.shift_ir(IR_BYPASS, instruction);
+      fork
+        jtag.shift_dr(128'hFFFF, 16, captured);
+        begin
+          repeat (6) @(posedge tck);
+          #3 trst_n = 0;
+          #5 trst_n = 1;
+        end
+      join
+      jtag.reset_logic();
+      tap_expect_idcode("after trst_n alone");
+    end
+
+    // all together again, with an access on each port in the first cycle after
+    for (int index = 0; index < 20; index++) send_all(stimulus::random_quad(8, 15));
+    wait_cycles(30);
+    @(posedge pclk);
+    fork
+      begin
+        @(posedge clk);
+        rst_request = RESET_CLK_CYCLES;
+      end
+      begin
+        presetn <= 0;
+        repeat (4) @(posedge pclk);
+        fork
+          begin
+            @(posedge pclk);
+            presetn <= 1;
+          end
+          apb_read(ADDRESS_ID, data);
+        join
+        if (data != ID_VALUE) fail($sformatf("ID reads %h after all resets", data));
+      end
+      begin
+        @(negedge tck);
+        trst_n = 0;
+        #5 trst_n = 1;
+        tap_expect_idcode("after all resets");
+      end
+    join
+    wait_idle(40000);
+    set_atlas_base(default_base);
+    miss_descriptors();
+    clear_lost();
+    for (int index = 0; index < 8; index++) send_all(stimulus::random_quad(8, 15));
+    wait_idle(20000);
+    $display("reset_all: %0d quads retired, %0d lanes checked for tag and order only", retired, unchecked_lanes);
+  endtask
+
+  task automatic read_mbist_status(output logic [94:0] status);
+    logic [3:0] instruction;
+    logic [127:0] captured;
+    jtag.shift_ir(IR_MBIST_STATUS, instruction);
+    jtag.shift_dr(128'h0, 95, captured);
+    status = captured[94:0];
+  endtask
+
+  task automatic run_mbist();
+    logic [94:0] status;
+    logic [88:0] expected_fail = '0;
+    logic [3:0] instruction;
+    logic [127:0] captured;
+    logic [31:0] data;
+    string fault;
+    int fail_bit;
+    int reads_before;
+    bit seen_running = 0;
+    longint first_running = 0;
+    standard_start();
+    miss_descriptors();
+    clear_lost();
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      if (!$value$plusargs("fail_bit=%d", fail_bit)) begin
+        fail("+sram_fault needs +fail_bit");
+        finish_run();
+      end
+      expected_fail[fail_bit] = 1;
+    end
+
+    // quads and fills in flight when the start arrives
+    set_l2(60, 100, 100, 100);
+    for (int index = 0; index < 24; index++) send_all(stimulus::random_quad(8, 15));
+    wait_accepted(20000);
+    if (l2.bursts.size() == 0 && !m_axi_arvalid) fail("no fill was in flight when MBIST started");
+    reads_before = read_count;
+    jtag.shift_ir(IR_MBIST_CTRL, instruction);
+    jtag.shift_dr(128'h1F, 5, captured);
+    forget_shared_cache();
+
+    // STATUS shows the test running, and no port moves meanwhile
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(ADDRESS_STATUS, data);
+      if (data[2] && !seen_running) begin
+        seen_running = 1;
+        if (expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size() != 0) begin
+          fail("MBIST runs while quads are still in flight");
+        end
+        quiet_window = 1;
+      end
+      if (seen_running && !data[2]) break;
+    end
+    quiet_window = 0;
+    if (!seen_running) fail("STATUS never showed MBIST running");
+    if (data[2]) fail("MBIST did not finish");
+    for (int light = 0; light < 64; light++) descriptor_known[light] = 0;
+    wait_idle(20000);
+
+    read_mbist_status(status);
+    $display("MBIST status: busy %0d done %b fail %h", status[0], status[5:1], status[94:6]);
+    if (status[0]) fail("MBIST_STATUS busy after the end");
+    if (status[5:1] != 5'b11111) fail($sformatf("MBIST_STATUS done %b, expected 11111", status[5:1]));
+    if (status[94:6] != expected_fail) fail($sformatf("MBIST fail bits %h, expected %h", status[94:6], expected_fail));
+    apb_expect(ADDRESS_STATUS, 32'h2, 32'h2);
+    clear_lost();
+    apb_expect(ADDRESS_STATUS, 32'h6, 32'h0);
+
+    // tags of both levels were cleared: the same lines come from L2 again
+    miss_descriptors();
+    for (int index = 0; index < 24; index++) send_all(stimulus::random_quad(8, 15));
+    set_l2(4, 40, 80, 85);
+    wait_idle(40000);
+    if (read_count == reads_before) fail("no line was read from L2 after MBIST");
+  endtask
+
+  task automatic run_tap_reset();
+    logic [3:0] instruction;
+    logic [127:0] captured;
+    logic [94:0] status;
+    logic [31:0] data;
+    standard_start_stopped_tck();
+
+    // tck still stopped: lookups run and no test starts
+    miss_descriptors();
+    clear_lost();
+    for (int index = 0; index < 30; index++) send_all(stimulus::random_quad(8, 15));
+    for (int poll = 0; poll < 6; poll++) apb_expect(ADDRESS_STATUS, 32'h4, 32'h0);
+    wait_idle(40000);
+
+    // tck starts with tms high, so the tap is still in Test-Logic-Reset
+    tck_running = 1;
+    begin
+      bit ignored;
+      jtag.step(1, 0, ignored);
+      jtag.step(0, 0, ignored);
+    end
+    tap_expect_idcode("after trst_n with tck stopped");
+    jtag.shift_ir(IR_BYPASS, instruction);
+    if (instruction[1:0] != 2'b01) fail($sformatf("IR captured %b, expected xx01", instruction));
+    jtag.shift_dr(128'hB5, 8, captured);
+    if (captured[7:0] != 8'h6A) fail($sformatf("BYPASS returned %h for b5, expected 6a", captured[7:0]));
+    jtag.shift_ir(4'b0101, instruction);
+    jtag.shift_dr(128'h3C, 8, captured);
+    if (captured[7:0] != 8'h78) fail($sformatf("unused instruction returned %h for 3c, expected 78", captured[7:0]));
+    jtag.shift_ir(IR_IDCODE, instruction);
+    tap_expect_idcode("after IR load");
+    read_mbist_status(status);
+    if (status != '0) fail($sformatf("MBIST_STATUS %h after reset, expected all low", status));
+
+    // trst_n alone restores IDCODE
+    jtag.shift_ir(IR_BYPASS, instruction);
+    @(negedge tck);
+    trst_n = 0;
+    #5 trst_n = 1;
+    jtag.reset_logic();
+    tap_expect_idcode("after trst_n with tck running");
+    apb_expect(ADDRESS_STATUS, 32'h4, 32'h0);
+  endtask
+
+  task automatic standard_start_stopped_tck();
+    set_l2(4, 40, 80, 85);
+    l2_error = 0;
+    atlas_base = default_base;
+    power_up(0);
+    set_atlas_base(default_base);
+  endtask
+
+  task automatic run_depth();
+    standard_start();
+    for (int light = 0; light < 32; light++) write_descriptor(light, case_descriptors[light]);
+    clear_lost();
+    for (int index = 0; index < DEPTH_CASES; index++) begin
+      logic [31:0] visibility;
+      send(index % 4, stimulus::case_quad(depth_cases[index], visibility));
+    end
+    wait_idle(20000);
+    $display("depth: %0d directed quads retired", retired);
+  endtask
+
+  task automatic run_random();
+    int quads = 0;
+    standard_start();
+    for (int light = 0; light < 64; light++) write_descriptor(light, case_descriptors[light]);
+    clear_lost();
+    set_l2(2, 60, 60, 70);
+    for (int k = 0; k < 4; k++) begin
+      valid_percent[k] = random_source::random_range(50, 100);
+      ready_percent[k] = random_source::random_range(40, 100);
+    end
+    for (int index = 0; index < QUAD_CASES; index++) begin
+      logic [31:0] visibility;
+      send(index % 4, stimulus::case_quad(quad_cases[index], visibility));
+    end
+    for (int index = 0; index < 60; index++) for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(0, 63));
+    wait_cycles(200);
+    for (int index = 0; index < 4; index++) begin
+      int light = random_source::random_range(0, 63);
+      write_descriptor(light, arithmetic::make_descriptor(random_source::random_range(0, 255), random_source::random_range(0, 255), random_source::random_range(0, 7),
+                                              random_source::random_range(-32, 31), random_source::random_range(0, 7)));
+    end
+    wait_idle(60000);
+    $display("random: %0d quads retired, %0d L2 bursts", retired, read_count);
+  endtask
+
+  // run selection and watchdog
+
+  initial begin
+    errors = 0;
+    retired = 0;
+    unchecked_lanes = 0;
+    read_count = 0;
+    redundant_reads = 0;
+    hit_retired = 0;
+    lockstep = 0;
+    quiet_window = 0;
+    reads_unchecked = 0;
+    last_progress = 0;
+    rst_rise_cycle = 0;
+    rst_fall_cycle = 0;
+    rst_low_pclk = 0;
+    trst_n = 0;
+    presetn = 0;
+    l2_error = 0;
+    atlas_base = default_base;
+    set_l2(4, 40, 80, 85);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_source::seed_random(seed);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    check_vectors();
+    case (test_name)
+      "workload": run_workload();
+      "misses": run_misses();
+      "backpressure": run_backpressure();
+      "apb": run_apb();
+      "reset_clk": run_reset_clk();
+      "reset_apb": run_reset_apb();
+      "reset_all": run_reset_all();
+      "mbist": run_mbist();
+      "tap_reset": run_tap_reset();
+      "depth": run_depth();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    for (int k = 0; k < 4; k++) begin
+      if (expected[k].size() != 0 || pending[k].size() != 0) fail($sformatf("port %0d ended with quads outstanding", k));
+    end
+    $display("%s: %0d quads retired, %0d L2 bursts, %0d cycles", test_name, retired, read_count, cycle);
+    finish_run();
+  end
+
+  initial begin
+    #200us;
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule
