@@ -1,0 +1,17 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis: TOP OUT_DIR SDC FILE_LIST BLACKBOXES
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# the layout flow runs on the router in place of openroad
+LAYOUT_EXE := $(shell command -v $(LAYPNR))
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+# equivalence of a netlist against the rtl: TOP SYNTH_DIR NETLIST WORK_DIR FILE_LIST BLACKBOXES
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) $(TOOLS_DIR)/equivalence.sh
+
+TOOL_VERSIONS = for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool --version 2>&1 | head -1; done
