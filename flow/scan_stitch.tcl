@@ -24,9 +24,10 @@ proc drive_port {name net} {
     $bterm connect $net
     # the rtl ties scan outputs low; drop the tie cell once nothing else reads it
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        set readers [lmap iterm [$old getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-        if {![llength $readers]} {
-            foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        set terms [$old getITerms]
+        set ties [lmap iterm $terms { expr {[string match TIE* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]} }]
+        if {[llength $ties] == [llength $terms]} {
+            foreach tie $ties { odb::dbInst_destroy $tie }
             odb::dbNet_destroy $old
         }
     }

@@ -1,0 +1,192 @@
+PROJECT_DIR := $(abspath .)
+TOOLS_DIR := $(PROJECT_DIR)/tools
+BUILD := $(PROJECT_DIR)/build/flow
+THREADS ?= 6
+PYTHON ?= python3
+STAGE = $(PYTHON) $(PROJECT_DIR)/scripts/stage.py
+
+include tools/tools.mk
+-include mk/model.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach size,256x32 64x28 256x256,$(PLATFORM_DIR)/lef/fakeram7_$(size).lef)
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+
+SLICE := $(BUILD)/ssu_slice
+TOP := $(BUILD)/gatun_ssu
+SLICE_RTL := $(call design_files,ssu_slice)
+TOP_RTL := $(call design_files,gatun_ssu)
+SLICE_SDC := $(wildcard constraints/ssu_slice_*.sdc)
+TOP_SDC := $(wildcard constraints/gatun_ssu_*.sdc)
+
+# given here because the platform overwrites the variable; DFFHQx4 has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_FLOW_VARS) NUM_CORES=$(THREADS) \
+       SKIP_REPORT_METRICS=1 PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssu_slice/config.mk WORK_HOME=$(SLICE)/orfs LEVEL_DIR=$(SLICE)
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
+           SLICE_VIEWS=$(SLICE)/views
+# settings on the command line that change a layout
+FLOW_KEY = $(THREADS) $(DONT_USE)
+SLICE_RESULTS = $(SLICE)/orfs/results/asap7/ssu_slice/base
+TOP_RESULTS = $(TOP)/orfs/results/asap7/gatun_ssu/base
+
+.PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions \
+        slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
+        slice-early top-early slice-bench top-bench slice-check-floorplan top-check-floorplan \
+        slice-equivalence top-equivalence
+
+all: place
+
+synth: slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place: slice-place top-place
+views: slice-views
+early: slice-early top-early
+bench: slice-bench top-bench
+check-floorplan: slice-check-floorplan top-check-floorplan
+equivalence: slice-equivalence top-equivalence
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# synthesis, slow corner, from a copy of the rtl that equivalence later reads
+
+slice-synth:
+	test -n "$(SLICE_RTL)" || { echo "designs/ssu_slice.json names no rtl files"; exit 1; }
+	rm -rf $(SLICE)/synth/rtl
+	mkdir -p $(SLICE)/synth/rtl
+	cp --parents $(SLICE_RTL) $(SLICE)/synth/rtl
+	printf '$(SLICE)/synth/rtl/%s\n' $(SLICE_RTL) > $(SLICE)/synth/files.txt
+	$(STAGE) $(SLICE)/synth.stamp --in $(SLICE_RTL) $(SLICE_SDC) constraints/ssu_slice_interface.sdc tools/synth.tcl \
+	    --out $(SLICE)/synth/netlist.v --log $(SLICE)/synth/synth.log -- \
+	    env $(SYNTHESIZE) ssu_slice $(SLICE)/synth constraints/ssu_slice_func.sdc $(SLICE)/synth/files.txt ""
+	$(PYTHON) scripts/cell_mix.py $(SLICE)/synth/netlist.v
+
+top-synth:
+	test -n "$(TOP_RTL)" || { echo "designs/gatun_ssu.json names no rtl files"; exit 1; }
+	rm -rf $(TOP)/synth/rtl
+	mkdir -p $(TOP)/synth/rtl
+	cp --parents $(TOP_RTL) $(TOP)/synth/rtl
+	printf '$(TOP)/synth/rtl/%s\n' $(TOP_RTL) > $(TOP)/synth/files.txt
+	$(STAGE) $(TOP)/synth.stamp --in $(TOP_RTL) $(TOP_SDC) constraints/gatun_ssu_interface.sdc tools/synth.tcl \
+	    --out $(TOP)/synth/netlist.v --log $(TOP)/synth/synth.log -- \
+	    env $(SYNTHESIZE) gatun_ssu $(TOP)/synth constraints/gatun_ssu_func.sdc $(TOP)/synth/files.txt ssu_slice
+	$(PYTHON) scripts/cell_mix.py $(TOP)/synth/netlist.v
+
+# floorplan: outline and macro slots from the netlist, then the layout's floorplan stages
+
+slice-floorplan: slice-synth
+	$(STAGE) $(SLICE)/floorplan.stamp --in $(SLICE)/synth/netlist.v $(SLICE_SDC) flow/floorplan.py \
+	    flow/ssu_slice/config.mk flow/ssu_slice/pdn.tcl flow/scan_swap.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE_RESULTS)/2_floorplan.odb --log $(SLICE)/floorplan.log -- \
+	    $(MAKE) --no-print-directory slice-floorplan-run
+
+.PHONY: slice-floorplan-run top-floorplan-run slice-place-run top-place-run
+slice-floorplan-run:
+	$(PYTHON) flow/floorplan.py ssu_slice --netlist $(SLICE)/synth/netlist.v --lef $(CELL_LEFS) $(SRAM_LEFS) --out $(SLICE)/floorplan
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth/netlist.v $(SLICE_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT_DIR)/constraints/ssu_slice_func.sdc" > $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_SLICE) do-1_synth do-floorplan
+
+top-floorplan: top-synth slice-views
+	$(STAGE) $(TOP)/floorplan.stamp --in $(TOP)/synth/netlist.v $(TOP_SDC) flow/floorplan.py \
+	    flow/gatun_ssu/config.mk flow/gatun_ssu/pdn.tcl flow/scan_swap.tcl \
+	    $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib $(SLICE)/views/ssu_slice_typical.lib --key '$(FLOW_KEY)' \
+	    --out $(TOP_RESULTS)/2_floorplan.odb --log $(TOP)/floorplan.log -- \
+	    $(MAKE) --no-print-directory top-floorplan-run
+
+top-floorplan-run:
+	$(PYTHON) flow/floorplan.py gatun_ssu --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef --out $(TOP)/floorplan
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT_DIR)/constraints/gatun_ssu_func.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(ORFS_TOP) do-1_synth do-floorplan
+
+# placement, then a DEF, a netlist and a slow-corner report of the placed design
+
+slice-place: slice-floorplan
+	$(STAGE) $(SLICE)/place.stamp --in $(SLICE_RESULTS)/2_floorplan.odb flow/ssu_slice/config.mk flow/scan_stitch.tcl flow/report_place.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE)/placed.def $(SLICE)/placed.v --log $(SLICE)/place.log -- \
+	    $(MAKE) --no-print-directory slice-place-run
+	@cat $(SLICE)/place_report.txt
+
+slice-place-run:
+	$(ORFS_SLICE) do-place
+	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place PLACED_DIR=$(SLICE) CORNERS=slow
+
+top-place: top-floorplan
+	$(STAGE) $(TOP)/place.stamp --in $(TOP_RESULTS)/2_floorplan.odb flow/gatun_ssu/config.mk flow/scan_stitch.tcl flow/report_place.tcl --key '$(FLOW_KEY)' \
+	    --out $(TOP)/placed.def $(TOP)/placed.v --log $(TOP)/place.log -- \
+	    $(MAKE) --no-print-directory top-place-run
+	@cat $(TOP)/place_report.txt
+
+top-place-run:
+	$(ORFS_TOP) do-place
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place PLACED_DIR=$(TOP) CORNERS=slow
+
+# slice abstract for the top: one corner a session, from constraints without port drivers
+
+slice-views: slice-place
+	mkdir -p $(SLICE)/views
+	sed '/set_driving_cell/d' constraints/ssu_slice_interface.sdc > $(SLICE)/views/ssu_slice_interface.sdc
+	cp constraints/ssu_slice_func.sdc $(SLICE)/views/ssu_slice_func.sdc
+	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_RESULTS)/3_place.odb $(SLICE)/views/ssu_slice_interface.sdc \
+	    $(SLICE)/views/ssu_slice_func.sdc flow/views.tcl \
+	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
+	    $(SLICE)/views/ssu_slice_typical.lib --log $(SLICE)/views.log -- $(MAKE) --no-print-directory slice-views-run
+
+.PHONY: slice-views-run
+slice-views-run:
+	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(SLICE)/views CORNERS=slow
+	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(SLICE)/views CORNERS=fast
+	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEWS_DIR=$(SLICE)/views CORNERS=typical
+
+# signoff's early check on each placed DEF, and the short function checks
+
+slice-early: slice-place
+	signoff run signoff/ssu_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/signoff/ssu_slice.early -j $(THREADS)
+
+top-early: top-place
+	signoff run signoff/gatun_ssu.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/gatun_ssu.early -j $(THREADS)
+
+slice-bench:
+	signoff run signoff/ssu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ssu_slice.bench -j $(THREADS)
+
+top-bench:
+	signoff run signoff/gatun_ssu.toml --only lock,design,bench --out $(BUILD)/signoff/gatun_ssu.bench -j $(THREADS)
+
+# floorplan targets held against the placed design
+
+slice-check-floorplan: slice-place
+	$(PYTHON) scripts/check_floorplan.py --plan $(SLICE)/floorplan/plan.json --def $(SLICE)/placed.def \
+	    --config flow/ssu_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) --write-chains $(SLICE)/chains.json
+
+# the slice's chain lengths count into the top's chains, whatever else its own check found
+top-check-floorplan: top-place slice-place
+	-$(PYTHON) scripts/check_floorplan.py --plan $(SLICE)/floorplan/plan.json --def $(SLICE)/placed.def \
+	    --config flow/ssu_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) --write-chains $(SLICE)/chains.json > /dev/null
+	$(PYTHON) scripts/check_floorplan.py --plan $(TOP)/floorplan/plan.json --def $(TOP)/placed.def \
+	    --config flow/gatun_ssu/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef \
+	    --inner-chains $(SLICE)/chains.json
+
+# the last netlist of the flow against the rtl
+
+slice-equivalence: slice-place
+	$(EQUIVALENCE) ssu_slice $(SLICE)/synth/files.txt $(SLICE)/placed.v $(SLICE)/synth/stages $(SLICE)/equivalence
+
+top-equivalence: top-place
+	$(EQUIVALENCE) gatun_ssu $(TOP)/synth/files.txt $(TOP)/placed.v $(TOP)/synth/stages $(TOP)/equivalence ssu_slice
+
+# continuous integration: every level at full size as far as the flow goes
+
+test: bench place early equivalence check-floorplan
+
+# sign-off runs every check; it is long and stays outside continuous integration
+signoff:
+	signoff run signoff/ssu_slice.toml -j $(THREADS)
+	signoff run signoff/gatun_ssu.toml -j $(THREADS)

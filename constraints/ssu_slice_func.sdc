@@ -1,0 +1,9 @@
+create_clock -name clk -period 727 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional operation, scan and mbist off
+set_case_analysis 0 [get_ports {scan_mode scan_en bist_en}]
+
+array set edge_delay {west 350 east 350 north 490 south 350 reset 490 scan 350}
+source [file join [file dirname [info script]] ssu_slice_interface.sdc]

@@ -1,0 +1,37 @@
+export PLATFORM = asap7
+export DESIGN_NAME = gatun_ssu
+export DESIGN_NICKNAME = gatun_ssu
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/netlist.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/gatun_ssu_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# macros and corners, the slices by their placed abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(SLICE_VIEWS)/ssu_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ssu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ssu_slice_fast.lib
+
+# floorplan
+include $(LEVEL_DIR)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/floorplan/pins.tcl
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/gatun_ssu/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,38 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ssu_slice
+export DESIGN_NICKNAME = ssu_slice
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/netlist.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ssu_slice_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# macros and corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# only the slice's typical timing view reads this one
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+include $(LEVEL_DIR)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/floorplan/pins.tcl
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/ssu_slice/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
