@@ -103,7 +103,7 @@
    "+test=reset_clk",
    "+test=reset_apb",
    "+test=reset_all",
-   "+test=mbist +sram_fault=u_slice2.u_lookup.u_bank_array.g_bank[5]",
+   "+test=mbist +sram_fault=u_slice2.u_lookup.u_bank_array.g_bank[5] +fail_bit=45",
    "+test=tap_reset",
    "+test=depth",
    "+test=random +seed=1"

@@ -232,6 +232,7 @@ module gatun_ssu_tb;
   int     rst_low_pclk;
 
   // external window in which no port may accept or return anything
+  bit     running_window;
   bit     quiet_window;
 
   function automatic void forget_shared_cache();
@@ -425,13 +426,16 @@ module gatun_ssu_tb;
     for (int k = 0; k < 4; k++) begin
       if (req_valid[k] && req_ready[k]) begin
         if (in_reset) fail($sformatf("request port %0d accepted a quad %0d cycles into reset", k, rst_low_run));
-        if (quiet_window) fail($sformatf("request port %0d accepted a quad while MBIST was running", k));
+        if (running_window) fail($sformatf("request port %0d accepted a quad while MBIST was running", k));
         accept(k);
         presented[k] = 0;
       end
     end
     if (in_reset && req_ready != 0) fail($sformatf("req_ready %b high %0d cycles into reset", req_ready, rst_low_run));
     if (in_reset && res_valid != 0) fail($sformatf("res_valid %b high %0d cycles into reset", res_valid, rst_low_run));
+    if (running_window && !quiet_window && expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size() == 0) begin
+      quiet_window = 1;
+    end
     if (quiet_window && m_axi_arvalid) fail("AR request while MBIST was running");
 
     // a reset drops every quad in flight
@@ -661,15 +665,14 @@ module gatun_ssu_tb;
     if ((data & mask) != value) fail($sformatf("APB read of %h gave %h, expected %h under mask %h", address, data, value, mask));
   endtask
 
-  task automatic write_descriptor(input int light, input logic [27:0] value);
+  // quads in flight from the start of a write may see its value
+  function automatic int open_write(input int light, input logic [27:0] value);
     write_t record;
-    int index;
     record.light = light;
     record.value = value;
     record.started = cycle;
     record.ended = NEVER_ENDED;
     writes.push_back(record);
-    index = writes.size() - 1;
     for (int k = 0; k < 4; k++) begin
       foreach (expected[k][entry]) begin
         for (int l = 0; l < 4; l++) begin
@@ -677,6 +680,12 @@ module gatun_ssu_tb;
         end
       end
     end
+    return writes.size() - 1;
+  endfunction
+
+  task automatic write_descriptor(input int light, input logic [27:0] value);
+    int index;
+    index = open_write(light, value);
     apb_write(ADDRESS_DESCRIPTOR + 12'(4 * light), {4'h0, value});
     writes[index].ended = cycle;
     descriptor[light] = value;
@@ -1093,6 +1102,7 @@ module gatun_ssu_tb;
         bit requested = 0;
         bit done = 0;
         bit cut;
+        bit unseen = 0;
         longint completed = 0;
         int completions = apb.completions;
         new_value = arithmetic::make_descriptor(5 + offset, 9, 1, 3, 7);
@@ -1101,6 +1111,11 @@ module gatun_ssu_tb;
             apb.transfer(1, ADDRESS_DESCRIPTOR + 12'(4 * 20), {4'h0, new_value}, data, error, outcome);
             completed = cycle;
             done = 1;
+
+            // the pclk side needs up to PCLK_RESET_LAG cycles to see the clk side in reset, so a
+            // completion within them is not yet a cut one; the counter is read after its own edge
+            #1;
+            unseen = !rst_n && rst_low_pclk <= PCLK_RESET_LAG;
           end
           begin
             @(posedge pclk);
@@ -1112,7 +1127,7 @@ module gatun_ssu_tb;
           end
         join
         while (rst_request > 0 || rst_left > 0 || !rst_n) @(posedge clk);
-        cut = requested && rst_fall_cycle <= completed;
+        cut = requested && rst_fall_cycle <= completed && !unseen;
         if (outcome != APB_DONE) fail($sformatf("APB write with rst_n at pclk cycle %0d did not complete", offset));
         if (apb.completions != completions + 1) fail($sformatf("APB write with rst_n at pclk cycle %0d completed %0d times", offset, apb.completions - completions));
         if (cut && !error) fail($sformatf("APB write cut by rst_n at pclk cycle %0d completed without pslverr", offset));
@@ -1157,8 +1172,12 @@ module gatun_ssu_tb;
     // presetn alone in each pclk cycle of a descriptor write, clk side busy meanwhile
     for (int offset = 0; offset < 6; offset++) begin
       bit reached;
+      int cut_write;
       new_value = arithmetic::make_descriptor(30 + offset, 7, 1, -3, 7);
       for (int index = 0; index < 6; index++) for (int k = 0; k < 4; k++) send(k, stimulus::random_quad(8, 15));
+
+      // the clk side may still finish a write cut by presetn, so quads in flight may see it
+      cut_write = open_write(light, new_value);
       fork
         apb.transfer(1, ADDRESS_DESCRIPTOR + 12'(4 * light), {4'h0, new_value}, data, error, outcome);
         begin
@@ -1181,6 +1200,7 @@ module gatun_ssu_tb;
         apb_read(ADDRESS_DESCRIPTOR + 12'(4 * light), data);
       join
       after = data[27:0];
+      writes[cut_write].ended = cycle;
       if (after != old_value && after != new_value) begin
         fail($sformatf("descriptor %0d reads %h after presetn at pclk cycle %0d, neither %h nor %h", light, after, offset, old_value, new_value));
       end else if (!reached && after != old_value) begin
@@ -1352,24 +1372,34 @@ module gatun_ssu_tb;
     set_l2(60, 100, 100, 100);
     for (int index = 0; index < 24; index++) send_all(stimulus::random_quad(8, 15));
     wait_accepted(20000);
+
+    // a slice sends the misses of its next quad only after the lines of the held one are filled,
+    // so the L2 can be empty for a while right after the last acceptance
+    for (int waited = 0; waited < 400 && l2.bursts.size() == 0 && !m_axi_arvalid; waited++) @(posedge clk);
     if (l2.bursts.size() == 0 && !m_axi_arvalid) fail("no fill was in flight when MBIST started");
     reads_before = read_count;
+
+    // the tap is still in Test-Logic-Reset from power-up, and the shift starts from Run-Test/Idle
+    begin
+      bit ignored;
+      jtag.step(0, 0, ignored);
+    end
     jtag.shift_ir(IR_MBIST_CTRL, instruction);
     jtag.shift_dr(128'h1F, 5, captured);
     forget_shared_cache();
 
-    // STATUS shows the test running, and no port moves meanwhile
+    // STATUS shows the test from its start, and the quads accepted before it drain first; from
+    // then on no port moves until the test ends
     for (int poll = 0; poll < 200; poll++) begin
       apb_read(ADDRESS_STATUS, data);
       if (data[2] && !seen_running) begin
         seen_running = 1;
-        if (expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size() != 0) begin
-          fail("MBIST runs while quads are still in flight");
-        end
-        quiet_window = 1;
+        running_window = 1;
       end
       if (seen_running && !data[2]) break;
     end
+    if (seen_running && !quiet_window) fail("MBIST ended while quads accepted before it were still in flight");
+    running_window = 0;
     quiet_window = 0;
     if (!seen_running) fail("STATUS never showed MBIST running");
     if (data[2]) fail("MBIST did not finish");
@@ -1492,6 +1522,7 @@ module gatun_ssu_tb;
     redundant_reads = 0;
     hit_retired = 0;
     lockstep = 0;
+    running_window = 0;
     quiet_window = 0;
     reads_unchecked = 0;
     last_progress = 0;

@@ -86,7 +86,7 @@ module gatun_ssu_tb_l2
 
       // any due burst may send the next beat, so bursts interleave
       if (!(rvalid && !rready)) begin
-        int candidates [$];
+        automatic int candidates [$];
         foreach (bursts[index]) begin
           if (bursts[index].due <= l2_cycle) candidates.push_back(index);
         end
