@@ -62,8 +62,9 @@
    "+test=backpressure",
    "+test=config",
    "+test=depth",
-   "+test=reset",
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
    "+test=mbist +sram_fault=u_lookup.u_bank_array.g_bank[5] +fault_flag=5",
+   "+test=hazard",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]

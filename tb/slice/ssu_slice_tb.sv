@@ -14,7 +14,8 @@ module ssu_slice_tb;
   localparam int DESCRIPTOR_SETTLE = 2;
   // cfg_idle may lag a new request by the input register and its own output register
   localparam int IDLE_LAG = 3;
-  localparam int READ_LATENCY_LIMIT = 10;
+  localparam int READ_LATENCY = 4;
+  localparam int READY_AFTER_RESET = 2;
   localparam int MAX_ERRORS = 10;
   localparam longint WATCHDOG_CYCLES = 120000;
 
@@ -228,8 +229,9 @@ module ssu_slice_tb;
   int latency_min = 1000;
   int latency_max = 0;
   int misses_timed = 0;
-  int read_latency = -1;
   int busy_cycles = 0;
+  longint release_cycle = 0;
+  bit awaiting_ready = 1'b0;
 
   // ready histories, index 1 is the previous cycle
   logic request_ready_1 = 1'b0;
@@ -239,6 +241,13 @@ module ssu_slice_tb;
   logic miss_ready_1 = 1'b0;
   logic miss_ready_2 = 1'b0;
 
+  // payload pins of the previous cycle
+  bit payload_seen = 1'b0;
+  logic [31:0] result_vis_1 = '0;
+  logic [7:0] result_tag_1 = '0;
+  logic [17:0] miss_line_1 = '0;
+  logic [27:0] read_data_1 = '0;
+
   // reference
   function automatic logic [31:0] quad_visibility(input quad_t quad, input int version);
     logic [31:0] result;
@@ -247,6 +256,33 @@ module ssu_slice_tb;
                                               descriptor_history[version][quad.light[lane]]);
     end
     return result;
+  endfunction
+
+  // a lane whose taps in one line read another line's texels at the same places, as after a wrong victim
+  function automatic logic [7:0] moved_visibility(input quad_t quad, input int lane, input logic [27:0] descriptor,
+                                                  input logic [17:0] from_line, input logic [17:0] to_line);
+    footprint_t area;
+    logic [31:0] reference;
+    logic [11:0] x;
+    logic [11:0] y;
+    longint unsigned weight_sum;
+    longint unsigned rounded;
+    area = footprint(quad.u[lane], quad.v[lane], descriptor);
+    reference = reference_key(quad.depth[lane], bias(descriptor));
+    weight_sum = 0;
+    for (int tap = 0; tap < 4; tap++) begin
+      x = tap_x(area, tap);
+      y = tap_y(area, tap);
+      if (line_of(x, y) == from_line) begin
+        x = {to_line[8:0], x[2:0]};
+        y = {to_line[17:9], y[2:0]};
+      end
+      if (passes(compare_function(descriptor), reference, ordered_key(atlas_texel(x, y)))) begin
+        weight_sum += tap_weight(area, tap);
+      end
+    end
+    rounded = (weight_sum * 255 + 32768) >> 16;
+    return rounded[7:0];
   endfunction
 
   function automatic int version_for(input longint sent);
@@ -365,6 +401,10 @@ module ssu_slice_tb;
       end
       reset_age++;
     end else begin
+      if (reset_age > 0 && checking) begin
+        release_cycle = cycle;
+        awaiting_ready = 1'b1;
+      end
       reset_age = 0;
     end
 
@@ -440,20 +480,15 @@ module ssu_slice_tb;
         end else begin
           read = reads.pop_front();
           reads_checked++;
-          if (read_latency < 0) begin
-            read_latency = int'(cycle - read.issued);
-            if (read_latency > READ_LATENCY_LIMIT) begin
-              fail($sformatf("descriptor read took %0d cycles", read_latency));
-            end
-          end else if (int'(cycle - read.issued) != read_latency) begin
-            fail($sformatf("descriptor read took %0d cycles, earlier reads %0d", cycle - read.issued, read_latency));
+          if (int'(cycle - read.issued) != READ_LATENCY) begin
+            fail($sformatf("descriptor read answered after %0d cycles, expected %0d", cycle - read.issued, READ_LATENCY));
           end
           if (cfg_rdata != read.data) begin
             fail($sformatf("descriptor read %07h, expected %07h", cfg_rdata, read.data));
           end
         end
       end
-      if (reads.size() > 0 && cycle - reads[0].issued > READ_LATENCY_LIMIT) begin
+      if (reads.size() > 0 && cycle - reads[0].issued > READ_LATENCY) begin
         fail("descriptor read never answered");
         void'(reads.pop_front());
       end
@@ -465,7 +500,35 @@ module ssu_slice_tb;
       if (cfg_idle && outstanding.size() > 0 && outstanding[0].sent + IDLE_LAG <= cycle) begin
         fail($sformatf("cfg_idle with quad tag %0d in flight since cycle %0d", outstanding[0].tag, outstanding[0].sent));
       end
+
+      // permit after reset
+      if (awaiting_ready && req_ready) begin
+        awaiting_ready = 1'b0;
+        if (cycle - release_cycle != READY_AFTER_RESET) begin
+          fail($sformatf("req_ready rose %0d cycles after rst_n, expected %0d", cycle - release_cycle, READY_AFTER_RESET));
+        end
+      end
+
+      // payloads hold their last values while their valid is low
+      if (payload_seen) begin
+        if (!res_valid && (res_vis != result_vis_1 || res_tag != result_tag_1)) begin
+          fail($sformatf("res_vis or res_tag changed while res_valid is low (%08h %02h, before %08h %02h)",
+                         res_vis, res_tag, result_vis_1, result_tag_1));
+        end
+        if (!miss_valid && miss_line != miss_line_1) begin
+          fail($sformatf("miss_line changed while miss_valid is low (%05h, before %05h)", miss_line, miss_line_1));
+        end
+        if (!cfg_rvalid && cfg_rdata != read_data_1) begin
+          fail($sformatf("cfg_rdata changed while cfg_rvalid is low (%07h, before %07h)", cfg_rdata, read_data_1));
+        end
+      end
     end
+
+    payload_seen = rst_n && checking;
+    result_vis_1 = res_vis;
+    result_tag_1 = res_tag;
+    miss_line_1 = miss_line;
+    read_data_1 = cfg_rdata;
 
     request_ready_2 = request_ready_1;
     request_ready_1 = req_ready;
@@ -667,6 +730,7 @@ module ssu_slice_tb;
     request_queue.delete();
     commands.delete();
     wait_cycles(RESET_CYCLES);
+    $asserton;
     rst_n = 1'b1;
   endtask
 
@@ -1116,7 +1180,7 @@ module ssu_slice_tb;
       read_descriptor(index);
     end
     wait_commands();
-    wait_cycles(READ_LATENCY_LIMIT + 2);
+    wait_cycles(READ_LATENCY + 2);
     write_table();
 
     // descriptor writes under traffic
@@ -1178,6 +1242,9 @@ module ssu_slice_tb;
 
   task automatic run_depth();
     quad_t quad;
+    footprint_t area;
+    logic [31:0] texel;
+    bit found;
     quiet_knobs();
     start_slice();
     for (int pass = 0; pass < 2; pass++) begin
@@ -1196,6 +1263,223 @@ module ssu_slice_tb;
       send(quad);
     end
     wait_drain(20000);
+
+    // negative texels against references next to them
+    for (int index = 0; index < 16; index++) begin
+      quad = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        found = 1'b0;
+        for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+          generator.random_lane(quad, lane, generator.below(64));
+          area = footprint(quad.u[lane], quad.v[lane], generator.descriptors[quad.light[lane]]);
+          for (int tap = 0; tap < 4 && !found; tap++) begin
+            texel = atlas_texel(tap_x(area, tap), tap_y(area, tap));
+            if (texel[31]) begin
+              found = 1'b1;
+              quad.depth[lane] = texel + 32'(generator.below(3)) - 32'd1;
+            end
+          end
+        end
+        if (!found) begin
+          fail("no footprint with a negative texel found");
+        end
+      end
+      send(quad);
+    end
+    wait_drain(20000);
+  endtask
+
+  // directed victim cases, on one light whose tile holds every line they use
+  localparam int VICTIM_LIGHT = 63;
+  localparam int HAZARD_DEPTHS = 10;
+
+  function automatic logic [17:0] quad_line(input quad_t quad, input int lane);
+    footprint_t area;
+    area = footprint(quad.u[lane], quad.v[lane], generator.descriptors[quad.light[lane]]);
+    return line_of(tap_x(area, 0), tap_y(area, 0));
+  endfunction
+
+  function automatic logic [17:0] tile_line(input int column, input int row);
+    return quad_line(generator.line_quad(VICTIM_LIGHT, column, row), 0);
+  endfunction
+
+  // depths chosen so that the lanes on from_line give another visibility if any of to_lines is read in its place
+  function automatic void separate_lines(inout quad_t quad, input logic [17:0] from_line, input logic [17:0] to_lines[$]);
+    footprint_t area;
+    logic [27:0] descriptor;
+    bit uses_line;
+    bit separated;
+    for (int lane = 0; lane < LANES; lane++) begin
+      descriptor = generator.descriptors[quad.light[lane]];
+      area = footprint(quad.u[lane], quad.v[lane], descriptor);
+      uses_line = 1'b0;
+      for (int tap = 0; tap < 4; tap++) begin
+        uses_line |= line_of(tap_x(area, tap), tap_y(area, tap)) == from_line;
+      end
+      if (!uses_line) begin
+        continue;
+      end
+      separated = 1'b0;
+      for (int attempt = 0; attempt < 200 && !separated; attempt++) begin
+        quad.depth[lane] = attempt < 4 ? atlas_texel(tap_x(area, attempt), tap_y(area, attempt)) : generator.random_depth();
+        separated = 1'b1;
+        foreach (to_lines[index]) begin
+          if (moved_visibility(quad, lane, descriptor, from_line, to_lines[index])
+              == lane_visibility(quad.u[lane], quad.v[lane], quad.depth[lane], descriptor)) begin
+            separated = 1'b0;
+          end
+        end
+      end
+      if (!separated) begin
+        fail($sformatf("no depth tells line %05h from the lines that may replace it", from_line));
+      end
+    end
+  endfunction
+
+  // after a reset the victims go round the slots from slot 0, so line (column, row) lands in slot 8 x row + column
+  // and the next victim candidate is slot 0 again
+  task automatic fill_every_slot();
+    apply_reset();
+    wait_ready(32);
+    quiet_knobs();
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    for (int row = 0; row < 8; row++) begin
+      for (int column = 0; column < 8; column++) begin
+        send(generator.line_quad(VICTIM_LIGHT, column, row));
+      end
+    end
+    wait_drain(20000);
+  endtask
+
+  task automatic wait_fills(input int count, input int limit);
+    int target;
+    int waited;
+    target = fills_done + count;
+    waited = 0;
+    while (fills_done < target && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // a read waiting for stage 8 while the next pass allocates two lines, the second into the waiting read's slot,
+  // and both fills land before the result port frees the read; the depth of the result path sets how many quads
+  // it takes to leave the last one waiting, so every count up to HAZARD_DEPTHS is tried
+  task automatic hazard_waiting_read(input int count);
+    quad_t waiting;
+    quad_t allocating;
+    quad_t second;
+    logic [17:0] replacements[$];
+    fill_every_slot();
+    waiting = generator.line_quad(VICTIM_LIGHT, 1, 0);
+    allocating = generator.line_quad(VICTIM_LIGHT, 20, 20);
+    second = generator.line_quad(VICTIM_LIGHT, 21, 20);
+    allocating.light[2] = second.light[2];
+    allocating.light[3] = second.light[3];
+    allocating.u[2] = second.u[2];
+    allocating.u[3] = second.u[3];
+    allocating.v[2] = second.v[2];
+    allocating.v[3] = second.v[3];
+    replacements = {quad_line(allocating, 0), quad_line(allocating, 2)};
+    separate_lines(waiting, quad_line(waiting, 0), replacements);
+
+    result_ready_percent = 0;
+    wait_cycles(4);
+    for (int index = 0; index < count; index++) begin
+      send(waiting);
+    end
+    send(allocating);
+    wait_sent();
+    wait_fills(2, 200);
+    wait_cycles(8);
+    result_ready_percent = 100;
+    wait_drain(20000);
+  endtask
+
+  // a pass with lanes on a line in the victim candidate slot and lanes on a missing line
+  task automatic victim_in_pass(input bit missing_first);
+    quad_t quad;
+    quad_t missing;
+    logic [17:0] replacements[$];
+    fill_every_slot();
+    quad = generator.line_quad(VICTIM_LIGHT, 0, 0);
+    missing = generator.line_quad(VICTIM_LIGHT, 24, 24);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((lane < 2) == missing_first) begin
+        quad.light[lane] = missing.light[lane];
+        quad.u[lane] = missing.u[lane];
+        quad.v[lane] = missing.v[lane];
+      end
+    end
+    replacements = {quad_line(missing, 0)};
+    separate_lines(quad, tile_line(0, 0), replacements);
+    send(quad);
+    wait_drain(20000);
+  endtask
+
+  task automatic run_hazard();
+    quad_t quad;
+    int stall_at;
+    int expected_misses;
+    quiet_knobs();
+    start_slice();
+    write_descriptor(VICTIM_LIGHT, make_descriptor(32, 32, 4, 0, 1));
+    wait_commands();
+
+    for (int count = 1; count <= HAZARD_DEPTHS; count++) begin
+      hazard_waiting_read(count);
+    end
+    victim_in_pass(1'b0);
+    victim_in_pass(1'b1);
+
+    // lanes that share every bank entry are no conflict, so these quads keep the latency of a hitting quad
+    fill_every_slot();
+    for (int index = 0; index < 100; index++) begin
+      quad = generator.line_quad(VICTIM_LIGHT, generator.below(8), generator.below(8));
+      for (int lane = 1; lane < LANES; lane++) begin
+        quad.u[lane] = quad.u[0];
+        quad.v[lane] = quad.v[0];
+      end
+      quad.timed = 1'b1;
+      send(quad);
+    end
+    wait_drain(20000);
+    if (measured < 100) begin
+      fail($sformatf("%0d of 100 quads with shared entries timed", measured));
+    end
+
+    // a hitting stream with the result port stalled for 20 cycles
+    misses_timed = 0;
+    measuring = 1'b1;
+    for (int index = 0; index < 200; index++) begin
+      send(generator.line_quad(VICTIM_LIGHT, generator.below(8), generator.below(8)));
+    end
+    stall_at = results_checked + 60;
+    while (results_checked < stall_at && outstanding.size() + request_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    stall_left = 20;
+    wait_drain(20000);
+    measuring = 1'b0;
+    if (misses_timed != 0) begin
+      fail($sformatf("%0d misses in a hitting stream", misses_timed));
+    end
+
+    // sixteen new lines in one quad with every slot valid
+    quad = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      generator.place_lane(quad, lane, VICTIM_LIGHT, 8 * (10 + 2 * lane) + 7, 87, generator.range(16, 255),
+                           generator.range(16, 255));
+    end
+    send(quad);
+    send(quad);
+    wait_drain(20000);
+    // every reset starts from empty tags, so each line is missed once after it
+    expected_misses = 64 * (HAZARD_DEPTHS + 3) + 2 * HAZARD_DEPTHS + 2 + 16;
+    if (misses_seen != expected_misses) begin
+      fail($sformatf("%0d misses in the run, expected %0d", misses_seen, expected_misses));
+    end
   endtask
 
   task automatic run_reset();
@@ -1319,6 +1603,11 @@ module ssu_slice_tb;
     end
   endtask
 
+  // the design's assertions are held off until the first reset has acted, so a random start state does not trip them
+  initial begin
+    $assertoff;
+  end
+
   initial begin
     int seed;
     seed = 1;
@@ -1340,6 +1629,7 @@ module ssu_slice_tb;
       "reset": run_reset();
       "mbist": run_mbist();
       "random": run_random();
+      "hazard": run_hazard();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (test_name != "mbist" && results_checked == 0) begin
