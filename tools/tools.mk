@@ -15,3 +15,6 @@ LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) $(TOOLS_DIR)/equivalence.sh
 
 TOOL_VERSIONS = for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool --version 2>&1 | head -1; done
+
+# shift simulation of the placed netlists: FILE_LIST and TOP filled in by the script
+SHIFT_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --threads 2
