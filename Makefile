@@ -24,7 +24,8 @@ TOP_SDC := $(wildcard constraints/gatun_ssu_*.sdc)
 
 # given here because the platform overwrites the variable; DFFHQx4 has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_FLOW_VARS) NUM_CORES=$(THREADS) \
+# the layout's own steps run one at a time, whatever -j this make was given
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_FLOW_VARS) NUM_CORES=$(THREADS) \
        SKIP_REPORT_METRICS=1 PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssu_slice/config.mk WORK_HOME=$(SLICE)/orfs LEVEL_DIR=$(SLICE)
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
@@ -37,7 +38,8 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/gatun_ssu/base
 .PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions \
         slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
         slice-early top-early slice-bench top-bench slice-check-floorplan top-check-floorplan \
-        slice-equivalence top-equivalence
+        slice-equivalence top-equivalence checks slice-scan-check top-scan-check slice-shift top-shift \
+        vt-mix hold-buffers
 
 all: place
 
@@ -101,7 +103,7 @@ top-floorplan: top-synth slice-views
 	    $(MAKE) --no-print-directory top-floorplan-run
 
 top-floorplan-run:
-	$(PYTHON) flow/floorplan.py gatun_ssu --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef --out $(TOP)/floorplan
+	$(PYTHON) flow/floorplan.py gatun_ssu --netlist $(TOP)/synth/netlist.v --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef --out $(TOP)/floorplan
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
 	echo "source $(PROJECT_DIR)/constraints/gatun_ssu_func.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
@@ -110,8 +112,8 @@ top-floorplan-run:
 # placement, then a DEF, a netlist and a slow-corner report of the placed design
 
 slice-place: slice-floorplan
-	$(STAGE) $(SLICE)/place.stamp --in $(SLICE_RESULTS)/2_floorplan.odb flow/ssu_slice/config.mk flow/scan_stitch.tcl flow/report_place.tcl --key '$(FLOW_KEY)' \
-	    --out $(SLICE)/placed.def $(SLICE)/placed.v --log $(SLICE)/place.log -- \
+	$(STAGE) $(SLICE)/place.stamp --in $(SLICE_RESULTS)/2_floorplan.odb flow/ssu_slice/config.mk flow/scan_stitch.tcl flow/place_finish.tcl flow/report_place.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE)/placed.def $(SLICE)/placed.v $(SLICE)/scan_chains.json --log $(SLICE)/place.log -- \
 	    $(MAKE) --no-print-directory slice-place-run
 	@cat $(SLICE)/place_report.txt
 
@@ -120,8 +122,8 @@ slice-place-run:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place PLACED_DIR=$(SLICE) CORNERS=slow
 
 top-place: top-floorplan
-	$(STAGE) $(TOP)/place.stamp --in $(TOP_RESULTS)/2_floorplan.odb flow/gatun_ssu/config.mk flow/scan_stitch.tcl flow/report_place.tcl --key '$(FLOW_KEY)' \
-	    --out $(TOP)/placed.def $(TOP)/placed.v --log $(TOP)/place.log -- \
+	$(STAGE) $(TOP)/place.stamp --in $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan/regions.tcl flow/gatun_ssu/config.mk flow/gatun_ssu/guides.tcl flow/gatun_ssu/guides_release.tcl flow/scan_stitch.tcl flow/place_finish.tcl flow/report_place.tcl $(SLICE)/views/ssu_slice_chains.json --key '$(FLOW_KEY)' \
+	    --out $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.json --log $(TOP)/place.log -- \
 	    $(MAKE) --no-print-directory top-place-run
 	@cat $(TOP)/place_report.txt
 
@@ -135,6 +137,7 @@ slice-views: slice-place
 	mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' constraints/ssu_slice_interface.sdc > $(SLICE)/views/ssu_slice_interface.sdc
 	cp constraints/ssu_slice_func.sdc $(SLICE)/views/ssu_slice_func.sdc
+	cp $(SLICE)/scan_chains.json $(SLICE)/views/ssu_slice_chains.json
 	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_RESULTS)/3_place.odb $(SLICE)/views/ssu_slice_interface.sdc \
 	    $(SLICE)/views/ssu_slice_func.sdc flow/views.tcl \
 	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
@@ -164,15 +167,38 @@ top-bench:
 
 slice-check-floorplan: slice-place
 	$(PYTHON) scripts/check_floorplan.py --plan $(SLICE)/floorplan/plan.json --def $(SLICE)/placed.def \
-	    --config flow/ssu_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) --write-chains $(SLICE)/chains.json
+	    --config flow/ssu_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS)
 
-# the slice's chain lengths count into the top's chains, whatever else its own check found
+# the slice's chain lengths count into the top's chains
 top-check-floorplan: top-place slice-place
-	-$(PYTHON) scripts/check_floorplan.py --plan $(SLICE)/floorplan/plan.json --def $(SLICE)/placed.def \
-	    --config flow/ssu_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) --write-chains $(SLICE)/chains.json > /dev/null
 	$(PYTHON) scripts/check_floorplan.py --plan $(TOP)/floorplan/plan.json --def $(TOP)/placed.def \
 	    --config flow/gatun_ssu/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef \
-	    --inner-chains $(SLICE)/chains.json
+	    --inner-chains $(SLICE)/scan_chains.json
+
+# the project's own checks on the placed designs: vt mix, hold cells, chains and a shift through every chain
+
+slice-scan-check: slice-place
+	$(PYTHON) scripts/scan_check.py $(SLICE)/placed.def --chains $(SLICE)/scan_chains.json --count 8
+
+top-scan-check: top-place slice-place
+	$(PYTHON) scripts/scan_check.py $(TOP)/placed.def --chains $(TOP)/scan_chains.json --count 32 \
+	    --block ssu_slice=$(SLICE)/scan_chains.json --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef
+
+slice-shift: slice-place
+	SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SLICE)/placed.v \
+	    --chains $(SLICE)/scan_chains.json --out $(SLICE)/shift
+
+top-shift: top-place slice-place
+	SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(TOP)/placed.v \
+	    --chains $(TOP)/scan_chains.json --source $(SLICE)/placed.v --out $(TOP)/shift
+
+vt-mix: top-place slice-place
+	$(PYTHON) scripts/check_vt_mix.py $(TOP)/placed.def --block $(SLICE)/placed.def
+
+hold-buffers: top-place slice-place
+	$(PYTHON) scripts/check_hold_buffers.py $(TOP)/placed.def --block $(SLICE)/placed.def
+
+checks: slice-scan-check top-scan-check slice-shift top-shift vt-mix hold-buffers
 
 # the last netlist of the flow against the rtl
 
@@ -184,7 +210,7 @@ top-equivalence: top-place
 
 # continuous integration: every level at full size as far as the flow goes
 
-test: bench place early equivalence check-floorplan
+test: bench place early equivalence check-floorplan checks
 
 # sign-off runs every check; it is long and stays outside continuous integration
 signoff:

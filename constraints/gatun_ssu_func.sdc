@@ -9,3 +9,7 @@ array set port_delay {request 290 result 330 axi 365 scan 290}
 array set port_load {request 4.0}
 source [file join [file dirname [info script]] gatun_ssu_interface.sdc]
 source [file join [file dirname [info script]] gatun_ssu_resets.sdc]
+
+# The memory test controllers are idle in this mode, so their collar selects stay at their reset value of 0.
+# Case analysis on the scan_mode and scan_en ports cannot reach these registers.
+set_case_analysis 1 [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]

@@ -7,3 +7,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_en bist_en}]
 
 array set edge_delay {west 350 east 350 north 490 south 350 reset 490 scan 350}
 source [file join [file dirname [info script]] ssu_slice_interface.sdc]
+
+# bist_en_q loads only the bist_en port, which is 0 here, so its output is held as well.
+# Case analysis stops at a register and would leave the collars' test side timed otherwise.
+set_case_analysis 1 [get_pins {bist_en_q$_SDFF_PP0_/QN}]

@@ -28,9 +28,19 @@ PAIR_CHANNEL = 5.4
 CROSSBAR_BAND = 21.6
 MAX_CHANNEL = 12.0
 TOP_CHANNEL = 11.88
-NORTH_LOGIC_BAND = 21.6
-SOUTH_BAND = 21.6
 TOP_CORE_MARGIN = 1.08
+# the bands hold their units at this density, never thinner than a few rows for pins and clock entry
+BAND_DENSITY = 0.5
+MIN_BAND = 5.4
+# request and result units stop short of the corner boxes that hold the north-edge relays
+CORNER_DEPTH = 24.0
+# the slice's north pins start at three quarters of its width
+CORNER_FROM = 0.72
+# mbist pins on the slice's south edge
+SOUTH_PINS = (0.05, 0.55)
+
+# units of the south band, by the names of their registers
+SOUTH_UNITS = ("u_apb.", "u_tap.", "u_mbist_seq.", "u_reset_core.", "u_reset_apb.")
 
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -71,6 +81,23 @@ def port_bits(netlist, prefixes):
         if any(name.startswith(prefix) for prefix in prefixes):
             bits += abs(int(msb) - int(lsb)) + 1 if msb else 1
     return bits
+
+
+def unit_area(netlist, sizes, prefixes):
+    """Cell area of the named cells of some units, scaled up by the netlist's share of unnamed logic."""
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$\[\]\.]+)\s*\(", re.M)
+    named = total = units = 0.0
+    for master, name in pattern.findall(Path(netlist).read_text()):
+        if master not in sizes or sizes[master][1] > ROW_HEIGHT + 1e-6:
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        name = name.lstrip("\\")
+        total += area
+        if not name.startswith("_"):
+            named += area
+            if name.startswith(prefixes):
+                units += area
+    return units * total / named if named else 0.0
 
 
 def area_of(counts, sizes):
@@ -167,16 +194,25 @@ def slice_plan(args, sizes):
     }
 
 
+def band_height(area, width):
+    return snap_up(max(area / (width * BAND_DENSITY), MIN_BAND), ROW_HEIGHT)
+
+
 def top_plan(args, sizes):
     slice_w, slice_h = sizes["ssu_slice"]
     data_w, data_h = sizes["fakeram7_256x256"]
     tag_w, tag_h = sizes["fakeram7_256x32"]
     width = round(slice_w + 2 * TOP_CHANNEL, 3)
+    core_width = width - 2 * TOP_CORE_MARGIN
     column = 4 * slice_h + 3 * TOP_CHANNEL
-    south = SOUTH_BAND
-    slice_y = [round(south + (3 - k) * (slice_h + TOP_CHANNEL), 3) for k in range(4)]
+    # the north band's logic row above the cache srams holds the l2 port registers
+    south_area = unit_area(args.netlist, sizes, SOUTH_UNITS)
+    north_area = unit_area(args.netlist, sizes, ("u_scache.u_ctrl.",))
+    south = round(TOP_CORE_MARGIN + band_height(south_area, core_width), 3)
+    north_logic = band_height(north_area, core_width)
+    slice_y = [snap(south + TOP_CHANNEL + (3 - k) * (slice_h + TOP_CHANNEL), ROW_HEIGHT) for k in range(4)]
     band_y = snap(slice_y[0] + slice_h + TOP_CHANNEL, ROW_HEIGHT)
-    height = snap_up(band_y + 2 * data_h + NORTH_LOGIC_BAND, ROW_HEIGHT)
+    height = snap_up(band_y + 2 * data_h + north_logic + TOP_CORE_MARGIN, ROW_HEIGHT)
     die = (0.0, 0.0, width, height)
     core = (TOP_CORE_MARGIN, TOP_CORE_MARGIN, round(width - TOP_CORE_MARGIN, 3), round(height - TOP_CORE_MARGIN, 3))
     macros_out = []
@@ -206,6 +242,21 @@ def top_plan(args, sizes):
     macros_out.append({"master": "fakeram7_256x32", "index": 0, "x": tag_x,
                        "y": round(band_y + data_h - tag_h / 2, 3), "orient": "MY"})
 
+    # placement regions: port units beside their slice, relays at its north-east corner,
+    # the memory test controller under it, the bands' own units in the bands
+    west, east = TOP_CHANNEL, round(TOP_CHANNEL + slice_w, 3)
+    regions = {"north": [[core[0], band_y, core[2], core[3]]],
+               "south": [[core[0], core[1], core[2], south]]}
+    for k in range(4):
+        bottom, top = slice_y[k], round(slice_y[k] + slice_h, 3)
+        corner = round(top - CORNER_DEPTH, 3)
+        regions[f"west_{k}"] = [[core[0], bottom, west, top]]
+        regions[f"east_{k}"] = [[east, bottom, core[2], corner]]
+        regions[f"corner_{k}"] = [[east, corner, core[2], top],
+                                  [round(west + CORNER_FROM * slice_w, 3), top, core[2], round(top + TOP_CHANNEL, 3)]]
+        regions[f"mbist_{k}"] = [[round(west + SOUTH_PINS[0] * slice_w, 3), round(bottom - TOP_CHANNEL, 3),
+                                  round(west + SOUTH_PINS[1] * slice_w, 3), bottom]]
+
     pins = []
     for k in range(4):
         low, high = slice_y[k], round(slice_y[k] + slice_h, 3)
@@ -221,13 +272,16 @@ def top_plan(args, sizes):
     ]
     channels = {"west": TOP_CHANNEL, "east": round(width - TOP_CHANNEL - slice_w, 3),
                 "between_slices": round(slice_y[0] - slice_y[1] - slice_h, 3),
-                "north": round(band_y - slice_y[0] - slice_h, 3)}
+                "north": round(band_y - slice_y[0] - slice_h, 3),
+                "south": round(slice_y[3] - south, 3)}
     return {
         "level": "gatun_ssu",
         "die": die, "core": core,
         "slice": [slice_w, slice_h], "slice_y": slice_y, "column_height": round(column, 3),
+        "south_band": round(south - core[1], 3), "north_logic_band": north_logic,
+        "south_band_area": round(south_area, 1), "north_logic_area": round(north_area, 1),
         "channels": channels, "max_channel": MAX_CHANNEL,
-        "macros": macros_out, "keepouts": keepouts, "pins": pins,
+        "macros": macros_out, "keepouts": keepouts, "pins": pins, "regions": regions,
         "min_layer": "M2", "max_layer": "M7", "supply_top_layer": "M9",
     }
 
@@ -287,10 +341,17 @@ def pin_tcl(plan):
     return "\n".join(lines) + "\n"
 
 
+def region_tcl(plan):
+    lines = []
+    for name, boxes in plan.get("regions", {}).items():
+        lines.append(f"dict set region_boxes {name} {{{' '.join('{' + ' '.join(str(v) for v in box) + '}' for box in boxes)}}}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=["ssu_slice", "gatun_ssu"])
-    parser.add_argument("--netlist", help="synthesized netlist (slice)")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -306,6 +367,7 @@ def main():
         f"export CORE_AREA = {' '.join(str(v) for v in core)}\n")
     (out / "macros.tcl").write_text(macro_tcl(plan))
     (out / "pins.tcl").write_text(pin_tcl(plan))
+    (out / "regions.tcl").write_text(region_tcl(plan))
     (out / "plan.json").write_text(json.dumps(plan, indent=1) + "\n")
     print(f"{plan['level']}: die {die[2]} x {die[3]} um, {len(plan['macros'])} macros, {len(plan['keepouts'])} keep-outs")
 

@@ -76,7 +76,7 @@ def read_def(path):
 
 
 def scan_chains(components, nets, masters):
-    """Chains as lists of flops, from each chain's head (a port or a lockup latch) to its scan_out pin."""
+    """Chains as lists of flops, from each chain's head (a port or a block's scan output) to its scan_out pin."""
     driver_of = {}
     readers = {}
     for name, terms in nets.items():
@@ -87,9 +87,10 @@ def scan_chains(components, nets, masters):
                 readers.setdefault(source, []).append((inst, pin))
     master_of = {c["name"].replace("\\", ""): c["master"] for c in components}
 
+    # lockup latches pass the chain on, so a chain starts at a port or at a block's scan output
     def through_buffers(term):
-        while term and term[0] != "PIN" and re.match(r"(BUF|INV|HB)", master_of.get(term[0], "")):
-            term = driver_of.get((term[0], "A"))
+        while term and term[0] != "PIN" and re.match(r"(BUF|INV|HB|DLL)", master_of.get(term[0], "")):
+            term = driver_of.get((term[0], "D" if master_of[term[0]].startswith("DLL") else "A"))
         return term
 
     next_of = {}
@@ -100,7 +101,7 @@ def scan_chains(components, nets, masters):
         source = through_buffers(driver_of.get((inst, "SI")))
         if source is None:
             continue
-        if source[0] == "PIN" or master_of.get(source[0], "").startswith("DLL"):
+        if source[0] == "PIN" or source[0] not in master_of or not master_of[source[0]].startswith("SDFH"):
             heads.append((source, inst))
         else:
             next_of[source[0]] = inst
@@ -262,6 +263,8 @@ def main():
     chains = scan_chains(components, nets, masters)
     place = {c["name"].replace("\\", ""): c for c in components}
     inner = json.loads(Path(args.inner_chains).read_text()) if args.inner_chains else None
+    if inner and "chains" in inner:
+        inner = {"lengths": [chain["length"] for chain in sorted(inner["chains"], key=lambda chain: chain["chain"])]}
     lengths = [len(chain) for _, chain in chains]
     if inner:
         lengths = [length + inner["lengths"][index % len(inner["lengths"])] for index, length in enumerate(lengths)]

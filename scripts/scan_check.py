@@ -133,6 +133,10 @@ class Design:
     def is_block(self, inst):
         return self.master(inst)["block"]
 
+    def is_output_gate(self, inst, pin):
+        """The AND of a chain tail with scan_en in front of a scan output."""
+        return self.components[inst]["master"].startswith("AND2") and pin == "A" and inst.startswith("scan_out_gate_")
+
     def output(self, inst):
         pins = self.master(inst)["pins"]
         return next(pin for pin in ("QN", "Q") if pins.get(pin) == "OUTPUT")
@@ -182,16 +186,28 @@ def trace(design, chain, block_chains):
             return elements, faults
         seen.add(net)
         sinks = []
-        for inst, pin in design.nets[net]:
+        # repair buffers may stand between a cell and the next scan input
+        loads = list(design.nets[net])
+        for inst, pin in loads:
+            if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", design.components[inst]["master"]):
+                after = design.net_of.get((inst, "Y"))
+                if after is not None and after not in seen:
+                    seen.add(after)
+                    loads += design.nets[after]
+        for inst, pin in loads:
             if inst == "PIN":
                 if pin.startswith("scan_out[") and design.pins[pin]["direction"] == "OUTPUT":
                     sinks.append(("port", pin, None))
             elif design.is_flop(inst) and pin == "SI":
-                sinks.append(("flop", inst, None))
+                # a flop held outside scan reads its own data net on SI, which is no chain load
+                if design.net_of.get((inst, "SI")) != design.net_of.get((inst, "D")):
+                    sinks.append(("flop", inst, None))
             elif design.is_latch(inst) and pin == "D":
                 sinks.append(("lockup", inst, None))
             elif design.is_block(inst) and pin.startswith("scan_in["):
                 sinks.append(("block", inst, int(pin[8:-1])))
+            elif design.is_output_gate(inst, pin):
+                sinks.append(("gate", inst, None))
         if len(sinks) != 1:
             faults.append("chain %d: net %s has %d scan loads" % (chain, net, len(sinks)))
             return elements, faults
@@ -201,6 +217,9 @@ def trace(design, chain, block_chains):
                 faults.append("chain %d leaves on %s" % (chain, name))
             elements.append({"type": "port", "name": name, "place": design.pins[name]["place"]})
             return elements, faults
+        if kind == "gate":
+            net = design.net_of.get((name, "Y"))
+            continue
         if kind == "block":
             master = design.components[name]["master"]
             length = block_chains.get(master, {}).get(index)

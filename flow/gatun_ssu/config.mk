@@ -24,14 +24,21 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/floorplan/pins.tcl
 export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
+# the rows' halo alone keeps cells off the slices, so the 12 um channels keep their rows
+export MACRO_PLACE_HALO = 0 0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/gatun_ssu/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PLACEMENT_REGIONS = $(LEVEL_DIR)/floorplan/regions.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/gatun_ssu/guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/guides_release.tcl
+export SCAN_CHAINS_JSON = $(LEVEL_DIR)/scan_chains.json
+export SCAN_BLOCK_CHAINS = $(SLICE_VIEWS)/ssu_slice_chains.json
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
