@@ -100,13 +100,14 @@
    "+test=misses",
    "+test=backpressure",
    "+test=apb",
-   "+test=reset_clk",
-   "+test=reset_apb",
-   "+test=reset_all",
+   "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+4",
+   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
    "+test=mbist +sram_fault=u_slice2.u_lookup.u_bank_array.g_bank[5] +fail_bit=45",
    "+test=tap_reset",
    "+test=depth",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=protocol"
   ]
  },
  "spec": "doc/specification.rst",

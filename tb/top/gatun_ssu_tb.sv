@@ -11,6 +11,10 @@ module gatun_ssu_tb;
   localparam int LATENCY_LIMIT = 16;
   localparam int RESET_CLK_CYCLES = 64;
   localparam int STALL_LIMIT = 20000;
+
+  // a line's readout sends 8 rows read one every other cycle, and its set is held until row 7 is
+  // read, so another line of the set is never requested sooner than this after the last beat
+  localparam int READOUT_CYCLES = 16;
   localparam logic [31:0] ID_VALUE = 32'h0A55_0001;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -128,6 +132,8 @@ module gatun_ssu_tb;
   int          l2_arready_percent;
   int          l2_rvalid_percent;
   logic        l2_error;
+  logic        l2_hold;
+  logic        l2_interleave;
 
   gatun_ssu_tb_l2 l2 (
     .clk(clk),
@@ -148,7 +154,9 @@ module gatun_ssu_tb;
     .latency_max(l2_latency_max),
     .arready_percent(l2_arready_percent),
     .rvalid_percent(l2_rvalid_percent),
-    .error_response(l2_error)
+    .error_response(l2_error),
+    .hold(l2_hold),
+    .interleave(l2_interleave)
   );
 
   gatun_ssu_tb_apb apb (
@@ -220,6 +228,13 @@ module gatun_ssu_tb;
   int     read_count;
   int     redundant_reads;
   logic [7:0] outstanding_ids;
+  logic [17:0] outstanding_line [8];
+  longint set_end_cycle [256];
+  logic [17:0] set_end_line [256];
+  logic [2:0] previous_rid;
+  bit     previous_rlast;
+  int     beats_seen;
+  int     interleaved_beats;
   bit     reads_unchecked;
 
   // reset control
@@ -229,7 +244,10 @@ module gatun_ssu_tb;
   int     rst_low_run;
   longint rst_rise_cycle;
   longint rst_fall_cycle;
-  int     rst_low_pclk;
+  bit     clk_side_reset;
+  int     pclk_reset_edges;
+  int     pready_lag;
+  int     presetn_high_edges;
 
   // external window in which no port may accept or return anything
   bit     running_window;
@@ -237,6 +255,10 @@ module gatun_ssu_tb;
 
   function automatic void forget_shared_cache();
     for (int set = 0; set < 256; set++) set_line[set] = -1;
+  endfunction
+
+  function automatic void forget_readouts();
+    for (int set = 0; set < 256; set++) set_end_cycle[set] = -1000;
   endfunction
 
   function automatic void add_lines(input lane_t lane, input logic [27:0] value);
@@ -350,6 +372,11 @@ module gatun_ssu_tb;
     previous_res_valid = '0;
     previous_res_ready = '0;
     outstanding_ids = '0;
+    previous_rid = '0;
+    previous_rlast = 1;
+    beats_seen = 0;
+    interleaved_beats = 0;
+    forget_readouts();
     for (int k = 0; k < 4; k++) begin
       next_tag[k] = 8'(17 * k);
       valid_percent[k] = 100;
@@ -381,6 +408,7 @@ module gatun_ssu_tb;
       rst_low_run = 0;
     end
     in_reset = !rst_n && rst_low_run > RESET_LAG;
+    clk_side_reset = in_reset;
     reset_quiet = rst_n && (cycle - rst_rise_cycle > 2) && (cycle > RESET_LAG + 2);
 
     // l2 port: outputs move only after an aclken cycle, and the address channel holds until taken
@@ -393,9 +421,23 @@ module gatun_ssu_tb;
     if (in_reset && m_axi_aclken && (m_axi_arvalid || m_axi_rready)) begin
       fail($sformatf("arvalid %0d rready %0d in an aclken cycle %0d cycles into reset", m_axi_arvalid, m_axi_rready, rst_low_run));
     end
-    if (rst_n && m_axi_aclken && m_axi_rvalid && m_axi_rready && m_axi_rlast) outstanding_ids[m_axi_rid] = 0;
+    if (rst_n && m_axi_aclken && m_axi_rvalid && m_axi_rready) begin
+      beats_seen++;
+      if (!previous_rlast && m_axi_rid != previous_rid) interleaved_beats++;
+      previous_rid = m_axi_rid;
+      previous_rlast = m_axi_rlast;
+      if (m_axi_rlast) begin
+        outstanding_ids[m_axi_rid] = 0;
+        set_end_cycle[outstanding_line[m_axi_rid][7:0]] = cycle;
+        set_end_line[outstanding_line[m_axi_rid][7:0]] = outstanding_line[m_axi_rid];
+      end
+    end
     if (rst_n && m_axi_aclken && m_axi_arvalid && m_axi_arready) check_read_request();
-    if (!rst_n) outstanding_ids = '0;
+    if (!rst_n) begin
+      outstanding_ids = '0;
+      previous_rlast = 1;
+      forget_readouts();
+    end
     previous_axi = axi_outputs;
     previous_aclken = m_axi_aclken;
     previous_arvalid = m_axi_arvalid;
@@ -573,7 +615,18 @@ module gatun_ssu_tb;
       return;
     end
     if (outstanding_ids[m_axi_arid]) fail($sformatf("ARID %0d reused while its burst is outstanding (line %h)", m_axi_arid, line));
+
+    // a miss waits while its set is held for another line, up to the end of that line's readout
+    for (int id = 0; id < 8; id++) begin
+      if (outstanding_ids[id] && outstanding_line[id][7:0] == line[7:0] && outstanding_line[id] != line) begin
+        fail($sformatf("L2 read of line %h while line %h of set %0d is outstanding as ID %0d", line, outstanding_line[id], set, id));
+      end
+    end
+    if (cycle - set_end_cycle[set] < READOUT_CYCLES && set_end_line[set] != line) begin
+      fail($sformatf("L2 read of line %h %0d cycles after the last beat of line %h of set %0d", line, cycle - set_end_cycle[set], set_end_line[set], set));
+    end
     outstanding_ids[m_axi_arid] = 1;
+    outstanding_line[m_axi_arid] = line;
     read_count++;
     if (line_reads.exists(line)) line_reads[line]++;
     else line_reads[line] = 1;
@@ -585,13 +638,21 @@ module gatun_ssu_tb;
     set_line[set] = int'(line);
   endfunction
 
-  // pclk side: pready must stay low while the clk side is in reset
+  // pclk side: pready must stay low from PCLK_RESET_LAG pclk edges after the clk side entered
+  // reset; pready is sampled between edges, so the completing cycle is seen whichever way the
+  // master's process and the design's registers are ordered at the edge
 
   always @(posedge pclk) begin
-    if (!rst_n) rst_low_pclk++;
-    else rst_low_pclk = 0;
-    if (apb_psel && apb_penable && apb_pready && rst_low_pclk > PCLK_RESET_LAG) begin
-      fail($sformatf("pready high %0d pclk cycles into rst_n", rst_low_pclk));
+    if (clk_side_reset) pclk_reset_edges++;
+    else pclk_reset_edges = 0;
+    if (presetn) presetn_high_edges++;
+    else presetn_high_edges = 0;
+  end
+
+  always @(negedge pclk) begin
+    if (apb_pready && presetn_high_edges > 2) begin
+      pready_lag = pclk_reset_edges;
+      if (pclk_reset_edges > PCLK_RESET_LAG) fail($sformatf("pready high %0d pclk edges after the clk side entered reset", pclk_reset_edges));
     end
   end
 
@@ -791,10 +852,14 @@ module gatun_ssu_tb;
 
   logic [39:0] default_base = 40'h12_3456_7800;
 
+  // trst_n starts high for 1 ns: from a random start it may already be low at time 0, and the
+  // simulator then sees no falling edge to clear the tap's asynchronous-reset flops
   task automatic power_up(input bit run_tck);
-    trst_n = 0;
+    trst_n = 1;
     presetn = 0;
     tck_running = 0;
+    #1;
+    trst_n = 0;
     #5;
     trst_n = 1;
     tck_running = run_tck;
@@ -802,6 +867,7 @@ module gatun_ssu_tb;
     presetn <= 1;
     while (rst_left > 0 || !rst_n) @(posedge clk);
     wait_cycles(8);
+    $asserton(0, dut);
   endtask
 
   task automatic standard_start();
@@ -1066,7 +1132,10 @@ module gatun_ssu_tb;
     int dropped_before;
     logic [27:0] old_value;
     logic [27:0] new_value;
-    int normal_cycles;
+    int write_cycles;
+    int cut_count = 0;
+    int error_count = 0;
+    int new_count = 0;
     standard_start();
     miss_descriptors();
     clear_lost();
@@ -1087,7 +1156,8 @@ module gatun_ssu_tb;
     for (int index = 0; index < 40; index++) send_all(stimulus::random_quad(8, 15));
     wait_idle(40000);
 
-    // rst_n alone in each pclk cycle of a descriptor write
+    // rst_n alone in each clk cycle of a descriptor write, from its setup phase to two pclk cycles
+    // after its normal completion
     begin
       longint started;
       logic [31:0] data;
@@ -1097,8 +1167,8 @@ module gatun_ssu_tb;
       write_descriptor(20, old_value);
       started = cycle;
       write_descriptor(21, arithmetic::make_descriptor(4, 4, 0, 0, 0));
-      normal_cycles = int'(real'(cycle - started) * period_ns / 10.0) + 1;
-      for (int offset = 0; offset <= normal_cycles; offset++) begin
+      write_cycles = int'(cycle - started) + int'(20.0 / period_ns);
+      for (int offset = 0; offset <= write_cycles; offset++) begin
         bit requested = 0;
         bit done = 0;
         bit cut;
@@ -1113,13 +1183,13 @@ module gatun_ssu_tb;
             done = 1;
 
             // the pclk side needs up to PCLK_RESET_LAG cycles to see the clk side in reset, so a
-            // completion within them is not yet a cut one; the counter is read after its own edge
-            #1;
-            unseen = !rst_n && rst_low_pclk <= PCLK_RESET_LAG;
+            // completion within them is not yet a cut one
+            @(negedge pclk);
+            unseen = !rst_n && pready_lag <= PCLK_RESET_LAG;
           end
           begin
             @(posedge pclk);
-            repeat (offset) @(posedge pclk);
+            repeat (offset) @(posedge clk);
             if (!done) begin
               rst_request = RESET_CLK_CYCLES;
               requested = 1;
@@ -1128,22 +1198,45 @@ module gatun_ssu_tb;
         join
         while (rst_request > 0 || rst_left > 0 || !rst_n) @(posedge clk);
         cut = requested && rst_fall_cycle <= completed && !unseen;
-        if (outcome != APB_DONE) fail($sformatf("APB write with rst_n at pclk cycle %0d did not complete", offset));
-        if (apb.completions != completions + 1) fail($sformatf("APB write with rst_n at pclk cycle %0d completed %0d times", offset, apb.completions - completions));
-        if (cut && !error) fail($sformatf("APB write cut by rst_n at pclk cycle %0d completed without pslverr", offset));
-        if (cut && completed < rst_rise_cycle) fail($sformatf("APB write cut at pclk cycle %0d completed before the clk side left reset", offset));
+        if (outcome != APB_DONE) fail($sformatf("APB write with rst_n at clk cycle %0d did not complete", offset));
+        if (apb.completions != completions + 1) fail($sformatf("APB write with rst_n at clk cycle %0d completed %0d times", offset, apb.completions - completions));
+        if (cut && !error) begin
+          fail($sformatf("APB write cut by rst_n at clk cycle %0d completed without pslverr at cycle %0d (rst_n low in cycles %0d to %0d)",
+                         offset, completed, rst_fall_cycle, rst_rise_cycle));
+        end
+        if (cut && completed < rst_rise_cycle) fail($sformatf("APB write cut at clk cycle %0d completed before the clk side left reset", offset));
+        if (cut) cut_count++;
         wait_cycles(4);
         apb_read(ADDRESS_DESCRIPTOR + 12'(4 * 20), data);
         if (data[27:0] != old_value && data[27:0] != new_value) begin
           fail($sformatf("descriptor 20 reads %h after a cut write, neither %h nor %h", data, old_value, new_value));
         end else if (!error && data[27:0] != new_value) begin
-          fail($sformatf("write completed without error at pclk cycle %0d but descriptor 20 reads %h", offset, data));
+          fail($sformatf("write completed without error at clk cycle %0d but descriptor 20 reads %h", offset, data));
         end else if (offset == 0 && data[27:0] != old_value) begin
           fail("a write whose access phase began in reset was executed");
         end
-        $display("rst_n at pclk cycle %0d of a write: pslverr %0d, descriptor %s", offset, error, data[27:0] == new_value ? "new" : "old");
+        if (error) error_count++;
+        if (data[27:0] == new_value) new_count++;
         write_descriptor(20, old_value);
       end
+      $display("rst_n in clk cycles 0 to %0d of a write: %0d cut, %0d with pslverr, %0d executed", write_cycles, cut_count, error_count, new_count);
+    end
+
+    // an access that starts while the clk side is in reset waits and is executed after it
+    begin
+      logic [31:0] data;
+      bit error;
+      apb_outcome_t outcome;
+      new_value = arithmetic::make_descriptor(6, 6, 2, -1, 3);
+      @(posedge clk);
+      rst_request = 2 * RESET_CLK_CYCLES;
+      @(posedge clk);
+      while (rst_n) @(posedge clk);
+      repeat (PCLK_RESET_LAG + 1) @(posedge pclk);
+      apb.transfer(1, ADDRESS_DESCRIPTOR + 12'(4 * 20), {4'h0, new_value}, data, error, outcome);
+      if (outcome != APB_DONE || error) fail($sformatf("APB write started in rst_n: outcome %s pslverr %0d", outcome.name(), error));
+      if (cycle < rst_rise_cycle || !rst_n) fail("APB write started in rst_n completed while the clk side was in reset");
+      apb_expect(ADDRESS_DESCRIPTOR + 12'(4 * 20), 32'hFFFF_FFFF, {4'h0, new_value});
     end
 
     // lookups after the last reset
@@ -1475,13 +1568,53 @@ module gatun_ssu_tb;
     set_atlas_base(default_base);
   endtask
 
+  // fx 128 and fy 0 give taps 0 and 1 a weight of 32768 each and taps 2 and 3 none; the depth is
+  // one of the two texels, so exactly one of taps 0 and 1 passes and W is 32768, the one sum at
+  // which a rounding constant of 32767 gives 127 instead of 128
+  function automatic lane_t rounding_lane(input int light, input logic [27:0] value);
+    lane_t lane;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      int column = random_source::random_range(0, 14);
+      int row = random_source::random_range(0, 15);
+      int x = 16 * int'(value[7:0]) + column;
+      int y = 16 * int'(value[15:8]) + row;
+      logic [31:0] left = arithmetic::atlas_texel(x, y);
+      logic [31:0] right = arithmetic::atlas_texel(x + 1, y);
+      logic [31:0] low = arithmetic::ordered_key(left) < arithmetic::ordered_key(right) ? left : right;
+      logic [31:0] high = low == left ? right : left;
+      logic [31:0] depth;
+      if (arithmetic::ordered_key(left) == arithmetic::ordered_key(right)) continue;
+      case (value[27:25])
+        3'd1, 3'd6: depth = low;
+        default: depth = high;
+      endcase
+      lane = stimulus::lane_at(light, value, column, row, 128, 0, depth);
+      break;
+    end
+    if (arithmetic::lane_visibility(lane, value) != 8'd128) begin
+      fail($sformatf("rounding lane u %h v %h depth %h: the bench gives %0d, expected 128", lane.u, lane.v, lane.depth,
+                     arithmetic::lane_visibility(lane, value)));
+    end
+    return lane;
+  endfunction
+
   task automatic run_depth();
     standard_start();
     for (int light = 0; light < 32; light++) write_descriptor(light, case_descriptors[light]);
+    write_descriptor(40, arithmetic::make_descriptor(7, 50, 0, 0, 1));
+    write_descriptor(41, arithmetic::make_descriptor(90, 3, 0, 0, 3));
+    write_descriptor(42, arithmetic::make_descriptor(130, 201, 0, 0, 4));
+    write_descriptor(43, arithmetic::make_descriptor(255, 255, 0, 0, 6));
     clear_lost();
     for (int index = 0; index < DEPTH_CASES; index++) begin
       logic [31:0] visibility;
       send(index % 4, stimulus::case_quad(depth_cases[index], visibility));
+    end
+    for (int index = 0; index < 8; index++) begin
+      quad_t quad;
+      quad.hit = 0;
+      for (int l = 0; l < 4; l++) quad.lane[l] = rounding_lane(40 + (index + l) % 4, descriptor[40 + (index + l) % 4]);
+      send(index % 4, quad);
     end
     wait_idle(20000);
     $display("depth: %0d directed quads retired", retired);
@@ -1512,7 +1645,205 @@ module gatun_ssu_tb;
     $display("random: %0d quads retired, %0d L2 bursts", retired, read_count);
   endtask
 
+  // tiles of 16 texels: lights 32 to 34 are stacked over atlas columns 64 to 79, so their lines
+  // share shared-cache sets 8 and 9; light 35 uses sets 12 and 13, and light 36 is a tile of 128
+  // texels over sets 64 to 79
+  function automatic logic [27:0] protocol_descriptor(input int index);
+    case (index)
+      0: return arithmetic::make_descriptor(4, 0, 0, 0, 3);
+      1: return arithmetic::make_descriptor(4, 2, 0, 1, 6);
+      2: return arithmetic::make_descriptor(4, 4, 0, -1, 1);
+      3: return arithmetic::make_descriptor(6, 0, 0, 0, 4);
+      default: return arithmetic::make_descriptor(32, 32, 3, 2, 3);
+    endcase
+  endfunction
+
+  // every lane's footprint lies in the line of tile texels 8 x column to 8 x column + 7 and
+  // 8 x row to 8 x row + 7
+  function automatic quad_t line_quad(input int light, input int column, input int row);
+    quad_t quad;
+    quad.hit = 0;
+    for (int l = 0; l < 4; l++) begin
+      quad.lane[l] = stimulus::lane_at(light, descriptor[light], 8 * column + 2 + (l & 1) * 2, 8 * row + 2 + (l >> 1) * 2,
+                                       int'(random_source::random_below(256)), int'(random_source::random_below(256)),
+                                       random_source::random_float(0.1, 0.55));
+    end
+    return quad;
+  endfunction
+
+  function automatic logic [17:0] quad_line(input int light, input int column, input int row);
+    logic [27:0] value = descriptor[light];
+    return arithmetic::line_address(16 * int'(value[7:0]) + 8 * column, 16 * int'(value[15:8]) + 8 * row);
+  endfunction
+
+  int reads_before [logic [17:0]];
+
+  function automatic int reads_of(input logic [17:0] line);
+    int count = line_reads.exists(line) ? line_reads[line] : 0;
+    return count - (reads_before.exists(line) ? reads_before[line] : 0);
+  endfunction
+
+  task automatic wait_read(input logic [17:0] line, input int count, input string what);
+    for (int waited = 0; reads_of(line) < count; waited++) begin
+      @(posedge clk);
+      if (waited > 2000) begin
+        fail($sformatf("%s: line %h was not requested from L2", what, line));
+        finish_run();
+      end
+    end
+  endtask
+
+  // every scenario starts with both cache levels empty and counts its own reads
+  task automatic invalidate_all();
+    wait_idle(20000);
+    forget_shared_cache();
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_invalidate();
+    reads_before = line_reads;
+  endtask
+
+  task automatic release_beats(input int count);
+    int target = beats_seen + count;
+    l2_hold = 0;
+    while (beats_seen < target) @(posedge clk);
+    l2_hold = 1;
+  endtask
+
+  task automatic run_protocol();
+    logic [17:0] first;
+    logic [17:0] second;
+    logic [17:0] third;
+    int late = 0;
+    standard_start();
+    for (int index = 0; index < 5; index++) write_descriptor(32 + index, protocol_descriptor(index));
+    clear_lost();
+    set_l2(0, 0, 100, 100);
+
+    // T1: slice 1 misses a line of slice 0 at every cycle from the burst's release on, so some
+    // misses meet the line's readout; each is served from the shared cache without a second read
+    for (int delay = 0; delay <= 40; delay++) begin
+      int column = delay % 16;
+      int row = delay / 16;
+      first = quad_line(36, column, row);
+      l2_hold = 1;
+      send(0, line_quad(36, column, row));
+      wait_read(first, 1, "T1");
+      l2_hold = 0;
+      wait_cycles(delay);
+      send(1, line_quad(36, column, row));
+      wait_idle(5000);
+      if (reads_of(first) != 1) begin
+        fail($sformatf("T1 delay %0d: line %h read %0d times from L2, expected once", delay, first, reads_of(first)));
+      end
+    end
+
+    // T2: slices 0 and 1 miss two lines of set 8 in the same cycle; one waits for the set while
+    // the other's burst is held after its first beat
+    invalidate_all();
+    first = quad_line(32, 0, 0);
+    second = quad_line(33, 0, 0);
+    l2_hold = 1;
+    send(0, line_quad(32, 0, 0));
+    send(1, line_quad(33, 0, 0));
+    wait_cycles(300);
+    if (reads_of(first) + reads_of(second) != 1) begin
+      fail($sformatf("T2: lines %h and %h of one set read %0d and %0d times with the first burst held", first, second, reads_of(first), reads_of(second)));
+    end
+    release_beats(1);
+    wait_cycles(200);
+    if (reads_of(first) + reads_of(second) != 1) fail("T2: the second line of the set was read while the first was incomplete");
+    l2_hold = 0;
+    wait_idle(5000);
+    if (reads_of(first) != 1 || reads_of(second) != 1) begin
+      fail($sformatf("T2: lines %h and %h read %0d and %0d times, expected once each", first, second, reads_of(first), reads_of(second)));
+    end
+
+    // T2 with a hit: slice 3 leaves line first in set 8; while line third's readout runs, slice 0
+    // hits first in the shared cache and slice 1 misses another line of set 8
+    invalidate_all();
+    first = quad_line(34, 0, 0);
+    second = quad_line(32, 0, 1);
+    third = quad_line(35, 0, 0);
+    send(3, line_quad(34, 0, 0));
+    wait_idle(5000);
+    l2_hold = 1;
+    send(2, line_quad(35, 0, 0));
+    wait_read(third, 1, "T2 hit");
+    l2_hold = 0;
+    while (l2.bursts.size() != 0) @(posedge clk);
+    send(0, line_quad(34, 0, 0));
+    send(1, line_quad(32, 0, 1));
+    wait_idle(5000);
+    if (reads_of(first) != 1 || reads_of(second) != 1) begin
+      fail($sformatf("T2 hit: lines %h and %h read %0d and %0d times, expected once each", first, second, reads_of(first), reads_of(second)));
+    end
+
+    // T3: slice 0 holds line first of set 8 and misses line second of the same set; slice 1's
+    // miss for first waits for the set and then reads first from L2 again
+    invalidate_all();
+    first = quad_line(32, 1, 0);
+    second = quad_line(33, 1, 0);
+    send(0, line_quad(32, 1, 0));
+    wait_idle(5000);
+    l2_hold = 1;
+    send(0, line_quad(33, 1, 0));
+    wait_read(second, 1, "T3");
+    send(1, line_quad(32, 1, 0));
+    wait_cycles(300);
+    if (reads_of(first) != 1) fail("T3: a line was read while another line of its set was outstanding");
+    l2_hold = 0;
+    wait_idle(5000);
+    if (reads_of(first) != 2 || reads_of(second) != 1) begin
+      fail($sformatf("T3: lines %h and %h read %0d and %0d times, expected 2 and 1", first, second, reads_of(first), reads_of(second)));
+    end
+
+    // T5: four bursts on four IDs whose beats alternate between IDs
+    invalidate_all();
+    begin
+      int interleaved_before = interleaved_beats;
+      l2_hold = 1;
+      l2_interleave = 1;
+      send(0, line_quad(32, 0, 0));
+      send(1, line_quad(35, 0, 0));
+      send(2, line_quad(34, 1, 1));
+      send(3, line_quad(35, 1, 1));
+      wait_read(quad_line(35, 1, 1), 1, "T5");
+      wait_read(quad_line(34, 1, 1), 1, "T5");
+      wait_read(quad_line(35, 0, 0), 1, "T5");
+      wait_read(quad_line(32, 0, 0), 1, "T5");
+      l2_hold = 0;
+      wait_idle(5000);
+      l2_interleave = 0;
+      if (interleaved_beats - interleaved_before < 16) fail($sformatf("T5: only %0d beats interleaved", interleaved_beats - interleaved_before));
+      late = interleaved_beats - interleaved_before;
+    end
+
+    // T6: slices 0 and 1 miss two lines of set 8 and slice 2 a line of set 12; slice 2's miss is
+    // served while the second line of set 8 waits
+    invalidate_all();
+    first = quad_line(32, 0, 0);
+    second = quad_line(33, 0, 0);
+    third = quad_line(35, 0, 0);
+    l2_hold = 1;
+    send(0, line_quad(32, 0, 0));
+    send(1, line_quad(33, 0, 0));
+    wait_cycles(40);
+    send(2, line_quad(35, 0, 0));
+    wait_cycles(300);
+    if (reads_of(third) != 1) fail("T6: a miss to a free set was not served while another slice waited on a busy set");
+    if (reads_of(first) + reads_of(second) != 1) fail("T6: both lines of one set were read with the first burst held");
+    l2_hold = 0;
+    wait_idle(5000);
+    if (reads_of(first) != 1 || reads_of(second) != 1) fail("T6: a line of the busy set was not read exactly once");
+
+    $display("protocol: %0d quads retired, %0d L2 bursts, %0d beats interleaved in T5", retired, read_count, late);
+  endtask
+
   // run selection and watchdog
+
+  // a run may start from a random state (+verilator+rand+reset+2), in which the design's own
+  // assertions are meaningless until the power-up reset has acted
+  initial $assertoff(0, dut);
 
   initial begin
     errors = 0;
@@ -1528,10 +1859,16 @@ module gatun_ssu_tb;
     last_progress = 0;
     rst_rise_cycle = 0;
     rst_fall_cycle = 0;
-    rst_low_pclk = 0;
+    set_end_line = '{default: '0};
+    pclk_reset_edges = 0;
+    pready_lag = 0;
+    presetn_high_edges = 0;
+    clk_side_reset = 0;
     trst_n = 0;
     presetn = 0;
     l2_error = 0;
+    l2_hold = 0;
+    l2_interleave = 0;
     atlas_base = default_base;
     set_l2(4, 40, 80, 85);
     seed = 1;
@@ -1551,6 +1888,7 @@ module gatun_ssu_tb;
       "tap_reset": run_tap_reset();
       "depth": run_depth();
       "random": run_random();
+      "protocol": run_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

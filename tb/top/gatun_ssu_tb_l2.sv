@@ -21,7 +21,9 @@ module gatun_ssu_tb_l2
   input  int           latency_max,
   input  int           arready_percent,
   input  int           rvalid_percent,
-  input  logic         error_response
+  input  logic         error_response,
+  input  logic         hold,
+  input  logic         interleave
 );
 
   typedef struct {
@@ -37,6 +39,7 @@ module gatun_ssu_tb_l2
   longint l2_cycle;
   int     dropped;
   int     accepted;
+  logic [2:0] last_id;
 
   initial begin
     arready = 0;
@@ -49,6 +52,7 @@ module gatun_ssu_tb_l2
     l2_cycle = 0;
     dropped = 0;
     accepted = 0;
+    last_id = 0;
   end
 
   // a burst that is still outstanding when rst_n asserts is never delivered
@@ -84,14 +88,19 @@ module gatun_ssu_tb_l2
 
       arready <= random_source::chance(arready_percent);
 
-      // any due burst may send the next beat, so bursts interleave
+      // any due burst may send the next beat, so bursts interleave; with interleave set, a burst
+      // of another ID goes first whenever one is due
       if (!(rvalid && !rready)) begin
         automatic int candidates [$];
+        automatic int others [$];
         foreach (bursts[index]) begin
           if (bursts[index].due <= l2_cycle) candidates.push_back(index);
+          if (bursts[index].due <= l2_cycle && bursts[index].id != last_id) others.push_back(index);
         end
-        if (candidates.size() > 0 && random_source::chance(rvalid_percent)) begin
+        if (interleave && others.size() > 0) candidates = others;
+        if (!hold && candidates.size() > 0 && random_source::chance(rvalid_percent)) begin
           current = candidates[random_source::random_below(candidates.size())];
+          last_id = bursts[current].id;
           rvalid <= 1;
           rid <= bursts[current].id;
           rdata <= arithmetic::line_row(bursts[current].line, bursts[current].beat);
