@@ -38,7 +38,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/gatun_ssu/base
 .PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions \
         slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
         slice-early top-early slice-bench top-bench slice-check-floorplan top-check-floorplan \
-        slice-equivalence top-equivalence checks slice-scan-check top-scan-check slice-shift top-shift \
+        slice-equivalence top-equivalence slice-cts slice-route slice-final checks slice-scan-check top-scan-check slice-shift top-shift \
         vt-mix hold-buffers
 
 all: place
@@ -216,3 +216,37 @@ test: bench place early equivalence check-floorplan checks
 signoff:
 	signoff run signoff/ssu_slice.toml -j $(THREADS)
 	signoff run signoff/gatun_ssu.toml -j $(THREADS)
+
+# clock tree, routing and the final database with its gds
+
+SLICE_LAYOUT_SDC = constraints/ssu_slice_func.sdc constraints/ssu_slice_interface.sdc
+
+.PHONY: slice-cts-run slice-route-run slice-final-run
+slice-cts: slice-place
+	$(STAGE) $(SLICE)/cts.stamp --in $(SLICE_RESULTS)/3_place.odb $(SLICE_LAYOUT_SDC) flow/ssu_slice/config.mk \
+	    flow/ssu_slice/cts.tcl flow/ssu_slice/post_cts.tcl flow/ssu_slice/report_stage.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE_RESULTS)/4_cts.odb --log $(SLICE)/cts.log -- $(MAKE) --no-print-directory slice-cts-run
+	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/cts_figures.txt
+
+slice-cts-run:
+	$(ORFS_SLICE) do-cts
+
+slice-route: slice-cts
+	$(STAGE) $(SLICE)/route.stamp --in $(SLICE_RESULTS)/4_cts.odb flow/ssu_slice/config.mk \
+	    flow/ssu_slice/global_route.tcl flow/ssu_slice/report_stage.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE_RESULTS)/5_route.odb --log $(SLICE)/route.log -- $(MAKE) --no-print-directory slice-route-run
+	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/global_route_figures.txt
+
+slice-route-run:
+	$(ORFS_SLICE) do-route
+
+slice-final: slice-route
+	$(STAGE) $(SLICE)/final.stamp --in $(SLICE_RESULTS)/5_route.odb flow/ssu_slice/config.mk \
+	    flow/ssu_slice/final.tcl flow/ssu_slice/report_stage.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds --log $(SLICE)/final.log -- \
+	    $(MAKE) --no-print-directory slice-final-run
+	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/final_figures.txt
+
+slice-final-run:
+	$(ORFS_SLICE) do-finish
+	$(ORFS_SLICE) do-gds

@@ -42,6 +42,16 @@ SOUTH_PINS = (0.05, 0.55)
 # units of the south band, by the names of their registers
 SOUTH_UNITS = ("u_apb.", "u_tap.", "u_mbist_seq.", "u_reset_core.", "u_reset_apb.")
 
+# Cells beside a cache sram for each bit of its data word: the collar's write mux and its share of the
+# observation fold, a share of the readout's row mux and of the read compare, and a repeater of the write
+# bus. The pin channel of a pair holds this for the four srams that face it over both rows.
+COLLAR_CELLS_PER_BIT = {"AO22x1": 2.0, "XOR2x1": 1.0, "AND4x1": 1.0, "BUFx4f": 0.5}
+CHANNEL_DENSITY = 0.45
+# as MACRO_ROWS_HALO_X of the top's config: no rows within this of a macro
+ROWS_HALO = 3.0
+# the l2 port registers take the north logic band over the cache control and this much below it
+AXI_DEPTH = 10.8
+
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 
@@ -51,6 +61,19 @@ def snap(value, step):
 
 def snap_up(value, step):
     return round(math.ceil(value / step - 1e-6) * step, 3)
+
+
+def lef_bus_width(paths, macro, bus):
+    width = 0
+    current = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                current = words[1]
+            elif words[:1] == ["PIN"] and current == macro and words[1].split("[")[0] == bus:
+                width += 1
+    return width
 
 
 def lef_sizes(paths):
@@ -205,14 +228,17 @@ def top_plan(args, sizes):
     width = round(slice_w + 2 * TOP_CHANNEL, 3)
     core_width = width - 2 * TOP_CORE_MARGIN
     column = 4 * slice_h + 3 * TOP_CHANNEL
-    # the north band's logic row above the cache srams holds the l2 port registers
+    # the north band's logic row holds the l2 port registers over the cache control and the write bus
+    # repeaters over the srams
     south_area = unit_area(args.netlist, sizes, SOUTH_UNITS)
     north_area = unit_area(args.netlist, sizes, ("u_scache.u_ctrl.",))
     south = round(TOP_CORE_MARGIN + band_height(south_area, core_width), 3)
     north_logic = band_height(north_area, core_width)
     slice_y = [snap(south + TOP_CHANNEL + (3 - k) * (slice_h + TOP_CHANNEL), ROW_HEIGHT) for k in range(4)]
     band_y = snap(slice_y[0] + slice_h + TOP_CHANNEL, ROW_HEIGHT)
-    height = snap_up(band_y + 2 * data_h + north_logic + TOP_CORE_MARGIN, ROW_HEIGHT)
+    # a flipped sram moves up onto its pins' tracks, so the rows stand one row apart
+    top_row_y = round(band_y + data_h + ROW_HEIGHT, 3)
+    height = snap_up(top_row_y + data_h + north_logic + TOP_CORE_MARGIN, ROW_HEIGHT)
     die = (0.0, 0.0, width, height)
     core = (TOP_CORE_MARGIN, TOP_CORE_MARGIN, round(width - TOP_CORE_MARGIN, 3), round(height - TOP_CORE_MARGIN, 3))
     macros_out = []
@@ -222,31 +248,56 @@ def top_plan(args, sizes):
     for k in range(4):
         macros_out.append({"master": "ssu_slice", "index": k, "x": TOP_CHANNEL, "y": slice_y[k], "orient": "R0"})
 
-    # cache srams: two rows of two mirrored pairs, west of the tag sram and cache control
-    slots, row_width = pin_channel_pairs(4, data_w)
-    x0 = snap(TOP_CHANNEL, SITE_WIDTH)
-    for row in range(2):
-        y_row = round(band_y + (1 - row) * data_h, 3)
-        for slot, (x, orient) in enumerate(slots):
-            macros_out.append({"master": "fakeram7_256x256", "index": row * 4 + slot,
-                               "x": round(x0 + x, 3), "y": y_row, "orient": orient})
-        for pair in range(2):
-            left = x0 + slots[2 * pair][0] + data_w
-            keepouts.append([round(left, 3), y_row, round(left + PAIR_CHANNEL, 3), round(y_row + data_h, 3)])
+    # Cache srams: two rows of four as mirrored pairs, each pair's pins facing its own channel. The bottom
+    # row is flipped, so that both rows' read pins meet at mid height and the write pins lie above and below.
+    bits = lef_bus_width(args.lef, "fakeram7_256x256", "wd_in")
+    bit_area = sum(count * sizes[f"{cell}_ASAP7_75t_R"][0] * sizes[f"{cell}_ASAP7_75t_R"][1]
+                   for cell, count in COLLAR_CELLS_PER_BIT.items())
+    collar_area = 4 * bits * bit_area
+    channel = snap_up(2 * ROWS_HALO + collar_area / (CHANNEL_DENSITY * 2 * data_h), SITE_WIDTH)
+    x0 = core[0]
+    columns = []
+    x = x0
+    for pair in range(2):
+        columns.append((x, "pins east"))
+        x += data_w + channel
+        columns.append((x, "pins west"))
+        x += data_w
+    block_east = round(x, 3)
+    orient = {("top", "pins east"): "MY", ("top", "pins west"): "R0",
+              ("bottom", "pins east"): "R180", ("bottom", "pins west"): "MX"}
+    rows = {"top": top_row_y, "bottom": band_y}
+    data_regions = {}
+    index = 0
+    for row in ("top", "bottom"):
+        for x_macro, side in columns:
+            macros_out.append({"master": "fakeram7_256x256", "index": index, "x": round(x_macro, 3),
+                               "y": rows[row], "orient": orient[(row, side)]})
+            # each sram's collar takes the half of the channel on its own side
+            if side == "pins east":
+                box = [round(x_macro + data_w, 3), rows[row], round(x_macro + data_w + channel / 2, 3)]
+            else:
+                box = [round(x_macro - channel / 2, 3), rows[row], round(x_macro, 3)]
+            data_regions[f"data_{index}"] = [[box[0], box[1], box[2], round(rows[row] + data_h, 3)]]
+            index += 1
 
-    # tag sram flush with the east core edge, pins facing the cache control to its west
-    tag_x = round(core[2] - tag_w, 3)
-    if x0 + row_width + 2 * PAIR_CHANNEL > tag_x:
-        raise SystemExit(f"gatun_ssu: a row of cache srams ({row_width:.1f} um) and the tag sram "
-                         f"do not fit a die {width} um wide; the slice is too narrow")
+    # tag sram against the block's east side, pins facing the cache control east of it
+    tag_x = round(snap_up(block_east, SITE_WIDTH) + SITE_WIDTH, 3)
+    control_x = round(tag_x + tag_w + ROWS_HALO, 3)
+    if core[2] - control_x < 2 * channel:
+        raise SystemExit(f"gatun_ssu: the cache srams ({block_east - x0:.1f} um) leave "
+                         f"{core[2] - control_x:.1f} um for the cache control; the slice is too narrow")
     macros_out.append({"master": "fakeram7_256x32", "index": 0, "x": tag_x,
-                       "y": round(band_y + data_h - tag_h / 2, 3), "orient": "MY"})
+                       "y": snap(band_y + data_h - tag_h / 2, ROW_HEIGHT), "orient": "MY"})
 
     # placement regions: port units beside their slice, relays at its north-east corner,
     # the memory test controller under it, the bands' own units in the bands
     west, east = TOP_CHANNEL, round(TOP_CHANNEL + slice_w, 3)
-    regions = {"north": [[core[0], band_y, core[2], core[3]]],
+    axi_y = round(top_row_y + data_h - AXI_DEPTH, 3)
+    regions = {"axi": [[control_x, axi_y, core[2], core[3]]],
+               "cache": [[control_x, band_y, core[2], axi_y]],
                "south": [[core[0], core[1], core[2], south]]}
+    regions.update(data_regions)
     for k in range(4):
         bottom, top = slice_y[k], round(slice_y[k] + slice_h, 3)
         corner = round(top - CORNER_DEPTH, 3)
@@ -263,7 +314,7 @@ def top_plan(args, sizes):
         pins.append({"ports": ["req_*"], "lane": k, "edge": "left", "from": low, "to": high})
         pins.append({"ports": ["res_*"], "lane": k, "edge": "right", "from": low, "to": high})
     pins += [
-        {"ports": ["m_axi_*"], "edge": "top", "from": 2.0, "to": round(width - 2.0, 3)},
+        {"ports": ["m_axi_*"], "edge": "top", "from": control_x, "to": round(width - 2.0, 3)},
         {"ports": ["apb_*", "jtag_*", "rst_n", "presetn", "trst_n"], "edge": "bottom",
          "from": 2.0, "to": round(0.45 * width, 3)},
         {"ports": ["scan_*"], "edge": "bottom", "from": round(0.55 * width, 3), "to": round(width - 2.0, 3)},
@@ -279,6 +330,8 @@ def top_plan(args, sizes):
         "die": die, "core": core,
         "slice": [slice_w, slice_h], "slice_y": slice_y, "column_height": round(column, 3),
         "south_band": round(south - core[1], 3), "north_logic_band": north_logic,
+        "sram_channel": channel, "collar_area_per_channel": round(collar_area, 1),
+        "cache_control": [control_x, band_y, core[2], core[3]],
         "south_band_area": round(south_area, 1), "north_logic_area": round(north_area, 1),
         "channels": channels, "max_channel": MAX_CHANNEL,
         "macros": macros_out, "keepouts": keepouts, "pins": pins, "regions": regions,

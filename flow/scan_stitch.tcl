@@ -140,6 +140,14 @@ proc untangle {ordered} {
     return $ordered
 }
 
+# Splits an ordered list into one stretch for each clock, in the order in which the clocks first appear,
+# so that a share that mixes clocks needs one lockup latch for each change of clock.
+proc clock_runs {ordered} {
+    set runs [dict create]
+    foreach flop $ordered { dict lappend runs [clock_root $flop] $flop }
+    return [dict values $runs]
+}
+
 # Cut an ordered list into equal runs. Each cut may move by up to 12 cells, less than 1% of a chain, to
 # fall on the longest hop near it, and never leaves a run ending on a synchronizer's first stage.
 proc cut {ordered count} {
@@ -287,10 +295,15 @@ if {![llength $slices]} {
             lappend zone(west) $flop
         }
     }
-    set ordered [concat [rows $zone(north) -1] [rows $zone(east) -1] [columns $zone(south) -1] [rows $zone(west) 1]]
+    # pclk flops stand among clk flops in the south band; each clock there is taken as one stretch, and
+    # hops are shortened within a clock only, since a change of clock passes a lockup latch anyway
+    set segments [list [concat [rows $zone(north) -1] [rows $zone(east) -1]]]
+    lappend segments {*}[clock_runs [columns $zone(south) -1]] [rows $zone(west) 1]
+    set ordered {}
+    foreach segment $segments { lappend ordered {*}[untangle $segment] }
 
     # shares go to the chains of the slice nearest them
-    set shares [cut [untangle $ordered] $chains]
+    set shares [cut $ordered $chains]
     set heights [lmap share $shares { expr {[tcl::mathop::+ 0 {*}[lmap flop $share { lindex [center $flop] 1 }]] / max(1, [llength $share])} }]
     set order [lsort -integer -decreasing -indices $heights]
 
@@ -309,18 +322,27 @@ if {![llength $slices]} {
         set bit [expr {$chain % $slice_chains}]
         set cells {}
 
-        # lockups stand outside the slice's south edge, beside its scan pins
+        # Lockups stand outside the slice's south edge, beside its scan pins, and go back there on every
+        # pass, because the entry latch gives the slice pin only the half cycle after it opens.
         set slice_in [$slice findITerm "scan_in\[$bit\]"]
         set slice_out [$slice findITerm "scan_out\[$bit\]"]
         set below [expr {[[$slice getBBox] yMin] - 2 * $dbu}]
         set entry [scan_cell scan_lockup_in_$chain DLLx1_ASAP7_75t_R [[$slice_in getBBox] xMin] $below]
+        $entry setLocation [[$slice_in getBBox] xMin] $below
         [$entry findITerm CLK] connect $clock
-        set port [port_net "scan_in\[$chain\]"]
+
+        # The scan input reaches the latch through an AND with scan_en, so that the functional modes' case
+        # analysis holds the chain head at 0, as at the scan outputs.
+        set gate [scan_cell scan_in_gate_$chain AND2x2_ASAP7_75t_R [[$slice_in getBBox] xMin] $below]
+        $gate setLocation [[$slice_in getBBox] xMin] $below
+        [$gate findITerm A] connect [port_net "scan_in\[$chain\]"]
+        [$gate findITerm B] connect [port_net scan_en]
         $slice_in disconnect
-        [$entry findITerm D] connect $port
+        [$entry findITerm D] connect [output_net $gate Y scan_in_gate_$chain]
         $slice_in connect [output_net $entry Q scan_lockup_in_q_$chain]
 
         set exit [scan_cell scan_lockup_out_$chain DLLx1_ASAP7_75t_R [[$slice_out getBBox] xMin] $below]
+        $exit setLocation [[$slice_out getBBox] xMin] $below
         [$exit findITerm CLK] connect $clock
         [$exit findITerm D] connect [output_net $slice "scan_out\[$bit\]" scan_slice_out_$chain]
         lappend cells [$entry getName] $slice_name [$exit getName]

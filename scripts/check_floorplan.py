@@ -80,7 +80,9 @@ def scan_chains(components, nets, masters):
     driver_of = {}
     readers = {}
     for name, terms in nets.items():
-        source = next(((inst, pin) for inst, pin in terms if inst == "PIN" or pin in OUTPUT_PINS), None)
+        # a block's scan output drives the share of the top's flops that follows it
+        source = next(((inst, pin) for inst, pin in terms
+                       if inst == "PIN" or pin in OUTPUT_PINS or pin.startswith("scan_out[")), None)
         for inst, pin in terms:
             if (inst, pin) != source:
                 driver_of[(inst, pin)] = source

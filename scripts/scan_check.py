@@ -134,8 +134,9 @@ class Design:
         return self.master(inst)["block"]
 
     def is_output_gate(self, inst, pin):
-        """The AND of a chain tail with scan_en in front of a scan output."""
-        return self.components[inst]["master"].startswith("AND2") and pin == "A" and inst.startswith("scan_out_gate_")
+        """The AND with scan_en behind a scan input or in front of a scan output."""
+        return (self.components[inst]["master"].startswith("AND2") and pin == "A"
+                and inst.startswith(("scan_out_gate_", "scan_in_gate_")))
 
     def output(self, inst):
         pins = self.master(inst)["pins"]

@@ -27,9 +27,11 @@ proc region_of {name} {
         {^(start|clear|capture)_region\[([0-3])\]} { return mbist_[lindex $found end] }
         {^slice_fail_flags\[(\d+)\]} { return mbist_[expr {[lindex $found 1] / 20}] }
 
+        {^u_scache\.g_data\[(\d)\]\.} { return data_[lindex $found 1] }
+        {^u_scache\.u_ctrl\.(beat_\w+|m_axi_\w+)\M} { return axi }
         {^(u_scache|u_mbist4)\.} -
         {^(reset_north_q|cache_\w+_north|atlas_base_north|axi_error_north|cache_fail_flags)\M} -
-        {^(start|clear|capture)_region\[4\]} { return north }
+        {^(start|clear|capture)_region\[4\]} { return cache }
 
         {^(u_apb|u_tap|u_mbist_seq|u_reset_core|u_reset_apb)\.} -
         {^(reset_root_q|reset_south_q|done_south)\M} { return south }

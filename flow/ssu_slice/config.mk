@@ -37,3 +37,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ssu_slice/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/ssu_slice/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the flow drops SDC_FILE before the tree, and post_cts.tcl reads the constraints again once it is built
+export TIMING_SDC = $(PROJECT_DIR)/constraints/ssu_slice_func.sdc
+
+# routing and final report
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ssu_slice/global_route.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/ssu_slice/final.tcl
