@@ -38,7 +38,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/gatun_ssu/base
 .PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions \
         slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
         slice-early top-early slice-bench top-bench slice-check-floorplan top-check-floorplan \
-        slice-equivalence top-equivalence slice-cts slice-route slice-final checks slice-scan-check top-scan-check slice-shift top-shift \
+        slice-equivalence top-equivalence slice-routed slice-cts slice-route slice-final checks slice-scan-check top-scan-check slice-shift top-shift \
         vt-mix hold-buffers
 
 all: place
@@ -158,45 +158,47 @@ top-early: top-place
 	signoff run signoff/gatun_ssu.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/gatun_ssu.early -j $(THREADS)
 
 slice-bench:
-	signoff run signoff/ssu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ssu_slice.bench -j $(THREADS)
+	signoff run signoff/ssu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ssu_slice.bench -j $(THREADS)
 
 top-bench:
-	signoff run signoff/gatun_ssu.toml --only lock,design,bench --out $(BUILD)/signoff/gatun_ssu.bench -j $(THREADS)
+	signoff run signoff/gatun_ssu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/gatun_ssu.bench -j $(THREADS)
 
 # floorplan targets held against the placed design
 
 slice-check-floorplan: slice-place
-	$(PYTHON) scripts/check_floorplan.py --plan $(SLICE)/floorplan/plan.json --def $(SLICE)/placed.def \
+	$(GATE) slice_floorplan -- $(PYTHON) scripts/check_floorplan.py --plan $(SLICE)/floorplan/plan.json --def $(SLICE)/placed.def \
 	    --config flow/ssu_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS)
 
 # the slice's chain lengths count into the top's chains
 top-check-floorplan: top-place slice-place
-	$(PYTHON) scripts/check_floorplan.py --plan $(TOP)/floorplan/plan.json --def $(TOP)/placed.def \
+	$(GATE) top_floorplan -- $(PYTHON) scripts/check_floorplan.py --plan $(TOP)/floorplan/plan.json --def $(TOP)/placed.def \
 	    --config flow/gatun_ssu/config.mk --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef \
 	    --inner-chains $(SLICE)/scan_chains.json
 
-# the project's own checks on the placed designs: vt mix, hold cells, chains and a shift through every chain
+# the project's own checks on the placed designs: vt mix, hold cells, chains and a shift through every chain;
+# a miss passes only while signoff/pending lists its key
+GATE = $(PYTHON) scripts/pending_gate.py
 
 slice-scan-check: slice-place
-	$(PYTHON) scripts/scan_check.py $(SLICE)/placed.def --chains $(SLICE)/scan_chains.json --count 8
+	$(GATE) slice_scan -- $(PYTHON) scripts/scan_check.py $(SLICE)/placed.def --chains $(SLICE)/scan_chains.json --count 8
 
 top-scan-check: top-place slice-place
-	$(PYTHON) scripts/scan_check.py $(TOP)/placed.def --chains $(TOP)/scan_chains.json --count 32 \
+	$(GATE) top_scan -- $(PYTHON) scripts/scan_check.py $(TOP)/placed.def --chains $(TOP)/scan_chains.json --count 32 \
 	    --block ssu_slice=$(SLICE)/scan_chains.json --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef
 
 slice-shift: slice-place
-	SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SLICE)/placed.v \
+	$(GATE) slice_shift -- env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SLICE)/placed.v \
 	    --chains $(SLICE)/scan_chains.json --out $(SLICE)/shift
 
 top-shift: top-place slice-place
-	SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(TOP)/placed.v \
+	$(GATE) top_shift -- env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(TOP)/placed.v \
 	    --chains $(TOP)/scan_chains.json --source $(SLICE)/placed.v --out $(TOP)/shift
 
 vt-mix: top-place slice-place
-	$(PYTHON) scripts/check_vt_mix.py $(TOP)/placed.def --block $(SLICE)/placed.def
+	$(GATE) vt_mix -- $(PYTHON) scripts/check_vt_mix.py $(TOP)/placed.def --block $(SLICE)/placed.def
 
 hold-buffers: top-place slice-place
-	$(PYTHON) scripts/check_hold_buffers.py $(TOP)/placed.def --block $(SLICE)/placed.def
+	$(GATE) hold_buffers -- $(PYTHON) scripts/check_hold_buffers.py $(TOP)/placed.def --block $(SLICE)/placed.def
 
 checks: slice-scan-check top-scan-check slice-shift top-shift vt-mix hold-buffers
 
@@ -210,7 +212,12 @@ top-equivalence: top-place
 
 # continuous integration: every level at full size as far as the flow goes
 
-test: bench place early equivalence check-floorplan checks
+slice-routed: slice-final
+	$(GATE) slice_routed -- $(PYTHON) scripts/check_routed.py \
+	    --figures $(SLICE)/orfs/reports/asap7/ssu_slice/base/final_figures.txt \
+	    --route-log $(SLICE)/orfs/logs/asap7/ssu_slice/base/5_2_route.log
+
+test: bench place early equivalence check-floorplan checks slice-routed
 
 # sign-off runs every check; it is long and stays outside continuous integration
 signoff:

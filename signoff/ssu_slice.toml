@@ -3,7 +3,8 @@ design = "designs/ssu_slice.json"
 
 [files]
 synth = "build/flow/ssu_slice/synth/netlist.v"
-def = "build/flow/ssu_slice/placed.def"
+def = "build/flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.def"
+gds = "build/flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
