@@ -5,9 +5,11 @@ Gatun-SSU Design Review
 The plan was reviewed against the statement of work before design work
 began, and the slice boundary, test and reset rules were reviewed a second
 time. Findings R2-5 and R2-6 came later, from the first scan stitch and from
-the protocol models. Each finding below has its failing case, its severity, the fix that
-the specification now carries and the test or run that covers it. Testbench
-runs are named as ``testbench +test=run``.
+the protocol models, and R2-7 was found in the slice RTL after the plan
+review by analysis and a directed unit test. Each finding below has its
+failing case, its severity, the fix that the specification now carries and
+the test or run that covers it. Testbench runs are named as ``testbench
++test=run``.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -191,3 +193,18 @@ runs are named as ``testbench +test=run``.
        cycle on entry to the tag stage and pins its matches.
      - The tag and bank model run (``make model``), which checks that a bank
        read finds only filled lines of its own quad.
+   * - R2-7
+     - high
+     - A bank cycle can wait in the read request register (stage 6) after
+       its pass has left stage 5, for as long as stage 8 is full and the
+       result port is stalled. Its slots were not pinned. The next pass
+       allocated two new lines, the second allocation took the waiting
+       read's slot, the new line's fill was written first, and the read
+       then returned the new line's texels (16 of 16 texels wrong with
+       ``LANES`` = 4).
+     - A slot is also pinned while the bank cycle waiting in the read
+       request register reads it. The slots are recorded as the read enters
+       that register and stay pinned until it is issued, so at most 12
+       slots are pinned (commit 13214ff).
+     - ``ssu_slice_tb +test=hazard``, which fails on the RTL without the
+       fix (a wrong visibility in all four lanes) and passes with it.

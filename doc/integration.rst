@@ -93,7 +93,10 @@ In ``scan_mode`` the reset synchronizers pass the reset ports directly, so
 the tester controls the resets. In the capture mode the tester must pulse
 only one of ``clk`` and ``pclk`` in each capture cycle, because the two
 domains are asynchronous in function and the capture timing covers each
-clock alone. The TAP and its ``tck`` registers are outside scan.
+clock alone. The TAP and its ``tck`` registers are outside scan. Every
+``scan_out`` pin is 0 while ``scan_en`` is low. The 32 chains hold 1,393 to
+1,442 flops in the top placement made with the flow of commit 0acd4fb, and
+each chain's length is given by its chain description (see *Scan*).
 
 MBIST is started and read through the TAP. A test drains the block first
 and stops requests until it ends, so it may be started with traffic running.

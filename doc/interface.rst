@@ -203,6 +203,11 @@ including an address that is not a multiple of 4, completes with
 ``apb_pslverr`` high and has no effect. Bits not listed read 0. Every transfer
 has wait states while it crosses into ``clk`` and back, 5 to 7 ``pclk`` cycles
 from ``apb_penable`` to ``apb_pready`` and up to one more for a read of DESC.
+``apb_pready`` is low while the ``clk`` side is in reset. It may still rise
+at the first three rising ``pclk`` edges after the ``clk`` side has entered
+reset, which happens at the latest at the sixth ``clk`` edge after ``rst_n``
+falls, and is low from the fourth such edge until the ``clk`` side has left
+reset.
 From the start of an MBIST test to its end, accesses to CTRL and DESC answer
 ``apb_pslverr`` with no effect.
 

@@ -66,9 +66,10 @@ compared, about 1.9 us. The peak of the schedule is all five controllers at once
 Collar
 ------
 
-The collar registers the test bus once, next to its macro, so that a controller may stand one
-register away (the slice's own port registers add one more). While the registered ``bist_en`` is
-high the collar multiplexer takes the macro's ``ce``, ``we``, address and write data from the bus.
+The test bus is registered once per level, by the controller's output registers at the top and
+by the slice's boundary registers in a slice, and the collar applies it to its macro in the
+cycle in which it arrives. The collar itself holds no register on the bus, which saves flops
+under the scan budget. While ``bist_en`` is high the collar multiplexer takes the macro's ``ce``, ``we``, address and write data from the bus.
 In the cycle after a read with ``bist_cmp`` set, the collar compares ``rd_out`` with the expected
 bit repeated over the word and sets its fail flag on any difference. The flag stays set until
 ``bist_clear``, which the controller sends as the test starts.
@@ -151,14 +152,22 @@ Start and read
 Sequence in the core
 --------------------
 
-When a start arrives the sequencer clears the fail and done flags of the selected controllers and
-sets busy. From then until the test ends every ``req_ready`` and miss permit stays low. After 16
-cycles the sequencer waits until every slice reports ``cfg_idle``, the shared cache is idle and no
-invalidate is running. Then it
-starts the selected controllers together and waits for all of them. When they finish it copies
-their fail flags, invalidates both cache levels and waits for the invalidate to end. Finally it
-clears busy, sets the done flags and resumes traffic. ``STATUS`` bit 2 (MBIST running) is 1 from
-the start until busy clears.
+When a start arrives the sequencer clears the fail flags of the selected controllers in their
+regions, sets busy, and publishes the status 6 cycles after the start is seen. ``STATUS`` bit 2
+(MBIST running) is 1 from the start until busy clears. Every outer ``req_ready`` falls 3 cycles
+after the start. After 16 cycles the sequencer waits until every slice reports ``cfg_idle``, the
+shared cache is idle and no invalidate is running. Miss permits stay up during this drain,
+because a slice holding a quad on a miss that it has not yet sent can only drain once the miss is
+accepted, so quads already accepted complete with correct results. Two cycles after the drain
+ends the sequencer starts the selected controllers together, the miss permits fall, and it waits
+for all controllers to finish. Their fail flags are captured from the collars 3 cycles after the
+run, into registers in the region of their memories. The sequencer then invalidates both cache
+levels and waits for the invalidate to end. Finally it clears busy, sets the done flags, resumes
+traffic and publishes the status again.
+
+The status is published only at these two points, so a read during a test shows the flags of the
+start (cleared for the selected controllers). The fail flags of a test become visible once busy
+has cleared.
 
 After a test
 ------------

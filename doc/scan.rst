@@ -6,8 +6,9 @@ TAP and its ``tck`` registers are outside scan, because they hold the test mode.
 every register to ``DFFHQNx1`` to ``DFFHQNx3``. After the floorplan each of these is replaced by
 the scan flop of the same drive and threshold voltage (``SDFHx1`` to ``SDFHx3``) with SE on
 ``scan_en``. After the first global placement the flops are ordered by location, split into
-chains and stitched, and lockup latches are inserted where the statement of work asks for them.
-The stitch also writes a chain description that the scan check and the shift simulation read.
+chains and stitched, with lockup latches at the slice edges and at every change of clock. The
+stitch runs again on the legal placement, before setup repair. It also writes a chain
+description that the scan check and the shift simulation read.
 
 Ports
 -----
@@ -40,36 +41,41 @@ Chains
 ------
 
 Each slice has eight chains. With :math:`F_s` scan flops in a slice, slice chain :math:`i` holds
-:math:`\lfloor F_s/8 \rfloor` or :math:`\lceil F_s/8 \rceil` flops. A slice chain runs from
-``scan_in[i]`` straight to ``scan_out[i]`` and contains no lockup latch, since the top places the
-latches on its own side of the slice edge.
+about :math:`F_s/8` flops and runs from ``scan_in[i]`` to ``scan_out[i]`` without a lockup latch,
+since the top places the latches on its own side of the slice edge. The slice's banks stand in
+two rows with a band between them, so the order runs through the west part above mid height, down
+the west outer column, through the west part below mid height, along the band between the bank
+rows from west to east and then through the east part in the same way. No chain crosses a bank
+row. Long jumps are then removed by two-edge exchanges within 400 cells, and each cut between
+chains may move by up to 12 cells to fall on the longest hop near it.
 
 Each of the 32 top chains passes through exactly one slice chain. Top chain :math:`k` is built in
 this order:
 
 #. ``scan_in[k]`` of the top
-#. its share of the top's own flops, ordered by location
-#. a lockup latch beside the slice pin
+#. a lockup latch on ``clk`` beside the slice pin
 #. chain :math:`k - 8j` of slice ``u_slice`` :math:`j`, where :math:`j = \lfloor k/8 \rfloor`
-#. a lockup latch beside the slice pin
+#. a lockup latch on ``clk`` beside the slice pin
+#. its share of the top's own flops
+#. an AND of the chain tail with ``scan_en``
 #. ``scan_out[k]`` of the top
 
-The shares are sized from the slice chain lengths in the slice's chain description, so that all
-32 top chains differ by one flop at most. Chains :math:`8j` to :math:`8j+7` take the top flops nearest to slice
-j: the top flops are sorted from north to south and cut into four groups of the sizes that those
-shares need. With :math:`F_t` top flops the top chains hold
-:math:`(F_t + 4F_s)/32` flops each, rounded up or down. The limit of 1,500 flops a chain
-therefore holds while :math:`F_t + 4F_s \le 48{,}000`.
+The top's flops are taken in one loop round the column of slices: the north band, the east strip
+and the east ends of the channels going south, the south band going west, then the west strip and
+the channels' west parts going north. The loop is cut into 32 equal shares, and each share goes
+to a chain of the slice nearest to it. With :math:`F_t` top flops every top chain holds
+:math:`(F_t + 4F_s)/32` flops, rounded up or down, and the limit of 1,500 flops a chain holds
+while :math:`F_t + 4F_s \le 48{,}000`. The budget of *Gatun-SSU Specification* (section Flop
+Budget) keeps this figure at 1,450 (10,200 flops a slice and 5,600 at the top).
 
-Within a level (at the top, within each group) the flops are ordered by a serpentine over
-horizontal or vertical stripes. Pitches from 2 to 8 um are tried in both directions. Every
-candidate order is repaired by reversing segments (2-opt) and by moving runs that are cut off by
-long hops to a place where both of their ends meet near flops. The order with the fewest hops over
-30 um is kept, then the one with the shortest wire. At the top the flops of one clock are ordered
-together, so a chain changes clock at most once inside its share. Each chain is entered at the end
-nearer to its scan input. A chain never ends on the first stage of a synchronizer (a register named
-``meta`` in ``ssu_sync`` or ``ssu_reset_sync``), because such a flop samples an asynchronous input
-in capture. Where a cut would leave one there, the nearest earlier flop is moved to the end.
+A chain never ends on the first stage of a synchronizer (a register named ``meta`` in
+``ssu_sync`` or ``ssu_reset_sync``), because such a flop samples an asynchronous input in
+capture. Where a cut would leave one there, the cut moves.
+
+Every ``scan_out`` of both levels is driven by an ``AND2x2`` of the chain tail and ``scan_en``
+(instance ``scan_out_gate_N``). The functional and capture modes hold ``scan_en`` at 0 by case
+analysis, so they hold every scan output at 0 and time no chain tail against the port, without a
+timing exception.
 
 Registers clocked by neither ``clk`` nor ``pclk`` stay out of the chains. The two ``tck``
 synchronizers in the TAP are plain flops in the RTL and become scan flops in the swap. Their
@@ -90,7 +96,7 @@ branches, and the shift still takes one cycle per flop. The top has latches in t
      - Clock
      - Location
    * - before each slice scan input (32)
-     - the clock of the top flop before it, or ``clk`` with an empty share
+     - ``clk``
      - 2 um outside the slice edge, beside the pin
    * - after each slice scan output (32)
      - the slice's ``clk``
@@ -110,7 +116,7 @@ The ASAP7 scan flops have only a QN output, and in shift QN takes the inverse of
 a chain inverts once, and lockup latches do not invert. A chain of :math:`L` flops, slice flops
 included, therefore gives
 ``scan_out[k]`` at shift cycle :math:`t` equal to ``scan_in[k]`` at cycle :math:`t-L`,
-inverted when :math:`L` is odd. The chain description gives :math:`L` and this parity for every
+inverted when :math:`L` is odd. The chain description gives :math:`L` for every
 chain.
 
 Shift and capture
@@ -129,16 +135,17 @@ constraints do not time. The capture constraints time each clock alone. ``tck`` 
 
 * ``ssu_reset_sync`` passes its reset port straight to its domain, so ``rst_n`` and ``presetn``
   reset the scan flops directly.
-* Each SRAM collar holds an observation register of :math:`\min(W, 32)` bits, where :math:`W` is
-  the SRAM width. In ``scan_mode`` it loads, on every ``clk`` edge, the XOR of the write data
-  folded to 32 bits with ``{addr, we, ce}`` in its low bits, all taken after the collar
-  multiplexer. So every functional input of every macro is observed by scan flops.
+* Each SRAM collar holds an 8-bit observation register. In ``scan_mode`` it loads, on every
+  ``clk`` edge, the XOR fold of the macro's inputs after the collar multiplexer, where bit
+  :math:`i` of ``{wdata, addr, we, ce}`` goes to bit :math:`i` mod 8. A single stuck input
+  therefore still flips one observed bit, and every functional input of every macro is
+  observed by scan flops.
 * In ``scan_mode`` the collar returns the observation register, repeated to :math:`W` bits, on
   ``rdata`` in place of the macro's read data. The registers behind the SRAMs (among them cycles
   2 and 8 of the slice pipeline) therefore load known, scan-controlled values. The macros themselves are tested by MBIST.
 
-``scan_en`` drives the SE pin of every scan flop and clock gate (11,241 pins in the trial slice
-placement). Design repair in the placement's resize step buffers it as a tree, because the net
+``scan_en`` drives the SE pin of every scan flop and clock gate and one input of every scan
+output gate. Design repair in the placement's resize step buffers it as a tree, because the net
 breaks the maximum slew and capacitance of its driver.
 
 Chain description
@@ -157,19 +164,18 @@ The stitch writes the chain description as JSON. The fields are:
      - chain number :math:`k`, with ports ``scan_in[k]`` and ``scan_out[k]``
    * - ``chains[].length``
      - flops from scan input to scan output, slice chains included
-   * - ``chains[].inverting``
-     - true when the length is odd
    * - ``chains[].cells[]``
-     - the cells in shift order, each with ``type`` (``flop``, ``lockup`` or ``block``),
-       ``name``, ``clock`` and its centre ``x``, ``y`` in um; a block also gives its
-       ``chain`` and ``length``
+     - the names of the cells that the stitch itself places on the chain, in shift order: at
+       the top the entry lockup latch, the slice instance and the exit lockup latch, and empty
+       in a slice
 
 Verification
 ------------
 
 ``scripts/scan_check.py`` traces every chain in the DEF from its scan input port through the
-nets, crosses a slice with the length from the slice's chain description, and compares each chain
-with the stitch's description cell by cell. It fails on a wrong chain count, a broken chain or a
+nets, follows repair buffers and inverters between scan cells, passes through the scan output gate,
+crosses a slice with the length from the slice's chain description, and compares each chain
+with the stitch's description. A held flop (SI on its own D) is not a chain load. It fails on a wrong chain count, a broken chain or a
 fork, a scan flop on no chain, lengths more than 2% from the mean, a chain over 1,500 flops, a hop
 over 30 um that does not touch a lockup latch, a clock change or slice edge without a lockup
 latch, a lockup latch anywhere else or on the wrong clock, and a chain that ends on a
@@ -183,25 +189,38 @@ stream delayed by :math:`L` and inverted for odd :math:`L`. An unknown output bi
 Results
 -------
 
-The figures come from a trial global placement of the slice (64,012 cells, 11,241 scan flops),
-stitched outside the flow. The top has not been placed yet, so nothing has been run on it.
+The figures come from the placements made with the flow of commit 0acd4fb on the RTL of commit
+77a7244.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Slice
+     - Top
    * - chains
      - 8
+     - 32
+   * - scan flops
+     - 10,032
+     - 5,279, besides 4 held ``tck`` flops
    * - lengths
-     - 1,405 to 1,406 (0.06% from the mean)
+     - 1,236 to 1,274 (1.59% spread)
+     - 1,393 to 1,442 (1.83% spread)
+   * - lockup latches
+     - none
+     - 148
    * - longest hop
-     - 49.2 um, with 2 hops over 30 um, both at one isolated flop
-       (``u_filter.passed_q[9]``, 35 um from its nearest flop)
-   * - longest port connection
-     - 218.4 um
+     - 26.2 um, none over 30 um
+     - 163 um, 21 hops over 30 um, mostly in the shared cache's part of the north band and where
+       the loop passes a channel
+   * - chain check
+     - pass
+     - fail: besides the long hops, every chain differs from its description
    * - shift simulation
-     - pass, 11,767 bits compared over 2,876 cycles
+     - pass, 10,864 bits compared over 2,612 cycles
+     - not run
 
-With :math:`F_s` = 11,241 the 1,500-flop limit leaves room for 3,036 top flops in all, about 95
-a chain.
+The top's 148 latches are the 64 at the slice edges and 84 at changes of clock, where ``pclk``
+flops stand among ``clk`` flops in the south band. At 1,442 the longest chain keeps 58 flops of
+margin to the limit of 1,500.

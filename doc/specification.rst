@@ -128,9 +128,10 @@ registers that reset to 0, so they are low from the fifth ``clk`` edge after
 ``rst_n`` falls until the logic behind them has left reset. A transfer made in
 the four cycles before is lost with the rest of the traffic. At power-up the
 same outputs hold their power-up values until the fifth edge, which is why the
-L2 must ignore the read port while ``rst_n`` is low. ``apb_pready`` stays low
-from the cycle in which the ``pclk`` side sees, through its synchronizer, that
-the ``clk`` side is in reset.
+L2 must ignore the read port while ``rst_n`` is low. The ``pclk`` side
+sees through its synchronizer that the ``clk`` side is in reset, so
+``apb_pready`` falls up to three ``pclk`` edges after it, by the rule given in
+*Gatun-SSU Interface* (APB Registers).
 
 The TAP follows IEEE 1149.1. Its registers are asynchronous-reset flops
 (``DFFASRHQNx1``) cleared directly by ``trst_n``, so the TAP is in
@@ -237,15 +238,18 @@ each register stage is valid, counted from the request register.
                                           a flag per axis for the tile's last texel
    4      texel addresses, with a spare   clamp to the tile, origin add, clamp to the
           entry                           atlas
-   5      tag hit vectors                 four-port compare against the 64 line tags
+   5      tag hit vectors                 four-port compare of the compare-line
+                                          register against the 64 line tags
    6      bank read request               hit encode, miss hold, bank conflict schedule,
                                           address crossbar
    7      bank SRAM output                collar mux, SRAM read
    8      bank data, two entries          none
    9      texel per tap                   16-by-16 data crossbar
-   10     compare bits, fractions and     unsigned compare of the reference key with each
-          their product                   texel key, fx x fy
-   11     result                          weight terms, sum and rounding to 8 bits
+   10     half-compare bits, fractions    compare of the upper and of the lower 16 key
+          and their product               bits of the reference with each texel key,
+                                          fx x fy
+   11     result                          pass bit from the halves, weight terms, sum
+                                          and rounding to 8 bits
    =====  ==============================  ===============================================
 
 A quad that hits every line it needs, has no bank conflict and crosses no line
@@ -255,6 +259,20 @@ register, and the spare cycle is kept for a split that placement may need.
 The bilinear weights are formed in cycles 10 and 11 from the two 8-bit
 fractions carried through the lookup, which keeps them out of the lookup's
 side band.
+
+The tag compare does not take its line from the cycle-4 register. A
+compare-line register, loaded in the same cycle as the cycle-4 register with
+the line of the next pass (or the first line of the next footprint), feeds the
+compare directly. It is held in four copies, one per group of 16 slots, so
+that no line flop drives more than 16 slot compares and no multiplexer stands
+between the register and the compare. Assertions check that the copies agree
+and that copy 0 holds the first line of a newly loaded footprint.
+
+The 32-bit depth compare is split over cycles 10 and 11. Cycle 10 registers
+three bits per tap: whether the function passes on the upper 16 key bits,
+whether it passes on the lower 16 bits, and whether the upper halves are
+equal. Cycle 11 takes the lower result when the upper halves are equal and
+the upper result otherwise, which gives the full unsigned compare.
 
 SRAM Read Rule
 --------------
@@ -426,14 +444,19 @@ first, at most one a cycle, under the permit of *Slice Boundary*. No second
 request is made for a pending line.
 
 The victim register holds one candidate slot, chosen in the cycle before it is
-used. A slot is pinned while it is pending or matched by the pass held at
-stage 5. An allocation takes the candidate only if it is not pinned in that
+used. A slot is pinned while it is pending, while it is matched by the pass
+held at stage 5, and while the bank cycle waiting in the read request register
+reads it. The last set is recorded as the bank cycle enters that register and
+is released when the read is issued, because the cycle can wait there after
+its pass has left stage 5 for as long as stage 8 is full. A fill into such a
+slot would otherwise return the new line's texels. An allocation takes the candidate only if it is not pinned in that
 cycle, and otherwise waits one cycle. In a cycle with an allocation, or while
 the candidate is pinned, the candidate moves to the next slot after it
 (wrapping) that is neither pinned nor the candidate. Victims therefore go
 round the slots in order. The order restarts at slot 0 after reset, an
-invalidate and the end of an MBIST test. At most 8 slots are pinned, so a
-free slot always exists.
+invalidate and the end of an MBIST test. At most 12 slots are pinned (4
+pending, 4 at stage 5 and 4 read by the waiting bank cycle), so a free slot
+always exists.
 
 The fill bus delivers one line at a time as its 16 half-rows in order (beat 0
 to 15), possibly with gaps. Beat {row, half} carries texels 4 x half to
@@ -486,13 +509,10 @@ RTL follows.
   set's tag is invalidated when an MSHR is allocated, before the first R beat
   of the new line can be written.
 
-Note that the tag model also requires the slots of a pass to stay pinned if
-the pass can be held after it leaves stage 5. In the RTL a bank cycle can wait
-in the read request register while stage 8 is full, after its pass has left
-stage 5, and its slots are then not pinned. Whether a fill can reach such a
-slot before the read is issued has not been shown either way. The bench
-scenario that would show it is listed as not yet covered in
-*Gatun-SSU Test Plan*.
+* The slots of a pass stay pinned for as long as the pass can still read
+  them. In the RTL a bank cycle can wait in the read request register after
+  its pass has left stage 5, so its slots are pinned until the read is issued
+  (finding R2-7 of *Gatun-SSU Design Review*).
 
 Banks and Conflicts
 -------------------
@@ -549,8 +569,8 @@ receiver counts as follows, with a departure in the same cycle not credited.
                            entries (6 with fewer than  this cycle's arrival and departure, no
                            four lanes)                 invalidate is in progress and ``bist_en``
                                                        is low
-   top result port k       output register and 4       entries held plus the arrival of this
-                           spare entries               cycle are at most 2
+   top result port k       output register and 4       entries held, the output register and the
+                           entries                     arrival of this cycle are at most 2
    shared cache miss       crossing register and 8     entries held (queue, crossing register and
    queue, slices 0 and 1   entries                     the arrival of this cycle) are at most 5
    shared cache miss       as above and one relay      entries held, relay included, are at most
@@ -581,12 +601,25 @@ transfer makes exactly one slice transfer, and nothing waits in the top. A
 port's 288 payload bits enter slice k at its own height.
 
 Result port k has an output register, which is also the top side of the
-crossing, and four spare entries. A result from the slice goes straight into
-the output register when that is free and no spare is in use. The outer
-``res_valid``, ``res_vis`` and ``res_tag`` come from registers. They are held
-while ``res_valid`` is high and ``res_ready`` low, and may change while
-``res_valid`` is low. With the outer ``res_ready`` always high a slice returns
-one result a cycle.
+crossing, and four entries of 40 bits with 3-bit read and write pointers.
+Every result from the slice is written into the entry at the write pointer,
+also one that goes on to the output register in the same cycle, so the write
+enables depend only on the slice's ``res_valid`` and the write pointer. The
+output register loads when it is free (``res_valid`` low or ``res_ready``
+high). It takes the slice's result directly when no entry is held and the
+oldest entry otherwise, and the read pointer advances with each load. The
+outer ``res_ready`` therefore only decides whether the output register loads
+and the read pointer moves, and reaches no entry, pointer or permit. The
+outer ``res_valid``, ``res_vis`` and ``res_tag`` come from the output
+register. They are held while ``res_valid`` is high and ``res_ready`` low, and
+may change while ``res_valid`` is low. With the outer ``res_ready`` always
+high a slice returns one result a cycle.
+
+The port holds 5 results and gives the slice its permit by the count in
+*Slice Boundary*, so at most 3 transfers follow a permit computed low and the
+port never overflows. A write into a full set
+of entries happens only with the output register free, and the oldest entry
+is then read in the same cycle as the write at its index.
 
 Results of one port leave in the order in which its quads were accepted, and
 the order across ports is free. A hitting quad without conflicts or crossings
@@ -880,11 +913,12 @@ Scan
 ====
 
 Scan is full scan, except the TAP and its ``tck`` registers, which hold the
-test mode. Scan flops are inserted after the floorplan and stitched by
-placement after the first global placement. Each slice has eight chains of
+test mode. Scan flops are inserted after the floorplan, stitched by location
+after the first global placement and stitched again on the legal placement. Each slice has eight chains of
 equal length. Each of the top's 32 chains is one slice chain plus an equal
 share of the top's own flops, stitched near that slice, so every chain is
-within 2% of the mean by construction. The chains, lockup latches and the
+within 2% of the mean by construction. Every ``scan_out`` is driven by an AND
+of the chain tail and ``scan_en``, so it is 0 outside shift. The chains, lockup latches and the
 chain description are given in *Scan*.
 
 A chain passes a lockup latch (``DLLx1``) wherever it enters or leaves a slice
@@ -935,13 +969,16 @@ removes function:
    ==========  ==========  ===========================================================
    Level       Flops       Run
    ==========  ==========  ===========================================================
-   slice       9,721       synthesis of the slice at commit d735247
-   top         5,497       synthesis of the top at commit b9929d5, slices as black
-                           boxes
-   top chain   1,387       (4 x 9,721 + 5,497) / 32
+   slice       10,032      scan flops of the slice placement with the flow of commit
+                           0acd4fb (RTL of commit 77a7244)
+   top         5,279       scan flops of the top placement of the same flow, besides
+                           4 held ``tck`` flops and 148 lockup latches
+   top chain   1,419       (4 x 10,032 + 5,279) / 32, measured 1,393 to 1,442
    ==========  ==========  ===========================================================
 
-The slice figure leaves 479 flops of room and the top 103.
+The slice figure leaves 168 flops of room and the top 321. Of the slice's
+growth since the first budget, 216 flops are the compare-line copies, 32 the
+split depth compare and 64 the slot record of the waiting bank read.
 
 Floorplan and Physical Design
 =============================
@@ -1016,6 +1053,43 @@ band holds two rows of four (133 um by 168 um without the pin channel). The
 die height is four slices (440 um), five channels of at most 12 um, the north
 band (about 190 um) and the south band, about 700 um in all.
 
+Placement
+---------
+
+Placement at both levels ends with the scan stitch on the legal placement,
+setup repair with no extra margin and a final detailed placement, so the
+placed timing report counts sizing and buffering. Hold is repaired only after
+the clock tree is built.
+
+At the top the units are guided by placement regions during global placement
+and released after it, because legalization would otherwise keep every other
+cell out of their rows. The regions follow the data flow: request port k on
+the west strip and result port k on the east strip at slice k's height, the
+fill, link and miss relays of slice k at its north-east corner, controller k
+and its region registers in the channel under slice k, the shared cache and
+``u_mbist4`` in the north band, and ``u_apb``, ``u_tap``, ``u_mbist_seq`` and
+the reset synchronizers in the south band. The column relays stand in the
+channel between slices 1 and 2. The bands are sized from their content at
+50% density and at least 5.4 um. The stock placement halo around the slices
+is set to 0, because a 10 um halo would fill the 11.88 um channels.
+
+.. table:: Placed timing (slow corner, estimated wires, ideal clocks)
+
+   =========  ===========  ==============  ===========================================
+   Level      Setup WNS    Utilization     Run
+   =========  ===========  ==============  ===========================================
+   slice      +27.9 ps     62.1%           slice placement with the flow of commit
+                                           0acd4fb
+   top        -1,238.9 ps  77.3%           top placement with the flow of commit
+                                           0acd4fb, before the controllers' case
+                                           analysis
+   =========  ===========  ==============  ===========================================
+
+The top's worst path in that run ran from ``u_mbist4``'s ``bist_en`` through
+the collar selects of the nine cache SRAMs into their observation folds, a
+path that the ``func`` case analysis on the controllers now removes. The
+die of that run is 239.7 by 682.3 um.
+
 Layers and Power
 ----------------
 
@@ -1085,7 +1159,9 @@ path and no clock group is used.
    ===========  ===============================================  =====================================
    Mode         Slice                                            Top
    ===========  ===============================================  =====================================
-   ``func``     ``scan_mode``, ``scan_en``, ``bist_en`` at 0     ``scan_mode``, ``scan_en`` at 0
+   ``func``     ``scan_mode``, ``scan_en``, ``bist_en`` at 0,    ``scan_mode``, ``scan_en`` at 0,
+                the ``bist_en`` register at 0                    the controllers' ``bist_en``
+                                                                 registers at 0
    ``shift``    ``scan_mode``, ``scan_en`` at 1                  ``scan_mode``, ``scan_en`` at 1
    ``capture``  ``scan_mode`` at 1, ``scan_en`` at 0             ``scan_mode`` at 1, ``scan_en`` at 0
    ``mbist``    ``scan_mode``, ``scan_en`` at 0, ``bist_en``     ``scan_mode``, ``scan_en`` at 0
@@ -1093,8 +1169,17 @@ path and no clock group is used.
    ``jtag``     not a slice mode                                 ``scan_mode``, ``scan_en`` at 0
    ===========  ===============================================  =====================================
 
-The MBIST selection at the top is controller state, not a port, so the top's
-``mbist`` and ``jtag`` modes carry the functional constraints. The crossings
+Case analysis stops at a register, so ``func`` also holds the registers that
+only test modes change. The slice's ``bist_en`` register loads only the
+``bist_en`` port, and the top's controllers keep their ``bist_en`` outputs at
+the reset value while no test runs, which ``func`` assumes. Without these
+cases the collars' test side would be timed as functional logic. The scan
+flops have only a QN output, so the case is set to 1 on QN. Every
+``scan_out`` is the AND of its chain tail and ``scan_en`` (see *Scan*), so
+every mode with ``scan_en`` at 0 holds the scan outputs at 0 and times no
+chain tail against the port. The MBIST selection at the top is controller
+state, not a port, so the top's ``mbist`` and ``jtag`` modes leave the
+controllers free and carry the functional constraints otherwise. The crossings
 between the top's clocks are bounded in every mode with
 ``set_max_delay -ignore_clock_latency`` and have their hold check cut:
 ``pclk`` to ``clk``, ``clk`` to ``pclk`` and ``tck`` to ``clk`` at 727 ps,

@@ -38,11 +38,14 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
 * ``res_valid`` and ``miss_valid`` only two cycles after their ready
 * no second miss for a line whose fill is pending, and no miss for a line that
   no quad in flight needs
-* every descriptor read answered after the same fixed number of cycles (at
-  most 10) with the last word written
+* every descriptor read answered exactly 4 cycles after ``cfg_valid`` at the
+  pins, with the last word written
+* ``res_vis``, ``res_tag``, ``miss_line`` and ``cfg_rdata`` unchanged in every
+  cycle in which their valid is low
 * ``cfg_idle`` low while a quad sent 3 or more cycles earlier is in flight
 * ``res_valid``, ``miss_valid``, ``req_ready`` and ``cfg_rvalid`` low from the
-  third cycle of a reset
+  third cycle of a reset, and ``req_ready`` rising exactly 2 cycles after
+  ``rst_n`` rises
 
 .. list-table:: Slice runs
    :header-rows: 1
@@ -78,27 +81,73 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
      - read data and latency, ``cfg_busy`` within 12 cycles, every line held
        before an invalidate misses again
    * - ``depth``
-     - the 34 depth vectors twice, 8 quads whose weight sum is exactly 32768
+     - the 34 depth vectors twice, 8 quads whose weight sum is exactly 32768,
+       16 quads with a negative texel in every lane's footprint and a
+       reference depth within one step of it
      - results, including the rounding boundary
    * - ``reset``
-     - four resets of 64 cycles in traffic, the last during a fill, then the
-       first request in the first cycle that ``req_ready`` allows
-     - ``req_ready`` within 32 cycles, no result or miss of a quad from before
-       the reset, descriptors kept across the reset
+     - from a random power-up state, with the design's assertions off until
+       the first reset acts, four resets of 64 cycles in traffic, the last
+       during a fill, then the first request in the first cycle that
+       ``req_ready`` allows
+     - no result or miss of a quad from before the reset, descriptors kept
+       across the reset
    * - ``mbist``
      - March C- on the MBIST bus with a fault in bank 5
        (``+sram_fault``, ``+fault_flag=5``)
      - only flag 5 rises, and ``bist_clear`` clears it
+   * - ``hazard``
+     - from a reset before every case, 64 resident lines, then with
+       ``res_ready`` low 1 to 10 quads on one slot followed by a quad on two
+       new lines whose fills arrive at once (a bank read waiting for stage
+       8), a pass on the victim candidate slot and a new line in both lane
+       orders, 200 hitting quads with a 20-cycle result stall, a quad on 16
+       new lines with every slot valid (sent twice), 100 quads whose lanes
+       share texels
+     - results (depths chosen so that a read of a new line changes every
+       lane), each line missed exactly once after each reset (870 misses),
+       shared bank entries within the hitting latency
    * - ``random``, seeds 1 and 2
      - eight phases of mixed quads with descriptor writes and reads,
        invalidates and gaps, one reset and one clean March C- at random phases
      - all 20 flags low after the test, and the tags dropped after it
 
-All ten runs passed in Verilator 5.046 on commit 1b7c8c3. The workload run
-gave ``FIGURE quads_per_kcycle 1000`` with every hitting quad 12 cycles from
-request pins to result pins. The misses run missed each of the 48 lines once
-and 583 distinct lines in all, and the mbist run ended with ``bist_fail``
-0x00020.
+The sign-off bench check ran all eleven runs on the RTL of commit eab3f13
+with the testbench of commit 625382b (Verilator 5.046) and passed them in
+40 s with the build. The workload run gave ``FIGURE quads_per_kcycle 1000``
+with every hitting quad 12 cycles from request pins to result pins. Line
+coverage was 99.74% (770 of 772) and branch coverage 97.97% (290 of 296).
+The lines not reached are the ``scan_mode`` paths of the SRAM wrapper and the
+slice reset, and the arms of the configuration unit for commands closer than
+the specified spacing. The sign-off mutant run, made before the shared-entry
+and negative-texel phases were added, caught 28 of 30 data mutants and 16 of
+20 control mutants. Its survivors were a slower schedule of shared entries
+and a key bit of negative texels, which those phases now catch, and three
+mutants visible only in ``scan_mode`` or as extra SRAM reads that no register
+takes.
+
+.. table:: Slice runs at commit 625382b
+
+   ================  =======  =======  ======
+   Run               Cycles   Results  Misses
+   ================  =======  =======  ======
+   workload          3,434    2,048    48
+   misses            20,399   344      680
+   conflicts         14,269   404      582
+   backpressure      50,163   390      1,406
+   config            26,197   368      1,070
+   depth             6,878    92       333
+   reset             17,882   170      618
+   mbist             2,794    0        0
+   hazard            21,959   1,201    870
+   random, seed 1    66,806   498      1,901
+   random, seed 2    56,120   498      1,795
+   ================  =======  =======  ======
+
+Each new check of the hazard, depth and pin-monitor rules was seen to fail on
+a copy of the RTL with one planted fault. The hazard run fails on the RTL
+without the pin of the waiting bank read (design review finding R2-7), with a
+wrong visibility in all four lanes of one quad.
 
 Top Testbench
 -------------
@@ -106,8 +155,9 @@ Top Testbench
 ``gatun_ssu_tb`` drives the four request ports and takes the four result
 ports with chosen valid and ready rates, and serves the AXI port from an L2
 model that answers each burst after a random delay and interleaves the beats
-of every burst that is due. The L2 model drops its bursts while ``rst_n`` is
-low. The testbench also holds an APB master on ``pclk`` and a TAP driver on
+of every burst that is due. The L2 model returns beats only for reads it has
+accepted, drops its bursts while ``rst_n`` is low, and can be told to hold
+every beat or to serve another ID first. The testbench also holds an APB master on ``pclk`` and a TAP driver on
 ``tck`` that can stop the clock. In every run it checks:
 
 * each result against the reference arithmetic, in order per port, with the
@@ -119,9 +169,13 @@ low. The testbench also holds an APB master on ``pclk`` and a TAP driver on
 * every line read from L2 needed by some accepted quad, and no line read again
   unless another line of its shared-cache set, an invalidate, a test or
   ``rst_n`` came between
+* no L2 read of a line while another line of its shared-cache set has a burst
+  outstanding, or within 16 cycles of that burst's last beat (the readout of
+  the set)
 * ``req_ready``, ``res_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` low
-  from the fifth ``clk`` edge of a reset, ``apb_pready`` low from the fourth
-  ``pclk`` edge, and no transfer while MBIST runs
+  from the fifth ``clk`` edge of a reset, ``apb_pready`` by the rule of
+  *Gatun-SSU Interface* (sampled at the falling ``pclk`` edge), and no
+  transfer while MBIST runs
 * progress, with no quad accepted or retired for 20,000 cycles a failure
 
 .. list-table:: Top runs
@@ -150,17 +204,20 @@ low. The testbench also holds an APB master on ``pclk`` and a TAP driver on
      - ``apb_pslverr``, broadcast to every copy, STATUS bits and W1C, a line
        read once more after the invalidate
    * - ``reset_clk``
-     - ``rst_n`` alone with bursts outstanding, then the same lines;
-       ``rst_n`` in each ``pclk`` cycle of a descriptor write
-     - bursts dropped, one completion of the cut write with ``apb_pslverr``
-       after the reset, descriptor old or new
+     - from a random power-up state, ``rst_n`` alone with bursts outstanding,
+       then the same lines; ``rst_n`` in each of 139 ``clk`` offsets from the
+       setup phase of a descriptor write to two ``pclk`` cycles after its
+       end; an access started 4 ``pclk`` cycles into a long ``rst_n``
+     - bursts dropped, one completion of a cut write with ``apb_pslverr``
+       after the reset, descriptor old or new, the late access waiting and
+       taking effect without ``apb_pslverr``
    * - ``reset_apb``
-     - ``presetn`` alone in each of six ``pclk`` cycles of a descriptor write,
-       with traffic
-     - no hang, descriptor old or new, a write cut before its access phase
-       not executed
+     - from a random power-up state, ``presetn`` alone in each of six
+       ``pclk`` cycles of a descriptor write, with traffic
+     - no hang, descriptor old or new (a cut write may take place), a write
+       cut before its access phase not executed
    * - ``reset_all``
-     - all resets together from power-up at their minimum lengths, ``rst_n``
+     - from a random power-up state, all resets together from power-up at their minimum lengths, ``rst_n``
        alone with quads waiting, ``presetn`` alone with lookups, ``trst_n`` in
        a shift, all together again with an access in the first cycle after
      - ID and IDCODE after each reset, descriptors kept across ``presetn``
@@ -175,22 +232,34 @@ low. The testbench also holds an APB master on ``pclk`` and a TAP driver on
      - no test starts, IDCODE, IR capture xx01, BYPASS delay, MBIST_STATUS
        all low
    * - ``depth``
-     - the 34 depth vectors spread over the ports
-     - results
+     - the 34 depth vectors spread over the ports, 8 quads of 32 lanes whose
+       weight sum is exactly 32768
+     - results, 128 for each rounding lane
    * - ``random``, seed 1
      - the 320 quad vectors and 240 random quads at random rates, four
        descriptor writes under traffic
      - results
+   * - ``protocol``
+     - from empty caches each: a line missed at each of 41 delays after its
+       burst is released (T1), two lines of one set missed together, also
+       with a hit waiting (T2), a set reused by another line and a third
+       slice's miss of the first (T3), four bursts whose beats alternate
+       between IDs (T5), a miss to a free set while another waits on a busy
+       set (T6)
+     - the number of L2 reads of each line, beats interleaved, the free-set
+       miss served first, results
 
-All eleven runs failed in Verilator 5.046 on commit 1b7c8c3 with the
-testbench files as they stand. The workload run measured
-``FIGURE quads_per_kcycle 4005`` and a worst latency of 14 cycles, but reported
-visibility mismatches from its warm-up on. The depth run also reported an ARID
-reused while its burst was outstanding, the random run stopped on the progress
-check, and the reset_all run on the watchdog. The mbist run stops at once,
-because its plusargs in the design description give ``+sram_fault`` without
-``+fail_bit``. The causes have not been found yet, so the top level has no
-passing testbench run.
+The sign-off bench check ran all twelve runs on the RTL of commit d123c46
+with the testbench of commit 5fb7e15 (Verilator 5.046) and passed them,
+19.6 s for the runs and 56.5 s with the build. The workload run gave
+``FIGURE quads_per_kcycle 4005`` and a worst latency of 14 cycles port to
+port. In ``reset_clk`` 51 of the 139 offsets cut the write, every one with
+``apb_pslverr``, and in ``protocol`` 27 beats switched ID inside a burst.
+Line coverage was 99.57% (1,607 of 1,614) and branch coverage 97.59% (687 of
+704). Each new check was seen to fail on a copy of the RTL or of the
+testbench with one planted fault, except the random start, whose fault was
+also caught from a zero start. T1 is a sweep, and which of its delays met the
+readout is not visible at the ports.
 
 Protocol Models
 ===============
@@ -231,44 +300,41 @@ ports and multi-pass quads. Each counterexample is a bench scenario:
    * - T1
      - A slice misses a line after its readout has started and must get a
        second full readout.
-     - Not covered as a directed case. The top ``misses`` run sends the same
-       quads on all ports in lockstep, so late misses can occur, but no run
-       forces or detects one.
+     - Top ``protocol`` run, a sweep of 41 miss delays after the burst is
+       released, each line read from L2 once.
    * - T2
      - Two slices miss two lines of one set in the same cycle, also with the
        first line waiting in READY.
-     - Exercised without direction by the top ``misses`` run, whose lights
-       share sets 20 and 21. The wait for the set is not asserted, only the
-       data.
+     - Top ``protocol`` run, twice (the second with a hit waiting), and the
+       set check of every top run.
    * - T3
      - A line is filled, another line of its set is then missed, and a third
        slice's miss for the first line must go to L2 again.
-     - Exercised without direction by the top ``misses`` run. Not directed.
+     - Top ``protocol`` run (the first line read twice, the second once).
    * - T4
      - ``rst_n`` with bursts outstanding, then the same sets and ARIDs.
      - Top ``reset_clk`` run.
    * - T5
      - Beats of two IDs interleaved.
-     - Every top run with misses, since the L2 model interleaves the beats of
-       all due bursts.
+     - Top ``protocol`` run (four IDs, beats alternating) and every top run
+       with misses.
    * - T6
      - A third slice's miss to another set is served while a second waits on
        a busy set.
-     - Exercised by the top ``misses`` run under its progress check. Not
-       directed.
+     - Top ``protocol`` run.
    * - S1
      - A crossing quad with one line resident in the only victim candidate
        slot.
-     - Exercised without direction by the slice ``misses`` and ``conflicts``
-       runs (crossings over more than 64 lines). Not directed.
+     - Slice ``hazard`` run, as a pass with lanes on the candidate slot and
+       lanes on a new line in both lane orders. A crossing lane compares its
+       two lines in different tag passes, so the crossing form reduces to the
+       waiting-read case of S2.
    * - S2
      - A quad hits slot k, the next quad misses with slot k next in the
        victim order, and the first is held by a result stall and a bank
        conflict.
-     - Not covered as a directed case. The slice ``backpressure`` and
-       ``random`` runs mix stalls, conflicts and evictions at random. This is
-       the case of the unpinned waiting read noted in the specification
-       (section Protocol Rules from the Models).
+     - Slice ``hazard`` run (the read waiting for stage 8, design review
+       finding R2-7).
    * - S3
      - Every lane of a quad misses one line, and a second quad needs the line
        while its fill is delayed 30 cycles.
@@ -276,13 +342,13 @@ ports and multi-pass quads. Each counterexample is a bench scenario:
        cycles, each line missed once) and the one-miss check of every run.
    * - S4
      - Result port stalled for 20 cycles under a hitting stream.
-     - Slice ``backpressure`` run (stalls of 1 to 24 cycles) and the RTL
-       assertion on stage-8 room.
+     - Slice ``hazard`` run (a 20-cycle stall after 60 results), slice
+       ``backpressure`` run and the RTL assertion on stage-8 room.
    * - S5
      - A quad whose lanes need 16 different lines while 64 other lines are
        valid.
-     - Partly, by the slice ``conflicts`` run (crossings in both axes with
-       up to 16 lines). No run fills all 64 slots first.
+     - Slice ``hazard`` run, after all 64 slots are filled. No fault was
+       planted to show that this check fails.
 
 Check Scripts
 =============
@@ -341,14 +407,37 @@ simulator. Its own checks passed (``req_ready`` 1111 from cycle 6, STATUS
 ``ssu_lookup`` are evaluated before the slice's registered reset is known and
 make the simulator exit 1.
 
+Results of the Checks
+=====================
+
+``make test`` runs the chain check, the shift simulation, the threshold mix
+and the hold-buffer share on both placed levels. The figures below come from
+the placements made with the flow of commit 0acd4fb (RTL of commit 77a7244).
+
+.. table:: Check results on the placed levels
+
+   ================  ==================================  ==================================
+   Check             Slice                               Top
+   ================  ==================================  ==================================
+   chain check       pass: 8 chains of 1,236 to 1,274    fail: 32 chains of 1,393 to 1,442
+                     flops (1.59%), longest hop 26.2 um  flops (1.83%), 148 lockup latches,
+                                                         21 hops over 30 um (longest 163 um),
+                                                         every chain differing from its
+                                                         description
+   shift simulation  pass: 10,864 bits over 2,612        not run
+                     cycles
+   threshold mix     pass: SLVT 9.8%                     not run
+   ================  ==================================  ==================================
+
 Unmeasured Targets
 ==================
 
-The flow stops at placement, so these targets have no measured figure yet:
-setup and hold with extracted parasitics, skew, clock-path slew, flat timing
-and the boundary register pairs, hold-buffer area after hold repair, static IR
-drop of either level, routing, DRC and LVS. The top has not been stitched, so
-its chains have not been checked or shifted, and neither level has a shift or
-MBIST simulation on a final netlist. The top's throughput and latency have no
-passing run. The clock-path slew check has nothing to hold until a mode's
-constraints set the limit.
+The committed flow stops at placement, so these targets have no measured
+figure yet: setup and hold with extracted parasitics, skew, clock-path slew,
+flat timing and the boundary register pairs, hold-buffer area after hold
+repair, static IR drop of either level, routing, DRC and LVS. The top's setup
+at placement fails (*Gatun-SSU Specification*, section Placement), and its
+chains fail the chain check. Neither level has a shift or MBIST simulation on
+a final netlist, and the new testbench runs have not been repeated in the
+four-state simulator. The clock-path slew check has nothing to hold until a
+mode's constraints set the limit.
