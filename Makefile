@@ -208,7 +208,7 @@ slice-equivalence: slice-place
 	$(EQUIVALENCE) ssu_slice $(SLICE)/synth/files.txt $(SLICE)/placed.v $(SLICE)/synth/stages $(SLICE)/equivalence
 
 top-equivalence: top-place
-	$(GATE) top_equivalence -- $(EQUIVALENCE) gatun_ssu $(TOP)/synth/files.txt $(TOP)/placed.v $(TOP)/synth/stages $(TOP)/equivalence ssu_slice
+	$(GATE) top_equivalence -- env $(EQUIVALENCE) gatun_ssu $(TOP)/synth/files.txt $(TOP)/placed.v $(TOP)/synth/stages $(TOP)/equivalence ssu_slice
 
 # continuous integration: every level at full size as far as the flow goes
 
