@@ -29,7 +29,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_FLOW_V
        SKIP_REPORT_METRICS=1 PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssu_slice/config.mk WORK_HOME=$(SLICE)/orfs LEVEL_DIR=$(SLICE)
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
-           SLICE_VIEWS=$(SLICE)/views
+           SLICE_VIEWS=$(SLICE)/views SLICE_INSERTION=$$(cat $(SLICE)/views/ssu_slice_insertion_slow.txt)
 # settings on the command line that change a layout
 FLOW_KEY = $(THREADS) $(DONT_USE)
 SLICE_RESULTS = $(SLICE)/orfs/results/asap7/ssu_slice/base
@@ -98,7 +98,8 @@ slice-floorplan-run:
 top-floorplan: top-synth slice-views
 	$(STAGE) $(TOP)/floorplan.stamp --in $(TOP)/synth/netlist.v $(TOP_SDC) flow/floorplan.py \
 	    flow/gatun_ssu/config.mk flow/gatun_ssu/pdn.tcl flow/scan_swap.tcl \
-	    $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib $(SLICE)/views/ssu_slice_typical.lib --key '$(FLOW_KEY)' \
+	    $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib $(SLICE)/views/ssu_slice_typical.lib \
+	    $(SLICE)/views/ssu_slice_insertion_slow.txt --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/2_floorplan.odb --log $(TOP)/floorplan.log -- \
 	    $(MAKE) --no-print-directory top-floorplan-run
 
@@ -133,15 +134,16 @@ top-place-run:
 
 # slice abstract for the top: one corner a session, from constraints without port drivers
 
-slice-views: slice-place
+slice-views: slice-final
 	mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' constraints/ssu_slice_interface.sdc > $(SLICE)/views/ssu_slice_interface.sdc
 	cp constraints/ssu_slice_func.sdc $(SLICE)/views/ssu_slice_func.sdc
 	cp $(SLICE)/scan_chains.json $(SLICE)/views/ssu_slice_chains.json
-	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_RESULTS)/3_place.odb $(SLICE)/views/ssu_slice_interface.sdc \
+	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE)/views/ssu_slice_interface.sdc \
 	    $(SLICE)/views/ssu_slice_func.sdc flow/views.tcl \
 	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
-	    $(SLICE)/views/ssu_slice_typical.lib --log $(SLICE)/views.log -- $(MAKE) --no-print-directory slice-views-run
+	    $(SLICE)/views/ssu_slice_typical.lib $(SLICE)/views/ssu_slice_insertion_slow.txt \
+	    --log $(SLICE)/views.log -- $(MAKE) --no-print-directory slice-views-run
 
 .PHONY: slice-views-run
 slice-views-run:

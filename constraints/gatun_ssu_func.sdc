@@ -2,6 +2,12 @@ create_clock -name clk -period 727 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 40000 [get_ports tck]
 
+# Before the tree is built, each slice's clock pin is given the lead that the tree will give it, the slice's
+# mean register insertion, because the slice's timing view carries that insertion in every arc.
+if {![info exists ::clock_tree_built] && [info exists ::env(SLICE_INSERTION)]} {
+    set_clock_latency -$::env(SLICE_INSERTION) [get_pins u_slice*/clk]
+}
+
 # scan chains and test mode held off
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 

@@ -35,7 +35,7 @@ export SCAN_CHAINS_JSON = $(LEVEL_DIR)/scan_chains.json
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
