@@ -124,11 +124,13 @@ module ssu_sram #(
     end
   end
 
+  // scan_mode is tested ahead of the reset. The reset comes from a register, so a
+  // reset term in front would keep the fold timed into observe while scan_mode is held at 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      observe <= '0;
-    end else if (scan_mode) begin
+    if (scan_mode) begin
       observe <= observe_fold;
+    end else if (!rst_n) begin
+      observe <= '0;
     end
   end
 
