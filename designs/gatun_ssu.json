@@ -103,7 +103,7 @@
    "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+3",
    "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+4",
    "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=mbist +sram_fault=u_slice2.u_lookup.u_bank_array.g_bank[5] +fail_bit=45",
+   "+test=mbist +sram_fault=[7].u_sram +fail_bits=7,27,47,67,87",
    "+test=tap_reset",
    "+test=depth",
    "+test=random +seed=1",

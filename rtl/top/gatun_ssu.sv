@@ -80,18 +80,32 @@ module gatun_ssu (
   );
 
   // core reset tree of equal depth to every region, so every clk register of
-  // the top and the slices leaves reset in the same cycle. The chains load
-  // these flops in scan, so they have no bypass.
+  // the top and the slices leaves reset in the same cycle. Every load is three
+  // registers behind the synchronizer, so the copies of one level always agree.
+  // The chains load these flops in scan, so they have no bypass.
   logic       reset_root_q;
   logic       reset_north_q;
+  logic       reset_column_q;
   logic       reset_south_q;
   logic [3:0] reset_slice_q;
+  logic [3:0] reset_west_q;
+  logic [3:0] reset_test_q;
+  logic       cache_reset_north;
 
   always_ff @(posedge clk) begin
     reset_root_q <= core_reset_n;
     reset_north_q <= reset_root_q;
-    reset_south_q <= reset_root_q;
-    reset_slice_q <= {4{reset_root_q}};
+    reset_column_q <= reset_root_q;
+    reset_south_q <= reset_column_q;
+    reset_slice_q <= {4{reset_column_q}};
+    reset_west_q <= {4{reset_column_q}};
+    reset_test_q <= {4{reset_column_q}};
+  end
+
+  // north band copy for the memory test registers and the cache controls;
+  // u_scache takes its own copies from reset_north_q
+  always_ff @(posedge clk) begin
+    cache_reset_north <= reset_north_q;
   end
 
   // slice side of every crossing
@@ -253,10 +267,9 @@ module gatun_ssu (
     end
   end
 
+  // the data loads every cycle, u_apb takes it only with read_relay_valid
   always_ff @(posedge clk) begin
-    if (cfg_rvalid[0]) begin
-      read_relay_data <= cfg_rdata[0];
-    end
+    read_relay_data <= cfg_rdata[0];
   end
 
   // request hold, south band to the west edge register of every port
@@ -273,7 +286,7 @@ module gatun_ssu (
 
   for (genvar k = 0; k < 4; k++) begin : g_hold
     always_ff @(posedge clk) begin
-      if (!reset_slice_q[k]) begin
+      if (!reset_west_q[k]) begin
         hold_port[k] <= 1'b0;
       end else begin
         hold_port[k] <= hold_relay;
@@ -313,7 +326,7 @@ module gatun_ssu (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_north_q) begin
+    if (!cache_reset_north) begin
       cache_hold_north <= 1'b0;
       cache_invalidate_north <= 1'b0;
       cache_busy_north <= 1'b0;
@@ -344,7 +357,7 @@ module gatun_ssu (
   logic [4:0]        done_south;
   logic [4:0]        region_reset_n;
 
-  assign region_reset_n = {reset_north_q, reset_slice_q};
+  assign region_reset_n = {cache_reset_north, reset_test_q};
 
   always_ff @(posedge clk) begin
     if (!reset_slice_q[1]) begin
@@ -390,7 +403,7 @@ module gatun_ssu (
 
   for (genvar k = 0; k < 4; k++) begin : g_fail
     always_ff @(posedge clk) begin
-      if (!reset_slice_q[k]) begin
+      if (!reset_test_q[k]) begin
         slice_fail_flags[k] <= '0;
       end else if (clear_region[k]) begin
         slice_fail_flags[k] <= '0;
@@ -401,7 +414,7 @@ module gatun_ssu (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_north_q) begin
+    if (!cache_reset_north) begin
       cache_fail_flags <= '0;
     end else if (clear_region[4]) begin
       cache_fail_flags <= '0;
@@ -414,7 +427,7 @@ module gatun_ssu (
 
   ssu_reqdist u_reqdist (
     .clk(clk),
-    .rst_n(reset_slice_q),
+    .rst_n(reset_west_q),
     .hold(hold_port),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -563,7 +576,7 @@ module gatun_ssu (
   // memory test controllers, 0 to 3 beside their slices and 4 beside the cache memories
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist0 (
     .clk(clk),
-    .rst_n(reset_slice_q[0]),
+    .rst_n(reset_test_q[0]),
     .start(start_region[0]),
     .done(controller_done[0]),
     .bist_en(bist_en[0]),
@@ -577,7 +590,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist1 (
     .clk(clk),
-    .rst_n(reset_slice_q[1]),
+    .rst_n(reset_test_q[1]),
     .start(start_region[1]),
     .done(controller_done[1]),
     .bist_en(bist_en[1]),
@@ -591,7 +604,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist2 (
     .clk(clk),
-    .rst_n(reset_slice_q[2]),
+    .rst_n(reset_test_q[2]),
     .start(start_region[2]),
     .done(controller_done[2]),
     .bist_en(bist_en[2]),
@@ -605,7 +618,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist3 (
     .clk(clk),
-    .rst_n(reset_slice_q[3]),
+    .rst_n(reset_test_q[3]),
     .start(start_region[3]),
     .done(controller_done[3]),
     .bist_en(bist_en[3]),
@@ -619,7 +632,7 @@ module gatun_ssu (
 
   ssu_mbist #(.DEPTH(256), .DRAIN(8)) u_mbist4 (
     .clk(clk),
-    .rst_n(reset_north_q),
+    .rst_n(cache_reset_north),
     .start(start_region[4]),
     .done(controller_done[4]),
     .bist_en(bist_en[4]),

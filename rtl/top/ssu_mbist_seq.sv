@@ -106,7 +106,7 @@ module ssu_mbist_seq (
             mask <= start_mask;
             wait_count <= 4'd15;
             busy <= 1'b1;
-            done_flags <= 5'd0;
+            done_flags <= done_flags & ~start_mask;
             fail_clear <= start_mask;
           end
         end
@@ -146,7 +146,7 @@ module ssu_mbist_seq (
         default: begin
           phase <= IDLE;
           busy <= 1'b0;
-          done_flags <= mask;
+          done_flags <= done_flags | mask;
           publish <= 1'b1;
         end
       endcase

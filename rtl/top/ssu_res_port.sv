@@ -30,7 +30,7 @@ module ssu_res_port #(
   assign spares_empty = write_pointer == read_pointer;
   assign available = ~spares_empty | slice_valid;
 
-  // res_ready only selects register loads, through these two terms
+  // res_ready only selects register loads, here and in the byte groups below
   assign out_free = ~port_valid | port_ready;
   assign out_load = out_free & available;
 
@@ -51,9 +51,35 @@ module ssu_res_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      port_data <= spares_empty ? slice_data : entry[read_pointer[1:0]];
+  // Each byte group of the output register has its own copy of port_valid
+  // for its load enable, so that res_ready drives five small enable nets
+  // instead of one net over every data bit.
+  localparam int GROUPS = (WIDTH + 7) / 8;
+
+  logic [WIDTH-1:0]  next_data;
+  logic [GROUPS-1:0] valid_copy;
+  logic [GROUPS-1:0] group_free;
+
+  assign next_data = spares_empty ? slice_data : entry[read_pointer[1:0]];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = 8 * g;
+    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+
+    assign group_free[g] = ~valid_copy[g] | port_ready;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy[g] <= 1'b0;
+      end else if (group_free[g]) begin
+        valid_copy[g] <= available;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (group_free[g]) begin
+        port_data[LOW +: BITS] <= next_data[LOW +: BITS];
+      end
     end
   end
 

@@ -72,6 +72,17 @@ module ssu_scache (
   logic [7:0]           read_set;
   logic [7:0][255:0]    read_data;
 
+  // reset copies, one per unit of the band
+  logic                 reset_control_q;
+  logic                 reset_readout_q;
+  logic                 reset_tag_q;
+
+  always_ff @(posedge clk) begin
+    reset_control_q <= rst_n;
+    reset_readout_q <= rst_n;
+    reset_tag_q <= rst_n;
+  end
+
   // miss queues; slices 2 and 3 are far enough south to need a relay pair
   for (genvar k = 0; k < 4; k++) begin : g_queue
     ssu_scache_missq #(.DEPTH(8), .LAG(k >= 2 ? 1 : 0)) u_missq (
@@ -91,7 +102,7 @@ module ssu_scache (
 
   ssu_scache_ctrl u_ctrl (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_control_q),
     .hold(hold),
     .invalidate(invalidate),
     .invalidate_busy(invalidate_busy),
@@ -131,7 +142,7 @@ module ssu_scache (
 
   ssu_scache_readout u_readout (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_readout_q),
     .fill_rst_n(slice_rst_n),
     .accept(readout_accept),
     .start(readout_start),
@@ -155,13 +166,18 @@ module ssu_scache (
   for (genvar r = 0; r < 8; r++) begin : g_data
     logic write_here;
     logic read_here;
+    logic reset_data_q;
+
+    always_ff @(posedge clk) begin
+      reset_data_q <= rst_n;
+    end
 
     assign write_here = write_valid & (write_row == 3'(r));
     assign read_here = read_valid & (read_row == 3'(r));
 
     ssu_sram #(.DEPTH(256), .WIDTH(256)) u_sram (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_data_q),
       .ce(write_here | read_here),
       .we(write_here),
       .addr(write_here ? write_set : read_set),
@@ -182,7 +198,7 @@ module ssu_scache (
   // tags
   ssu_sram #(.DEPTH(256), .WIDTH(32)) u_tag (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_tag_q),
     .ce(tag_ce),
     .we(tag_we),
     .addr(tag_addr),

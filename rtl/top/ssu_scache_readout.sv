@@ -26,6 +26,7 @@ module ssu_scache_readout (
   logic [2:0]  row;
   logic        sram_valid;
   logic [2:0]  sram_row;
+  logic [7:0]  sram_select;
   logic [17:0] sram_line;
   logic [3:0]  sram_mask;
 
@@ -67,6 +68,7 @@ module ssu_scache_readout (
   always_ff @(posedge clk) begin
     if (read_valid) begin
       sram_row <= row;
+      sram_select <= 8'b1 << row;
       sram_line <= line;
       sram_mask <= mask;
     end
@@ -79,7 +81,13 @@ module ssu_scache_readout (
   logic [127:0] upper_data;
   logic [255:0] row_data;
 
-  assign row_data = read_data[sram_row];
+  // one-hot select, so each data memory gates its own outputs before the merge
+  always_comb begin
+    row_data = '0;
+    for (int r = 0; r < 8; r++) begin
+      row_data = row_data | (read_data[r] & {256{sram_select[r]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

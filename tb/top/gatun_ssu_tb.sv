@@ -1439,27 +1439,77 @@ module gatun_ssu_tb;
     status = captured[94:0];
   endtask
 
-  task automatic run_mbist();
-    logic [94:0] status;
-    logic [88:0] expected_fail = '0;
+  // +fail_bits=7,27 names the fail flags that the faulty macros of +sram_fault must set
+  function automatic logic [88:0] expected_fail_bits();
+    logic [88:0] bits = '0;
+    string fault;
+    string text;
+    int value = -1;
+    if (!$value$plusargs("sram_fault=%s", fault)) return bits;
+    if (!$value$plusargs("fail_bits=%s", text)) begin
+      fail("+sram_fault needs +fail_bits");
+      return bits;
+    end
+    for (int index = 0; index <= text.len(); index++) begin
+      byte character = index < text.len() ? text[index] : ",";
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0 ? 0 : 10 * value) + int'(character - "0");
+      end else if (character == "," && value >= 0 && value < 89) begin
+        bits[value] = 1;
+        value = -1;
+      end else begin
+        fail($sformatf("+fail_bits=%s is not a list of flag numbers 0 to 88", text));
+        return bits;
+      end
+    end
+    return bits;
+  endfunction
+
+  task automatic start_mbist(input logic [4:0] mask);
     logic [3:0] instruction;
     logic [127:0] captured;
+    jtag.shift_ir(IR_MBIST_CTRL, instruction);
+    jtag.shift_dr(128'(mask), 5, captured);
+    forget_shared_cache();
+  endtask
+
+  // STATUS shows the test from its start, and the quads accepted before it drain first; from
+  // then on no port moves until the test ends
+  task automatic watch_mbist();
     logic [31:0] data;
-    string fault;
-    int fail_bit;
-    int reads_before;
     bit seen_running = 0;
-    longint first_running = 0;
+    for (int poll = 0; poll < 300; poll++) begin
+      apb_read(ADDRESS_STATUS, data);
+      if (data[2] && !seen_running) begin
+        seen_running = 1;
+        running_window = 1;
+      end
+      if (seen_running && !data[2]) break;
+    end
+    if (seen_running && !quiet_window) fail("MBIST ended while quads accepted before it were still in flight");
+    running_window = 0;
+    quiet_window = 0;
+    if (!seen_running) fail("STATUS never showed MBIST running");
+    if (data[2]) fail("MBIST did not finish");
+    for (int light = 0; light < 64; light++) descriptor_known[light] = 0;
+  endtask
+
+  task automatic expect_mbist_status(input string when, input bit busy, input logic [4:0] done, input logic [88:0] flags);
+    logic [94:0] status;
+    read_mbist_status(status);
+    $display("MBIST status %s: busy %0d done %b fail %h", when, status[0], status[5:1], status[94:6]);
+    if (status[0] != busy) fail($sformatf("MBIST_STATUS busy %0d %s", status[0], when));
+    if (status[5:1] != done) fail($sformatf("MBIST_STATUS done %b %s, expected %b", status[5:1], when, done));
+    if (status[94:6] != flags) fail($sformatf("MBIST fail bits %h %s, expected %h", status[94:6], when, flags));
+  endtask
+
+  task automatic run_mbist();
+    logic [88:0] expected_fail;
+    int reads_before;
     standard_start();
     miss_descriptors();
     clear_lost();
-    if ($value$plusargs("sram_fault=%s", fault)) begin
-      if (!$value$plusargs("fail_bit=%d", fail_bit)) begin
-        fail("+sram_fault needs +fail_bit");
-        finish_run();
-      end
-      expected_fail[fail_bit] = 1;
-    end
+    expected_fail = expected_fail_bits();
 
     // quads and fills in flight when the start arrives
     set_l2(60, 100, 100, 100);
@@ -1477,33 +1527,10 @@ module gatun_ssu_tb;
       bit ignored;
       jtag.step(0, 0, ignored);
     end
-    jtag.shift_ir(IR_MBIST_CTRL, instruction);
-    jtag.shift_dr(128'h1F, 5, captured);
-    forget_shared_cache();
-
-    // STATUS shows the test from its start, and the quads accepted before it drain first; from
-    // then on no port moves until the test ends
-    for (int poll = 0; poll < 200; poll++) begin
-      apb_read(ADDRESS_STATUS, data);
-      if (data[2] && !seen_running) begin
-        seen_running = 1;
-        running_window = 1;
-      end
-      if (seen_running && !data[2]) break;
-    end
-    if (seen_running && !quiet_window) fail("MBIST ended while quads accepted before it were still in flight");
-    running_window = 0;
-    quiet_window = 0;
-    if (!seen_running) fail("STATUS never showed MBIST running");
-    if (data[2]) fail("MBIST did not finish");
-    for (int light = 0; light < 64; light++) descriptor_known[light] = 0;
+    start_mbist(5'h1F);
+    watch_mbist();
     wait_idle(20000);
-
-    read_mbist_status(status);
-    $display("MBIST status: busy %0d done %b fail %h", status[0], status[5:1], status[94:6]);
-    if (status[0]) fail("MBIST_STATUS busy after the end");
-    if (status[5:1] != 5'b11111) fail($sformatf("MBIST_STATUS done %b, expected 11111", status[5:1]));
-    if (status[94:6] != expected_fail) fail($sformatf("MBIST fail bits %h, expected %h", status[94:6], expected_fail));
+    expect_mbist_status("after the test of all controllers", 0, 5'b11111, expected_fail);
     apb_expect(ADDRESS_STATUS, 32'h2, 32'h2);
     clear_lost();
     apb_expect(ADDRESS_STATUS, 32'h6, 32'h0);
@@ -1514,6 +1541,30 @@ module gatun_ssu_tb;
     set_l2(4, 40, 80, 85);
     wait_idle(40000);
     if (read_count == reads_before) fail("no line was read from L2 after MBIST");
+
+    // the shared cache's controller alone, started while the L2 holds a fill, so the drain lasts
+    // until the status read has seen the state published at the start: the top's done bit and
+    // flags cleared, the slices' kept
+    miss_descriptors();
+    clear_lost();
+    l2_hold = 1;
+    for (int index = 0; index < 8; index++) send_all(stimulus::random_quad(8, 15));
+    wait_accepted(20000);
+    for (int waited = 0; waited < 400 && l2.bursts.size() == 0; waited++) @(posedge clk);
+    if (l2.bursts.size() == 0) fail("no fill was held when the second test started");
+    start_mbist(5'h10);
+    fork
+      watch_mbist();
+      begin
+        expect_mbist_status("while the shared cache's test waits for the drain", 1, 5'b01111, {9'h0, expected_fail[79:0]});
+        if (l2.bursts.size() == 0) fail("the held fill was gone before the status read");
+        l2_hold = 0;
+      end
+    join
+    wait_idle(20000);
+    expect_mbist_status("after the shared cache's test", 0, 5'b11111, expected_fail);
+    apb_expect(ADDRESS_STATUS, 32'h6, 32'h2);
+    clear_lost();
   endtask
 
   task automatic run_tap_reset();
@@ -1598,6 +1649,35 @@ module gatun_ssu_tb;
     return lane;
   endfunction
 
+  // fx and fy 0 put the whole weight on tap 0, and with equal and no bias the lane passes only
+  // if the reference is exactly the texel, so every depth bit that differs turns 255 into 0; the
+  // texel is the one of the lane's quarter of the tile whose low bits are the longest run of
+  // ones (or of zeros), so both values of each low bit reach every lane of every port
+  function automatic lane_t exact_lane(input int light, input int lane_index, input bit ones);
+    logic [27:0] value = descriptor[light];
+    int size = 16 << int'(value[18:16]);
+    int best_run = -1;
+    int best_column = 0;
+    int best_row = 0;
+    lane_t lane;
+    for (int row = lane_index * size / 4; row < (lane_index + 1) * size / 4; row++) begin
+      for (int column = 0; column < size; column++) begin
+        logic [31:0] texel = arithmetic::atlas_texel(16 * int'(value[7:0]) + column, 16 * int'(value[15:8]) + row);
+        int run = 0;
+        while (run < 32 && texel[run] == ones) run++;
+        if (run > best_run) begin
+          best_run = run;
+          best_column = column;
+          best_row = row;
+        end
+      end
+    end
+    lane = stimulus::lane_at(light, value, best_column, best_row, 0, 0,
+                             arithmetic::atlas_texel(16 * int'(value[7:0]) + best_column, 16 * int'(value[15:8]) + best_row));
+    if (arithmetic::lane_visibility(lane, value) != 8'd255) fail($sformatf("exact lane of light %0d does not pass", light));
+    return lane;
+  endfunction
+
   task automatic run_depth();
     standard_start();
     for (int light = 0; light < 32; light++) write_descriptor(light, case_descriptors[light]);
@@ -1605,6 +1685,7 @@ module gatun_ssu_tb;
     write_descriptor(41, arithmetic::make_descriptor(90, 3, 0, 0, 3));
     write_descriptor(42, arithmetic::make_descriptor(130, 201, 0, 0, 4));
     write_descriptor(43, arithmetic::make_descriptor(255, 255, 0, 0, 6));
+    write_descriptor(44, arithmetic::make_descriptor(70, 140, 1, 0, 2));
     clear_lost();
     for (int index = 0; index < DEPTH_CASES; index++) begin
       logic [31:0] visibility;
@@ -1614,6 +1695,12 @@ module gatun_ssu_tb;
       quad_t quad;
       quad.hit = 0;
       for (int l = 0; l < 4; l++) quad.lane[l] = rounding_lane(40 + (index + l) % 4, descriptor[40 + (index + l) % 4]);
+      send(index % 4, quad);
+    end
+    for (int index = 0; index < 8; index++) begin
+      quad_t quad;
+      quad.hit = 0;
+      for (int l = 0; l < 4; l++) quad.lane[l] = exact_lane(44, l, index < 4);
       send(index % 4, quad);
     end
     wait_idle(20000);
@@ -1647,14 +1734,16 @@ module gatun_ssu_tb;
 
   // tiles of 16 texels: lights 32 to 34 are stacked over atlas columns 64 to 79, so their lines
   // share shared-cache sets 8 and 9; light 35 uses sets 12 and 13, and light 36 is a tile of 128
-  // texels over sets 64 to 79
+  // texels over sets 64 to 79; lights 37 and 38 are tiles of 64 texels, 256 texels apart in x
   function automatic logic [27:0] protocol_descriptor(input int index);
     case (index)
       0: return arithmetic::make_descriptor(4, 0, 0, 0, 3);
       1: return arithmetic::make_descriptor(4, 2, 0, 1, 6);
       2: return arithmetic::make_descriptor(4, 4, 0, -1, 1);
       3: return arithmetic::make_descriptor(6, 0, 0, 0, 4);
-      default: return arithmetic::make_descriptor(32, 32, 3, 2, 3);
+      4: return arithmetic::make_descriptor(32, 32, 3, 2, 3);
+      5: return arithmetic::make_descriptor(16, 20, 2, 0, 3);
+      default: return arithmetic::make_descriptor(0, 20, 2, 1, 6);
     endcase
   endfunction
 
@@ -1715,7 +1804,7 @@ module gatun_ssu_tb;
     logic [17:0] third;
     int late = 0;
     standard_start();
-    for (int index = 0; index < 5; index++) write_descriptor(32 + index, protocol_descriptor(index));
+    for (int index = 0; index < 7; index++) write_descriptor(32 + index, protocol_descriptor(index));
     clear_lost();
     set_l2(0, 0, 100, 100);
 
@@ -1835,6 +1924,40 @@ module gatun_ssu_tb;
     l2_hold = 0;
     wait_idle(5000);
     if (reads_of(first) != 1 || reads_of(second) != 1) fail("T6: a line of the busy set was not read exactly once");
+
+    // slot tags: light 37 fills the 64 slots of every slice in victim order with lines whose bit 5
+    // is 1, then light 38 asks for the same lines with bit 5 clear in the same order, and light 37
+    // again. Each line is compared while the slot of its twin, which is the next victim, still
+    // holds the twin, so every slot's tag meets a line that differs from it in bit 5 alone,
+    // with the bit set and clear
+    for (int index = 0; index < 64; index++) begin
+      if (quad_line(37, index % 8, index / 8) != (quad_line(38, index % 8, index / 8) | 18'h20)) fail("slot tags: the two lights' lines differ in more than line bit 5");
+    end
+    invalidate_all();
+    set_l2(4, 20, 100, 100);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int index = 0; index < 64; index++) send_all(line_quad(pass == 1 ? 38 : 37, index % 8, index / 8));
+      wait_idle(20000);
+    end
+
+    // a quad whose lanes miss four lines at once, then each of those lines alone after an
+    // invalidate, so the fills of the second misses meet the miss entries of the first
+    invalidate_all();
+    begin
+      quad_t quad;
+      quad.hit = 0;
+      for (int l = 0; l < 4; l++) begin
+        quad.lane[l] = stimulus::lane_at(37, descriptor[37], 8 * l + 3, 59, int'(random_source::random_below(256)),
+                                         int'(random_source::random_below(256)), random_source::random_float(0.1, 0.55));
+      end
+      send_all(quad);
+    end
+    wait_idle(5000);
+    invalidate_all();
+    for (int l = 3; l > 0; l--) begin
+      for (int index = 0; index < 4; index++) send_all(line_quad(37, l, 7));
+      wait_idle(5000);
+    end
 
     $display("protocol: %0d quads retired, %0d L2 bursts, %0d beats interleaved in T5", retired, read_count, late);
   endtask
