@@ -34,6 +34,9 @@ BAND_DENSITY = 0.5
 MIN_BAND = 5.4
 # request and result units stop short of the corner boxes that hold the north-edge relays
 CORNER_DEPTH = 24.0
+# Port units and relays take this lane at the die edge, and the rest of the side channel is left to the
+# wires and logic that run along the column, which no region holds.
+PORT_LANE = 4.32
 # the slice's north pins start at three quarters of its width
 CORNER_FROM = 0.72
 # mbist pins on the slice's south edge
@@ -51,6 +54,15 @@ CHANNEL_DENSITY = 0.45
 ROWS_HALO = 3.0
 # the l2 port registers take the north logic band over the cache control and this much below it
 AXI_DEPTH = 10.8
+# The cache control stands under the l2 port registers, with room for the repair's buffers, because
+# m_axi_aclken reaches the mshr states with 306 ps left after its input delay.
+CONTROL_DENSITY = 0.25
+# the l2 handshake pins, at the west end of the l2 port over the mshr states and the tag sram
+HANDSHAKE_PORTS = ("m_axi_aclken", "m_axi_arvalid", "m_axi_arready", "m_axi_rvalid", "m_axi_rready",
+                   "m_axi_rid*", "m_axi_rlast", "m_axi_rresp*")
+BUS_PORTS = ("m_axi_araddr*", "m_axi_arid*", "m_axi_arlen*", "m_axi_arsize*", "m_axi_arburst*",
+             "m_axi_arcache*", "m_axi_arprot*", "m_axi_rdata*")
+HANDSHAKE_SPAN = 8.0
 
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -74,6 +86,23 @@ def lef_bus_width(paths, macro, bus):
             elif words[:1] == ["PIN"] and current == macro and words[1].split("[")[0] == bus:
                 width += 1
     return width
+
+
+def lef_pin_span(paths, macro, bus):
+    """Lowest and highest y of a bus's pin shapes in a macro, unrotated."""
+    low, high = math.inf, -math.inf
+    current = pin = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                current = words[1]
+            elif words[:1] == ["PIN"]:
+                pin = words[1].split("[")[0]
+            elif words[:1] == ["RECT"] and current == macro and pin == bus:
+                low = min(low, float(words[2]))
+                high = max(high, float(words[4]))
+    return low, high
 
 
 def lef_sizes(paths):
@@ -267,43 +296,57 @@ def top_plan(args, sizes):
     orient = {("top", "pins east"): "MY", ("top", "pins west"): "R0",
               ("bottom", "pins east"): "R180", ("bottom", "pins west"): "MX"}
     rows = {"top": top_row_y, "bottom": band_y}
+    # The middle of each channel joins no region, so that the readout's merge over the srams has rows
+    # beside their pins. Global placement keeps every cell outside a region out of it.
+    collar = snap((channel / 2 - ROWS_HALO) / 2, SITE_WIDTH)
+    # The read compare of each collar stands at its sram's read pins, which a flipped sram has at its top,
+    # and the rest of the collar at the write and address pins.
+    read_low, read_high = lef_pin_span(args.lef, "fakeram7_256x256", "rd_out")
+    read_span = {"top": (read_low, read_high), "bottom": (data_h - read_high, data_h - read_low)}
     data_regions = {}
     index = 0
     for row in ("top", "bottom"):
         for x_macro, side in columns:
             macros_out.append({"master": "fakeram7_256x256", "index": index, "x": round(x_macro, 3),
                                "y": rows[row], "orient": orient[(row, side)]})
-            # each sram's collar takes the half of the channel on its own side
+            # each sram's collar takes the outer half of the rows on its own side of the channel
             if side == "pins east":
-                box = [round(x_macro + data_w, 3), rows[row], round(x_macro + data_w + channel / 2, 3)]
+                box = [round(x_macro + data_w, 3), rows[row], round(x_macro + data_w + ROWS_HALO + collar, 3)]
             else:
-                box = [round(x_macro - channel / 2, 3), rows[row], round(x_macro, 3)]
-            data_regions[f"data_{index}"] = [[box[0], box[1], box[2], round(rows[row] + data_h, 3)]]
+                box = [round(x_macro - ROWS_HALO - collar, 3), rows[row], round(x_macro, 3)]
+            low, high = read_span[row]
+            if row == "top":
+                data_regions[f"data_{index}"] = [[box[0], round(rows[row] + high, 3), box[2], round(rows[row] + data_h, 3)]]
+            else:
+                data_regions[f"data_{index}"] = [[box[0], box[1], box[2], round(rows[row] + low, 3)]]
+            data_regions[f"check_{index}"] = [[box[0], round(rows[row] + low, 3), box[2], round(rows[row] + high, 3)]]
             index += 1
 
-    # tag sram against the block's east side, pins facing the cache control east of it
+    # tag sram against the block's east side, flush with the top row, pins facing the cache control
     tag_x = round(snap_up(block_east, SITE_WIDTH) + SITE_WIDTH, 3)
     control_x = round(tag_x + tag_w + ROWS_HALO, 3)
     if core[2] - control_x < 2 * channel:
         raise SystemExit(f"gatun_ssu: the cache srams ({block_east - x0:.1f} um) leave "
                          f"{core[2] - control_x:.1f} um for the cache control; the slice is too narrow")
     macros_out.append({"master": "fakeram7_256x32", "index": 0, "x": tag_x,
-                       "y": snap(band_y + data_h - tag_h / 2, ROW_HEIGHT), "orient": "MY"})
+                       "y": snap(top_row_y + data_h - tag_h, ROW_HEIGHT), "orient": "MY"})
 
     # placement regions: port units beside their slice, relays at its north-east corner,
     # the memory test controller under it, the bands' own units in the bands
     west, east = TOP_CHANNEL, round(TOP_CHANNEL + slice_w, 3)
     axi_y = round(top_row_y + data_h - AXI_DEPTH, 3)
+    control_y = round(axi_y - snap_up(north_area / ((core[2] - control_x) * CONTROL_DENSITY), ROW_HEIGHT), 3)
     regions = {"axi": [[control_x, axi_y, core[2], core[3]]],
-               "cache": [[control_x, band_y, core[2], axi_y]],
+               "control": [[control_x, control_y, core[2], axi_y]],
+               "cache": [[control_x, band_y, core[2], control_y]],
                "south": [[core[0], core[1], core[2], south]]}
     regions.update(data_regions)
     for k in range(4):
         bottom, top = slice_y[k], round(slice_y[k] + slice_h, 3)
         corner = round(top - CORNER_DEPTH, 3)
-        regions[f"west_{k}"] = [[core[0], bottom, west, top]]
-        regions[f"east_{k}"] = [[east, bottom, core[2], corner]]
-        regions[f"corner_{k}"] = [[east, corner, core[2], top],
+        regions[f"west_{k}"] = [[core[0], bottom, round(core[0] + PORT_LANE, 3), top]]
+        regions[f"east_{k}"] = [[round(core[2] - PORT_LANE, 3), bottom, core[2], corner]]
+        regions[f"corner_{k}"] = [[round(core[2] - PORT_LANE, 3), corner, core[2], top],
                                   [round(west + CORNER_FROM * slice_w, 3), top, core[2], round(top + TOP_CHANNEL, 3)]]
         regions[f"mbist_{k}"] = [[round(west + SOUTH_PINS[0] * slice_w, 3), round(bottom - TOP_CHANNEL, 3),
                                   round(west + SOUTH_PINS[1] * slice_w, 3), bottom]]
@@ -314,7 +357,10 @@ def top_plan(args, sizes):
         pins.append({"ports": ["req_*"], "lane": k, "edge": "left", "from": low, "to": high})
         pins.append({"ports": ["res_*"], "lane": k, "edge": "right", "from": low, "to": high})
     pins += [
-        {"ports": ["m_axi_*"], "edge": "top", "from": control_x, "to": round(width - 2.0, 3)},
+        {"ports": list(HANDSHAKE_PORTS), "edge": "top", "from": control_x,
+         "to": round(control_x + HANDSHAKE_SPAN, 3)},
+        {"ports": list(BUS_PORTS), "edge": "top", "from": round(control_x + HANDSHAKE_SPAN, 3),
+         "to": round(width - 2.0, 3)},
         {"ports": ["apb_*", "jtag_*", "rst_n", "presetn", "trst_n"], "edge": "bottom",
          "from": 2.0, "to": round(0.45 * width, 3)},
         {"ports": ["scan_*"], "edge": "bottom", "from": round(0.55 * width, 3), "to": round(width - 2.0, 3)},
@@ -331,7 +377,7 @@ def top_plan(args, sizes):
         "slice": [slice_w, slice_h], "slice_y": slice_y, "column_height": round(column, 3),
         "south_band": round(south - core[1], 3), "north_logic_band": north_logic,
         "sram_channel": channel, "collar_area_per_channel": round(collar_area, 1),
-        "cache_control": [control_x, band_y, core[2], core[3]],
+        "cache_control": [control_x, band_y, core[2], core[3]], "mshr_control_y": control_y,
         "south_band_area": round(south_area, 1), "north_logic_area": round(north_area, 1),
         "channels": channels, "max_channel": MAX_CHANNEL,
         "macros": macros_out, "keepouts": keepouts, "pins": pins, "regions": regions,

@@ -42,3 +42,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Hold waits for the clock tree, which gives the slices' clock pins the lead that placement takes from
+# their views. Hold cells placed before it stood on setup paths that share their endpoints.
+export PLACE_REPAIR_HOLD = 0
+# SLVT cells whose paths keep this slack in ps go back to LVT after repair
+export THRESHOLD_RECOVERY_MARGIN = 20
