@@ -8,6 +8,7 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+# A new net must not take its driver's name: a written netlist then holds the name twice.
 proc output_net {inst pin name} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -99,9 +100,9 @@ proc columns {insts direction} {
 
 # Where the order jumps further than a scan hop may, reverse the stretch up to a nearby jump or
 # short hop whose ends lie close to those of the first, as a two-edge exchange does.
-proc untangle {ordered} {
+proc untangle {ordered {limit_um 28}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set limit [expr {28 * $dbu}]
+    set limit [expr {$limit_um * $dbu}]
     set count [llength $ordered]
     for {set pass 0} {$pass < 4} {incr pass} {
         set changed 0
@@ -140,36 +141,32 @@ proc untangle {ordered} {
     return $ordered
 }
 
-# Splits an ordered list into one stretch for each clock, in the order in which the clocks first appear,
-# so that a share that mixes clocks needs one lockup latch for each change of clock.
-proc clock_runs {ordered} {
-    set runs [dict create]
-    foreach flop $ordered { dict lappend runs [clock_root $flop] $flop }
-    return [dict values $runs]
+proc synchronizer_input {inst} {
+    return [regexp {(^|[./])meta(\\?\[\d+\\?\])?(\$|$)} [$inst getName]]
 }
 
-# Cut an ordered list into equal runs. Each cut may move by up to 12 cells, less than 1% of a chain, to
-# fall on the longest hop near it, and never leaves a run ending on a synchronizer's first stage.
+# Cut an ordered list into equal runs. A cut moves by up to 12 cells only to fall on a hop longer than a
+# scan hop may be, or off a synchronizer's first stage, which never ends a run. The top's chains take the
+# slice chains' lengths as they are, so these stay within one flop of each other where they can.
 proc cut {ordered count} {
+    set limit [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set total [llength $ordered]
     set runs {}
     set start 0
     for {set index 1} {$index <= $count} {incr index} {
         set end [expr {($total * $index) / $count}]
         if {$index < $count} {
-            set best -1
-            set chosen $end
-            for {set at [expr {$end - 12}]} {$at <= $end + 12} {incr at} {
-                if {$at <= $start || $at >= $total} continue
-                if {[regexp {(^|[./])meta(\\?\[\d+\\?\])?(\$|$)} [[lindex $ordered [expr {$at - 1}]] getName]]} continue
-                if {$best < 0} { set chosen $at }
-                set length [hop [lindex $ordered [expr {$at - 1}]] [lindex $ordered $at]]
-                if {$length > $best} {
-                    set best $length
+            set chosen -1
+            foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+                set at [expr {$end + $step}]
+                if {$at <= $start || $at >= $total || [synchronizer_input [lindex $ordered [expr {$at - 1}]]]} continue
+                if {$chosen < 0} { set chosen $at }
+                if {[hop [lindex $ordered [expr {$at - 1}]] [lindex $ordered $at]] > $limit} {
                     set chosen $at
+                    break
                 }
             }
-            set end $chosen
+            if {$chosen > 0} { set end $chosen }
         }
         lappend runs [lrange $ordered $start [expr {$end - 1}]]
         set start $end
@@ -206,7 +203,7 @@ proc finish {net chain near} {
     set gate [scan_cell scan_out_gate_$chain AND2x2_ASAP7_75t_R {*}[center $near]]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [port_net scan_en]
-    drive_port "scan_out\[$chain\]" [output_net $gate Y scan_out_gate_$chain]
+    drive_port "scan_out\[$chain\]" [output_net $gate Y scan_out_gate_${chain}_y]
 }
 
 proc describe {chain length cells} {
@@ -214,9 +211,256 @@ proc describe {chain length cells} {
     return [format {{"chain": %d, "length": %d, "cells": [%s]}} $chain $length [join $names ", "]]
 }
 
+proc union_root {name key} {
+    upvar $name parent
+    while {[dict get $parent $key] ne $key} { set key [dict get $parent $key] }
+    return $key
+}
+
+proc any_within {first second limit} {
+    foreach a $first {
+        foreach b $second {
+            if {[hop $a $b] <= $limit} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Flops of one clock in clusters, in which each flop lies within the limit of another. All flops in a
+# square of half the limit lie within the limit of each other, so only nearby squares are compared.
+proc clusters {insts limit} {
+    set size [expr {$limit / 2}]
+    set squares [dict create]
+    foreach inst $insts {
+        lassign [center $inst] x y
+        dict lappend squares [list [expr {$x / $size}] [expr {$y / $size}] [clock_root $inst]] $inst
+    }
+    set parent [dict create]
+    foreach key [dict keys $squares] { dict set parent $key $key }
+    dict for {key members} $squares {
+        lassign $key column row clock
+        for {set dx 0} {$dx <= 3} {incr dx} {
+            for {set dy -3} {$dy <= 3} {incr dy} {
+                if {abs($dx) + abs($dy) > 3 || ($dx == 0 && $dy <= 0)} continue
+                set other [list [expr {$column + $dx}] [expr {$row + $dy}] $clock]
+                if {![dict exists $squares $other]} continue
+                set a [union_root parent $key]
+                set b [union_root parent $other]
+                if {$a ne $b && [any_within $members [dict get $squares $other] $limit]} { dict set parent $a $b }
+            }
+        }
+    }
+    set groups [dict create]
+    dict for {key members} $squares { dict lappend groups [union_root parent $key] {*}$members }
+    return [dict values $groups]
+}
+
+# splits an ordered list wherever a hop is longer than the limit
+proc split_long {ordered limit} {
+    set parts {}
+    set part [lrange $ordered 0 0]
+    foreach a [lrange $ordered 0 end-1] b [lrange $ordered 1 end] {
+        if {[hop $a $b] > $limit} {
+            lappend parts $part
+            set part {}
+        }
+        lappend part $b
+    }
+    lappend parts $part
+    return $parts
+}
+
+proc mean_height {insts} {
+    set sum 0.0
+    foreach inst $insts { set sum [expr {$sum + [lindex [center $inst] 1]}] }
+    return [expr {$sum / max(1, [llength $insts])}]
+}
+
+# Cuts the segments into shares of one piece or two, each within spread flops of the mean. A segment
+# shorter than a share makes one with another short segment where their sizes add up, or else with a
+# piece of the nearest longer segment. The longer segments are taken in turn round the column of slices,
+# ending with the longest, and each is cut into shares of nearly equal size. Where that cannot hold the
+# spread, what is left of one completes a share or starts one that the next completes. With short_paths
+# join, short segments join the nearest longer one with a long hop, and with drop they stay off the
+# chains. Returns an empty list where no cut is found.
+proc pieces {segments count spread short_paths} {
+    set total [llength [concat {*}$segments]]
+    set mean [expr {double($total) / $count}]
+    set high [expr {int(floor($mean + $spread))}]
+    set long {}
+    set short {}
+    foreach segment $segments {
+        if {[llength $segment] >= $high} { lappend long $segment } else { lappend short $segment }
+    }
+    if {![llength $long]} { return {} }
+    if {$short_paths eq "drop"} {
+        set total [llength [concat {*}$long]]
+        set mean [expr {double($total) / $count}]
+        if {[llength $short]} { utl::warn FLW 27 "scan stitch: [llength [concat {*}$short]] flops of short paths left off the chains on this pass" }
+        set short {}
+    }
+    set low [expr {int(ceil($mean - $spread))}]
+    set high [expr {int(floor($mean + $spread))}]
+    set size [expr {int(round($mean))}]
+
+    set core [[ord::get_db_block] getCoreArea]
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    set keyed {}
+    foreach segment $long {
+        set x [expr {[tcl::mathop::+ 0.0 {*}[lmap flop $segment { lindex [center $flop] 0 }]] / [llength $segment]}]
+        set angle [expr {atan2($x - $middle_x, [mean_height $segment] - $middle_y)}]
+        lappend keyed [list [expr {$angle < 0 ? $angle + 2 * acos(-1) : $angle}] [llength $segment] $segment]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set lengths [lmap entry $keyed { lindex $entry 1 }]
+    set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set long [lmap entry [concat [lrange $keyed [expr {$longest + 1}] end] [lrange $keyed 0 $longest]] { lindex $entry 2 }]
+
+    # Where more short segments stand than shares can take, or where asked, the smallest join the
+    # nearest longer segment with a long hop, which the chain check then reports.
+    set room [expr {$short_paths eq "join" ? 0 : $count - [llength $long]}]
+    # a short segment of a share's size is one, and two whose sizes add up to one make a share
+    set shares {}
+    set pool {}
+    foreach segment [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $short] {
+        if {[llength $segment] >= $low} { lappend shares [list $segment] } else { lappend pool $segment }
+    }
+    set single {}
+    while {[llength $pool]} {
+        set first [lindex $pool 0]
+        set pool [lrange $pool 1 end]
+        set best -1
+        set index 0
+        foreach other $pool {
+            set sum [expr {[llength $first] + [llength $other]}]
+            if {$sum >= $low && $sum <= $high && ($best < 0 || abs($sum - $mean) < abs([llength $first] + [llength [lindex $pool $best]] - $mean))} {
+                set best $index
+            }
+            incr index
+        }
+        if {$best >= 0} {
+            lappend shares [list $first [lindex $pool $best]]
+            set pool [lreplace $pool $best $best]
+        } else {
+            lappend single $first
+        }
+    }
+
+    set attached [dict create]
+    set taken 0
+    set joined 0
+    foreach segment $single {
+        set best ""
+        set index 0
+        foreach candidate $long {
+            foreach flop $candidate {
+                set distance [hop [lindex $segment 0] $flop]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+            }
+            incr index
+        }
+        set index [lindex $best 1]
+        if {$taken < $room} {
+            dict lappend attached $index $segment
+            incr taken
+        } else {
+            lset long $index [concat [lindex $long $index] $segment]
+            incr joined
+        }
+    }
+    if {$joined} { utl::warn FLW 26 "scan stitch: $joined short paths joined to longer ones with a long hop" }
+
+    # An open share holds one piece and takes a second of size - piece flops, or of any size that keeps
+    # it within the spread where a segment has no more.
+    set open {}
+    set index 0
+    foreach segment $long {
+        if {[dict exists $attached $index]} {
+            foreach piece [dict get $attached $index] { lappend open $piece }
+        }
+        set rest $segment
+        set waiting {}
+        foreach piece $open {
+            set need [expr {$size - [llength $piece]}]
+            if {[llength $rest] < $need && [llength $rest] >= $low - [llength $piece]} { set need [llength $rest] }
+            if {[llength $rest] >= $need} {
+                lappend shares [list $piece [lrange $rest 0 [expr {$need - 1}]]]
+                set rest [lrange $rest $need end]
+            } else {
+                lappend waiting $piece
+            }
+        }
+        set open $waiting
+        set length [llength $rest]
+        if {$index == [llength $long] - 1} {
+            set parts [expr {$count - [llength $shares] - [llength $open]}]
+            if {[llength $open] || $parts < 1 || $length < $parts * $low || $length > $parts * $high} { return {} }
+            set used $length
+        } else {
+            set parts [expr {int(round($length / $mean))}]
+            if {$parts >= 1 && $length >= $parts * $low && $length <= $parts * $high} {
+                set used $length
+            } else {
+                set parts [expr {int($length / $mean)}]
+                set used [expr {$parts * int($mean)}]
+            }
+        }
+        for {set part 0} {$part < $parts} {incr part} {
+            set start [expr {($used * $part) / $parts}]
+            set end [expr {($used * ($part + 1)) / $parts}]
+            lappend shares [list [lrange $rest $start [expr {$end - 1}]]]
+        }
+        if {$used < $length} {
+            set left [lrange $rest $used end]
+            set fits -1
+            set position 0
+            foreach piece $open {
+                set sum [expr {[llength $piece] + [llength $left]}]
+                if {$sum >= $low && $sum <= $high} {
+                    set fits $position
+                    break
+                }
+                incr position
+            }
+            if {$fits >= 0} {
+                lappend shares [list [lindex $open $fits] $left]
+                set open [lreplace $open $fits $fits]
+            } else {
+                lappend open $left
+            }
+        }
+        incr index
+    }
+    if {[llength $open] || [llength $shares] != $count} { return {} }
+    return $shares
+}
+
+# A share's piece of another clock goes ahead of the slice, behind the first half of its clk piece, so
+# that every chain starts and ends on clk flops, which the scan port budgets time. The change of clock
+# passes a lockup latch. No chain ends on a synchronizer's first stage.
+proc arrange {share} {
+    if {[llength $share] == 1} {
+        set head {}
+        set tail [lindex $share 0]
+    } else {
+        lassign $share head tail
+        if {[clock_root [lindex $tail 0]] ne "clk" && [clock_root [lindex $head 0]] eq "clk"} {
+            lassign [list $tail $head] head tail
+        }
+        if {[clock_root [lindex $head 0]] ne "clk" && [llength $tail] > 1} {
+            set half [expr {[llength $tail] / 2}]
+            set head [concat [lrange $tail 0 [expr {$half - 1}]] $head]
+            set tail [lrange $tail $half end]
+        }
+    }
+    if {[synchronizer_input [lindex $tail end]]} { set tail [lreverse $tail] }
+    return [list $head $tail]
+}
+
 # lockups inside a chain follow the order, so the previous pass's go
 foreach inst [$block getInsts] {
-    if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} continue
+    if {![regexp {^scan_lockup_\d+(_head)?_\d+$} [$inst getName]]} continue
     set net [[$inst findITerm Q] getNet]
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
@@ -264,48 +508,46 @@ if {![llength $slices]} {
     }
     set ordered [concat [rows $zone(west_inner_upper) 1] [rows $zone(west_outer) -1] [rows $zone(west_inner_lower) 1] \
         [columns $zone(band) 1] [rows $zone(east_inner_upper) 1] [rows $zone(east_outer) -1] [rows $zone(east_inner_lower) 1]]
+    # A slice's scan outputs come straight from the chain tails. Its timing view is made in the functional
+    # mode, where an AND with scan_en would be constant, and the top's exit lockup latch would then have
+    # no arrival in any mode.
     set chain 0
     foreach run [cut [untangle $ordered] $chains] {
         set cells {}
-        finish [thread $run [port_net "scan_in\[$chain\]"] $chain] $chain [lindex $run end]
+        drive_port "scan_out\[$chain\]" [thread $run [port_net "scan_in\[$chain\]"] $chain]
         lappend descriptions [describe $chain [llength $run] $cells]
         incr chain
     }
 } else {
-    # The top's flops are taken in one loop round the column of slices: the north band, the east strip
-    # and the east ends of the channels going south, the south band going west, then the west strip and
-    # the channels' west parts going north. Each chain's share is one stretch of that loop.
-    set first [lindex $slices 0 1]
-    set last [lindex $slices end 1]
-    set column_west [[$first getBBox] xMin]
-    set column_east [[$first getBBox] xMax]
-    set column_top [[$first getBBox] yMax]
-    set column_bottom [[$last getBBox] yMin]
-    set split [expr {$column_west + 0.62 * ($column_east - $column_west)}]
-    foreach part {north east south west} { set zone($part) {} }
-    foreach flop $flops {
-        lassign [center $flop] x y
-        if {$y > $column_top} {
-            lappend zone(north) $flop
-        } elseif {$y < $column_bottom} {
-            lappend zone(south) $flop
-        } elseif {$x >= $split} {
-            lappend zone(east) $flop
-        } else {
-            lappend zone(west) $flop
-        }
+    # The top's flops are grouped into clusters of one clock, in which every flop lies within a scan hop
+    # of another, and each cluster is ordered into paths without a longer hop. Pieces of these paths make
+    # the shares, and a share holds at most two pieces: one ahead of the slice's entry lockup latch and
+    # one behind its exit lockup latch. So the jump between two clusters always falls at a lockup latch
+    # or a scan port, and the islands of flops between the north band's SRAMs need no long hop.
+    # Setup repair and legalization after the stitch moved flops by up to 6 um, so the top keeps its
+    # hops within 24 um.
+    set limit [expr {24 * $dbu}]
+    set groups [clusters $flops $limit]
+    set segments {}
+    foreach cluster $groups {
+        lappend segments {*}[split_long [untangle [rows $cluster 1] 24] $limit]
     }
-    # pclk flops stand among clk flops in the south band; each clock there is taken as one stretch, and
-    # hops are shortened within a clock only, since a change of clock passes a lockup latch anyway
-    set segments [list [concat [rows $zone(north) -1] [rows $zone(east) -1]]]
-    lappend segments {*}[clock_runs [columns $zone(south) -1]] [rows $zone(west) 1]
-    set ordered {}
-    foreach segment $segments { lappend ordered {*}[untangle $segment] }
 
-    # shares go to the chains of the slice nearest them
-    set shares [cut $ordered $chains]
-    set heights [lmap share $shares { expr {[tcl::mathop::+ 0 {*}[lmap flop $share { lindex [center $flop] 1 }]] / max(1, [llength $share])} }]
-    set order [lsort -integer -decreasing -indices $heights]
+    # Before the pins are placed the order is rough, and the far lockup or port of a short path would pull
+    # its flops out of place in the global placement that follows. Those flops stay off the chains until
+    # the pass after detailed placement. Shares within 20 flops of the mean keep the chains within 1.5%.
+    if {[[$block findBTerm "scan_in\[0\]"] getFirstPinPlacementStatus] eq "NONE"} {
+        set shares [pieces $segments $chains 20 drop]
+        if {![llength $shares]} { set shares [pieces $segments $chains 40 drop] }
+        if {![llength $shares]} { set shares [pieces $segments $chains 20 join] }
+    } else {
+        set shares [pieces $segments $chains 20 attach]
+        if {![llength $shares]} { set shares [pieces $segments $chains 20 join] }
+    }
+    if {![llength $shares]} { utl::error FLW 22 "scan stitch: no cut of the top's flops into $chains shares" }
+    utl::info FLW 25 "scan stitch: [llength $groups] clusters, [llength $segments] paths, [llength [lsearch -all [lmap share $shares { llength $share }] 2]] shares of two pieces"
+    set heights [lmap share $shares { mean_height [concat {*}$share] }]
+    set order [lsort -real -decreasing -indices $heights]
 
     set slice_chains [expr {$chains / [llength $slices]}]
     set clock [port_net clk]
@@ -317,28 +559,53 @@ if {![llength $slices]} {
     }
     close $handle
 
+    # gates of an earlier pass in front of the entry latches follow the shares, so they go
+    foreach inst [$block getInsts] {
+        if {![regexp {^scan_in_gate_\d+_slice$} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+
     for {set chain 0} {$chain < $chains} {incr chain} {
         lassign [lindex $slices [expr {$chain / $slice_chains}]] slice_name slice
         set bit [expr {$chain % $slice_chains}]
         set cells {}
+        lassign [arrange [lindex $shares [lindex $order $chain]]] head tail
 
         # Lockups stand outside the slice's south edge, beside its scan pins, and go back there on every
         # pass, because the entry latch gives the slice pin only the half cycle after it opens.
         set slice_in [$slice findITerm "scan_in\[$bit\]"]
         set slice_out [$slice findITerm "scan_out\[$bit\]"]
         set below [expr {[[$slice getBBox] yMin] - 2 * $dbu}]
-        set entry [scan_cell scan_lockup_in_$chain DLLx1_ASAP7_75t_R [[$slice_in getBBox] xMin] $below]
-        $entry setLocation [[$slice_in getBBox] xMin] $below
-        [$entry findITerm CLK] connect $clock
+        set pin_x [[$slice_in getBBox] xMin]
 
-        # The scan input reaches the latch through an AND with scan_en, so that the functional modes' case
-        # analysis holds the chain head at 0, as at the scan outputs.
-        set gate [scan_cell scan_in_gate_$chain AND2x2_ASAP7_75t_R [[$slice_in getBBox] xMin] $below]
-        $gate setLocation [[$slice_in getBBox] xMin] $below
+        # The scan input and the piece ahead of the slice reach their next cell through ANDs with scan_en,
+        # so that the functional modes' case analysis holds them at 0, as at the scan outputs.
+        set gate [scan_cell scan_in_gate_$chain AND2x2_ASAP7_75t_R $pin_x $below]
+        if {[llength $head]} {
+            $gate setLocation {*}[center [lindex $head 0]]
+        } else {
+            $gate setLocation $pin_x $below
+        }
         [$gate findITerm A] connect [port_net "scan_in\[$chain\]"]
         [$gate findITerm B] connect [port_net scan_en]
+        set previous [output_net $gate Y scan_in_gate_${chain}_y]
+        set entry_clock $clock
+        if {[llength $head]} {
+            set previous [thread $head $previous ${chain}_head]
+            set entry_clock [port_net [clock_root [lindex $head end]]]
+            set gate [scan_cell scan_in_gate_${chain}_slice AND2x2_ASAP7_75t_R $pin_x $below]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect [port_net scan_en]
+            set previous [output_net $gate Y scan_in_gate_${chain}_slice_y]
+        }
+
+        set entry [scan_cell scan_lockup_in_$chain DLLx1_ASAP7_75t_R $pin_x $below]
+        $entry setLocation $pin_x $below
+        [$entry findITerm CLK] connect $entry_clock
+        [$entry findITerm D] connect $previous
         $slice_in disconnect
-        [$entry findITerm D] connect [output_net $gate Y scan_in_gate_$chain]
         $slice_in connect [output_net $entry Q scan_lockup_in_q_$chain]
 
         set exit [scan_cell scan_lockup_out_$chain DLLx1_ASAP7_75t_R [[$slice_out getBBox] xMin] $below]
@@ -347,9 +614,8 @@ if {![llength $slices]} {
         [$exit findITerm D] connect [output_net $slice "scan_out\[$bit\]" scan_slice_out_$chain]
         lappend cells [$entry getName] $slice_name [$exit getName]
 
-        set share [lindex $shares [lindex $order $chain]]
-        finish [thread $share [output_net $exit Q scan_lockup_out_q_$chain] $chain] $chain [expr {[llength $share] ? [lindex $share end] : $exit}]
-        lappend descriptions [describe $chain [expr {[dict get $inner $bit] + [llength $share]}] $cells]
+        finish [thread $tail [output_net $exit Q scan_lockup_out_q_$chain] $chain] $chain [expr {[llength $tail] ? [lindex $tail end] : $exit}]
+        lappend descriptions [describe $chain [expr {[dict get $inner $bit] + [llength $head] + [llength $tail]}] $cells]
     }
 }
 

@@ -11,7 +11,6 @@ UTILIZATION_TOLERANCE = 0.03
 CHAIN_SPREAD = 0.02
 CHAIN_LIMIT = 1500
 HOP_LIMIT = 30.0
-OUTPUT_PINS = {"QN", "Q", "Y", "L", "H"}
 # place_macro moves a macro onto its pins' tracks, by less than a row
 SLOT_TOLERANCE = 0.27
 ASPECT_RANGE = (1.8, 2.2)
@@ -75,45 +74,81 @@ def read_def(path):
     return dbu, die, rows, components, pins, supply_layers, nets
 
 
-def scan_chains(components, nets, masters):
-    """Chains as lists of flops, from each chain's head (a port or a block's scan output) to its scan_out pin."""
-    driver_of = {}
-    readers = {}
-    for name, terms in nets.items():
-        # a block's scan output drives the share of the top's flops that follows it
-        source = next(((inst, pin) for inst, pin in terms
-                       if inst == "PIN" or pin in OUTPUT_PINS or pin.startswith("scan_out[")), None)
-        for inst, pin in terms:
-            if (inst, pin) != source:
-                driver_of[(inst, pin)] = source
-                readers.setdefault(source, []).append((inst, pin))
+def scan_chains(components, nets, inner_lengths):
+    """Each chain from its scan input port to a scan output port: its flops, the flops of the blocks
+    that it crosses, and the flops reached through a lockup latch or a block, whose hop may be longer."""
     master_of = {c["name"].replace("\\", ""): c["master"] for c in components}
+    net_of = {}
+    for name, terms in nets.items():
+        for term in terms:
+            net_of[term] = name
 
-    # lockup latches pass the chain on, so a chain starts at a port or at a block's scan output
-    def through_buffers(term):
-        while term and term[0] != "PIN" and re.match(r"(BUF|INV|HB|DLL)", master_of.get(term[0], "")):
-            term = driver_of.get((term[0], "D" if master_of[term[0]].startswith("DLL") else "A"))
-        return term
+    # a flop held outside scan reads its own data net on SI, so its SI continues no chain
+    held = {inst for inst, master in master_of.items()
+            if master.startswith("SDFH") and net_of.get((inst, "SI")) is not None
+            and net_of.get((inst, "SI")) == net_of.get((inst, "D"))}
 
-    next_of = {}
-    heads = []
-    for inst, master in master_of.items():
-        if not master.startswith("SDFH"):
-            continue
-        source = through_buffers(driver_of.get((inst, "SI")))
-        if source is None:
-            continue
-        if source[0] == "PIN" or source[0] not in master_of or not master_of[source[0]].startswith("SDFH"):
-            heads.append((source, inst))
-        else:
-            next_of[source[0]] = inst
+    # repeaters, lockup latches and the ANDs with scan_en pass a chain on from input to output
+    def passes(inst, pin):
+        master = master_of.get(inst, "")
+        if re.match(r"(BUF|INV|CKINVDC|HB)", master) and pin == "A":
+            return "Y", False
+        if master.startswith("DLL") and pin == "D":
+            return "Q", True
+        if master.startswith("AND2") and pin == "A" and re.match(r"scan_(in|out)_gate_", inst):
+            return "Y", False
+        return None, False
+
     chains = []
-    for head, first in sorted(heads):
-        chain = [first]
-        while chain[-1] in next_of and len(chain) <= len(master_of):
-            chain.append(next_of[chain[-1]])
-        chains.append((head, chain))
-    return chains
+    faults = []
+    ports = sorted(int(inst_pin[1][8:-1]) for inst_pin in net_of if inst_pin[0] == "PIN"
+                   and re.fullmatch(r"scan_in\[\d+\]", inst_pin[1]))
+    for port in ports:
+        flops = []
+        crossed = 0
+        latched = set()
+        net = net_of.get(("PIN", f"scan_in[{port}]"))
+        through_latch = False
+        seen = set()
+        while True:
+            if net is None or net in seen:
+                faults.append(f"chain {port} breaks at net {net}")
+                break
+            seen.add(net)
+            loads = [(inst, pin, through_latch) for inst, pin in nets[net]]
+            sinks = []
+            for inst, pin, latch in loads:
+                output, is_latch = passes(inst, pin)
+                if output:
+                    after = net_of.get((inst, output))
+                    if after is not None and after not in seen:
+                        seen.add(after)
+                        loads += [(member, member_pin, latch or is_latch) for member, member_pin in nets[after]]
+                elif inst == "PIN" and pin.startswith("scan_out["):
+                    sinks.append(("port", inst, pin, latch))
+                elif master_of.get(inst, "").startswith("SDFH") and pin == "SI" and inst not in held:
+                    sinks.append(("flop", inst, pin, latch))
+                elif inst != "PIN" and pin.startswith("scan_in[") and not master_of.get(inst, "").startswith("SDFH"):
+                    sinks.append(("block", inst, pin, latch))
+            if len(sinks) != 1:
+                faults.append(f"chain {port} has {len(sinks)} scan loads on net {net}")
+                break
+            kind, inst, pin, latch = sinks[0]
+            if kind == "port":
+                break
+            if kind == "block":
+                bit = int(pin[8:-1])
+                crossed += inner_lengths[bit] if inner_lengths else 0
+                net = net_of.get((inst, f"scan_out[{bit}]"))
+                through_latch = True
+                continue
+            flops.append(inst)
+            if latch:
+                latched.add(inst)
+            net = net_of.get((inst, "QN"))
+            through_latch = False
+        chains.append((port, flops, crossed, latched))
+    return chains, held, faults
 
 
 def config_value(config, name):
@@ -262,17 +297,17 @@ def main():
               + (f"; over: {', '.join(wide)}" if wide else ""))
 
     # scan chains: lengths, and hops between consecutive flops
-    chains = scan_chains(components, nets, masters)
-    place = {c["name"].replace("\\", ""): c for c in components}
     inner = json.loads(Path(args.inner_chains).read_text()) if args.inner_chains else None
     if inner and "chains" in inner:
         inner = {"lengths": [chain["length"] for chain in sorted(inner["chains"], key=lambda chain: chain["chain"])]}
-    lengths = [len(chain) for _, chain in chains]
-    if inner:
-        lengths = [length + inner["lengths"][index % len(inner["lengths"])] for index, length in enumerate(lengths)]
+    chains, held, faults = scan_chains(components, nets, inner["lengths"] if inner else None)
+    place = {c["name"].replace("\\", ""): c for c in components}
+    lengths = [len(flops) + crossed for _, flops, crossed, _ in chains]
     flops = sum(1 for c in components if c["master"].startswith("SDFH"))
-    stitched = sum(len(chain) for _, chain in chains)
-    check("scan flops stitched", flops and stitched == flops, f"{stitched} of {flops} scan flops on {len(chains)} chains")
+    stitched = sum(len(chain) for _, chain, _, _ in chains)
+    check("scan flops stitched", flops and stitched + len(held) == flops and not faults,
+          f"{stitched} of {flops} scan flops on {len(chains)} chains, {len(held)} held outside scan"
+          + (f", {len(faults)} faults, first: {faults[0]}" if faults else ""))
     if lengths:
         mean = sum(lengths) / len(lengths)
         spread = max(abs(length - mean) / mean for length in lengths)
@@ -280,8 +315,11 @@ def main():
               f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops" + (" with the slices' own" if inner else "")
               + f", {100 * spread:.1f}% from the mean, limit {100 * CHAIN_SPREAD:.0f}% and {CHAIN_LIMIT}")
     hops = []
-    for _, chain in chains:
+    for _, chain, _, latched in chains:
         for before, after in zip(chain, chain[1:]):
+            # a hop through a lockup latch or across a block may be longer
+            if after in latched:
+                continue
             a, b = place[before], place[after]
             hops.append((abs(a["x"] - b["x"]) + abs(a["y"] - b["y"]), before, after))
     longest = max(hops, default=(0.0, "", ""))
@@ -289,7 +327,7 @@ def main():
     check("scan hops", not over, f"{len(hops)} hops, longest {longest[0]:.1f} um, limit {HOP_LIMIT:.0f} um, {len(over)} over"
           + (f" ({longest[1]} to {longest[2]})" if over else ""))
     if args.write_chains:
-        Path(args.write_chains).write_text(json.dumps({"lengths": [len(chain) for _, chain in chains]}) + "\n")
+        Path(args.write_chains).write_text(json.dumps({"lengths": lengths}) + "\n")
 
     for name, passed, detail in results:
         print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")

@@ -133,6 +133,15 @@ class Design:
     def is_block(self, inst):
         return self.master(inst)["block"]
 
+    def is_repeater(self, inst):
+        """A buffer or inverter: one signal input and one output, as repair inserts them."""
+        pins = self.master(inst)["pins"]
+        signals = sorted(direction for pin, direction in pins.items() if pin not in ("VDD", "VSS"))
+        return signals == ["INPUT", "OUTPUT"]
+
+    def inverts(self, inst):
+        return "INV" in self.components[inst]["master"]
+
     def is_output_gate(self, inst, pin):
         """The AND with scan_en behind a scan input or in front of a scan output."""
         return (self.components[inst]["master"].startswith("AND2") and pin == "A"
@@ -187,32 +196,36 @@ def trace(design, chain, block_chains):
             return elements, faults
         seen.add(net)
         sinks = []
-        # repair buffers may stand between a cell and the next scan input
-        loads = list(design.nets[net])
-        for inst, pin in loads:
-            if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", design.components[inst]["master"]):
+        # repair buffers and inverters may stand between a cell and the next scan input
+        loads = [(inst, pin, 0) for inst, pin in design.nets[net]]
+        for inst, pin, inversions in loads:
+            if inst != "PIN" and pin == "A" and design.is_repeater(inst):
                 after = design.net_of.get((inst, "Y"))
                 if after is not None and after not in seen:
                     seen.add(after)
-                    loads += design.nets[after]
-        for inst, pin in loads:
+                    loads += [(member_inst, member_pin, inversions + design.inverts(inst))
+                              for member_inst, member_pin in design.nets[after]]
+        for inst, pin, inversions in loads:
             if inst == "PIN":
                 if pin.startswith("scan_out[") and design.pins[pin]["direction"] == "OUTPUT":
-                    sinks.append(("port", pin, None))
+                    sinks.append(("port", pin, None, inversions))
             elif design.is_flop(inst) and pin == "SI":
                 # a flop held outside scan reads its own data net on SI, which is no chain load
                 if design.net_of.get((inst, "SI")) != design.net_of.get((inst, "D")):
-                    sinks.append(("flop", inst, None))
+                    sinks.append(("flop", inst, None, inversions))
             elif design.is_latch(inst) and pin == "D":
-                sinks.append(("lockup", inst, None))
+                sinks.append(("lockup", inst, None, inversions))
             elif design.is_block(inst) and pin.startswith("scan_in["):
-                sinks.append(("block", inst, int(pin[8:-1])))
+                sinks.append(("block", inst, int(pin[8:-1]), inversions))
             elif design.is_output_gate(inst, pin):
-                sinks.append(("gate", inst, None))
+                sinks.append(("gate", inst, None, inversions))
         if len(sinks) != 1:
             faults.append("chain %d: net %s has %d scan loads" % (chain, net, len(sinks)))
             return elements, faults
-        kind, name, index = sinks[0]
+        kind, name, index, inversions = sinks[0]
+        # the chain's polarity rule counts one inversion a flop and none elsewhere
+        if inversions % 2:
+            faults.append("chain %d: odd number of inverters from net %s to %s" % (chain, net, name))
         if kind == "port":
             if name != "scan_out[%d]" % chain:
                 faults.append("chain %d leaves on %s" % (chain, name))
