@@ -49,6 +49,47 @@ text = text[:start] + header + text[end:]
 text = re.sub(r"^(\s*)output(\s+\[\d+:0\])?\s+scan_out;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
 open(sys.argv[2], "w").write(text)
 END
+
+# The rtl connects a hardened block's scan inputs to the top's scan inputs, while the layout drives them
+# from the stitched chain through an AND with scan_en and a lockup latch. Both sides tie them to 0 here,
+# so these pins and the top's scan outputs are all that is left out. The scan check and the shift
+# simulation cover the chains.
+if [ -n "$boxes" ]; then
+    python3 - "$work/in/ref.v.boxes" "$work/in/ref.v" "$work/in/net.v" $boxes <<'END'
+import re, sys
+declarations = open(sys.argv[1]).read()
+for box in sys.argv[4:]:
+    module = re.search(r"^module\s+%s\b.*?^endmodule" % re.escape(box), declarations, re.S | re.M)
+    if not module:
+        sys.exit("equivalence: no declaration of %s" % box)
+    width = re.search(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?scan_in\s*;", module.group(0), re.M)
+    if not width:
+        continue
+    bits = abs(int(width.group(1)) - int(width.group(2))) + 1 if width.group(1) else 1
+    for path in sys.argv[2:4]:
+        text = open(path).read()
+        cut = 0
+        pieces = []
+        position = 0
+        for instance in re.finditer(r"^\s*%s\s+(\S+)\s*\(" % re.escape(box), text, re.M):
+            connection = re.compile(r"\.scan_in\s*\(").search(text, instance.end())
+            if not connection or connection.start() > text.index(");", instance.end()):
+                sys.exit("equivalence: %s %s has no scan_in connection in %s" % (box, instance.group(1), path))
+            depth = 1
+            index = connection.end()
+            while depth:
+                depth += {"(": 1, ")": -1}.get(text[index], 0)
+                index += 1
+            pieces += [text[position:connection.start()], ".scan_in(%d'h0)" % bits]
+            position = index
+            cut += 1
+        if not cut:
+            sys.exit("equivalence: no instance of %s in %s" % (box, path))
+        text = "".join(pieces) + text[position:]
+        open(path, "w").write(text)
+        print("equivalence: %s: scan_in of %d %s instances tied to 0" % (path.rsplit("/", 1)[-1], cut, box))
+END
+fi
 rm -rf "$work/in/stages"
 cp -r "$stages" "$work/in/stages"
 
