@@ -219,7 +219,7 @@ slice-routed: slice-final
 	    --figures $(SLICE)/orfs/reports/asap7/ssu_slice/base/final_figures.txt \
 	    --route-log $(SLICE)/orfs/logs/asap7/ssu_slice/base/5_2_route.log
 
-test: bench place early equivalence check-floorplan checks slice-routed
+test: bench place early equivalence check-floorplan checks slice-routed top-routed
 
 # sign-off runs every check; it is long and stays outside continuous integration
 signoff:
@@ -259,3 +259,43 @@ slice-final: slice-route
 slice-final-run:
 	$(ORFS_SLICE) do-finish
 	$(ORFS_SLICE) do-gds
+
+TOP_LAYOUT_SDC = constraints/gatun_ssu_func.sdc constraints/gatun_ssu_interface.sdc constraints/gatun_ssu_resets.sdc
+TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.tcl
+
+.PHONY: top-cts top-route top-final top-routed top-cts-run top-route-run top-final-run
+top-cts: top-place
+	$(STAGE) $(TOP)/cts.stamp --in $(TOP_RESULTS)/3_place.odb $(TOP_LAYOUT_SDC) flow/gatun_ssu/config.mk \
+	    flow/gatun_ssu/cts.tcl flow/gatun_ssu/post_cts.tcl $(TOP_STAGE_TCL) \
+	    $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib --key '$(FLOW_KEY)' \
+	    --out $(TOP_RESULTS)/4_cts.odb --log $(TOP)/cts.log -- $(MAKE) --no-print-directory top-cts-run
+	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/cts_figures.txt
+
+top-cts-run:
+	$(ORFS_TOP) do-cts
+
+top-route: top-cts
+	$(STAGE) $(TOP)/route.stamp --in $(TOP_RESULTS)/4_cts.odb flow/gatun_ssu/config.mk \
+	    flow/gatun_ssu/global_route.tcl $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
+	    --out $(TOP_RESULTS)/5_route.odb --log $(TOP)/route.log -- $(MAKE) --no-print-directory top-route-run
+	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/global_route_figures.txt
+
+top-route-run:
+	$(ORFS_TOP) do-route
+
+# the slices' own gds goes into the top's
+top-final: top-route slice-final
+	$(STAGE) $(TOP)/final.stamp --in $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds flow/gatun_ssu/config.mk \
+	    flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
+	    --out $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds --log $(TOP)/final.log -- \
+	    $(MAKE) --no-print-directory top-final-run
+	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/final_figures.txt
+
+top-final-run:
+	$(ORFS_TOP) do-finish SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+	$(ORFS_TOP) do-gds SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+
+top-routed: top-final
+	$(GATE) top_routed -- $(PYTHON) scripts/check_routed.py \
+	    --figures $(TOP)/orfs/reports/asap7/gatun_ssu/base/final_figures.txt \
+	    --route-log $(TOP)/orfs/logs/asap7/gatun_ssu/base/5_2_route.log

@@ -47,3 +47,16 @@ export SETUP_SLACK_MARGIN = 0
 export PLACE_REPAIR_HOLD = 0
 # SLVT cells whose paths keep this slack in ps go back to LVT after repair
 export THRESHOLD_RECOVERY_MARGIN = 20
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/gatun_ssu/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/gatun_ssu/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the flow drops SDC_FILE before the tree, and post_cts.tcl reads the constraints again once it is built
+export TIMING_SDC = $(PROJECT_DIR)/constraints/gatun_ssu_func.sdc
+
+# routing and final report
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gatun_ssu/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gatun_ssu/final.tcl
+export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -1,0 +1,4 @@
+# the platform gives m8 and m9 no resistance, and the grid's drop analysis stops on that, so
+# they get the kit's extraction figures
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,221 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc late_arrival {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return 1e9 }
+    return $arrival
+}
+
+proc center {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# sram groups, with one branch buffer for clock pins closer than 20 um (the two srams of a
+# mirrored pair face one pin channel)
+set srams [lmap inst [$block getInsts] {
+    expr {[string match fakeram* [[$inst getMaster] getName]] && [[$inst findITerm clk] getNet] eq "NULL" ? $inst : [continue]}
+}]
+set groups {}
+foreach inst $srams {
+    lassign [center [[$inst findITerm clk] getBBox]] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+        set near 0
+        foreach other $group {
+            lassign [center [[$other findITerm clk] getBBox]] other_x other_y
+            if {abs($x - $other_x) + abs($y - $other_y) < 20} { set near 1 }
+        }
+        if {$near} { lappend joined {*}$group } else { lappend rest $group }
+    }
+    set groups [linsert $rest end [linsert $joined end $inst]]
+}
+
+# tree nets of the clock's own polarity, with the place and late arrival of their driver
+set clock_net [[$block findBTerm clk] getNet]
+set taps [list [list $clock_net [center [[$block findBTerm clk] getBBox]] 0.0]]
+set front [list [list $clock_net 0]]
+while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+            set child [$output getNet]
+            if {$child eq "NULL"} continue
+            set polarity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+            if {!$polarity} { lappend taps [list $child [center [$inst getBBox]] [late_arrival $output]] }
+            lappend next [list $child $polarity]
+        }
+    }
+    set front $next
+}
+
+set latencies [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[[[$block findInst [get_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : [continue]}
+}]
+set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+# the srams are clocked this much ahead of the registers, so their input hold needs no
+# buffers and their read path, which ends in a register, takes the difference
+set sram_lead 50.0
+set target [expr {$register_latency - $sram_lead}]
+utl::info FLW 40 [format "register clock latency %.1f ps, sram target %.1f ps, %d tree nets to tap" \
+    $register_latency $target [llength $taps]]
+
+proc best_tap {taps position target} {
+    set best {}
+    set best_cost 1e12
+    foreach tap $taps {
+        lassign $tap net place arrival
+        set distance [expr {abs([lindex $place 0] - [lindex $position 0]) + abs([lindex $place 1] - [lindex $position 1])}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    return $best
+}
+
+# branch buffer just outside the group, on the side nearest its clock pins and inside the core
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set branch_delay 30.0
+set branches {}
+set index 0
+foreach group $groups {
+    set pins [lmap inst $group { $inst findITerm clk }]
+    set xs [lmap iterm $pins { lindex [center [$iterm getBBox]] 0 }]
+    set ys [lmap iterm $pins { lindex [center [$iterm getBBox]] 1 }]
+    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set sides {}
+    foreach {x y} [list [expr {$pin_x - 4}] $pin_y [expr {$pin_x + 4}] $pin_y $pin_x [expr {$pin_y - 4}] $pin_x [expr {$pin_y + 4}] $pin_x $pin_y] {
+        if {$x * $dbu < [$core xMin] || $x * $dbu > [$core xMax] || $y * $dbu < [$core yMin] || $y * $dbu > [$core yMax]} continue
+        set blocked 0
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {$x * $dbu > [$box xMin] - 2 * $dbu && $x * $dbu < [$box xMax] + 2 * $dbu
+                && $y * $dbu > [$box yMin] - 2 * $dbu && $y * $dbu < [$box yMax] + 2 * $dbu} { set blocked 1 }
+        }
+        if {$blocked} continue
+        lappend sides [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y]
+    }
+    if {![llength $sides]} {
+        utl::error FLW 43 "no free place for the clock branch of [lmap inst $group { $inst getName }]"
+    }
+    lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+
+    set net [best_tap $taps [list $x $y] [expr {$target - $branch_delay}]]
+    foreach iterm $pins { $iterm connect $net }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }] \
+        -location [list $x $y] -buffer_name sram_clock_$index -net_name sram_clock_$index]
+    lappend branches [list $buffer $pins $x $y]
+    incr index
+}
+estimate_parasitics -placement
+
+# second pick, with the branch delay that the first one showed
+foreach branch $branches {
+    lassign $branch buffer pins x y
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    set sram_arrival [expr {[tcl::mathop::+ {*}[lmap iterm $pins { late_arrival $iterm }]] / [llength $pins]}]
+    set driver [lindex [lmap term [[$input getNet] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    set delay [expr {$driver eq "" ? $sram_arrival : $sram_arrival - [late_arrival $driver]}]
+    set net [best_tap $taps [list $x $y] [expr {$target - $delay}]]
+    $input disconnect
+    $input connect $net
+}
+estimate_parasitics -placement
+
+foreach branch $branches {
+    lassign $branch buffer pins
+    set arrivals [lmap iterm $pins { late_arrival $iterm }]
+    utl::info FLW 41 [format "%s on %s drives %d sram clock pins at %.1f to %.1f ps, %.1f ps ahead of the registers" \
+        [get_full_name $buffer] [[[[$block findInst [get_full_name $buffer]] findITerm A] getNet] getName] [llength $pins] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {$register_latency - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+set_dont_touch [lmap branch $branches { lindex $branch 0 }]
+
+# port buffers wherever placement left a port wired straight to logic (inputs under case analysis,
+# scan ports stitched after placement), because sign-off wants a buffer between every port and its logic
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk tck}} continue
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {![llength $cells] || [llength [lsearch -all -inline -not $cells BUF*]] == 0} continue
+    lassign [center [$bterm getBBox]] x y
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_buffer_net_$index]
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    incr index
+}
+global_connect
+detailed_placement
+utl::info FLW 42 "$index ports got a buffer"
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# The controllers' collar selects are freed, so that the memory test's write data to the cache SRAMs
+# gets setup repair with the functional paths. Sign-off holds each mode by its own case analysis.
+unset_case_analysis [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# functional paths get the flow's hold margin. A 20 ps pad here, as in the slice, put two or three
+# hold cells on each request and read-data input bit, and the repair after global routing took most
+# of them out again.
+set before [lmap inst [$block getInsts] { $inst getName }]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# shift paths get hold repair with scan_en free. It stays held for setup repair, because its path
+# to scan_out crosses the die and is timed only at the shift rate.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0
+set_case_analysis 0 [get_ports scan_en]
+set known [dict create]
+foreach name $before { dict set known $name 1 }
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]]} continue
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr hold_cells
+}
+set ::hold_buffer_cells $hold_cells
+set ::hold_buffer_area $hold_area
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set ::stage_name cts
+source [file join [file dirname [info script]] report_stage.tcl]
