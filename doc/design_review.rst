@@ -6,7 +6,9 @@ The plan was reviewed against the statement of work before design work
 began, and the slice boundary, test and reset rules were reviewed a second
 time. Findings R2-5 and R2-6 came later, from the first scan stitch and from
 the protocol models, and R2-7 was found in the slice RTL after the plan
-review by analysis and a directed unit test. Each finding below has its
+review by analysis and a directed unit test. R2-8 to R2-10 were found later
+by the sign-off timing of the routed slice, by the top testbench and by a
+full sign-off run of the slice. Each finding below has its
 failing case, its severity, the fix that the specification now carries and
 the test or run that covers it. Testbench runs are named as ``testbench
 +test=run``.
@@ -208,3 +210,40 @@ the test or run that covers it. Testbench runs are named as ``testbench
        slots are pinned (commit 13214ff).
      - ``ssu_slice_tb +test=hazard``, which fails on the RTL without the
        fix (a wrong visibility in all four lanes) and passes with it.
+   * - R2-8
+     - high
+     - The collar's observation register tested the reset before
+       ``scan_mode``. Synthesis built its enable as the OR of the registered
+       reset and ``scan_mode``, and the timer does not see that the reset and
+       data terms exclude each other, so the ``mbist`` mode, which holds only
+       ``scan_mode`` at 0, still timed the test bus through the fold. The
+       routed slice missed setup in ``mbist`` by 408 ps at SS on 615
+       observation register inputs.
+     - ``scan_mode`` is tested ahead of the reset, so the case analysis of
+       ``mbist`` cuts the fold. The slice's repair after the clock tree also
+       frees the ``bist_en`` register, so the test bus into the bank write
+       data is repaired with the functional paths.
+     - The sign-off setup check in ``mbist`` on the routed slice (run B7),
+       not yet repeated after the fix. A routed trial of the fix showed no
+       path into the observation registers. No testbench pulses a capture
+       with ``rst_n`` low, so the new order is not simulated.
+   * - R2-9
+     - medium
+     - A start of the top's controller alone after a test of all five
+       controllers cleared every done bit and set only the top's at its end. MBIST_STATUS read
+       done 00000 during the test and 10000 after it, where *Gatun-SSU
+       Interface* keeps 01111 and 11111.
+     - A start clears only the done bits of the controllers in its mask, and
+       its end sets only those.
+     - ``gatun_ssu_tb +test=mbist``, whose second test (the top's controller
+       alone, started while a fill is held back) reads MBIST_STATUS during
+       and after it. It fails on the RTL of commit 962403f.
+   * - R2-10
+     - medium
+     - The scan stitch created the net that drives ``scan_out[0]`` under the
+       name of its driver, ``scan_out_gate_0``. The written netlist held the
+       name twice, as a cell and as a net, and the full sign-off run of the
+       slice stopped at reading the final netlist.
+     - Every net that the stitch creates takes a suffix (for example
+       ``scan_out_gate_0_y``), so no net is named after a cell.
+     - A full sign-off run of each level, not yet repeated since the fix.

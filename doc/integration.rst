@@ -66,8 +66,8 @@ for at least its minimum length:
 
 Both clocks named for a reset must run while it is held, because the
 synchronous resets act only on clock edges. Any reset may be given alone and
-at any time. The block's ports close at the fifth ``clk`` edge after ``rst_n``
-falls, when the reset has passed the synchronizer and the two levels of the
+at any time. The block's ports close at the sixth ``clk`` edge after ``rst_n``
+falls, when the reset has passed the synchronizer and the three levels of the
 block's reset tree. A quad accepted before that is lost with the rest of the
 traffic. After ``rst_n`` the descriptors must be written again, as
 STATUS.descriptors lost shows, and the block sweeps its shared-cache tags for
@@ -78,7 +78,7 @@ AXI Link Reset
 
 ``rst_n`` is also the reset of the AXI link, so the L2 port must be reset
 whenever ``rst_n`` asserts, and must ignore the read port while ``rst_n`` is
-low. For the first four or five ``clk`` cycles of a reset, and at power-up,
+low. For the first five or six ``clk`` cycles of a reset, and at power-up,
 the block's AXI outputs still hold their earlier or power-up values. A read
 burst outstanding when ``rst_n`` asserts must never be delivered afterwards,
 because the block reuses the same ARID values after reset and would take the
@@ -89,20 +89,23 @@ is visible.
 Test
 ====
 
-In ``scan_mode`` the reset synchronizers pass the reset ports directly, so
-the tester controls the resets. In the capture mode the tester must pulse
-only one of ``clk`` and ``pclk`` in each capture cycle, because the two
-domains are asynchronous in function and the capture timing covers each
-clock alone. The TAP and its ``tck`` registers are outside scan. Every
-``scan_out`` pin is 0 while ``scan_en`` is low. The 32 chains hold 1,393 to
-1,442 flops in the top placement made with the flow of commit 0acd4fb, and
-each chain's length is given by its chain description (see *Scan*).
+In ``scan_mode`` the reset synchronizers pass the reset ports directly, so the
+tester controls the resets. In the capture mode the tester must pulse only one
+of ``clk`` and ``pclk`` in each capture cycle, because the two domains are
+asynchronous in function and the capture timing covers each clock alone. The
+TAP and its ``tck`` registers are outside scan. Every ``scan_out`` pin is 0
+while ``scan_en`` is low, and every ``scan_in`` pin is gated with ``scan_en``
+before its first scan cell. The 32 chains hold 1,399 to 1,435 flops in the
+placement of commit 0c0dfed, and each chain's length is given by its chain
+description (see *Scan*).
 
-MBIST is started and read through the TAP. A test drains the block first
-and stops requests until it ends, so it may be started with traffic running.
-The fail flags are published at the start and at the end of a test only, so
-the status is read once the busy bit has cleared. After a test the
-descriptors must be written again.
+MBIST is started and read through the TAP. A test drains the block first and
+stops requests until it ends, so it may be started with traffic running. The
+fail flags are published at the start and at the end of a test only, so the
+status is read once the busy bit has cleared. A test of some controllers
+leaves the done bits and fail flags of the others as they were. A test started
+soon after ``rst_n`` runs only once the shared cache's 256-cycle tag sweep has
+ended. After a test the descriptors must be written again.
 
 Floorplan and Power
 ===================

@@ -78,10 +78,10 @@ Request and Result Ports
 
 A quad is transferred on port k in every cycle in which ``req_valid[k]`` and
 ``req_ready[k]`` are both high. ``req_ready[k]`` is a register that follows
-slice k's permit one cycle late. It is low from the fifth ``clk`` edge after
+slice k's permit one cycle late. It is low from the sixth ``clk`` edge after
 ``rst_n`` falls until the slice has left reset, while the slice is busy with
 an invalidate or its queue is full, and from 3 cycles after the start of an
-MBIST test to its end. A quad accepted in the four cycles after ``rst_n``
+MBIST test to its end. A quad accepted in the five cycles after ``rst_n``
 falls is lost with the rest of the traffic.
 
 A result is transferred in every cycle in which ``res_valid[k]`` and
@@ -97,7 +97,7 @@ AXI Read Port
 Every AXI handshake signal is sampled and changed only in ``clk`` cycles with
 ``m_axi_aclken`` high. At most eight reads are outstanding, one per ARID. R
 beats of different IDs may interleave, and beat j of a burst is row j of the
-line. ``m_axi_arvalid`` and ``m_axi_rready`` are low from the fifth ``clk``
+line. ``m_axi_arvalid`` and ``m_axi_rready`` are low from the sixth ``clk``
 edge after ``rst_n`` falls until the core has left reset. Before that, and
 at power-up, they hold their previous or power-up values. The L2 port must be
 reset with ``rst_n`` and ignore the read port while ``rst_n`` is low, and a
@@ -205,7 +205,7 @@ has wait states while it crosses into ``clk`` and back, 5 to 7 ``pclk`` cycles
 from ``apb_penable`` to ``apb_pready`` and up to one more for a read of DESC.
 ``apb_pready`` is low while the ``clk`` side is in reset. It may still rise
 at the first three rising ``pclk`` edges after the ``clk`` side has entered
-reset, which happens at the latest at the sixth ``clk`` edge after ``rst_n``
+reset, which happens at the latest at the seventh ``clk`` edge after ``rst_n``
 falls, and is low from the fourth such edge until the ``clk`` side has left
 reset.
 From the start of an MBIST test to its end, accesses to CTRL and DESC answer
@@ -219,7 +219,7 @@ From the start of an MBIST test to its end, accesses to CTRL and DESC answer
    0x000         ID                  RO        0x0A550001   block identity
    0x004         CTRL                W         0            writing 1 to bit 0 invalidates both cache
                                                             levels, and reads return 0
-   0x008         STATUS              RO, W1C   0x00000003   see below
+   0x008         STATUS              RO, W1C   0x00000002   see below
    0x00C         ATLAS_BASE_LO       RW        0            ``[31:8]`` hold atlas base bits 31:8,
                                                             ``[7:0]`` read 0
    0x010         ATLAS_BASE_HI       RW        0            ``[7:0]`` hold atlas base bits 39:32
@@ -231,8 +231,7 @@ From the start of an MBIST test to its end, accesses to CTRL and DESC answer
    ====  ==================  ======  ========================================================
    Bit   Name                Access  Meaning
    ====  ==================  ======  ========================================================
-   0     invalidate busy     RO      an invalidate of either cache level, or the tag clear
-                                     after ``rst_n``, is in progress
+   0     invalidate busy     RO      an invalidate of both cache levels is in progress
    1     descriptors lost    W1C     set by ``rst_n`` and at the end of every MBIST test
    2     MBIST running       RO      a test holds the SRAMs
    3     AXI error           W1C     an R beat had a response other than OKAY, an RLAST
@@ -243,8 +242,9 @@ From the start of an MBIST test to its end, accesses to CTRL and DESC answer
 A write to DESC[n] goes to all copies in every slice, and reaches all four
 slices in the same cycle. A read of DESC[n] returns the copy of lane 0 in
 slice 0. Writing 1 to CTRL bit 0 keeps STATUS.invalidate busy high for at least
-13 ``clk`` cycles. The reset values are those after ``rst_n``. ``presetn``
-alone does not change any register.
+13 ``clk`` cycles. The shared cache's tag sweep after ``rst_n`` does not set
+it. The reset values are those after ``rst_n``. ``presetn`` alone does not
+change any register.
 
 TAP Instructions
 ================
@@ -275,11 +275,17 @@ The instruction register has 4 bits and holds IDCODE after Test-Logic-Reset.
    88              shared cache tag SRAM
    ==============  ===================================================
 
-Done bits and fail flags are kept until the next start of their controller.
-``rst_n`` clears them. The ``clk`` side publishes the status word only at the
-start of a test (busy set, the selected done bits and fail flags cleared) and
-at its end (busy clear, results set), so MBIST_STATUS shows no flag found
-during a test before the test ends.
+A start clears the done bits and fail flags of the controllers in its mask
+only. Its end sets the done bits of those controllers and loads their fail
+flags. The done bits and fail flags of every other controller keep their
+values through the test, until the next start of their own controller or
+``rst_n``, which clears them all. The ``clk`` side publishes the status word
+only at the start of a test (busy set, the selected done bits and fail flags
+cleared) and at its end (busy clear, results set), so MBIST_STATUS shows no
+flag found during a test before the test ends. For example, a start of
+controller 4 alone (mask bit 4) after a test of all five controllers reads
+busy 1 and done ``01111`` (bits 5:1, controller 4 first) with the slices' fail
+flags unchanged while it runs, and busy 0 and done ``11111`` after it.
 
 Requests That Meet
 ==================

@@ -145,25 +145,28 @@ Start and read
    ``11111`` tests all 89 SRAMs.
 #. Wait about 2,600 ``clk`` cycles plus the time needed to drain the traffic, then poll the
    status.
-#. Shift ``1001`` into the instruction register, then capture and shift out the 95-bit status.
-   While bit 0 is 1 the test is still running. When it reads 0, each of bits 5:1 that was in the
-   mask reads 1, and every fail bit of the tested SRAMs reads 0 for a good part.
+#. Shift ``1001`` into the instruction register, then capture and shift out the 95-bit status. While
+   bit 0 is 1 the test is still running. When it reads 0, each of bits 5:1 that was in the mask
+   reads 1, and every fail bit of the tested SRAMs reads 0 for a good part. The done bits and fail
+   bits of controllers outside the mask keep the values of their own last test.
 
 Sequence in the core
 --------------------
 
-When a start arrives the sequencer clears the fail flags of the selected controllers in their
-regions, sets busy, and publishes the status 6 cycles after the start is seen. ``STATUS`` bit 2
-(MBIST running) is 1 from the start until busy clears. Every outer ``req_ready`` falls 3 cycles
-after the start. After 16 cycles the sequencer waits until every slice reports ``cfg_idle``, the
-shared cache is idle and no invalidate is running. Miss permits stay up during this drain,
-because a slice holding a quad on a miss that it has not yet sent can only drain once the miss is
-accepted, so quads already accepted complete with correct results. Two cycles after the drain
-ends the sequencer starts the selected controllers together, the miss permits fall, and it waits
-for all controllers to finish. Their fail flags are captured from the collars 3 cycles after the
-run, into registers in the region of their memories. The sequencer then invalidates both cache
-levels and waits for the invalidate to end. Finally it clears busy, sets the done flags, resumes
-traffic and publishes the status again.
+When a start arrives the sequencer clears the done bits of the selected controllers and their fail
+flags in their regions, sets busy, and publishes the status 6 cycles after the start is seen.
+``STATUS`` bit 2 (MBIST running) is 1 from the start until busy clears. Every outer ``req_ready``
+falls 3 cycles after the start. After 16 cycles the sequencer waits until every slice reports
+``cfg_idle``, the shared cache is idle and no invalidate is running. The shared cache is not idle
+while its tag sweep is pending or running, so a test started within the 256-cycle sweep after
+``rst_n`` waits for its end. Miss permits stay up during this drain, because a slice holding a quad
+on a miss that it has not yet sent can only drain once the miss is accepted, so quads already
+accepted complete with correct results. Two cycles after the drain ends the sequencer starts the
+selected controllers together, the miss permits fall, and it waits for all controllers to finish.
+Their fail flags are captured from the collars 3 cycles after the run, into registers in the region
+of their memories. The sequencer then invalidates both cache levels and waits for the invalidate to
+end. Finally it clears busy, sets the done bits of the selected controllers, resumes traffic and
+publishes the status again.
 
 The status is published only at these two points, so a read during a test shows the flags of the
 start (cleared for the selected controllers). The fail flags of a test become visible once busy
@@ -177,4 +180,5 @@ The test overwrites every SRAM, so nothing cached or configured survives it:
 * the slice tag arrays and the shared cache tags are invalid;
 * the descriptor copies hold the test's last data and must be written again through ``DESC[n]``,
   which ``STATUS`` bit 1 (descriptors lost) shows until it is cleared by writing 1;
-* the fail flags keep their values until the next start of their controller.
+* the done bits and fail flags keep their values until the next start of their own controller or
+  ``rst_n``.

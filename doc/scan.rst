@@ -41,41 +41,68 @@ Chains
 ------
 
 Each slice has eight chains. With :math:`F_s` scan flops in a slice, slice chain :math:`i` holds
-about :math:`F_s/8` flops and runs from ``scan_in[i]`` to ``scan_out[i]`` without a lockup latch,
-since the top places the latches on its own side of the slice edge. The slice's banks stand in
-two rows with a band between them, so the order runs through the west part above mid height, down
-the west outer column, through the west part below mid height, along the band between the bank
-rows from west to east and then through the east part in the same way. No chain crosses a bank
-row. Long jumps are then removed by two-edge exchanges within 400 cells, and each cut between
-chains may move by up to 12 cells to fall on the longest hop near it.
+exactly :math:`F_s/8` flops and runs from ``scan_in[i]`` to ``scan_out[i]`` without a lockup latch
+or gate, since the top places the latches on its own side of the slice edge. The slice's banks
+stand in two rows with a band between them, so the order runs through the west part above mid
+height, down the west outer column, through the west part below mid height, along the band
+between the bank rows from west to east and then through the east part in the same way. No chain
+crosses a bank row. Long jumps are then removed by two-edge exchanges within 400 cells. The cuts
+between chains stay at the exact equal positions and move, by up to 12 cells, only off a
+synchronizer's first stage or onto a hop over 30 um. The slice's chains therefore have one length,
+and the top's 2% budget is not spent on them.
 
-Each of the 32 top chains passes through exactly one slice chain. Top chain :math:`k` is built in
-this order:
+The slice's scan outputs are driven straight from the chain tails. Its timing view is made in the
+functional mode, where ``scan_en`` is 0, and an AND with ``scan_en`` there would make the outputs
+constant, with no timing arc, and leave the top's exit lockup latches without an arrival in every
+mode. In the slice's own functional mode the tails are timed against the scan port budget.
+
+At the top the flops are first grouped into clusters of one clock, in which every flop lies within
+24 um of another. Each cluster is ordered in rows, untangled and split wherever a hop is still over
+24 um, which leaves paths without a long hop. A path shorter than a share (the collar groups in the
+SRAM pin channels, the controllers' groups in the channels, the ``pclk`` cluster) is a piece of its
+own. Two such pieces whose sizes add up to a share make one share, and any other is completed by a
+piece cut from the nearest long path. The long paths are taken round the column of slices by their
+angle about the core centre, the longest (the cache control) last, and are cut into shares within
+20 flops of the mean. A share is therefore one piece or two. The shares go to the chains by mean
+height, the northernmost to slice 0's chains.
+
+Top chain :math:`k` is built in this order:
 
 #. ``scan_in[k]`` of the top
-#. a lockup latch on ``clk`` beside the slice pin
+#. an AND with ``scan_en`` (``scan_in_gate_k``)
+#. the head piece, where the share has two pieces
+#. an AND with ``scan_en`` (``scan_in_gate_k_slice``), only behind a head piece
+#. the entry lockup latch beside the slice pin (``scan_lockup_in_k``)
 #. chain :math:`k - 8j` of slice ``u_slice`` :math:`j`, where :math:`j = \lfloor k/8 \rfloor`
-#. a lockup latch on ``clk`` beside the slice pin
-#. its share of the top's own flops
-#. an AND of the chain tail with ``scan_en``
+#. the exit lockup latch beside the slice pin (``scan_lockup_out_k``)
+#. the tail piece
+#. an AND with ``scan_en`` (``scan_out_gate_k``)
 #. ``scan_out[k]`` of the top
 
-The top's flops are taken in one loop round the column of slices: the north band, the east strip
-and the east ends of the channels going south, the south band going west, then the west strip and
-the channels' west parts going north. The loop is cut into 32 equal shares, and each share goes
-to a chain of the slice nearest to it. With :math:`F_t` top flops every top chain holds
-:math:`(F_t + 4F_s)/32` flops, rounded up or down, and the limit of 1,500 flops a chain holds
-while :math:`F_t + 4F_s \le 48{,}000`. The budget of *Gatun-SSU Specification* (section Flop
-Budget) keeps this figure at 1,450 (10,200 flops a slice and 5,600 at the top).
+Both ends of every piece meet a scan port or a lockup latch, so the jump between two clusters
+always falls at a latch or a port and never on a hop between two flops. The ``pclk`` cluster
+(89 flops of ``u_apb`` and its reset synchronizer) is one piece. It goes ahead of the slice, behind
+the first half of its share's ``clk`` piece, so every chain starts and ends on a ``clk`` flop.
+
+On the first pass, before the pins are placed, short paths stay off the chains, so that a far latch
+or port does not pull them out of their channels in the global placement that follows. The pass
+after detailed placement stitches every flop. Only where that pass finds no cut are short paths
+joined to the nearest long one with a long hop, which the chain check then reports. The clusters
+use 24 um rather than 30 um, because setup repair and legalization after the stitch move flops by
+up to 6 um.
+
+With :math:`F_t` top flops the mean top chain holds :math:`(F_t + 4F_s)/32` flops and no chain holds
+more than 20 above it, so the limit of 1,500 flops a chain holds while
+:math:`F_t + 4F_s \le 47{,}360`. The budget of *Gatun-SSU Specification* (section Flop Budget) keeps
+the mean at 1,450 (10,200 flops a slice and 5,600 at the top).
 
 A chain never ends on the first stage of a synchronizer (a register named ``meta`` in
 ``ssu_sync`` or ``ssu_reset_sync``), because such a flop samples an asynchronous input in
 capture. Where a cut would leave one there, the cut moves.
 
-Every ``scan_out`` of both levels is driven by an ``AND2x2`` of the chain tail and ``scan_en``
-(instance ``scan_out_gate_N``). The functional and capture modes hold ``scan_en`` at 0 by case
-analysis, so they hold every scan output at 0 and time no chain tail against the port, without a
-timing exception.
+Every scan input and output of the top passes an ``AND2x2`` with ``scan_en``. The functional and
+capture modes hold ``scan_en`` at 0 by case analysis, so they hold every top scan output at 0 and
+time no path from or to a scan port, without a timing exception.
 
 Registers clocked by neither ``clk`` nor ``pclk`` stay out of the chains. The two ``tck``
 synchronizers in the TAP are plain flops in the RTL and become scan flops in the swap. Their
@@ -87,7 +114,7 @@ Lockup latches
 A lockup latch is a ``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the
 net of the cell that launches into it. It holds the launched bit through the high phase, so the
 receiving flop gets half a cycle of hold margin against the skew between the two clock
-branches, and the shift still takes one cycle per flop. The top has latches in these places:
+branches, and the shift still takes one cycle per flop. The top has 65 latches:
 
 .. list-table::
    :header-rows: 1
@@ -96,17 +123,17 @@ branches, and the shift still takes one cycle per flop. The top has latches in t
      - Clock
      - Location
    * - before each slice scan input (32)
-     - ``clk``
-     - 2 um outside the slice edge, beside the pin
+     - ``clk``, or ``pclk`` for the chain whose head piece ends in the ``pclk`` cluster
+     - 2 um outside the slice's south edge, beside the pin
    * - after each slice scan output (32)
-     - the slice's ``clk``
-     - 2 um outside the slice edge, beside the pin
-   * - where a share changes from ``clk`` to ``pclk`` flops or back
-     - the clock of the flop before it
+     - ``clk``
+     - 2 um outside the slice's south edge, beside the pin
+   * - where the head piece steps from ``clk`` to ``pclk`` flops (1)
+     - ``clk``
      - beside the flop after it
 
-No other hop between scan cells may be longer than 30 um. A connection from a scan port to the
-first cell, or from the last cell to a scan port, is timed by the scan port budget and is
+No other hop between scan cells may be longer than 30 um. A connection from a scan port or a
+lockup latch to the next scan cell is timed by the scan port budget or in shift at 10 ns, and is
 reported separately.
 
 Inversion
@@ -123,8 +150,8 @@ Shift and capture
 -----------------
 
 In shift ``scan_mode`` and ``scan_en`` are 1 and ``clk`` and ``pclk`` run together at 10 ns.
-Scan inputs change early in the low phase of the clock, and scan outputs are valid late in the
-low phase, before the next rising edge, since the output latches are transparent then.
+Scan inputs change early in the low phase of the clock. Every top chain ends on a ``clk`` flop of
+its tail piece, so its scan output changes shortly after the rising edge.
 
 In capture ``scan_en`` is 0. Each capture cycle pulses exactly one of ``clk`` and ``pclk``,
 never both, because the paths between the two domains are clock-domain crossings that the capture
@@ -136,16 +163,19 @@ constraints do not time. The capture constraints time each clock alone. ``tck`` 
 * ``ssu_reset_sync`` passes its reset port straight to its domain, so ``rst_n`` and ``presetn``
   reset the scan flops directly.
 * Each SRAM collar holds an 8-bit observation register. In ``scan_mode`` it loads, on every
-  ``clk`` edge, the XOR fold of the macro's inputs after the collar multiplexer, where bit
-  :math:`i` of ``{wdata, addr, we, ce}`` goes to bit :math:`i` mod 8. A single stuck input
-  therefore still flips one observed bit, and every functional input of every macro is
-  observed by scan flops.
+  ``clk`` edge and whatever ``rst_n`` does, the XOR fold of the macro's inputs after the collar
+  multiplexer, where bit :math:`i` of ``{wdata, addr, we, ce}`` goes to bit :math:`i` mod 8.
+  Outside ``scan_mode`` the reset clears it, and otherwise it holds. A single stuck input still
+  flips one observed bit, and every functional input of every macro is observed by scan flops.
+  ``scan_mode`` is tested ahead of the reset, because with the reset first, synthesis merged
+  ``scan_mode`` into an enable beside the registered reset, and the ``mbist`` mode, which holds
+  ``scan_mode`` at 0, still timed the test bus through the fold.
 * In ``scan_mode`` the collar returns the observation register, repeated to :math:`W` bits, on
   ``rdata`` in place of the macro's read data. The registers behind the SRAMs (among them cycles
   2 and 8 of the slice pipeline) therefore load known, scan-controlled values. The macros themselves are tested by MBIST.
 
-``scan_en`` drives the SE pin of every scan flop and clock gate and one input of every scan
-output gate. Design repair in the placement's resize step buffers it as a tree, because the net
+``scan_en`` drives the SE pin of every scan flop and clock gate and one input of every scan AND
+gate at the top. Design repair in the placement's resize step buffers it as a tree, because the net
 breaks the maximum slew and capacitance of its driver.
 
 Chain description
@@ -173,24 +203,35 @@ Verification
 ------------
 
 ``scripts/scan_check.py`` traces every chain in the DEF from its scan input port through the
-nets, follows repair buffers and inverters between scan cells, passes through the scan output gate,
-crosses a slice with the length from the slice's chain description, and compares each chain
-with the stitch's description. A held flop (SI on its own D) is not a chain load. It fails on a wrong chain count, a broken chain or a
-fork, a scan flop on no chain, lengths more than 2% from the mean, a chain over 1,500 flops, a hop
-over 30 um that does not touch a lockup latch, a clock change or slice edge without a lockup
-latch, a lockup latch anywhere else or on the wrong clock, and a chain that ends on a
-synchronizer's first stage. Hops are measured between cell centres.
+nets. It follows every repeater between scan cells (each cell with one signal input and one
+output in its LEF, in ASAP7 the ``BUF``, ``HB``, ``INV`` and ``CKINVDC`` cells) and counts the
+inverters, passes through the scan AND gates, crosses a slice with the length from the slice's
+chain description, and compares each chain with the stitch's description. A held flop (SI on its
+own D) is not a chain load. It fails on a wrong chain count, a broken chain or a fork, a scan flop
+on no chain, lengths more than 2% from the mean, a chain over 1,500 flops, a hop over 30 um that
+does not touch a lockup latch, a clock change or slice edge without a lockup latch, a lockup latch
+anywhere else or on the wrong clock, a chain that ends on a synchronizer's first stage, and an odd
+number of inverters between two scan cells, which would break the rule of one inversion per flop.
+Hops are measured between cell centres.
 
 ``scripts/shift_sim.py`` builds a testbench for a netlist from its chain description and runs it
 with the kit's cell models. It shifts a pseudo-random stream of :math:`2L_{max} + 64` bits into
 every chain and compares every scan output bit after the first :math:`L` cycles with the
 stream delayed by :math:`L` and inverted for odd :math:`L`. An unknown output bit is a miss.
 
+The equivalence job holds ``scan_en`` at 0 and compares the stitched top with its RTL. The RTL
+connects each slice's ``scan_in`` to the top's ``scan_in`` ports, while the layout drives those
+pins through the chains, the ANDs and the entry latches, so both sides tie the 32 slice
+``scan_in`` pins to 0. These pins and the top's ``scan_out``, which the RTL ties low, are all
+that the job leaves out. The top's ``scan_in`` ports stay free inputs, and every top register is
+compared with its SI cone masked by SE. The entry latches and the ANDs that feed only the slices'
+``scan_in`` pins are therefore left to the chain check and the shift simulation.
+
 Results
 -------
 
-The figures come from the placements made with the flow of commit 0acd4fb on the RTL of commit
-77a7244.
+The figures come from the placement of commit 0c0dfed, which stitched the RTL of commit ad5f895.
+The shift simulations ran on the placed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -205,22 +246,27 @@ The figures come from the placements made with the flow of commit 0acd4fb on the
      - 10,032
      - 5,279, besides 4 held ``tck`` flops
    * - lengths
-     - 1,236 to 1,274 (1.59% spread)
-     - 1,393 to 1,442 (1.83% spread)
+     - 1,254 each
+     - 1,399 to 1,435 (1.41% spread), mean 1,419.0
    * - lockup latches
      - none
-     - 148
+     - 65
    * - longest hop
-     - 26.2 um, none over 30 um
-     - 163 um, 21 hops over 30 um, mostly in the shared cache's part of the north band and where
-       the loop passes a channel
+     - 26.9 um, none over 30 um
+     - 25.8 um, none over 30 um
    * - chain check
      - pass
-     - fail: besides the long hops, every chain differs from its description
+     - pass
    * - shift simulation
-     - pass, 10,864 bits compared over 2,612 cycles
+     - pass, 10,544 bits over 2,572 cycles
+     - pass, 48,481 bits over 2,934 cycles
+   * - equivalence
      - not run
+     - equivalent
 
-The top's 148 latches are the 64 at the slice edges and 84 at changes of clock, where ``pclk``
-flops stand among ``clk`` flops in the south band. At 1,442 the longest chain keeps 58 flops of
-margin to the limit of 1,500.
+At the top the longest connection at a lockup latch is 606.8 um and the longest from or to a
+scan port 735.9 um. Both are timed in shift at 10 ns and buffered by repair, and whether they cost
+anything after routing has not been checked. At 1,435 the longest chain keeps 65 flops of margin
+to the limit of 1,500, but the spread leaves only 8 flops a chain to the 2% limit. A placement
+with more or smaller flop groups in the channels can leave no cut within the tolerance. The stitch
+then joins short paths with long hops, which the chain check reports.

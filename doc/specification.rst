@@ -97,26 +97,38 @@ reset. Each is qualified by a valid or state bit that has one.
 
 The synchronized core reset reaches its loads through a tree of plain flops
 without reset, so that no reset net crosses the die in one cycle. Every
-destination is exactly two registers behind ``u_reset_core``.
+destination is exactly three registers behind ``u_reset_core``, and all
+registers of one level hold the same value in every cycle, so any copy of a
+level can serve any load.
 
 .. table:: Core reset tree
 
-   ======================  ==============  ====================================================
-   Register                Region          Loads
-   ======================  ==============  ====================================================
-   ``reset_root_q``        south band      the six region registers
-   ``reset_slice_q[k]``    beside slice k  ``u_slice``\ k, request port k, result port k,
-                                           ``u_mbist``\ k, miss queue k and fill register k
-                                           of the shared cache, the relays of the column
-                                           (slice 1's copy)
-   ``reset_north_q``       north band      shared cache control, readout and collars,
-                                           ``u_mbist4``
-   ``reset_south_q``       south band      ``clk`` side of ``u_apb``, ``u_mbist_seq``
-   ======================  ==============  ====================================================
+   =====  ===================================  ==============  =============================================
+   Level  Register                             Region          Loads
+   =====  ===================================  ==============  =============================================
+   1      ``reset_root_q``                     south band      ``reset_north_q``, ``reset_column_q``
+   2      ``reset_north_q``                    north band      ``cache_reset_north`` and the copies in
+                                                               ``u_scache``
+   2      ``reset_column_q``                   under slice 2   every other level 3 register
+   3      ``cache_reset_north``                north band      ``u_mbist4``, its region registers, the cache
+                                                               fail flags and the north band relays
+   3      ``u_scache.reset_control_q``         north band      the shared cache's control
+   3      ``u_scache.reset_readout_q``         north band      the readout, except its fill stages
+   3      ``u_scache.reset_tag_q``             north band      the tag SRAM collar
+   3      ``u_scache.g_data[r].reset_data_q``  beside data     the collar of data SRAM r
+                                               SRAM r
+   3      ``reset_south_q``                    south band      ``clk`` side of ``u_apb``, ``u_mbist_seq``
+   3      ``reset_slice_q[k]``                 beside slice k  ``u_slice``\ k, result port k, miss queue k
+                                                               and fill stage k of the shared cache, the
+                                                               relays of the column (slice 1's copy)
+   3      ``reset_west_q[k]``                  west strip      request port k and its hold register
+   3      ``reset_test_q[k]``                  beside slice k  ``u_mbist``\ k, its region registers and
+                                                               slice k's fail flags
+   =====  ===================================  ==============  =============================================
 
 The slice registers its ``rst_n`` input once more. An assertion or a release
-of ``rst_n`` therefore reaches the registers of the top at the fifth ``clk``
-edge after the port changes and those of the slices at the sixth, with one
+of ``rst_n`` therefore reaches the registers of the top at the sixth ``clk``
+edge after the port changes and those of the slices at the seventh, with one
 cycle of uncertainty from the synchronizer. The tree delays the reset window
 and never shortens it, so every ``clk`` register is in reset for as many
 cycles as the port is low. The tree flops are ordinary scan flops without a
@@ -124,10 +136,10 @@ bypass, so in capture every region's reset comes from the scan load.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``req_ready``, ``res_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are
-registers that reset to 0, so they are low from the fifth ``clk`` edge after
+registers that reset to 0, so they are low from the sixth ``clk`` edge after
 ``rst_n`` falls until the logic behind them has left reset. A transfer made in
-the four cycles before is lost with the rest of the traffic. At power-up the
-same outputs hold their power-up values until the fifth edge, which is why the
+the five cycles before is lost with the rest of the traffic. At power-up the
+same outputs hold their power-up values until the sixth edge, which is why the
 L2 must ignore the read port while ``rst_n`` is low. The ``pclk`` side
 sees through its synchronizer that the ``clk`` side is in reset, so
 ``apb_pready`` falls up to three ``pclk`` edges after it, by the rule given in
@@ -168,8 +180,8 @@ cycles (40 ns), so a reset held for 5 ``pclk`` cycles meets both minimums.
                 are lost, tag lines of both cache levels become invalid, and
                 every outstanding AXI burst is dropped (see *AXI Read Port*).
                 After release the shared cache clears its tags in 256 cycles,
-                and misses wait until it is done, so STATUS reads 0x3 right
-                after ``rst_n``. SRAM contents are kept but not trusted, so
+                and misses and the drain before an MBIST test wait until it is
+                done. SRAM contents are kept but not trusted, so
                 STATUS.descriptors lost is set and the descriptors must be
                 written again. An APB access cut by ``rst_n`` alone is not
                 executed and completes once after the ``clk`` side leaves
@@ -610,6 +622,11 @@ high). It takes the slice's result directly when no entry is held and the
 oldest entry otherwise, and the read pointer advances with each load. The
 outer ``res_ready`` therefore only decides whether the output register loads
 and the read pointer moves, and reaches no entry, pointer or permit. The
+output register loads in five byte groups. Each group has its own registered
+copy of ``res_valid``, reset and loaded exactly like ``res_valid``, and loads
+while its copy is low or ``res_ready`` is high. ``res_ready`` then drives five
+group enables, the ``res_valid`` register and the read pointer instead of one
+enable over 40 flops, and the port behaves as with a single enable. The
 outer ``res_valid``, ``res_vis`` and ``res_tag`` come from the output
 register. They are held while ``res_valid`` is high and ``res_ready`` low, and
 may change while ``res_valid`` is low. With the outer ``res_ready`` always
@@ -684,7 +701,10 @@ The order in which slices see the buses is therefore fixed.
   hold, because two commands are always more than 4 cycles apart at the top
   (each needs a full toggle handshake through two synchronizers). A read goes
   to slice 0 only, and its answer is in ``u_apb`` 10 cycles after the read
-  executes.
+  executes. The relay's data register loads in every cycle, and ``u_apb``
+  takes the data only with the relay's valid, which comes in the same cycle
+  as the data of the read. Slice 0's ``cfg_rvalid`` then drives one flop
+  instead of 28 enables.
 * A fill half-row reaches slice k k cycles after slice 0. Every bit of a
   half-row moves through a stage together and the bus has no ready, so the
   fill protocol is unchanged. A slice can see its fill pins change while its
@@ -877,15 +897,18 @@ Update-DR), by any set of controllers at once, and runs in these steps.
    edge as a start, only when no test runs and the mask is nonzero. For the
    first three cycles after ``rst_n`` the ``clk`` side only samples the
    level, so a request left from before the reset never starts a test.
-#. Start. The fail flags of the selected controllers are cleared in their
-   regions, busy is set, STATUS.MBIST running rises and MBIST_STATUS is
-   published 6 cycles after the start is seen. Every outer ``req_ready``
-   falls 3 cycles after the start.
+#. Start. The done bits of the selected controllers are cleared, their fail
+   flags are cleared in their regions, busy is set, STATUS.MBIST running rises
+   and MBIST_STATUS is published 6 cycles after the start is seen. Every outer
+   ``req_ready`` falls 3 cycles after the start.
 #. Drain. After 16 cycles the sequencer waits until every slice reports
    ``cfg_idle``, the shared cache is idle (queues empty, no lookup, every
-   MSHR FREE, readout and fill registers empty) and no invalidate is busy.
-   Miss permits stay up during the drain, because a slice holding a quad on
-   a miss that it has not yet sent can only drain once the miss is accepted.
+   MSHR FREE, no R beat in its register, no tag sweep pending or running,
+   readout and fill registers empty) and no invalidate is busy. A test
+   started during the tag sweep that follows ``rst_n`` therefore runs only
+   after the sweep has ended. Miss permits stay up during the drain, because
+   a slice holding a quad on a miss that it has not yet sent can only drain
+   once the miss is accepted.
 #. Run. The selected controllers start together, 2 cycles after the drain
    ends, and raise ``bist_en`` of their collars. The shared cache takes no
    miss while they run. Each controller sends one cycle of clear, 2,560
@@ -896,15 +919,17 @@ Update-DR), by any set of controllers at once, and runs in these steps.
    memories. An invalidate of both levels is issued and STATUS.descriptors
    lost is set, whichever controllers ran. Once the invalidate has ended,
    busy falls, the done bits of the selected controllers are set, requests
-   are accepted again and MBIST_STATUS is published.
+   are accepted again and MBIST_STATUS is published. The done bits of the
+   other controllers keep their values.
 
 The fail flags are published only at the start (cleared) and at the end of a
-test, so a status read during a test shows the flags of the start. Flags stay
-until the next start of their controller or ``rst_n``. Quads already accepted
-complete with correct results, and no request is accepted during the test.
-While ``bist_en`` is high a slice issues no functional SRAM access, and when
-it falls the slice clears its tags. The descriptors must be written again
-before the next lookup.
+test, so a status read during a test shows the flags of the start. Done bits
+and fail flags stay until the next start of their own controller or ``rst_n``,
+so a test of some controllers leaves the results of the others readable. Quads
+already accepted complete with correct results, and no request is accepted
+during the test. While ``bist_en`` is high a slice issues no functional SRAM
+access, and when it falls the slice clears its tags. The descriptors must be
+written again before the next lookup.
 
 The march takes 2,560 cycles (1.9 us) after the drain. The schedule's power
 peak is all five controllers running at once.
@@ -914,12 +939,15 @@ Scan
 
 Scan is full scan, except the TAP and its ``tck`` registers, which hold the
 test mode. Scan flops are inserted after the floorplan, stitched by location
-after the first global placement and stitched again on the legal placement. Each slice has eight chains of
-equal length. Each of the top's 32 chains is one slice chain plus an equal
-share of the top's own flops, stitched near that slice, so every chain is
-within 2% of the mean by construction. Every ``scan_out`` is driven by an AND
-of the chain tail and ``scan_en``, so it is 0 outside shift. The chains, lockup latches and the
-chain description are given in *Scan*.
+after the first global placement and stitched again on the legal placement.
+Each slice has eight chains of exactly equal length, and its scan outputs are
+driven straight from the chain tails. Each of the top's 32 chains is one
+slice chain plus a share of the top's own flops, in one piece ahead of the
+slice, one behind it, or both. The shares are cut within 20 flops of their
+mean, so every chain is within 2% of the mean by construction. Each top
+``scan_in`` enters and each top ``scan_out`` leaves through an AND with
+``scan_en``, so a top scan output is 0 outside shift. The chains, lockup
+latches and the chain description are given in *Scan*.
 
 A chain passes a lockup latch (``DLLx1``) wherever it enters or leaves a slice
 and wherever it changes clock. No other scan hop is longer than 30 um. Clock
@@ -933,12 +961,15 @@ synchronous.
 
 The SRAMs are tested by MBIST, not by scan. So that their functional inputs
 are still observed, each collar holds an 8-bit observation register. In
-``scan_mode`` it loads the XOR fold of the macro's inputs after the collar
-mux, where input bit i of ``{wdata, addr, we, ce}`` goes to bit i mod 8. A
-single stuck input therefore still flips one observed bit. In ``scan_mode`` the
-wrapper's read data returns this register repeated to the word width, so the
-registers behind the SRAMs (among them cycles 2 and 8) load known,
-scan-controlled values.
+``scan_mode`` it loads the XOR fold of the macro's inputs after the collar mux
+on every ``clk`` edge, whatever ``rst_n`` does, where input bit i of ``{wdata,
+addr, we, ce}`` goes to bit i mod 8. Outside ``scan_mode`` the reset clears
+it, and otherwise it holds. ``scan_mode`` is tested ahead of the reset so that
+the case analysis of the ``mbist`` mode, with ``scan_mode`` at 0, removes the
+path from the test bus through the fold. A single stuck input still flips one
+observed bit. In ``scan_mode`` the wrapper's read data returns this register
+repeated to the word width, so the registers behind the SRAMs (among them
+cycles 2 and 8) load known, scan-controlled values.
 
 Flop Budget
 -----------
@@ -966,19 +997,23 @@ removes function:
 
 .. table:: Flops per level
 
-   ==========  ==========  ===========================================================
-   Level       Flops       Run
-   ==========  ==========  ===========================================================
-   slice       10,032      scan flops of the slice placement with the flow of commit
-                           0acd4fb (RTL of commit 77a7244)
-   top         5,279       scan flops of the top placement of the same flow, besides
-                           4 held ``tck`` flops and 148 lockup latches
-   top chain   1,419       (4 x 10,032 + 5,279) / 32, measured 1,393 to 1,442
-   ==========  ==========  ===========================================================
+   =========  ======  ========================================================
+   Level      Flops   Run
+   =========  ======  ========================================================
+   slice      10,032  scan flops of the placement of commit 0c0dfed, 8 chains
+                      of 1,254
+   top        5,279   scan flops of the same placement, besides 4 held ``tck``
+                      flops and 65 lockup latches
+   top chain  1,419   (4 x 10,032 + 5,279) / 32, measured 1,399 to 1,435
+   =========  ======  ========================================================
 
-The slice figure leaves 168 flops of room and the top 321. Of the slice's
-growth since the first budget, 216 flops are the compare-line copies, 32 the
-split depth compare and 64 the slot record of the waiting bank read.
+The placement of commit 0c0dfed stitched the RTL of commit ad5f895. The top
+RTL of commit 055b519 adds 49 registers (reset copies, the result port's
+valid copies and the readout's one-hot row select), and its synthesis holds
+5,542 registers of every kind, 58 under the top's budget. The slice figure
+leaves 168 flops of room. Of the slice's growth since the first budget, 216
+flops are the compare-line copies, 32 the split depth compare and 64 the slot
+record of the waiting bank read.
 
 Floorplan and Physical Design
 =============================
@@ -993,21 +1028,45 @@ most 12 um.
 
 .. table:: Top regions
 
-   ============  ===============================================================
-   Region        Contents
-   ============  ===============================================================
-   north band    AXI logic at the north edge, the eight 256x256 SRAMs in two
-                 rows of four as mirrored pairs around a shared pin channel, the
-                 tag SRAM and cache control at the east end, ``u_mbist4``
-   west strip    ``u_reqdist``, port k's pins and registers at slice k's height
-   east strip    ``u_rescol`` and the result pins at each slice's height. The
-                 fill, miss and configuration buses run south from the north
-                 band here to the east end of each slice's north edge.
-   channels      ``u_mbist0`` to ``u_mbist3`` against the south edge of their
-                 slice, clock buffers
-   south band    ``u_apb``, ``u_tap``, reset synchronizers, clock entry at the
-                 middle of the south edge, scan pins
-   ============  ===============================================================
+   ==========  ================================================================
+   Region      Contents
+   ==========  ================================================================
+   north band  the eight 256x256 SRAMs in two rows of four as mirrored pairs
+               around a shared pin channel, their collars in the channels, the
+               tag SRAM at the east end of the upper row, and east of it the
+               cache column with the L2 port registers at the north edge, the
+               MSHR control under them and the queues, readout and ``u_mbist4``
+               below
+   west strip  ``u_reqdist`` in a lane at the die edge, port k's pins and
+               registers at slice k's height
+   east strip  ``u_rescol`` in a lane at the die edge and the result pins at
+               each slice's height. The fill, miss and configuration buses run
+               south from the north band here to the east end of each slice's
+               north edge.
+   channels    ``u_mbist0`` to ``u_mbist3`` against the south edge of their
+               slice, clock buffers
+   south band  ``u_apb``, ``u_tap``, reset synchronizers, clock entry at the
+               middle of the south edge, scan pins
+   ==========  ================================================================
+
+The MSHR states and lookup (``u_scache.u_ctrl``) stand directly under the L2
+port registers, because ``m_axi_aclken`` reaches all 24 MSHR state registers
+with 306 ps left after its input delay. For the same reason the L2 handshake
+pins (``m_axi_aclken``, ``m_axi_arvalid``, ``m_axi_arready``,
+``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid``, ``m_axi_rlast`` and
+``m_axi_rresp``) take the 8 um at the west end of the L2 pin range, over the
+MSHR states and the tag SRAM, and the address and data pins take the rest.
+The tag SRAM is flush with the top of the upper SRAM row, with its pins
+facing the cache column, so the tag lookup is beside the MSHR control.
+
+Each data SRAM's collar takes the outer half of the rows on its own side of
+the pin channel. The collar's read compare and the readout's select bit for
+that SRAM stand along its read pins, and the rest of the collar along its
+write and address pins. The middle 4 um of each pin channel belongs to no
+unit, which leaves rows beside the pins for the readout's merge of the data
+SRAM outputs. The port units of the strips keep to a lane of 4.32 um at the
+die edge, and the rest of each side channel is left to the logic and wires
+that run along the column.
 
 Slice Floorplan
 ---------------
@@ -1073,22 +1132,38 @@ channel between slices 1 and 2. The bands are sized from their content at
 50% density and at least 5.4 um. The stock placement halo around the slices
 is set to 0, because a 10 um halo would fill the 11.88 um channels.
 
+Global placement keeps every cell that is not a member of a region out of all
+regions. Cells that no rule names therefore join the region of the cells that
+they connect, in up to four passes, where those lie in one region or in one
+group of neighbouring regions (a data SRAM's collar regions, or the L2 port,
+MSHR control and cache regions), and the region with most connections wins.
+Nets of more than 32 pins are not counted, and a cell on a data SRAM's read
+pins counts for that SRAM's read compare. Cells between two groups stay
+outside every region.
+
+At the top, hold repair waits for the clock tree, and the setup repair at
+placement runs without the hold margin and without its final pass. With the
+slices' clock pins leading by their insertion (see *Clock Tree*), that pass
+placed hold buffers on setup paths that share an endpoint. After repair every
+SLVT cell goes back to LVT where its own worst path and those of its drivers
+keep 20 ps of slack, and stays SLVT otherwise.
+
 .. table:: Placed timing (slow corner, estimated wires, ideal clocks)
 
-   =========  ===========  ==============  ===========================================
-   Level      Setup WNS    Utilization     Run
-   =========  ===========  ==============  ===========================================
-   slice      +27.9 ps     62.1%           slice placement with the flow of commit
-                                           0acd4fb
-   top        -1,238.9 ps  77.3%           top placement with the flow of commit
-                                           0acd4fb, before the controllers' case
-                                           analysis
-   =========  ===========  ==============  ===========================================
+   =====  =========  ============  =======================================
+   Level  Setup WNS  Utilization   Run
+   =====  =========  ============  =======================================
+   slice  +27.9 ps   62.1%         slice placement with the flow of commit
+                                   0acd4fb
+   top    -116.9 ps  not recorded  top placement of the work for commit
+                                   1013af0 (run 4, working tree)
+   =====  =========  ============  =======================================
 
-The top's worst path in that run ran from ``u_mbist4``'s ``bist_en`` through
-the collar selects of the nine cache SRAMs into their observation folds, a
-path that the ``func`` case analysis on the controllers now removes. The
-die of that run is 239.7 by 682.3 um.
+Every failing endpoint of that top run (46, TNS -2.66 ns) is a scan path timed
+in ``func``: the entry lockup latches into the slices' ``scan_in`` pins, whose
+capture clock carries the slice's insertion as a lead, and hops into flops of
+the north band. No D pin, output or functional slice input fails, and the
+worst functional endpoint has +19.5 ps.
 
 Layers and Power
 ----------------
@@ -1109,12 +1184,30 @@ draw 32 mW at full rate (40 mW at 1.25 times), and the top's 45.8 mW.
 Clock Tree
 ----------
 
-Each slice's clock pin is at the middle of its south edge. The top's tree is
-balanced to the slice pins, with the slices' internal insertion taken from
-their timing views. Skew is held to 60 ps within a slice and 120 ps across the
-hierarchy. Every SRAM is clocked from an early branch, about 50 ps ahead of
-the registers that drive it, so its 50 ps input hold needs no buffers, and its
-read path, which ends in a register, absorbs the difference.
+Each slice's clock pin is at the middle of its south edge. The top has one
+tree on ``clk`` from the clock port at the middle of the south edge, built
+with a skew bound of 40 ps. The four slice clock pins are sinks of that tree.
+The slice's timing views are written from the routed slice with its tree
+propagated, so every arc carries the slice's insertion, and the tree builder
+adds that insertion to each slice pin when it balances the pins against the
+top's registers. Skew is held to 60 ps within a slice and 120 ps across the
+hierarchy.
+
+Until the tree is built, the functional constraints give each slice clock pin
+a lead equal to the slice's mean register insertion, read from a file beside
+the views, so that placement times the boundary as the tree will build it.
+The lead is removed before the tree is built, and the constraints are read
+again once it stands.
+
+Every SRAM is clocked from an early branch, about 50 ps ahead of the
+registers that drive it, so its 50 ps input hold needs no buffers, and its
+read path, which ends in a register, absorbs the difference. The SRAM clock
+pins are taken off the clock before the tree is built and hung on it
+afterwards in groups, each on one ``BUFx12f`` driven from the tree net whose
+arrival comes nearest the register mean less 50 ps. The top has five groups
+(each mirrored pair of data SRAMs, whose clock pins are within 20 um, and the
+tag SRAM alone), and the slice has nine (eight bank pairs and the descriptor
+column).
 
 The two registers of each slice boundary crossing are held within 20 ps of
 each other at the fast corner, checked in flat timing. These paths then need
@@ -1174,22 +1267,27 @@ only test modes change. The slice's ``bist_en`` register loads only the
 ``bist_en`` port, and the top's controllers keep their ``bist_en`` outputs at
 the reset value while no test runs, which ``func`` assumes. Without these
 cases the collars' test side would be timed as functional logic. The scan
-flops have only a QN output, so the case is set to 1 on QN. Every
-``scan_out`` is the AND of its chain tail and ``scan_en`` (see *Scan*), so
-every mode with ``scan_en`` at 0 holds the scan outputs at 0 and times no
-chain tail against the port. The MBIST selection at the top is controller
+flops have only a QN output, so the case is set to 1 on QN. The slice's repair
+after the clock tree frees the ``bist_en`` port and register, so that the test
+bus paths of the ``mbist`` mode are repaired with the functional ones. Each
+top ``scan_in`` and ``scan_out`` passes an AND with ``scan_en`` (see *Scan*),
+so every top mode with ``scan_en`` at 0 holds them at 0 and times no chain
+against a scan port. The slice's scan outputs come straight from the chain
+tails, because its timing view is made in ``func``, where an output held at 0
+would have no arc and would leave the top's exit lockup latches without an
+arrival in every mode. In the slice's own ``func`` the chain tails are timed
+against the scan port budget. The MBIST selection at the top is controller
 state, not a port, so the top's ``mbist`` and ``jtag`` modes leave the
 controllers free and carry the functional constraints otherwise. The crossings
-between the top's clocks are bounded in every mode with
-``set_max_delay -ignore_clock_latency`` and have their hold check cut:
-``pclk`` to ``clk``, ``clk`` to ``pclk`` and ``tck`` to ``clk`` at 727 ps,
-because each feeds a synchronizer or a register qualified by one, and ``clk``
-to ``tck`` at 2,000 ps, because the done and fail flags it carries change only
-one cycle before the status toggle. In ``func``, ``mbist`` and ``jtag`` the
-asynchronous reset ports are bounded the same way, ``rst_n`` and ``presetn`` at
-727 ps and ``trst_n`` at 2,000 ps. In ``shift`` and ``capture`` they are
-ordinary inputs at 40% of their clock, since ``scan_mode`` takes them past the
-synchronizers.
+between the top's clocks are bounded in every mode with ``set_max_delay
+-ignore_clock_latency`` and have their hold check cut: ``pclk`` to ``clk``,
+``clk`` to ``pclk`` and ``tck`` to ``clk`` at 727 ps, because each feeds a
+synchronizer or a register qualified by one, and ``clk`` to ``tck`` at 2,000
+ps, because the done and fail flags it carries change only one cycle before
+the status toggle. In ``func``, ``mbist`` and ``jtag`` the asynchronous reset
+ports are bounded the same way, ``rst_n`` and ``presetn`` at 727 ps and
+``trst_n`` at 2,000 ps. In ``shift`` and ``capture`` they are ordinary inputs
+at 40% of their clock, since ``scan_mode`` takes them past the synchronizers.
 
 The slice's port budgets are derived from the crossing between two registers.
 Every slice port has a register on each side with only a wire between (the

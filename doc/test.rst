@@ -120,11 +120,12 @@ coverage was 99.74% (770 of 772) and branch coverage 97.97% (290 of 296).
 The lines not reached are the ``scan_mode`` paths of the SRAM wrapper and the
 slice reset, and the arms of the configuration unit for commands closer than
 the specified spacing. The sign-off mutant run, made before the shared-entry
-and negative-texel phases were added, caught 28 of 30 data mutants and 16 of
-20 control mutants. Its survivors were a slower schedule of shared entries
-and a key bit of negative texels, which those phases now catch, and three
-mutants visible only in ``scan_mode`` or as extra SRAM reads that no register
-takes.
+and negative-texel phases were added, passed both of its items. It caught 28
+of 30 mutants over all modules and 16 of 20 of the control logic. Its
+survivors were a slower schedule of shared entries and a key bit of negative
+texels, which those phases now catch, three bank chip enables stuck at 1,
+whose extra reads no register takes, and the collar's observation register
+loading outside ``scan_mode``, which only ``scan_mode`` shows.
 
 .. table:: Slice runs at commit 625382b
 
@@ -173,7 +174,7 @@ every beat or to serve another ID first. The testbench also holds an APB master 
   outstanding, or within 16 cycles of that burst's last beat (the readout of
   the set)
 * ``req_ready``, ``res_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` low
-  from the fifth ``clk`` edge of a reset, ``apb_pready`` by the rule of
+  from the sixth ``clk`` edge of a reset, ``apb_pready`` by the rule of
   *Gatun-SSU Interface* (sampled at the falling ``pclk`` edge), and no
   transfer while MBIST runs
 * progress, with no quad accepted or retired for 20,000 cycles a failure
@@ -223,9 +224,15 @@ every beat or to serve another ID first. The testbench also holds an APB master 
      - ID and IDCODE after each reset, descriptors kept across ``presetn``
    * - ``mbist``
      - a test of all five controllers started through the TAP with fills in
-       flight, a fault named by ``+sram_fault`` and ``+fail_bit``
-     - no quad in flight while it runs, STATUS.MBIST running seen, done
-       11111, exactly the expected fail bit, lines read again after it
+       flight and faults in the macros named by ``+sram_fault``, then a test
+       of the shared cache's controller alone (controller 4) started while the
+       L2 model holds a fill back, so that its drain outlasts a status read
+     - No quad in flight while a test runs, STATUS.MBIST running seen, and
+       lines read again after each test. After the first, done 11111 and
+       exactly the fail bits listed by ``+fail_bits``. During the second,
+       busy 1, done 01111, flags 80 to 88 clear and the slice flags kept.
+       After it, done 11111, the flags of the first test and
+       STATUS.descriptors lost.
    * - ``tap_reset``
      - power-up with ``tck`` stopped and traffic, then ``tck`` started;
        BYPASS, an unused instruction, ``trst_n`` with ``tck`` running
@@ -233,8 +240,13 @@ every beat or to serve another ID first. The testbench also holds an APB master 
        all low
    * - ``depth``
      - the 34 depth vectors spread over the ports, 8 quads of 32 lanes whose
-       weight sum is exactly 32768
-     - results, 128 for each rounding lane
+       weight sum is exactly 32768, and 8 exact-lane quads, one per port in
+       turn, with light 44 (equal, bias 0), fractions 0 and each lane's depth
+       equal to the texel of its tap 0, chosen in each lane's quarter of the
+       tile for the longest run of low ones (quads 0 to 3) or low zeros
+       (quads 4 to 7)
+     - results, 128 for each rounding lane, 255 for every exact lane, which
+       any changed depth bit turns into 0
    * - ``random``, seed 1
      - the 320 quad vectors and 240 random quads at random rates, four
        descriptor writes under traffic
@@ -245,21 +257,88 @@ every beat or to serve another ID first. The testbench also holds an APB master 
        with a hit waiting (T2), a set reused by another line and a third
        slice's miss of the first (T3), four bursts whose beats alternate
        between IDs (T5), a miss to a free set while another waits on a busy
-       set (T6)
+       set (T6). Slot tags: lights 37 and 38, whose lines differ only in line
+       bit 5, with light 37 filling the 64 slots of every slice in victim
+       order, light 38 asking for the twins in the same order, then light 37
+       again. Miss entries: one quad whose four lanes miss four lines at
+       once, an invalidate, then each of three of those lines alone.
      - the number of L2 reads of each line, beats interleaved, the free-set
-       miss served first, results
+       miss served first, results, every slot's tag compared against a line
+       that differs in bit 5 alone, both ways
 
-The sign-off bench check ran all twelve runs on the RTL of commit d123c46
-with the testbench of commit 5fb7e15 (Verilator 5.046) and passed them,
-19.6 s for the runs and 56.5 s with the build. The workload run gave
-``FIGURE quads_per_kcycle 4005`` and a worst latency of 14 cycles port to
-port. In ``reset_clk`` 51 of the 139 offsets cut the write, every one with
+The sign-off configuration runs ``mbist`` with faults in bank 7 of every
+slice and in data SRAM 7 of the shared cache (``+sram_fault=[7].u_sram
++fail_bits=7,27,47,67,87``). ``+fail_bits`` takes a comma-separated list of
+fail flag numbers. A fault without the list, or a list that does not parse,
+fails the run.
+
+The sign-off bench check passed all twelve runs on the RTL and testbench of
+commit 055b519 (run on the working tree before that commit), 25.5 s for the
+runs, with ``FIGURE quads_per_kcycle 4005`` and a worst latency of 14 cycles
+port to port. The sign-off mutant run on the same tree caught 28 of 30
+mutants over all modules, where 26 are required, and one more was proved
+equivalent. Of the control logic it caught 19 of 20, where 14 are required.
+The new scenarios were each seen to catch a mutant made by hand that the
+earlier runs missed:
+
+.. table:: Mutants caught by the new scenarios
+
+   ==========================================  ===================================
+   Mutant                                      Caught by
+   ==========================================  ===================================
+   slice 3 tag bit of slot 42, bit 5, stuck    ``protocol``, slot tags
+   at 0 in the compare
+   slice 3 miss table fill term stuck at 1     ``protocol``, miss entries, and
+                                               ``misses`` and ``backpressure``
+   request port 2, lane 2 depth bit 3 stuck    ``depth``, exact lanes
+   at 0
+   data SRAM 7 collar compare stuck at 0       ``mbist``, fail bit 87 missing
+   slice 3 ``bist_ce`` inverted                ``mbist``, fail bit 67 missing
+   shared cache fail flags captured in every   ``mbist``, second test
+   cycle
+   ==========================================  ===================================
+
+The ``mbist`` run fails on the RTL of commit 962403f, whose sequencer cleared
+every done bit at any start::
+
+   ERROR cycle 31343: MBIST_STATUS done 00000 while the shared cache's test waits for the drain, expected 01111
+   ERROR cycle 40586: MBIST_STATUS done 10000 after the shared cache's test, expected 11111
+
+The earlier check on the RTL of commit d123c46 with the testbench of commit
+5fb7e15 (Verilator 5.046) passed in 19.6 s for the runs and 56.5 s with the
+build. In ``reset_clk`` 51 of the 139 offsets cut the write, every one with
 ``apb_pslverr``, and in ``protocol`` 27 beats switched ID inside a burst.
-Line coverage was 99.57% (1,607 of 1,614) and branch coverage 97.59% (687 of
-704). Each new check was seen to fail on a copy of the RTL or of the
-testbench with one planted fault, except the random start, whose fault was
-also caught from a zero start. T1 is a sweep, and which of its delays met the
-readout is not visible at the ports.
+Line coverage of that run was 99.57% (1,607 of 1,614) and branch coverage
+97.59% (687 of 704), and coverage has not been measured since. Each new check
+was seen to fail on a copy of the RTL or of the testbench with one planted
+fault, except the random start, whose fault was also caught from a zero start.
+T1 is a sweep, and which of its delays met the readout is not visible at the
+ports.
+
+These points of the top are open:
+
+* Mutant 14 of the sign-off draw, a changed bit of ``apb_prdata`` under
+  ``presetn``, survives. *Gatun-SSU Interface* defines ``apb_prdata`` only as
+  the read data of a completing read, so no check holds its value elsewhere.
+* Mutant 28, the shared cache's idle stuck at 1, survives. A slice with a miss
+  outstanding is not idle, so the drain's slice condition already covers every
+  shared-cache activity except a dropped R beat and the tag sweep after
+  ``rst_n``. The drain waits for that sweep, but a test started during it
+  differs at the ports only in its length, since the collar blocks the
+  sweep's writes while the test runs and the invalidate at its end sweeps
+  again. No test length is specified that a check could hold.
+* Mutant 98, the reset of a bank collar's observation register in slice 1,
+  survives. The register reaches an output only in ``scan_mode``, which no
+  functional run sets, and the shift simulation pulses no capture.
+* In a short simulation of the top RTL of commit 055b519 from a random start
+  state (seeds 1 to 3), the slices' assertion on the compare-line copies in
+  ``ssu_lookup`` stopped every seed at time 0, because those copies have no
+  reset and the assertion no disable condition. With assertions off, seeds 1
+  and 3 passed, and seed 2 reported ``req_ready[2]`` at its power-up value in
+  the first cycle, with ``rst_n`` low from time 0. The specification allows
+  power-up values until the reset has passed the tree, so the check's
+  reference register is at fault there, and the run stays a miss until the
+  check is changed.
 
 Protocol Models
 ===============
@@ -368,15 +447,16 @@ miss or on a missing or unreadable input.
        utilization 63% within 3 points and aspect 1.8 to 2.2, macro count,
        slot and orientation, empty pin-channel keep-outs, pin edges, routing,
        pin and supply layers, top channels of at most 12 um, every scan flop
-       stitched, chain lengths within 2% and at most 1,500, hops of at most
-       30 um
+       stitched on a walk from each scan input port to a scan output port,
+       chain lengths within 2% and at most 1,500, hops of at most 30 um
    * - ``scripts/scan_check.py``
      - every chain traced through the DEF against the stitch's chain
-       description, crossing a slice by its own description: chain count,
-       forks and breaks, lengths within 2% and at most 1,500, hops over 30 um
-       away from a lockup latch, lockup latches at every slice edge and clock
-       change and nowhere else, no chain ending on a synchronizer's first
-       stage
+       description, through every repeater, crossing a slice by its own
+       description: chain count, forks and breaks, lengths within 2% and at
+       most 1,500, hops over 30 um away from a lockup latch, lockup latches
+       at every slice edge and clock change and nowhere else, no chain ending
+       on a synchronizer's first stage, an even number of inverters between
+       two scan cells
    * - ``scripts/shift_sim.py``
      - a shift simulation of a netlist through every chain, comparing every
        scan output bit with the stream delayed by the chain length and
@@ -410,34 +490,80 @@ make the simulator exit 1.
 Results of the Checks
 =====================
 
-``make test`` runs the chain check, the shift simulation, the threshold mix
-and the hold-buffer share on both placed levels. The figures below come from
-the placements made with the flow of commit 0acd4fb (RTL of commit 77a7244).
+``make test`` runs both testbenches, the placement of both levels, the early
+sign-off checks, the equivalence jobs, the floorplan check, the chain check,
+the shift simulation, the threshold mix, the hold-buffer share and the
+routed-result check of both levels. The chain figures come from the placement
+of commit 0c0dfed, which stitched the RTL of commit ad5f895, and the shift
+simulations ran on its placed netlists.
 
 .. table:: Check results on the placed levels
 
-   ================  ==================================  ==================================
-   Check             Slice                               Top
-   ================  ==================================  ==================================
-   chain check       pass: 8 chains of 1,236 to 1,274    fail: 32 chains of 1,393 to 1,442
-                     flops (1.59%), longest hop 26.2 um  flops (1.83%), 148 lockup latches,
-                                                         21 hops over 30 um (longest 163 um),
-                                                         every chain differing from its
-                                                         description
-   shift simulation  pass: 10,864 bits over 2,612        not run
-                     cycles
-   threshold mix     pass: SLVT 9.8%                     not run
-   ================  ==================================  ==================================
+   ================  ==============================  =================================
+   Check             Slice                           Top
+   ================  ==============================  =================================
+   chain check       pass: 8 chains of 1,254 flops,  pass: 32 chains of 1,399 to 1,435
+                     longest hop 26.9 um             flops (1.41%), 65 lockup latches,
+                                                     longest hop 25.8 um
+   shift simulation  pass: 10,544 bits over 2,572    pass: 48,481 bits over 2,934
+                     cycles                          cycles
+   equivalence       not run                         pass
+   ================  ==============================  =================================
+
+The threshold mix passed on the placements of the work for commit 1013af0
+(run 3b, working tree), with SLVT at 9.2% of the slice's cells, 2.1% of the
+top's own and 8.3% over the hierarchy.
+
+Both levels now go through the clock tree and routing to GDS. The slice
+figures come from run B7 (RTL of commit eab3f13). The top figures come from a
+trial of the top's tree, routing and final stages on one placement of the
+working tree at commit b7fc1bd (run 5 of that trial, repeated as run 6 with
+the same figures, whose report gives the hierarchy skew), before the M8 and
+M9 straps were spaced 1.0 um apart. The slice view it used carried the routed
+slice's insertion.
+
+.. table:: Routed levels (extracted parasitics per corner)
+
+   =====================  ===========================  ==============================
+   Figure                 Slice (run B7)               Top (trial runs 5 and 6)
+   =====================  ===========================  ==============================
+   setup WNS at SS        +8.0 ps                      -86.1 ps
+   hold WNS at FF         -0.2 ps                      -9.7 ps
+   hold cells             2.56% of cell area           9.04% of cell area
+   router violations      0                            76 (2 signal, 74 on the
+                                                       M8 and M9 straps)
+   global-route overflow  22 tracks, all on edges      1,263 tracks, in the SRAM
+                          with free tracks             pin channels and at the
+                                                       L2 pins
+   clock                  registers 237.8 to 254.1 ps  registers 664.9 to 767.8 ps at
+                          at SS, SRAMs 51.7 ps ahead   SS, SRAMs 18.9 ps ahead,
+                                                       hierarchy skew 106.0 ps
+   boundary pairs at FF   not part of the run          16 of 64 over 20 ps
+   =====================  ===========================  ==============================
+
+The routed slice's sign-off slack check failed 6 of 72 items, with hold
+at FF (-2.2 ps, ``cfg_wdata`` into the configuration unit) and setup in
+``mbist`` (-408 ps at SS into the collars' observation registers, -35 ps at
+TT into the bank write data). Since the collar tests ``scan_mode`` ahead of
+its reset (*Gatun-SSU Design Review*, R2-8), the layout timing of a routed
+trial shows no path into the observation registers in ``mbist``, and with the
+repair after the tree seeing the test bus, the bank write data met setup at
+SS with +95.4 ps. A clean clone of commit ad5f895 routed the slice with setup
+268.8 ps short at SS and 173.4 ps at FF and hold 10.0 ps short at SS, because
+the repair after the tree stopped at the scan outputs. That figure predates
+the slice's ungated scan outputs and has not been measured again.
 
 Unmeasured Targets
 ==================
 
-The committed flow stops at placement, so these targets have no measured
-figure yet: setup and hold with extracted parasitics, skew, clock-path slew,
-flat timing and the boundary register pairs, hold-buffer area after hold
-repair, static IR drop of either level, routing, DRC and LVS. The top's setup
-at placement fails (*Gatun-SSU Specification*, section Placement), and its
-chains fail the chain check. Neither level has a shift or MBIST simulation on
-a final netlist, and the new testbench runs have not been repeated in the
-four-state simulator. The clock-path slew check has nothing to hold until a
-mode's constraints set the limit.
+No sign-off check has been run on the routed top, and the routed slice has
+not been checked since the collar change. Static IR drop of either level, DRC
+and LVS, flat timing across the routed hierarchy, the clock-path slew of the
+routed levels, and shift and MBIST simulations on final netlists have no
+figure yet. In the top trial the hold cells (9.04% against 7%), the boundary
+pairs at FF, the SRAM lead (18.9 ps against about 50 ps) and the global-route
+overflow miss their targets. The registers of the north band arrive at 716
+to 768 ps at SS, against 665 to 700 ps in the south two thirds of the die,
+because the routed trunk to the band is slower than the wire estimate on
+which the tree was built. The new testbench runs have not been repeated in
+the four-state simulator.
