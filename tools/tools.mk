@@ -10,7 +10,10 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) $(GATESYN) $(TOOLS_DIR)/synth.tcl
 LAYOUT_EXE := $(shell command -v $(LAYPNR))
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it; 40 ps leaves room under
 # the 60 ps of the slice for routing and extraction
-LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 40'
+# after detailed routing, the router repairs timing on extracted parasitics
+ROUTE_ECO = $(TOOLS_DIR)/route_eco.tcl
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 40' \
+                   POST_DETAIL_ROUTE_TCL=$(ROUTE_ECO)
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
 # equivalence of a netlist against the rtl: TOP SYNTH_DIR NETLIST WORK_DIR FILE_LIST BLACKBOXES
