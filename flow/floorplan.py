@@ -322,8 +322,9 @@ def top_plan(args, sizes):
             data_regions[f"check_{index}"] = [[box[0], round(rows[row] + low, 3), box[2], round(rows[row] + high, 3)]]
             index += 1
 
-    # tag sram against the block's east side, flush with the top row, pins facing the cache control
-    tag_x = round(snap_up(block_east, SITE_WIDTH) + SITE_WIDTH, 3)
+    # Tag sram east of the block, flush with the top row, pins facing the cache control. One site from the
+    # data sram left their M4 edge shapes 0.056 um apart, under the layer's spacing, so it stands 1 um off.
+    tag_x = round(snap_up(block_east + 1.0, SITE_WIDTH), 3)
     control_x = round(tag_x + tag_w + ROWS_HALO, 3)
     if core[2] - control_x < 2 * channel:
         raise SystemExit(f"gatun_ssu: the cache srams ({block_east - x0:.1f} um) leave "

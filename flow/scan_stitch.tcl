@@ -559,7 +559,7 @@ if {![llength $slices]} {
     }
     close $handle
 
-    # gates of an earlier pass in front of the entry latches follow the shares, so they go
+    # gates of an earlier pass behind the entry latches are made again
     foreach inst [$block getInsts] {
         if {![regexp {^scan_in_gate_\d+_slice$} [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
@@ -580,8 +580,9 @@ if {![llength $slices]} {
         set below [expr {[[$slice getBBox] yMin] - 2 * $dbu}]
         set pin_x [[$slice_in getBBox] xMin]
 
-        # The scan input and the piece ahead of the slice reach their next cell through ANDs with scan_en,
-        # so that the functional modes' case analysis holds them at 0, as at the scan outputs.
+        # The scan input and the entry latch reach their next cell through ANDs with scan_en, so that the
+        # functional modes' case analysis holds them at 0, as at the scan outputs. The second AND stands behind
+        # the latch, because a latch passes no constant to the slice pin and its half-cycle path would be timed.
         set gate [scan_cell scan_in_gate_$chain AND2x2_ASAP7_75t_R $pin_x $below]
         if {[llength $head]} {
             $gate setLocation {*}[center [lindex $head 0]]
@@ -595,18 +596,18 @@ if {![llength $slices]} {
         if {[llength $head]} {
             set previous [thread $head $previous ${chain}_head]
             set entry_clock [port_net [clock_root [lindex $head end]]]
-            set gate [scan_cell scan_in_gate_${chain}_slice AND2x2_ASAP7_75t_R $pin_x $below]
-            [$gate findITerm A] connect $previous
-            [$gate findITerm B] connect [port_net scan_en]
-            set previous [output_net $gate Y scan_in_gate_${chain}_slice_y]
         }
 
         set entry [scan_cell scan_lockup_in_$chain DLLx1_ASAP7_75t_R $pin_x $below]
         $entry setLocation $pin_x $below
         [$entry findITerm CLK] connect $entry_clock
         [$entry findITerm D] connect $previous
+        set gate [scan_cell scan_in_gate_${chain}_slice AND2x2_ASAP7_75t_R $pin_x $below]
+        $gate setLocation $pin_x $below
+        [$gate findITerm A] connect [output_net $entry Q scan_lockup_in_q_$chain]
+        [$gate findITerm B] connect [port_net scan_en]
         $slice_in disconnect
-        $slice_in connect [output_net $entry Q scan_lockup_in_q_$chain]
+        $slice_in connect [output_net $gate Y scan_in_gate_${chain}_slice_y]
 
         set exit [scan_cell scan_lockup_out_$chain DLLx1_ASAP7_75t_R [[$slice_out getBBox] xMin] $below]
         $exit setLocation [[$slice_out getBBox] xMin] $below
