@@ -159,18 +159,23 @@ foreach bterm [$block getBTerms] {
     if {![llength $cells] || [llength [lsearch -all -inline -not $cells BUF*]] == 0} continue
     lassign [center [$bterm getBBox]] x y
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_$index]
-    set inner [odb::dbNet_create $block port_buffer_net_$index]
     $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     if {[$bterm getIoType] eq "INPUT"} {
+        set inner [odb::dbNet_create $block port_buffer_net_$index]
         foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
+        # The port's new net takes the old one's name. A logic net left with a port's name is written
+        # as that port, which drives it back through the buffer.
+        set name [$net getName]
+        $net rename port_buffer_net_$index
+        set outer [odb::dbNet_create $block $name]
         $bterm disconnect
-        $bterm connect $inner
+        $bterm connect $outer
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        [$buffer findITerm Y] connect $outer
     }
     incr index
 }
