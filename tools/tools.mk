@@ -23,3 +23,7 @@ TOOL_VERSIONS = for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool 
 
 # shift simulation of the placed netlists: FILE_LIST and TOP filled in by the script
 SHIFT_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --threads 2
+
+# own timing checks on the sign-off command's final netlists and parasitics, and the four-state reset run
+STA_COMMAND = $(LAYOUT_SCRIPT)
+RESET_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --threads 2
