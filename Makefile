@@ -221,10 +221,47 @@ slice-routed: slice-final
 
 test: bench place early equivalence check-floorplan checks slice-routed top-routed
 
-# sign-off runs every check; it is long and stays outside continuous integration
-signoff:
+# sign-off rebuilds both levels to GDS and runs every check, then the own checks on its exported layouts;
+# it is long and stays outside continuous integration
+SIGNOFF_DIR = $(PROJECT_DIR)/build/signoff
+CHECKS_DIR = $(BUILD)/checks
+TOP_MODES = $(foreach mode,func shift capture mbist jtag,--mode $(mode)=constraints/gatun_ssu_$(mode).sdc)
+SLICE_MODES = $(foreach mode,func shift capture mbist,--mode $(mode)=constraints/ssu_slice_$(mode).sdc)
+FLAT = --top gatun_ssu --top-run $(SIGNOFF_DIR)/gatun_ssu --block ssu_slice --block-run $(SIGNOFF_DIR)/ssu_slice
+
+.PHONY: signoff signoff-runs signoff-checks bumps
+signoff: slice-final top-final
+	$(MAKE) --no-print-directory signoff-runs
+	$(MAKE) -k --no-print-directory signoff-checks
+
+signoff-runs:
 	signoff run signoff/ssu_slice.toml -j $(THREADS)
 	signoff run signoff/gatun_ssu.toml -j $(THREADS)
+
+# feed points of the top's bumps, from the routed top's straps
+bumps: top-final
+	$(PYTHON) scripts/bumps.py $(TOP_RESULTS)/6_final.def --out signoff/gatun_ssu_power.toml
+
+signoff-checks:
+	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_flat_timing.tcl $(FLAT) $(TOP_MODES) \
+	    --set pair_ps=20 --out $(CHECKS_DIR)/flat
+	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_skew.tcl $(FLAT) \
+	    --mode func=constraints/gatun_ssu_func.sdc --set skew_ps=120 --set block_skew_ps=60 --out $(CHECKS_DIR)/skew_flat
+	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_skew.tcl --top ssu_slice \
+	    --top-run $(SIGNOFF_DIR)/ssu_slice --mode func=constraints/ssu_slice_func.sdc --set skew_ps=60 --out $(CHECKS_DIR)/skew_slice
+	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl $(FLAT) $(TOP_MODES) \
+	    --out $(CHECKS_DIR)/slew_flat
+	$(PYTHON) scripts/check_ir_sum.py --slice $(SIGNOFF_DIR)/ssu_slice --top $(SIGNOFF_DIR)/gatun_ssu
+	$(PYTHON) scripts/check_vt_mix.py $(TOP_RESULTS)/6_final.def --block $(SLICE_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_hold_buffers.py $(TOP_RESULTS)/6_final.def --block $(SLICE_RESULTS)/6_final.def
+	$(PYTHON) scripts/scan_check.py $(SLICE_RESULTS)/6_final.def --chains $(SLICE)/scan_chains.json --count 8
+	$(PYTHON) scripts/scan_check.py $(TOP_RESULTS)/6_final.def --chains $(TOP)/scan_chains.json --count 32 \
+	    --block ssu_slice=$(SLICE)/scan_chains.json --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef
+	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SIGNOFF_DIR)/ssu_slice/layout/final.v \
+	    --chains $(SLICE)/scan_chains.json --out $(CHECKS_DIR)/shift_slice
+	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SIGNOFF_DIR)/gatun_ssu/layout/final.v \
+	    --chains $(TOP)/scan_chains.json --source $(SIGNOFF_DIR)/ssu_slice/layout/final.v --out $(CHECKS_DIR)/shift_top
+	env RESET_SIMULATOR='$(RESET_SIMULATOR)' $(PYTHON) scripts/check_reset.py --out $(CHECKS_DIR)/reset_rtl
 
 # clock tree, routing and the final database with its gds
 
