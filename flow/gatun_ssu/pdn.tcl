@@ -22,8 +22,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 # V8 cuts likewise
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# slices take the M7 straps on their M6 pins
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells ssu_slice -halo {0 0 0 0}
+# Slices take the M7 straps on their M6 pins. The core's M5 straps stop 1 um short of them, because
+# a strap ending at a slice's edge stood closer to the route into its bottom pins than M5 allows.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells ssu_slice -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # srams take the M5 straps on their M4 rails
