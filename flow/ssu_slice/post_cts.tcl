@@ -87,8 +87,11 @@ proc best_tap {taps position target} {
     return $best
 }
 
-# branch buffer just outside the group, on the side nearest its clock pins and inside the core
+# Branch buffer outside the group, on the side nearest its clock pins and inside the core. It stands
+# 8 um off the macros, because at 3 um it sat on the short row ends beside them, whose rails reach the
+# straps at one end only, and those were the slice's worst static drop (11.6 mV, run S2).
 set core [$block getCoreArea]
+set branch_offset 8
 set branch_delay 30.0
 set branches {}
 set index 0
@@ -98,10 +101,10 @@ foreach group $groups {
     set ys [lmap iterm $pins { lindex [center [$iterm getBBox]] 1 }]
     set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set left [expr {[tcl::mathfunc::min {*}[lmap inst $group { [$inst getBBox] xMin }]] / double($dbu) - 3}]
-    set right [expr {[tcl::mathfunc::max {*}[lmap inst $group { [$inst getBBox] xMax }]] / double($dbu) + 3}]
-    set bottom [expr {[tcl::mathfunc::min {*}[lmap inst $group { [$inst getBBox] yMin }]] / double($dbu) - 3}]
-    set top [expr {[tcl::mathfunc::max {*}[lmap inst $group { [$inst getBBox] yMax }]] / double($dbu) + 3}]
+    set left [expr {[tcl::mathfunc::min {*}[lmap inst $group { [$inst getBBox] xMin }]] / double($dbu) - $branch_offset}]
+    set right [expr {[tcl::mathfunc::max {*}[lmap inst $group { [$inst getBBox] xMax }]] / double($dbu) + $branch_offset}]
+    set bottom [expr {[tcl::mathfunc::min {*}[lmap inst $group { [$inst getBBox] yMin }]] / double($dbu) - $branch_offset}]
+    set top [expr {[tcl::mathfunc::max {*}[lmap inst $group { [$inst getBBox] yMax }]] / double($dbu) + $branch_offset}]
     set sides {}
     foreach {x y} [list $left $pin_y $right $pin_y $pin_x $bottom $pin_x $top] {
         if {$x * $dbu < [$core xMin] || $x * $dbu > [$core xMax] || $y * $dbu < [$core yMin] || $y * $dbu > [$core yMax]} continue
