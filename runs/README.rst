@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every layout run of both levels that decided something, in order. Timing is at the slow corner (SS, 0.63 V,
-100 C) with estimated wires after placement, scan flops in, ideal clocks, 25 ps setup uncertainty and 5%
-derates. No run has reached global routing yet, so overflow and router DRC counts are not available. Figures
-come from each run's ``place_report.txt`` and ``place_endpoints.txt``.
+Every layout run of both levels that decided something, in order, and every whole sign-off run. Placed
+timing (P runs) is at the slow corner (SS, 0.63 V, 100 C) with estimated wires, scan flops in, ideal clocks,
+25 ps setup uncertainty and 5% derates, from each run's ``place_report.txt``. Routed timing (B runs) is the
+flow's own after extraction, from each stage's figures file; hold is given at FF. S runs are whole runs of
+the sign-off command.
 
 Runs marked "working tree" were made on RTL that was not committed at the time; the nearest commit is
 named. Their figures are kept because they decided the next change, not as results of that commit.
@@ -168,3 +169,94 @@ named. Their figures are kept because they decided the next change, not as resul
      - 8,502
      - 64.7%
      - b7-slice-routed
+   * - P7
+     - working trees between 055b519 and 1013af0
+     - gatun_ssu
+     - placed, setup repaired
+     - -116.9 (all on scan paths)
+     - -2.66
+     - not read
+     - not routed
+     - not routed
+     - 31,805
+     - not read
+     - not read
+     - p7-top-placement
+   * - B8
+     - 609cdbf
+     - ssu_slice
+     - routed, extracted
+     - -9.6
+     - -0.2
+     - -1.3 (FF)
+     - none
+     - 0
+     - 59,492
+     - 8,419
+     - 64.2%
+     - b8-both-levels-routed
+   * - B8
+     - 609cdbf
+     - gatun_ssu
+     - routed, extracted
+     - -42.5
+     - -1.9
+     - +2.4 (FF)
+     - 1,510
+     - 2
+     - 50,456
+     - 6,280
+     - 77.1%
+     - b8-both-levels-routed
+   * - B9
+     - 542eb3b, working tree
+     - gatun_ssu
+     - routed, extracted
+     - -14.7
+     - -0.7
+     - +5.3 (FF)
+     - 873
+     - 2
+     - 49,424
+     - 6,205
+     - 77.1%
+     - b8-both-levels-routed
+   * - B11
+     - 73a3c58
+     - ssu_slice
+     - routed, extracted
+     - -1.3
+     - -0.004
+     - -1.1 (FF)
+     - none
+     - 0
+     - 59,537
+     - 8,418
+     - 64.2%
+     - b8-both-levels-routed
+   * - B11
+     - 73a3c58
+     - gatun_ssu
+     - routed, extracted
+     - -0.0
+     - 0
+     - +9.9 (FF)
+     - 1,182
+     - 1
+     - 49,125
+     - 6,113
+     - 77.0%
+     - b8-both-levels-routed
+   * - B12
+     - 813d02b
+     - gatun_ssu
+     - routed, extracted
+     - -48.2
+     - -4.6
+     - +6.3 (FF)
+     - 1,285
+     - 0
+     - 51,711
+     - 6,390
+     - 77.2%
+     - b8-both-levels-routed

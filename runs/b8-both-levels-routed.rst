@@ -13,7 +13,9 @@ which stood one site apart. B9 (commit 542eb3b, with the AND behind the entry lo
 the router's repair on extracted parasitics after detailed routing, which brought the slice to -1.3 ps and
 +8.6 ps, and the top to -14.7 ps. B10 (commit 0ebff6b) let that repair take more rounds and any gain, and moved
 the tag SRAM 1 um off the data SRAMs. B11 (commit 73a3c58) renamed the output port buffers' nets, with no
-change in timing.
+change in timing. B12 (commit 813d02b) stopped the top's core straps 1 um short of the slices, which cleared
+the last router violation; the changed grid moved placement and tree, and the repair after routing then ended
+at -48.2 ps at SS, with skew through the hierarchy at 138.3 ps at SS (limit 120 ps).
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +76,14 @@ change in timing.
      - +9.9
      - 1
      - 49,125
+   * - B12
+     - gatun_ssu
+     - -48.2
+     - +19.4
+     - +40.8
+     - +6.3
+     - 0
+     - 51,711
 
 In B11 the top's tree put the SRAMs 22.7 to 46.8 ps ahead of their registers over the stages, hold cells were
 1.46% of the top's cell area after the tree, and skew through the hierarchy was 66.9 ps at SS and 69.7 ps at FF
