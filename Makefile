@@ -313,7 +313,7 @@ top-cts-run:
 
 top-route: top-cts
 	$(STAGE) $(TOP)/route.stamp --in $(TOP_RESULTS)/4_cts.odb flow/gatun_ssu/config.mk \
-	    flow/gatun_ssu/global_route.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
+	    flow/gatun_ssu/global_route.tcl flow/gatun_ssu/fastroute.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/5_route.odb --log $(TOP)/route.log -- $(MAKE) --no-print-directory top-route-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/global_route_figures.txt
 

@@ -15,7 +15,12 @@ the router's repair on extracted parasitics after detailed routing, which brough
 the tag SRAM 1 um off the data SRAMs. B11 (commit 73a3c58) renamed the output port buffers' nets, with no
 change in timing. B12 (commit 813d02b) stopped the top's core straps 1 um short of the slices, which cleared
 the last router violation; the changed grid moved placement and tree, and the repair after routing then ended
-at -48.2 ps at SS, with skew through the hierarchy at 138.3 ps at SS (limit 120 ps).
+at -48.2 ps at SS, with skew through the hierarchy at 138.3 ps at SS (limit 120 ps). B13 (commit 7e93985) stood
+the slice's SRAM clock branch buffers 8 um off the macros, for the static drop, and the routed slice then met
+setup and hold in the flow's timing; its changed views moved the top, whose global route stopped on congestion
+(GRT-0232) in the strip over the north band's SRAMs under the AXI pins. B14 holds back 0.15 of each layer in
+the top's global routing instead of 0.25: overflow 94, 0 router violations, setup -77.3 ps at SS, skew through
+the hierarchy 72.7 ps at SS and 52.2 ps at FF, and 16 of 32 boundary pairs over 20 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +89,22 @@ at -48.2 ps at SS, with skew through the hierarchy at 138.3 ps at SS (limit 120 
      - +6.3
      - 0
      - 51,711
+   * - B13
+     - ssu_slice
+     - +1.2
+     - +1.4
+     - +90.1
+     - +1.0
+     - 0
+     - not read
+   * - B14
+     - gatun_ssu
+     - -77.3
+     - +27.5
+     - -0.0
+     - +7.7
+     - 0
+     - not read
 
 In B11 the top's tree put the SRAMs 22.7 to 46.8 ps ahead of their registers over the stages, hold cells were
 1.46% of the top's cell area after the tree, and skew through the hierarchy was 66.9 ps at SS and 69.7 ps at FF

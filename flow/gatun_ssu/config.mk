@@ -56,6 +56,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(PROJECT_DIR)/constraints/gatun_ssu_func.sdc
 
 # routing and final report
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gatun_ssu/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gatun_ssu/final.tcl
