@@ -601,23 +601,24 @@ module ssu_lookup #(
   assign idle = ~s5_valid & (pass == 2'd0) & ~s6_valid & ~s7_valid & (meta_count == 2'd0) & ~s9_full & ~s9_partial
                 & table_empty & ~write_valid & ~write_pending;
 
-  assert property (@(posedge clk) disable iff (!rst_n) first_pass == {LANES{pass == 2'd0}});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) first_pass == {LANES{pass == 2'd0}});
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_line
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid && first_pass[l] |-> compare_line[0][l] == {in_y0[l][11:3], in_x0[l][11:3]});
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid && first_pass[l] |-> compare_line[0][l] == {in_y0[l][11:3], in_x0[l][11:3]});
   end
 
+  // the copies hold no reset, so they are compared by identity, unknown bits included
   for (genvar g = 1; g < GROUPS; g++) begin : g_check_copy
-    assert property (@(posedge clk) compare_line[g] == compare_line[0]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) compare_line[g] === compare_line[0]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) s5_valid |-> s5_complete == complete);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s5_valid |-> s5_complete == complete);
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_lane
-    assert property (@(posedge clk) disable iff (!rst_n) s5_unmatched[l] == (s5_valid & s5_active[l] & ~|s5_match[l]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s5_unmatched[l] == (s5_valid & s5_active[l] & ~|s5_match[l]));
   end
 
   // every bank read is captured in the cycle after its data appears
-  assert property (@(posedge clk) disable iff (!rst_n) s7_valid |-> (data_count != 2'd2) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s7_valid |-> (data_count != 2'd2) || pop);
 
 endmodule
