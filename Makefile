@@ -3,6 +3,7 @@ TOOLS_DIR := $(PROJECT_DIR)/tools
 BUILD := $(PROJECT_DIR)/build/flow
 THREADS ?= 6
 PYTHON ?= python3
+comma := ,
 STAGE = $(PYTHON) $(PROJECT_DIR)/scripts/stage.py
 
 include tools/tools.mk
@@ -159,11 +160,19 @@ slice-early: slice-place
 top-early: top-place
 	signoff run signoff/gatun_ssu.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/gatun_ssu.early -j $(THREADS)
 
+# The mutants check once failed to start a bench script with 'Text file busy' (a clean-clone run of
+# 12695b8), before judging anything. Only then is the same command run once more, and it says so.
+BENCH_ONCE_MORE = grep -q 'Text file busy' $(1).log && echo "$(1): a bench script was busy at its start, run once more" && $(2)
+bench_run = $(2) > $(1).log 2>&1; status=$$?; cat $(1).log; \
+	if [ $$status -ne 0 ]; then $(call BENCH_ONCE_MORE,$(1),$(2)) || exit $$status; fi
+
 slice-bench:
-	signoff run signoff/ssu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ssu_slice.bench -j $(THREADS)
+	mkdir -p $(BUILD)/signoff
+	$(call bench_run,$(BUILD)/signoff/ssu_slice.bench,signoff run signoff/ssu_slice.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/signoff/ssu_slice.bench -j $(THREADS))
 
 top-bench:
-	signoff run signoff/gatun_ssu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/gatun_ssu.bench -j $(THREADS)
+	mkdir -p $(BUILD)/signoff
+	$(call bench_run,$(BUILD)/signoff/gatun_ssu.bench,signoff run signoff/gatun_ssu.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/signoff/gatun_ssu.bench -j $(THREADS))
 
 # floorplan targets held against the placed design
 
