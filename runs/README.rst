@@ -260,3 +260,55 @@ named. Their figures are kept because they decided the next change, not as resul
      - 6,390
      - 77.2%
      - b8-both-levels-routed
+   * - B13
+     - 7e93985
+     - ssu_slice
+     - routed, extracted
+     - +1.2
+     - 0
+     - +1.0 (FF)
+     - none
+     - 0
+     - 59,351
+     - 8,388
+     - 64.0%
+     - b8-both-levels-routed
+   * - B14
+     - c78b7e7
+     - gatun_ssu
+     - routed, extracted
+     - -77.3
+     - -0.75
+     - +7.7 (FF)
+     - 94
+     - 0
+     - 50,381
+     - 6,160
+     - 77.1%
+     - b8-both-levels-routed
+   * - S3
+     - layout of B13
+     - ssu_slice
+     - whole sign-off (stopped in its audits)
+     - -2.7 (sign-off)
+     - -0.003
+     - met
+     - none
+     - 0 (routing check)
+     - 49,916 synthesized
+     - not read
+     - not read
+     - s1-slice-signoff
+   * - S4
+     - layout of B14
+     - gatun_ssu
+     - whole sign-off, FAIL
+     - -77.8 (sign-off)
+     - not read
+     - -5.4 (shift, SS)
+     - 94
+     - 0 (routing check)
+     - 23,942 synthesized
+     - 6,160
+     - not read
+     - s4-top-signoff
