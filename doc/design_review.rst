@@ -8,7 +8,8 @@ time. Findings R2-5 and R2-6 came later, from the first scan stitch and from
 the protocol models, and R2-7 was found in the slice RTL after the plan
 review by analysis and a directed unit test. R2-8 to R2-10 were found later
 by the sign-off timing of the routed slice, by the top testbench and by a
-full sign-off run of the slice. Each finding below has its
+full sign-off run of the slice, and R2-11 to R2-13 by the crossing and timing
+checks of the top's sign-off. Each finding below has its
 failing case, its severity, the fix that the specification now carries and
 the test or run that covers it. Testbench runs are named as ``testbench
 +test=run``.
@@ -247,3 +248,35 @@ the test or run that covers it. Testbench runs are named as ``testbench
      - Every net that the stitch creates takes a suffix (for example
        ``scan_out_gate_0_y``), so no net is named after a cell.
      - A full sign-off run of each level, not yet repeated since the fix.
+   * - R2-11
+     - high
+     - ``u_tap.toggle_seen`` and the 95 bits of ``u_tap.status_shadow`` are
+       cleared by ``trst_n`` and load whenever the synchronized status toggle
+       differs from the last one seen, which is so in idle after every
+       ``trst_n``. A release of ``trst_n`` inside the recovery window of the
+       first ``tck`` edge could set ``toggle_seen`` while some shadow bits
+       stayed 0, so MBIST_STATUS would read done or fail bits as 0 until the
+       next publication. TMS held high does not protect these registers.
+     - The shadow loads only outside Test-Logic-Reset.
+     - The sign-off crossing check of the top, which lists ``trst_n`` into the
+       TAP with the reason that the controller stays in Test-Logic-Reset.
+   * - R2-12
+     - medium
+     - Synthesis mapped the scan bypass of each reset synchronizer as one
+       OA222 with the consensus term of ``rst_async_n`` and the second stage.
+       With ``scan_mode`` held at 0 the raw ``rst_n`` still reached
+       ``reset_root_q`` through that term, so the crossing check found the
+       synchronizer's first stage feeding two registers.
+     - The bypass is written as two kept AND terms and an OR, which case
+       analysis on ``scan_mode`` cuts.
+     - The sign-off crossing check of the top (item reset/rst_n).
+   * - R2-13
+     - medium
+     - The last level of the core reset tree has equal copies in every
+       region. Synthesis let logic read any copy, and after an unrelated RTL
+       change a miss queue's count logic read a copy beside slice 2, so
+       placement pulled its gates south and the placed top missed setup by
+       108 ps on 16 repeaters.
+     - The copies of the last level are kept apart in synthesis, so that
+       each unit reads the copy that the specification gives it.
+     - The top's placement stage: run B16 (before the fix) and run B17.

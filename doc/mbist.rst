@@ -134,7 +134,9 @@ request until the ``clk`` side returns it through a synchronizer, which takes a 
 cycles. A request that is already present when ``rst_n`` ends is ignored.
 ``MBIST_STATUS`` captures a copy of the status held on the ``tck`` side. That copy is reloaded
 whenever the ``clk`` side publishes a change: after reset, when a test starts and when it ends.
-``tck`` must run for the copy to follow.
+``tck`` must run for the copy to follow, and the copy is not reloaded while the TAP controller is in
+Test-Logic-Reset. The first ``tck`` edges after ``trst_n`` is released, with TMS high, therefore
+load no status register, and the copy follows in Run-Test/Idle, two edges before any Capture-DR.
 
 Start and read
 --------------

@@ -83,14 +83,16 @@ module gatun_ssu (
   // the top and the slices leaves reset in the same cycle. Every load is three
   // registers behind the synchronizer, so the copies of one level always agree.
   // The chains load these flops in scan, so they have no bypass.
-  logic       reset_root_q;
-  logic       reset_north_q;
-  logic       reset_column_q;
-  logic       reset_south_q;
-  logic [3:0] reset_slice_q;
-  logic [3:0] reset_west_q;
-  logic [3:0] reset_test_q;
-  logic       cache_reset_north;
+  // The copies of the last level are equal, and kept apart in synthesis, so that logic reads the copy
+  // of its own region and not one across the die.
+  logic                  reset_root_q;
+  logic                  reset_north_q;
+  logic                  reset_column_q;
+  (* keep *) logic       reset_south_q;
+  (* keep *) logic [3:0] reset_slice_q;
+  (* keep *) logic [3:0] reset_west_q;
+  (* keep *) logic [3:0] reset_test_q;
+  (* keep *) logic       cache_reset_north;
 
   always_ff @(posedge clk) begin
     reset_root_q <= core_reset_n;

@@ -73,9 +73,9 @@ module ssu_scache (
   logic [7:0][255:0]    read_data;
 
   // reset copies, one per unit of the band
-  logic                 reset_control_q;
-  logic                 reset_readout_q;
-  logic                 reset_tag_q;
+  (* keep *) logic      reset_control_q;
+  (* keep *) logic      reset_readout_q;
+  (* keep *) logic      reset_tag_q;
 
   always_ff @(posedge clk) begin
     reset_control_q <= rst_n;
@@ -166,7 +166,7 @@ module ssu_scache (
   for (genvar r = 0; r < 8; r++) begin : g_data
     logic write_here;
     logic read_here;
-    logic reset_data_q;
+    (* keep *) logic reset_data_q;
 
     always_ff @(posedge clk) begin
       reset_data_q <= rst_n;

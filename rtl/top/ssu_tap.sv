@@ -148,7 +148,8 @@ module ssu_tap (
     end
   end
 
-  // status, reloaded after each toggle from the core clock side
+  // status, reloaded after each toggle from the core clock side. The shadow holds in
+  // Test-Logic-Reset, so the first tck edges after trst_n is released load nothing.
   ssu_sync #(.WIDTH(1)) u_status_sync (
     .clk(tck),
     .rst_n(1'b1),
@@ -160,7 +161,7 @@ module ssu_tap (
     if (!trst_n) begin
       toggle_seen <= 1'b0;
       status_shadow <= '0;
-    end else if (toggle_sync != toggle_seen) begin
+    end else if (state != TEST_LOGIC_RESET && toggle_sync != toggle_seen) begin
       toggle_seen <= toggle_sync;
       status_shadow <= status_word;
     end
