@@ -71,10 +71,11 @@ Top chain :math:`k` is built in this order:
 #. ``scan_in[k]`` of the top
 #. an AND with ``scan_en`` (``scan_in_gate_k``)
 #. the head piece, where the share has two pieces
-#. an AND with ``scan_en`` (``scan_in_gate_k_slice``), only behind a head piece
 #. the entry lockup latch beside the slice pin (``scan_lockup_in_k``)
+#. an AND with ``scan_en`` (``scan_in_gate_k_slice``) beside the slice pin
 #. chain :math:`k - 8j` of slice ``u_slice`` :math:`j`, where :math:`j = \lfloor k/8 \rfloor`
 #. the exit lockup latch beside the slice pin (``scan_lockup_out_k``)
+#. an AND with ``scan_en`` (``scan_exit_gate_k``) beside the first cell of the tail piece
 #. the tail piece
 #. an AND with ``scan_en`` (``scan_out_gate_k``)
 #. ``scan_out[k]`` of the top
@@ -102,7 +103,10 @@ capture. Where a cut would leave one there, the cut moves.
 
 Every scan input and output of the top passes an ``AND2x2`` with ``scan_en``. The functional and
 capture modes hold ``scan_en`` at 0 by case analysis, so they hold every top scan output at 0 and
-time no path from or to a scan port, without a timing exception.
+time no path from or to a scan port, without a timing exception. The same AND stands behind each
+entry and exit lockup latch. A latch passes no constant, and its path to the next scan cell starts
+on the falling edge. Without the AND, the functional modes would time the hop from an exit latch
+to the tail's first scan input in half a cycle (78 ps short at SS in run S4).
 
 Registers clocked by neither ``clk`` nor ``pclk`` stay out of the chains. The two ``tck``
 synchronizers in the TAP are plain flops in the RTL and become scan flops in the swap. Their

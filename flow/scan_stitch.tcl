@@ -177,6 +177,17 @@ proc cut {ordered count} {
 # Threads a run of flops from a net; a lockup latch on the launching clock goes in wherever the clock changes.
 proc thread {flops previous label} {
     upvar cells cells
+
+    # a synchronizer's first stage may feed only its second, so it never stands before a lockup latch
+    for {set index 2} {$index < [llength $flops]} {incr index} {
+        set last [lindex $flops [expr {$index - 1}]]
+        set before [lindex $flops [expr {$index - 2}]]
+        if {[clock_root [lindex $flops $index]] ne [clock_root $last] && [synchronizer_input $last]
+            && [clock_root $before] eq [clock_root $last]} {
+            set flops [lreplace $flops [expr {$index - 2}] [expr {$index - 1}] $last $before]
+        }
+    }
+
     set clock ""
     set index 0
     foreach flop $flops {
@@ -559,9 +570,9 @@ if {![llength $slices]} {
     }
     close $handle
 
-    # gates of an earlier pass behind the entry latches are made again
+    # gates of an earlier pass behind the entry and exit latches are made again
     foreach inst [$block getInsts] {
-        if {![regexp {^scan_in_gate_\d+_slice$} [$inst getName]]} continue
+        if {![regexp {^(scan_in_gate_\d+_slice|scan_exit_gate_\d+)$} [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
@@ -615,7 +626,14 @@ if {![llength $slices]} {
         [$exit findITerm D] connect [output_net $slice "scan_out\[$bit\]" scan_slice_out_$chain]
         lappend cells [$entry getName] $slice_name [$exit getName]
 
-        finish [thread $tail [output_net $exit Q scan_lockup_out_q_$chain] $chain] $chain [expr {[llength $tail] ? [lindex $tail end] : $exit}]
+        # The exit latch opens on the falling edge, so its path to the next scan input has half a cycle.
+        # An AND with scan_en behind it, beside that input, holds the path at 0 under the functional
+        # modes' case analysis, as behind the entry latch; shift mode times it.
+        set gate [scan_cell scan_exit_gate_$chain AND2x2_ASAP7_75t_R {*}[center [expr {[llength $tail] ? [lindex $tail 0] : $exit}]]]
+        [$gate findITerm A] connect [output_net $exit Q scan_lockup_out_q_$chain]
+        [$gate findITerm B] connect [port_net scan_en]
+        set previous [output_net $gate Y scan_exit_gate_${chain}_y]
+        finish [thread $tail $previous $chain] $chain [expr {[llength $tail] ? [lindex $tail end] : $exit}]
         lappend descriptions [describe $chain [expr {[dict get $inner $bit] + [llength $head] + [llength $tail]}] $cells]
     }
 }

@@ -95,7 +95,7 @@ def scan_chains(components, nets, inner_lengths):
             return "Y", False
         if master.startswith("DLL") and pin == "D":
             return "Q", True
-        if master.startswith("AND2") and pin == "A" and re.match(r"scan_(in|out)_gate_", inst):
+        if master.startswith("AND2") and pin == "A" and re.match(r"scan_(in|out|exit)_gate_", inst):
             return "Y", False
         return None, False
 

@@ -145,7 +145,7 @@ class Design:
     def is_output_gate(self, inst, pin):
         """The AND with scan_en behind a scan input or in front of a scan output."""
         return (self.components[inst]["master"].startswith("AND2") and pin == "A"
-                and inst.startswith(("scan_out_gate_", "scan_in_gate_")))
+                and inst.startswith(("scan_out_gate_", "scan_in_gate_", "scan_exit_gate_")))
 
     def output(self, inst):
         pins = self.master(inst)["pins"]
