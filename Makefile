@@ -288,7 +288,7 @@ slice-cts-run:
 
 slice-route: slice-cts
 	$(STAGE) $(SLICE)/route.stamp --in $(SLICE_RESULTS)/4_cts.odb flow/ssu_slice/config.mk \
-	    flow/ssu_slice/global_route.tcl flow/ssu_slice/report_stage.tcl $(ROUTE_ECO) --key '$(FLOW_KEY)' \
+	    flow/ssu_slice/global_route.tcl flow/ssu_slice/report_stage.tcl flow/ssu_slice/route_sdc.tcl $(ROUTE_ECO) --key '$(FLOW_KEY)' \
 	    --out $(SLICE_RESULTS)/5_route.odb --log $(SLICE)/route.log -- $(MAKE) --no-print-directory slice-route-run
 	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/global_route_figures.txt
 
@@ -322,7 +322,7 @@ top-cts-run:
 
 top-route: top-cts
 	$(STAGE) $(TOP)/route.stamp --in $(TOP_RESULTS)/4_cts.odb flow/gatun_ssu/config.mk \
-	    flow/gatun_ssu/global_route.tcl flow/gatun_ssu/fastroute.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
+	    flow/gatun_ssu/global_route.tcl flow/gatun_ssu/fastroute.tcl flow/gatun_ssu/route_sdc.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/5_route.odb --log $(TOP)/route.log -- $(MAKE) --no-print-directory top-route-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/global_route_figures.txt
 

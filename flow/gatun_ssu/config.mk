@@ -41,6 +41,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
+# the slices' output pins reach 0.32 ns on the top's longest nets unless repair keeps a margin
+export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 # Hold waits for the clock tree, which gives the slices' clock pins the lead that placement takes from
 # their views. Hold cells placed before it stood on setup paths that share their endpoints.
@@ -54,6 +56,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/gatun_ssu/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # the flow drops SDC_FILE before the tree, and post_cts.tcl reads the constraints again once it is built
 export TIMING_SDC = $(PROJECT_DIR)/constraints/gatun_ssu_func.sdc
+export ROUTE_SDC_TCL = $(PROJECT_DIR)/flow/gatun_ssu/route_sdc.tcl
 
 # routing and final report
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/fastroute.tcl

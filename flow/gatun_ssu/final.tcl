@@ -3,5 +3,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# port budgets from the routed tree's mean arrival
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
 set ::stage_name final
 source [file join [file dirname [info script]] report_stage.tcl]

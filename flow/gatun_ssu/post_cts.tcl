@@ -148,6 +148,31 @@ foreach branch $branches {
 }
 set_dont_touch [lmap branch $branches { lindex $branch 0 }]
 
+# test-mode reset delay
+# In shift and capture the board resets are timed as inputs, and their hold and removal checks
+# are false in the flow's functional constraints. Delay cells behind each port cover the clock
+# tree's late leaves, 5 ps short for rst_n and 11 ps for trst_n without them.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set delays {}
+foreach {port count} {rst_n 1 trst_n 2} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    lassign [center [[$block findBTerm $port] getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [odb::dbInst_create $block $delay_master ${port}_delay_$index]
+        $cell setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block ${port}_delay_net_$index]
+        [$cell findITerm Y] connect $net
+        lappend delays ${port}_delay_$index
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # port buffers wherever placement left a port wired straight to logic (inputs under case analysis,
 # scan ports stitched after placement), because sign-off wants a buffer between every port and its logic
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -182,6 +207,18 @@ foreach bterm [$block getBTerms] {
 global_connect
 detailed_placement
 utl::info FLW 42 "$index ports got a buffer"
+set_dont_touch [get_cells $delays]
+
+# Repair after routing once merged a port buffer into the logic behind it. A net between a port and
+# its one buffer is held, so every port keeps its buffer. Ports that drive a tree stay free for repair.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk tck}} continue
+    if {[llength [$net getITerms]] != 1} continue
+    lappend port_nets [$net getName]
+}
+set_dont_touch [get_nets $port_nets]
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1

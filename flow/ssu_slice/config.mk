@@ -36,7 +36,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# the output ports' own wires reach 0.35 ns under the top's loads unless repair keeps a margin
+export SLEW_MARGIN = 20
+# the routed repair aims at 5 ps, so the tree and global-route repairs leave 10 ps
+export SETUP_SLACK_MARGIN = 10
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/ssu_slice/cts.tcl
@@ -44,6 +47,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/ssu_slice/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # the flow drops SDC_FILE before the tree, and post_cts.tcl reads the constraints again once it is built
 export TIMING_SDC = $(PROJECT_DIR)/constraints/ssu_slice_func.sdc
+export ROUTE_SDC_TCL = $(PROJECT_DIR)/flow/ssu_slice/route_sdc.tcl
 
 # routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ssu_slice/global_route.tcl
