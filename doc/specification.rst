@@ -1171,9 +1171,10 @@ Layers and Power
 Slices route signals on M1 to M6 and take power on M6. The top routes
 signals up to M7 and may cross the slices on M7. M8 and M9 carry power only.
 The top's grid has M7, M8 and M9 straps that land on the slices' M6 pins and
-is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard. Each bump is
-modelled as several feed points across its pad, and the M8 and M9 straps are
-sized for about 3 W/mm\ :sup:`2` over the bank rows.
+is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard. The die
+holds 5 by 14 bumps with every 16 um pad on it. Each bump is modelled as three
+feed points across its pad on each M9 strap under it, and the M8 and M9 straps
+are sized for about 3 W/mm\ :sup:`2` over the bank rows.
 
 Static drop is held to 3% per rail in total, shared as 0.5% inside the slice
 and 2.5% at the top, because the drops of the two levels add. It is checked

@@ -1,10 +1,14 @@
 include = "signoff/ssu_slice.limits.toml"
 design = "designs/ssu_slice.json"
 
+# the layout folder; a scratch build is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/ssu_slice/synth/netlist.v"
-def = "build/flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.def"
-gds = "build/flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.gds"
+synth = "$flow/ssu_slice/synth/netlist.v"
+def = "$flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.def"
+gds = "$flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
