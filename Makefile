@@ -332,7 +332,7 @@ top-route-run:
 # the slices' own gds goes into the top's
 top-final: top-route slice-final
 	$(STAGE) $(TOP)/final.stamp --in $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds flow/gatun_ssu/config.mk \
-	    flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
+	    flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl scripts/gds_blocks.py $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds --log $(TOP)/final.log -- \
 	    $(MAKE) --no-print-directory top-final-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/final_figures.txt
@@ -340,6 +340,9 @@ top-final: top-route slice-final
 top-final-run:
 	$(ORFS_TOP) do-finish SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
 	$(ORFS_TOP) do-gds SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+	cd $(TOP_RESULTS) && klayout -zz -r $(PROJECT_DIR)/scripts/gds_blocks.py -rd gds=6_final.gds -rd def=6_final.def \
+	    -rd lyt=$(TOP)/orfs/objects/asap7/gatun_ssu/base/klayout.lyt -rd top=gatun_ssu \
+	    -rd blocks="ssu_slice=$(SLICE_RESULTS)/6_final.gds"
 
 top-routed: top-final
 	$(GATE) top_routed -- $(PYTHON) scripts/check_routed.py \
