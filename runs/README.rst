@@ -312,3 +312,107 @@ named. Their figures are kept because they decided the next change, not as resul
      - 6,160
      - not read
      - s4-top-signoff
+   * - B15
+     - working tree before 1ece75c (reset bypass terms, no TAP change)
+     - gatun_ssu
+     - routed, extracted
+     - -0.0 (flow, stale port reference; sign-off -13.6)
+     - 0
+     - +3.2 (FF)
+     - 56
+     - 0
+     - 49,799
+     - not kept
+     - 77.0%
+     - b15-top-closure
+   * - B16
+     - working tree before 1ece75c (TAP shadow change)
+     - gatun_ssu
+     - placed
+     - -107.9
+     - -0.22
+     - -13.9
+     - not judged
+     - not judged
+     - not kept
+     - not kept
+     - 75.9%
+     - b15-top-closure
+   * - B17
+     - 1ece75c
+     - gatun_ssu
+     - routed, extracted
+     - -21.2
+     - -0.58
+     - -2.8 (FF)
+     - 50
+     - 0
+     - 48,661
+     - 6,027
+     - 77.0%
+     - b15-top-closure
+   * - B18
+     - 091b4ec
+     - ssu_slice
+     - routed, extracted
+     - +0.3
+     - 0
+     - -1.7 (FF)
+     - not read
+     - 0
+     - 60,058
+     - 8,442
+     - 64.3%
+     - b15-top-closure
+   * - B18
+     - 091b4ec
+     - gatun_ssu
+     - routed, extracted
+     - -7.5
+     - -0.066
+     - +0.2 (FF)
+     - 52
+     - 0
+     - 47,954
+     - 6,150
+     - 77.1%
+     - b15-top-closure
+   * - B19
+     - working tree after 091b4ec (design repair with test ports free)
+     - gatun_ssu
+     - clock tree (stopped)
+     - -104.4
+     - -9.3
+     - +0.1 (FF)
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - not read
+     - b15-top-closure
+   * - B20
+     - working tree after 091b4ec (test-port trees at x4)
+     - gatun_ssu
+     - routed, extracted
+     - -31.6
+     - -1.5
+     - -0.0 (FF)
+     - 42
+     - 0
+     - 48,161
+     - 6,105
+     - 77.0%
+     - b15-top-closure
+   * - S5
+     - layout of B18
+     - ssu_slice
+     - whole sign-off, OPEN
+     - +4.5 (sign-off)
+     - 0
+     - -4.0 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,442
+     - 64.3%
+     - s5-slice-signoff
