@@ -416,3 +416,16 @@ named. Their figures are kept because they decided the next change, not as resul
      - 8,442
      - 64.3%
      - s5-slice-signoff
+   * - S6
+     - layout of B18, GDS of 4711d14
+     - gatun_ssu
+     - whole sign-off, FAIL (drc)
+     - -3.2 (sign-off)
+     - -0.032
+     - -6.4 (FF, sign-off)
+     - 52
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 6,150
+     - 77.1%
+     - s6-top-signoff

@@ -64,8 +64,10 @@ def main():
             elif verdicts[-1] == "UNSET":
                 unset.append("%s at %s" % (name, corner))
 
+    # a mode and corner with no limit to judge checked nothing, which is no pass
     if unset:
         print("limit not set, nothing checked: " + ", ".join(unset))
+        failures.extend(tuple(item.split(" at ")) for item in unset)
     for name, corner in failures:
         print("miss: mode %s, corner %s" % (name, corner))
     print("%s %s" % (check.upper().replace("_", " "), "FAIL" if failures else "PASS"))
