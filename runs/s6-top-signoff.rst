@@ -2,7 +2,7 @@ S6: whole sign-off of the top
 =============================
 
 ``signoff run signoff/gatun_ssu.toml -j 8 --record`` on the top of run B18, its GDS with the slice's own
-cells restored (commit 4711d14), and the slice of run S5. It ran to the end in 53 minutes and wrote the
+cells restored (commit 4711d14), and the slice of run S5. It ran to the end in 44 min 42 s and wrote the
 top's figures to ``runs/signoff.csv``. A first start of the same run was stopped at LVS, which found the
 slice drawn with the top's via cell, and is not counted.
 
