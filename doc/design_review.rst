@@ -138,10 +138,14 @@ the test or run that covers it. Testbench runs are named as ``testbench
      - An APB access cut by ``rst_n`` alone: the toggles reset together, so
        the ``pclk`` side waited for an answer that never came, and the APB
        bus hung.
-     - The cut access is not executed and completes once after the ``clk``
-       side leaves reset, with ``apb_pready`` and ``apb_pslverr`` high.
+     - The cut access completes once after the ``clk`` side leaves reset,
+       with ``apb_pready`` and ``apb_pslverr`` high, and is not executed
+       after reset. A write that the ``clk`` side had applied before the
+       reset stands.
      - ``gatun_ssu_tb +test=reset_clk`` with ``rst_n`` in each cycle of an
-       APB transfer, and an access in the first cycle after reset.
+       APB write, checking that no write reaches the descriptors when the
+       reset comes before its access phase, and a write in the first
+       ``pclk`` cycle after reset, read back.
    * - R2-2
      - medium
      - MBIST drives the SRAMs from the test side of the collar mux, and
@@ -149,8 +153,11 @@ the test or run that covers it. Testbench runs are named as ``testbench
        between the last flop and the mux was found by neither.
      - In ``scan_mode`` each collar folds the functional inputs into an
        observation register on the chains, and the read data returns it.
-     - The shift simulation through every chain on the final netlists;
-       ``ssu_slice_tb +test=mbist`` and ``gatun_ssu_tb +test=mbist``.
+     - ``ssu_scan_observe_tb``: every stuck-at fault on the enables,
+       address and two data bits of each bank's functional inputs (384)
+       changes the captured observation register, and every collar returns
+       known read data in capture. The shift simulation through every chain
+       on the final netlists.
    * - R2-3
      - high
      - With valid and ready registered on both sides of the slice boundary,
@@ -160,7 +167,9 @@ the test or run that covers it. Testbench runs are named as ``testbench
        ready high only while the receiver has room for every transfer still
        allowed.
      - ``ssu_slice_tb +test=backpressure`` with senders at 0, 1 and 2 cycles
-       of lag; ``gatun_ssu_tb +test=backpressure``.
+       of lag; ``gatun_ssu_tb +test=backpressure``, with a phase of
+       full-rate hits against result stalls of 1 to 24 cycles. Both compare
+       every result in order against the reference model.
    * - R2-4
      - medium
      - A capture cycle that pulsed ``clk`` and ``pclk`` together timed the
@@ -168,7 +177,9 @@ the test or run that covers it. Testbench runs are named as ``testbench
        on the tester's clock skew.
      - Only one of ``clk`` and ``pclk`` is pulsed in each capture cycle, and
        the capture-mode constraints time each clock alone.
-     - Capture-mode timing in ``signoff``; the scan description.
+     - Capture-mode timing in ``signoff``, where the paths between the two
+       clocks keep their 727 ps bound and no hold check; the scan
+       description.
    * - R2-5
      - high
      - The first scan stitch held about 11,650 flops a slice and 7,990 at the

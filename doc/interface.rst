@@ -338,8 +338,9 @@ testbench must accept both.
                                         each may lag the other by its synchronizer delay. A read
                                         while a test runs shows the flags as published at its
                                         start.
-   APB access cut by ``rst_n`` alone    Not executed. It completes once after reset ends, with
-                                        ``apb_pready`` and ``apb_pslverr`` high.
+   APB access cut by ``rst_n`` alone    Completes once after reset ends, with ``apb_pready`` and
+                                        ``apb_pslverr`` high. A write takes place only if the
+                                        ``clk`` side had applied it before the reset.
    APB access cut by ``presetn``        Dropped and never replayed. A write takes place only if
                                         the ``clk`` side had applied it before the reset.
    Results of different ports           The order is free.

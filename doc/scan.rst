@@ -158,9 +158,10 @@ Scan inputs change early in the low phase of the clock. Every top chain ends on 
 its tail piece, so its scan output changes shortly after the rising edge.
 
 In capture ``scan_en`` is 0. Each capture cycle pulses exactly one of ``clk`` and ``pclk``,
-never both, because the paths between the two domains are clock-domain crossings that the capture
-constraints do not time. The capture constraints time each clock alone. ``tck`` stays low and
-``trst_n`` stays asserted in both scan modes.
+never both. The capture constraints time each clock alone and check no hold time on the paths
+between the two domains, which keep only the functional bound of 727 ps on their delay. A cycle
+that pulsed both clocks would capture values that depend on the tester's skew between them.
+``tck`` stays low and ``trst_n`` stays asserted in both scan modes.
 
 ``scan_mode`` has these effects on the function:
 

@@ -183,9 +183,11 @@ cycles (40 ns), so a reset held for 5 ``pclk`` cycles meets both minimums.
                 and misses and the drain before an MBIST test wait until it is
                 done. SRAM contents are kept but not trusted, so
                 STATUS.descriptors lost is set and the descriptors must be
-                written again. An APB access cut by ``rst_n`` alone is not
-                executed and completes once after the ``clk`` side leaves
-                reset, with ``apb_pready`` and ``apb_pslverr`` high. An access
+                written again. An APB access cut by ``rst_n`` alone completes
+                once after the ``clk`` side leaves reset, with ``apb_pready``
+                and ``apb_pslverr`` high. It is not executed after reset. A
+                write takes place only if the ``clk`` side had applied it
+                before the reset. An access
                 that starts while the ``clk`` side is in reset waits and is
                 executed normally after it. A running MBIST test stops, and
                 its done and fail flags are cleared.
@@ -827,8 +829,10 @@ toggle handshake with held address and data. The register map is given in
   side's synchronized reset.
 * ``apb_pready`` stays low while the ``clk`` side is in reset.
 * A transfer cut by ``presetn`` is dropped and never replayed. A transfer cut
-  by ``rst_n`` alone is not executed, and it completes once after the ``clk``
-  side leaves reset, with ``apb_pready`` and ``apb_pslverr`` high.
+  by ``rst_n`` alone completes once after the ``clk`` side leaves reset, with
+  ``apb_pready`` and ``apb_pslverr`` high, and is not executed after reset. A
+  write answered so takes place only if the ``clk`` side had applied it before
+  the reset.
 
 An access takes 5 to 7 ``pclk`` cycles from ``apb_penable`` to
 ``apb_pready``. A descriptor read waits for slice 0's answer, 10 ``clk``

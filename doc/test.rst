@@ -150,6 +150,25 @@ a copy of the RTL with one planted fault. The hazard run fails on the RTL
 without the pin of the waiting bank read (design review finding R2-7), with a
 wrong visibility in all four lanes of one quad.
 
+Scan Observation Testbench
+--------------------------
+
+``ssu_scan_observe_tb`` (``make scan-observe``) holds two copies of the slice
+in the same state with ``scan_mode`` high, sticks one functional input of all
+16 bank collars in the second copy (chip enable, write enable, each address
+bit, or write data bit 0 or 31, at 0 and at 1), pulses one capture clock and
+compares the observation registers of the two copies. Every one of the 384
+faults must change them. In each capture it also checks that all 20 collars
+return known read data equal to the fold of their functional inputs. It
+forces the stuck input inside the design, so it runs in the simulator only
+and not in the sign-off bench check, and it does not cover the nine SRAMs of
+the shared cache, which use the same collar.
+
+Its seed-1 run saw all 384 faults and checked 7,680 collar captures, 2,240 of
+them with an unknown macro output. On a copy of the RTL with the address left
+out of the fold it missed 256 faults, with the fold removed all 384, and with
+the read data no longer replaced in capture it failed on unknown read data.
+
 Top Testbench
 -------------
 
@@ -196,8 +215,9 @@ every beat or to serve another ID first. The testbench also holds an APB master 
      - at least 64 distinct lines read
    * - ``backpressure``
      - random valid (40 to 100%) and ready (20 to 90%) rates per port, hits
-       and misses
-     - results under load
+       and misses, then full-rate hits against result stalls of 1 to 24
+       cycles
+     - results under load, in order against the reference model
    * - ``apb``
      - reset values, every register, 10 unmapped addresses, the descriptor
        broadcast, writes under lookups, an invalidate during fills, an AXI
@@ -208,10 +228,13 @@ every beat or to serve another ID first. The testbench also holds an APB master 
      - from a random power-up state, ``rst_n`` alone with bursts outstanding,
        then the same lines; ``rst_n`` in each of 139 ``clk`` offsets from the
        setup phase of a descriptor write to two ``pclk`` cycles after its
-       end; an access started 4 ``pclk`` cycles into a long ``rst_n``
+       end; an access started 4 ``pclk`` cycles into a long ``rst_n``; a
+       write in the first ``pclk`` cycle after ``rst_n``
      - bursts dropped, one completion of a cut write with ``apb_pslverr``
-       after the reset, descriptor old or new, the late access waiting and
-       taking effect without ``apb_pslverr``
+       after the reset, the descriptor unchanged wherever the reset reaches
+       the ``clk`` side before the access phase (offsets 0 to 20) and old or
+       new after it, the late access waiting and taking effect without
+       ``apb_pslverr``, the first write after reset read back
    * - ``reset_apb``
      - from a random power-up state, ``presetn`` alone in each of six
        ``pclk`` cycles of a descriptor write, with traffic

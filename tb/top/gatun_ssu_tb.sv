@@ -210,6 +210,8 @@ module gatun_ssu_tb;
   logic [7:0] next_tag [4];
   int     valid_percent [4];
   int     ready_percent [4];
+  int     stall_percent [4];
+  int     stall_left [4];
   bit     lockstep;
   longint last_progress;
   int     retired;
@@ -381,6 +383,8 @@ module gatun_ssu_tb;
       next_tag[k] = 8'(17 * k);
       valid_percent[k] = 100;
       ready_percent[k] = 100;
+      stall_percent[k] = 0;
+      stall_left[k] = 0;
       presented[k] = 0;
     end
     for (int light = 0; light < 64; light++) begin
@@ -510,7 +514,19 @@ module gatun_ssu_tb;
     end
     m_axi_aclken <= !m_axi_aclken;
     drive_requests();
-    for (int k = 0; k < 4; k++) res_ready[k] <= random_source::chance(ready_percent[k]);
+
+    // res_ready stalls of 1 to 24 cycles; no random draw while stalls are off
+    for (int k = 0; k < 4; k++) begin
+      if (stall_left[k] > 0) begin
+        res_ready[k] <= 0;
+        stall_left[k]--;
+      end else if (stall_percent[k] != 0 && random_source::chance(stall_percent[k])) begin
+        res_ready[k] <= 0;
+        stall_left[k] = random_source::random_range(1, 24);
+      end else begin
+        res_ready[k] <= random_source::chance(ready_percent[k]);
+      end
+    end
   end
 
   function automatic string traffic_state();
@@ -998,7 +1014,20 @@ module gatun_ssu_tb;
       for (int k = 0; k < 4; k++) send(k, random_source::chance(50) ? region_quad(0) : stimulus::random_quad(0, 15));
     end
     wait_idle(60000);
-    $display("backpressure: %0d quads retired, %0d L2 bursts", retired, read_count);
+
+    // hitting quads at full rate against result stalls, so every result port fills up to its permit
+    warm_region();
+    set_valid(100);
+    for (int k = 0; k < 4; k++) begin
+      ready_percent[k] = random_source::random_range(60, 100);
+      stall_percent[k] = 8;
+    end
+    for (int index = 0; index < 300; index++) begin
+      for (int k = 0; k < 4; k++) send(k, region_quad(0));
+    end
+    wait_idle(60000);
+    for (int k = 0; k < 4; k++) stall_percent[k] = 0;
+    $display("backpressure: %0d quads retired, %0d L2 bursts, %0d lanes unchecked", retired, read_count, unchecked_lanes);
   endtask
 
   function automatic quad_t single_light_quad(input int light);
@@ -1136,6 +1165,8 @@ module gatun_ssu_tb;
     int cut_count = 0;
     int error_count = 0;
     int new_count = 0;
+    int late_error_count = 0;
+    int early_cycles;
     standard_start();
     miss_descriptors();
     clear_lost();
@@ -1168,6 +1199,10 @@ module gatun_ssu_tb;
       started = cycle;
       write_descriptor(21, arithmetic::make_descriptor(4, 4, 0, 0, 0));
       write_cycles = int'(cycle - started) + int'(20.0 / period_ns);
+
+      // rst_n that reaches the clk side before the second pclk edge of the write, where the
+      // access phase is first sampled, leaves the clk side nothing that it could execute
+      early_cycles = int'(20.0 / period_ns) - RESET_LAG - 1;
       for (int offset = 0; offset <= write_cycles; offset++) begin
         bit requested = 0;
         bit done = 0;
@@ -1212,14 +1247,16 @@ module gatun_ssu_tb;
           fail($sformatf("descriptor 20 reads %h after a cut write, neither %h nor %h", data, old_value, new_value));
         end else if (!error && data[27:0] != new_value) begin
           fail($sformatf("write completed without error at clk cycle %0d but descriptor 20 reads %h", offset, data));
-        end else if (offset == 0 && data[27:0] != old_value) begin
-          fail("a write whose access phase began in reset was executed");
+        end else if (offset < early_cycles && data[27:0] != old_value) begin
+          fail($sformatf("a write cut by rst_n at clk cycle %0d, before its access phase, was executed", offset));
         end
         if (error) error_count++;
+        if (error && data[27:0] == new_value) late_error_count++;
         if (data[27:0] == new_value) new_count++;
         write_descriptor(20, old_value);
       end
-      $display("rst_n in clk cycles 0 to %0d of a write: %0d cut, %0d with pslverr, %0d executed", write_cycles, cut_count, error_count, new_count);
+      $display("rst_n in clk cycles 0 to %0d of a write: %0d cut, %0d with pslverr, %0d executed, %0d of them with pslverr",
+               write_cycles, cut_count, error_count, new_count, late_error_count);
     end
 
     // an access that starts while the clk side is in reset waits and is executed after it
@@ -1237,6 +1274,26 @@ module gatun_ssu_tb;
       if (outcome != APB_DONE || error) fail($sformatf("APB write started in rst_n: outcome %s pslverr %0d", outcome.name(), error));
       if (cycle < rst_rise_cycle || !rst_n) fail("APB write started in rst_n completed while the clk side was in reset");
       apb_expect(ADDRESS_DESCRIPTOR + 12'(4 * 20), 32'hFFFF_FFFF, {4'h0, new_value});
+    end
+
+    // a write that starts in the first pclk cycle after rst_n ends, read back
+    begin
+      logic [31:0] data;
+      bit error;
+      apb_outcome_t outcome;
+      new_value = arithmetic::make_descriptor(7, 5, 1, 2, 2);
+      @(posedge clk);
+      rst_request = RESET_CLK_CYCLES;
+      @(posedge clk);
+      while (rst_n) @(posedge clk);
+      while (!rst_n) @(posedge clk);
+      apb.transfer(1, ADDRESS_DESCRIPTOR + 12'(4 * 20), {4'h0, new_value}, data, error, outcome);
+      if (outcome != APB_DONE || error) fail($sformatf("APB write in the first pclk cycle after rst_n: outcome %s pslverr %0d", outcome.name(), error));
+      apb.transfer(0, ADDRESS_DESCRIPTOR + 12'(4 * 20), 32'h0, data, error, outcome);
+      if (outcome != APB_DONE || error || data != {4'h0, new_value}) begin
+        fail($sformatf("APB read after a write in the first pclk cycle after rst_n: outcome %s pslverr %0d data %h, expected %h",
+                       outcome.name(), error, data, {4'h0, new_value}));
+      end
     end
 
     // lookups after the last reset
