@@ -12,8 +12,9 @@ LAYOUT_EXE := $(shell command -v $(LAYPNR))
 # the 60 ps of the slice for routing and extraction
 # after detailed routing, the router repairs timing on extracted parasitics
 ROUTE_ECO = $(TOOLS_DIR)/route_eco.tcl
-LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 40' \
-                   POST_DETAIL_ROUTE_TCL=$(ROUTE_ECO)
+SLICE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+TOP_CTS_ARGS = $(SLICE_CTS_ARGS)
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) POST_DETAIL_ROUTE_TCL=$(ROUTE_ECO)
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
 # equivalence of a netlist against the rtl: TOP SYNTH_DIR NETLIST WORK_DIR FILE_LIST BLACKBOXES
