@@ -28,8 +28,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 # the layout's own steps run one at a time, whatever -j this make was given
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_FLOW_VARS) NUM_CORES=$(THREADS) \
        SKIP_REPORT_METRICS=1 PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS='$(DONT_USE)'
-ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssu_slice/config.mk WORK_HOME=$(SLICE)/orfs LEVEL_DIR=$(SLICE)
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
+ORFS_SLICE = $(ORFS) CTS_ARGS='$(SLICE_CTS_ARGS)' DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssu_slice/config.mk WORK_HOME=$(SLICE)/orfs LEVEL_DIR=$(SLICE)
+ORFS_TOP = $(ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
            SLICE_VIEWS=$(SLICE)/views SLICE_INSERTION=$$(cat $(SLICE)/views/ssu_slice_insertion_slow.txt)
 # settings on the command line that change a layout
 FLOW_KEY = $(THREADS) $(DONT_USE)
@@ -49,7 +49,7 @@ floorplan: slice-floorplan top-floorplan
 place: slice-place top-place
 views: slice-views
 early: slice-early top-early
-bench: slice-bench top-bench
+bench: slice-bench top-bench scan-observe
 check-floorplan: slice-check-floorplan top-check-floorplan
 equivalence: slice-equivalence top-equivalence
 
@@ -84,7 +84,7 @@ top-synth:
 
 slice-floorplan: slice-synth
 	$(STAGE) $(SLICE)/floorplan.stamp --in $(SLICE)/synth/netlist.v $(SLICE_SDC) flow/floorplan.py \
-	    flow/ssu_slice/config.mk flow/ssu_slice/pdn.tcl flow/scan_swap.tcl --key '$(FLOW_KEY)' \
+	    flow/ssu_slice/config.mk flow/ssu_slice/pdn.tcl flow/ssu_slice/sram_rail_vias.tcl flow/scan_swap.tcl --key '$(FLOW_KEY)' \
 	    --out $(SLICE_RESULTS)/2_floorplan.odb --log $(SLICE)/floorplan.log -- \
 	    $(MAKE) --no-print-directory slice-floorplan-run
 
@@ -173,6 +173,11 @@ slice-bench:
 top-bench:
 	mkdir -p $(BUILD)/signoff
 	$(call bench_run,$(BUILD)/signoff/gatun_ssu.bench,signoff run signoff/gatun_ssu.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BUILD)/signoff/gatun_ssu.bench -j $(THREADS))
+
+# stuck-at faults on the bank SRAMs' functional inputs, seen by one scan capture
+.PHONY: scan-observe
+scan-observe:
+	$(POPPY) sim -F tb/scan/ssu_scan_observe.f --top ssu_scan_observe_tb +seed=1 --threads 2
 
 # floorplan targets held against the placed design
 
@@ -279,7 +284,7 @@ SLICE_LAYOUT_SDC = constraints/ssu_slice_func.sdc constraints/ssu_slice_interfac
 .PHONY: slice-cts-run slice-route-run slice-final-run
 slice-cts: slice-place
 	$(STAGE) $(SLICE)/cts.stamp --in $(SLICE_RESULTS)/3_place.odb $(SLICE_LAYOUT_SDC) flow/ssu_slice/config.mk \
-	    flow/ssu_slice/cts.tcl flow/ssu_slice/post_cts.tcl flow/ssu_slice/report_stage.tcl --key '$(FLOW_KEY)' \
+	    flow/ssu_slice/cts.tcl flow/ssu_slice/post_cts.tcl flow/ssu_slice/report_stage.tcl --key '$(FLOW_KEY) $(SLICE_CTS_ARGS)' \
 	    --out $(SLICE_RESULTS)/4_cts.odb --log $(SLICE)/cts.log -- $(MAKE) --no-print-directory slice-cts-run
 	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/cts_figures.txt
 
@@ -313,7 +318,7 @@ TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.t
 top-cts: top-place
 	$(STAGE) $(TOP)/cts.stamp --in $(TOP_RESULTS)/3_place.odb $(TOP_LAYOUT_SDC) flow/gatun_ssu/config.mk \
 	    flow/gatun_ssu/cts.tcl flow/gatun_ssu/post_cts.tcl $(TOP_STAGE_TCL) \
-	    $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib --key '$(FLOW_KEY)' \
+	    $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib --key '$(FLOW_KEY) $(TOP_CTS_ARGS)' \
 	    --out $(TOP_RESULTS)/4_cts.odb --log $(TOP)/cts.log -- $(MAKE) --no-print-directory top-cts-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/cts_figures.txt
 

@@ -27,6 +27,7 @@ export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/ssu_slice/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/ssu_slice/sram_rail_vias.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
