@@ -11,10 +11,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# M8 and M9 carry power only, so each takes the widest strap that the deck allows (2 um) at the
-# closest pitch that its 1 um spacing leaves. Straps of 1.6 um at 12.5 um dropped 6.6% with the
-# slices at their run's power.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+# M9 carries power only, so it takes the widest strap that the deck allows (2 um) at the closest
+# pitch that its 1 um spacing leaves. Straps of 1.6 um at 12.5 um dropped 6.6% with the slices at
+# their run's power. M8 keeps its pitch: at 6 um over the M7 routes, the top placed and built its
+# tree 135 ps later and missed setup by 70 ps (runs B25 and B27).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -35,35 +35,43 @@ foreach inst $srams {
 }
 
 # tree nets of the clock's own polarity, with the place and late arrival of their driver
-set clock_net [[$block findBTerm clk] getNet]
-set taps [list [list $clock_net [center [[$block findBTerm clk] getBBox]] 0.0]]
-set front [list [list $clock_net 0]]
-while {[llength $front]} {
-    set next {}
-    foreach entry $front {
-        lassign $entry net inverted
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![string match BUF* $master] && ![string match INV* $master]} continue
-            set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-            set child [$output getNet]
-            if {$child eq "NULL"} continue
-            set polarity [expr {[string match INV* $master] ? !$inverted : $inverted}]
-            if {!$polarity} { lappend taps [list $child [center [$inst getBBox]] [late_arrival $output]] }
-            lappend next [list $child $polarity]
+proc tree_taps {block} {
+    set clock_net [[$block findBTerm clk] getNet]
+    set taps [list [list $clock_net [center [[$block findBTerm clk] getBBox]] 0.0]]
+    set front [list [list $clock_net 0]]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net inverted
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match BUF* $master] && ![string match *INV* $master]} continue
+                set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+                set child [$output getNet]
+                if {$child eq "NULL"} continue
+                set polarity [expr {[string match *INV* $master] ? !$inverted : $inverted}]
+                if {!$polarity} { lappend taps [list $child [center [$inst getBBox]] [late_arrival $output]] }
+                lappend next [list $child $polarity]
+            }
         }
+        set front $next
     }
-    set front $next
+    return $taps
 }
 
-set latencies [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[[[$block findInst [get_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : [continue]}
-}]
-set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+proc register_latency {block} {
+    set latencies [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[[[$block findInst [get_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : [continue]}
+    }]
+    return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+set taps [tree_taps $block]
+set register_latency [register_latency $block]
 
 # the srams are clocked this much ahead of the registers, so their input hold needs no
 # buffers and their read path, which ends in a register, takes the difference
@@ -230,6 +238,43 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Timing repair sizes down the drivers of nets that case analysis holds constant, since they carry
+# no transition in its timing, while sign-off judges the slew of every net. A design repair with the
+# test ports free mends them (an INVxp33 on the inverted scan_mode net reached 546 ps).
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Later repairs would size them down again (run B21), so every cell whose inputs all come from the
+# test ports keeps the size that it has now.
+set constant_nets [dict create]
+foreach port {scan_mode scan_en} { dict set constant_nets [[$block findBTerm $port] getNet] 1 }
+set held {}
+set front [dict keys $constant_nets]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+            set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? [$term getNet] : [continue]} }]
+            set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? [$term getNet] : [continue]} }]
+            if {![llength $outputs] || [lsearch -exact $outputs NULL] >= 0} continue
+            set free 0
+            foreach input $inputs { if {$input eq "NULL" || ![dict exists $constant_nets $input]} { set free 1 } }
+            if {$free} continue
+            $inst setDoNotTouch 1
+            lappend held [$inst getName]
+            foreach output $outputs {
+                if {![dict exists $constant_nets $output]} { dict set constant_nets $output 1; lappend next $output }
+            }
+        }
+    }
+    set front $next
+}
+utl::info FLW 44 "[llength $held] cells driven by the test ports alone keep their size"
 
 # functional paths get the flow's hold margin. A 20 ps pad here, as in the slice, put two or three
 # hold cells on each request and read-data input bit, and the repair after global routing took most
