@@ -169,6 +169,21 @@ them with an unknown macro output. On a copy of the RTL with the address left
 out of the fold it missed 256 faults, with the fold removed all 384, and with
 the read data no longer replaced in capture it failed on unknown read data.
 
+MBIST on the Final Netlist
+--------------------------
+
+``tb/gate/ssu_slice_mbist_gate_tb.sv`` runs the slice's final netlist, as the sign-off run exports
+it, under the top's MBIST controller (``ssu_mbist``, RTL), with the project's SRAM models. It runs
+March C- on every address of all 20 macros and checks the fail flags after the test and after
+``bist_en`` falls, and that they are never unknown. ``tb/gate/mbist_gate_sim.py`` runs it clean, with
+each macro faulty in turn (the models' fault hook inverts bit 0 of every read), and with the
+expected read data of each March element inverted, which every macro must flag; ``make
+signoff-checks`` runs it. On the export of run S7 all 26 cases passed in 39 s: the clean run kept
+every flag clear, each faulty macro raised its own flag alone, and each inverted element raised all
+20. Expecting the wrong flag for a faulty bank failed it (``bist_fail 00020 at capture, expected
+00080``). It runs without timing, covers neither the nine SRAMs of the shared cache nor the TAP and
+sequencer of the top's netlist, and models a fault only as an inverted read bit.
+
 Top Testbench
 -------------
 
