@@ -429,3 +429,159 @@ named. Their figures are kept because they decided the next change, not as resul
      - 6,150
      - 77.1%
      - s6-top-signoff
+   * - B21
+     - 08e0242
+     - ssu_slice
+     - routed, extracted
+     - +4.9
+     - 0
+     - -2.1 (FF)
+     - not read
+     - 0
+     - 59,348
+     - 8,391
+     - 64.1%
+     - b21-grid-and-tree
+   * - B21
+     - working tree after 08e0242 (M8 and M9 dense)
+     - gatun_ssu
+     - routed, extracted
+     - -66.7
+     - -7.44
+     - +10.0 (FF)
+     - 57
+     - 0
+     - 49,467
+     - 6,128
+     - 77.0%
+     - b21-grid-and-tree
+   * - B22
+     - working tree (tree wires at most 60 um)
+     - gatun_ssu
+     - routed, extracted
+     - -117.1
+     - -34.1
+     - -42.0 (FF)
+     - 67
+     - 0
+     - 53,880
+     - 6,413
+     - 77.2%
+     - b21-grid-and-tree
+   * - B25
+     - working tree (B21 and held constant cells)
+     - gatun_ssu
+     - routed, extracted
+     - -70.3
+     - -9.13
+     - +10.3 (FF)
+     - 57
+     - 0
+     - 49,393
+     - 6,127
+     - 77.0%
+     - b21-grid-and-tree
+   * - B26
+     - working tree (late leaves moved)
+     - gatun_ssu
+     - routed, extracted
+     - -49.1
+     - -14.2
+     - -21.9 (FF)
+     - 37
+     - 0
+     - 49,274
+     - 6,127
+     - 77.0%
+     - b21-grid-and-tree
+   * - B24
+     - working tree (B26, no rule on the tree)
+     - gatun_ssu
+     - routed, extracted
+     - -84.3
+     - -25.6
+     - +7.9 (FF)
+     - 40
+     - 0
+     - 52,412
+     - 6,354
+     - 77.2%
+     - b21-grid-and-tree
+   * - B27
+     - working tree copy (old M8 and M9)
+     - gatun_ssu
+     - routed, extracted
+     - -0.0
+     - 0
+     - +2.3 (FF)
+     - 59
+     - 0
+     - 48,347
+     - 6,008
+     - 77.0%
+     - b21-grid-and-tree
+   * - B28
+     - working tree copy (M9 dense only)
+     - gatun_ssu
+     - routed, extracted
+     - -0.0
+     - 0
+     - +3.4 (FF)
+     - 59
+     - 0
+     - 48,347
+     - 6,010
+     - 77.0%
+     - b21-grid-and-tree
+   * - B29
+     - working tree copy (B28, repair round with test ports free)
+     - gatun_ssu
+     - routed, extracted
+     - -82.9
+     - -0.15
+     - +3.4 (FF)
+     - 59
+     - 0
+     - 48,553
+     - 6,037
+     - 77.0%
+     - b21-grid-and-tree
+   * - B30
+     - db757e2
+     - gatun_ssu
+     - routed, extracted
+     - -0.0
+     - 0
+     - +3.4 (FF)
+     - 59
+     - 0
+     - 48,347
+     - 6,010
+     - 77.0%
+     - b21-grid-and-tree
+   * - S7
+     - layout of B21 (08e0242)
+     - ssu_slice
+     - whole sign-off, FAIL (slack)
+     - -2.4 (sign-off)
+     - -0.002
+     - -2.9 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,391
+     - 64.1%
+     - s7-slice-signoff
+   * - S8
+     - layout of B30 (db757e2)
+     - gatun_ssu
+     - whole sign-off, FAIL (ir)
+     - 0.0 (sign-off)
+     - 0
+     - -2.3 (FF, shift and capture, sign-off)
+     - 59
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 6,010
+     - 77.0%
+     - s8-top-signoff

@@ -22,16 +22,19 @@ Top grid
 --------
 
 The top's drop in S6 (6.59% on VDD, 5.25% on VSS) lay in the M8 and M9 mesh, since top cells far
-from the slices read 5.3% too. B21 widened both layers to 2 um (the deck's widest) on a 6 um pitch,
-and the drop fell to 1.05% and 1.07%. Its top, though, placed differently and built its tree
+from the slices read 5.3% too. B21 widened both layers to 2 um (the deck's widest) on a 6 um pitch.
+``--only ir`` on B21 read 1.05% and 1.07%, and on B28 1.46% and 1.30%, but those runs left out the
+power check, and with it the slices' power: their worst points lay at top cells, not at the slices.
+The whole run S8 on B30 (the grid of B28) reads 4.16% on VDD and 3.73% on VSS at the slices'
+centres, each slice drawing its run's 115.3 mW, against 2.5%. The dense M9 took a third off S6's
+drop, and the rest stays open. Its top, though, placed differently and built its tree
 135 ps later (register mean 731.8 ps at SS after the tree, against 596.8 ps in B27), and routed at
 -66.7 ps. B25 repeated B21 with the held constant cells (-70.3 ps). B27, with the old M8 and M9,
 routed at -0.0 ps. It also had the tree-net walk that passes CKINVDC inverters, which moves the
 SRAM branches' taps, but its placement, made before the tree, already differed from B25's (31,302
 against 31,373 cells), so the grid is the likely cause; the two were not run apart. B28 kept only
 M9 dense: it routed at -0.0 ps with hold +3.4 ps at
-FF, and its drop read 1.46% on VDD and 1.30% on VSS (``--only ir``). B30 is B28 built from the
-committed flow, and gives the same figures.
+FF. B30 is B28 built from the committed flow, and gives the same figures.
 
 Constant nets
 -------------
