@@ -277,6 +277,8 @@ signoff-checks:
 	    --chains $(TOP)/scan_chains.json --source $(SIGNOFF_DIR)/ssu_slice/layout/final.v --out $(CHECKS_DIR)/shift_top
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) tb/gate/mbist_gate_sim.py --netlist $(SIGNOFF_DIR)/ssu_slice/layout/final.v \
 	    --out $(CHECKS_DIR)/mbist_slice
+	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) tb/gate/mbist_top_gate_sim.py --netlist $(SIGNOFF_DIR)/gatun_ssu/layout/final.v \
+	    --slice-netlist $(SIGNOFF_DIR)/ssu_slice/layout/final.v --out $(CHECKS_DIR)/mbist_top
 	env RESET_SIMULATOR='$(RESET_SIMULATOR)' $(PYTHON) scripts/check_reset.py --out $(CHECKS_DIR)/reset_rtl
 
 # clock tree, routing and the final database with its gds
