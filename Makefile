@@ -98,7 +98,7 @@ slice-floorplan-run:
 
 top-floorplan: top-synth slice-views
 	$(STAGE) $(TOP)/floorplan.stamp --in $(TOP)/synth/netlist.v $(TOP_SDC) flow/floorplan.py \
-	    flow/gatun_ssu/config.mk flow/gatun_ssu/pdn.tcl flow/scan_swap.tcl \
+	    flow/gatun_ssu/config.mk flow/gatun_ssu/pdn.tcl flow/slice_supply.tcl flow/scan_swap.tcl \
 	    $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib $(SLICE)/views/ssu_slice_typical.lib \
 	    $(SLICE)/views/ssu_slice_insertion_slow.txt --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/2_floorplan.odb --log $(TOP)/floorplan.log -- \
@@ -306,7 +306,7 @@ slice-route-run:
 
 slice-final: slice-route
 	$(STAGE) $(SLICE)/final.stamp --in $(SLICE_RESULTS)/5_route.odb flow/ssu_slice/config.mk \
-	    flow/ssu_slice/final.tcl flow/ssu_slice/report_stage.tcl --key '$(FLOW_KEY)' \
+	    flow/ssu_slice/final.tcl flow/ssu_slice/report_stage.tcl flow/ssu_slice/supply_pins.tcl flow/slice_supply.tcl --key '$(FLOW_KEY)' \
 	    --out $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds --log $(SLICE)/final.log -- \
 	    $(MAKE) --no-print-directory slice-final-run
 	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/final_figures.txt

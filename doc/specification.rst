@@ -1174,8 +1174,16 @@ Layers and Power
 
 Slices route signals on M1 to M6 and take power on M6. The top routes
 signals up to M7 and may cross the slices on M7. M8 and M9 carry power only.
-The top's grid has M7, M8 and M9 straps that land on the slices' M6 pins and
-is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard. The die
+The top's grid has M7, M8 and M9 straps and is fed from bumps on a 50 um
+grid, VDD and VSS in a checkerboard. The slice's supply pins are the pads
+where the top's M7 straps cross its M6 straps: 20 by 20 pads of 0.544 by
+0.288 um for each supply, on a 10.8 um pitch from the slice's origin, VSS at
+1.976 um and VDD at 2.648 um. The top sets the offset of its M7 straps from
+the slices' placement so that a strap stands on every pad, and all slices
+stand on one column of that pitch. The drop analysis draws a hardened
+block's current at its pin shapes, so with the whole M6 straps as pins it
+drew each slice's current at the ends and middle of each strap, up to
+8.7 um of M6 away from the nearest M7 strap. The die
 holds 5 by 14 bumps with every 16 um pad on it. Each bump is modelled as three
 feed points across its pad on each M9 strap under it, and the M8 and M9 straps
 are sized for about 3 W/mm\ :sup:`2` over the bank rows.

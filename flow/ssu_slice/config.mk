@@ -52,4 +52,6 @@ export ROUTE_SDC_TCL = $(PROJECT_DIR)/flow/ssu_slice/route_sdc.tcl
 
 # routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/ssu_slice/global_route.tcl
+# the supply pins become the pads under the top's M7 straps once the layout is routed
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/ssu_slice/supply_pins.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/ssu_slice/final.tcl
