@@ -39,7 +39,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/gatun_ssu/base
 .PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions \
         slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
         slice-early top-early slice-bench top-bench slice-check-floorplan top-check-floorplan \
-        slice-equivalence top-equivalence slice-routed slice-cts slice-route slice-final checks slice-scan-check top-scan-check slice-shift top-shift \
+        slice-equivalence top-equivalence slice-routed slice-cts slice-route slice-final slice-eco checks slice-scan-check top-scan-check slice-shift top-shift \
         vt-mix hold-buffers
 
 all: place
@@ -135,12 +135,12 @@ top-place-run:
 
 # slice abstract for the top: one corner a session, from constraints without port drivers
 
-slice-views: slice-final
+slice-views: slice-eco
 	mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' constraints/ssu_slice_interface.sdc > $(SLICE)/views/ssu_slice_interface.sdc
 	cp constraints/ssu_slice_func.sdc $(SLICE)/views/ssu_slice_func.sdc
 	cp $(SLICE)/scan_chains.json $(SLICE)/views/ssu_slice_chains.json
-	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE)/views/ssu_slice_interface.sdc \
+	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef $(SLICE)/views/ssu_slice_interface.sdc \
 	    $(SLICE)/views/ssu_slice_func.sdc flow/views.tcl \
 	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
 	    $(SLICE)/views/ssu_slice_typical.lib $(SLICE)/views/ssu_slice_insertion_slow.txt \
@@ -148,9 +148,9 @@ slice-views: slice-final
 
 .PHONY: slice-views-run
 slice-views-run:
-	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(SLICE)/views CORNERS=slow
-	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(SLICE)/views CORNERS=fast
-	$(ORFS_SLICE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEWS_DIR=$(SLICE)/views CORNERS=typical
+	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(SLICE)/views CORNERS=slow
+	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(SLICE)/views CORNERS=fast
+	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEWS_DIR=$(SLICE)/views CORNERS=typical
 
 # signoff's early check on each placed DEF, and the short function checks
 
@@ -228,10 +228,10 @@ top-equivalence: top-place
 
 # continuous integration: every level at full size as far as the flow goes
 
-slice-routed: slice-final
+slice-routed: slice-eco
 	$(GATE) slice_routed -- $(PYTHON) scripts/check_routed.py \
-	    --figures $(SLICE)/orfs/reports/asap7/ssu_slice/base/final_figures.txt \
-	    --route-log $(SLICE)/orfs/logs/asap7/ssu_slice/base/5_2_route.log
+	    --figures $(SLICE)/orfs/reports/asap7/ssu_slice/eco/final_figures.txt \
+	    --route-log $(SLICE)/orfs/logs/asap7/ssu_slice/eco/6_eco.log
 
 test: bench place early equivalence check-floorplan checks slice-routed top-routed
 
@@ -244,7 +244,7 @@ SLICE_MODES = $(foreach mode,func shift capture mbist,--mode $(mode)=constraints
 FLAT = --top gatun_ssu --top-run $(SIGNOFF_DIR)/gatun_ssu --block ssu_slice --block-run $(SIGNOFF_DIR)/ssu_slice
 
 .PHONY: signoff signoff-runs signoff-checks bumps
-signoff: slice-final top-final
+signoff: slice-eco top-final
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) -k --no-print-directory signoff-checks
 
@@ -266,9 +266,9 @@ signoff-checks:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl $(FLAT) $(TOP_MODES) \
 	    --out $(CHECKS_DIR)/slew_flat
 	$(PYTHON) scripts/check_ir_sum.py --slice $(SIGNOFF_DIR)/ssu_slice --top $(SIGNOFF_DIR)/gatun_ssu
-	$(PYTHON) scripts/check_vt_mix.py $(TOP_RESULTS)/6_final.def --block $(SLICE_RESULTS)/6_final.def
-	$(PYTHON) scripts/check_hold_buffers.py $(TOP_RESULTS)/6_final.def --block $(SLICE_RESULTS)/6_final.def
-	$(PYTHON) scripts/scan_check.py $(SLICE_RESULTS)/6_final.def --chains $(SLICE)/scan_chains.json --count 8
+	$(PYTHON) scripts/check_vt_mix.py $(TOP_RESULTS)/6_final.def --block $(SLICE_ECO)/6_final.def
+	$(PYTHON) scripts/check_hold_buffers.py $(TOP_RESULTS)/6_final.def --block $(SLICE_ECO)/6_final.def
+	$(PYTHON) scripts/scan_check.py $(SLICE_ECO)/6_final.def --chains $(SLICE)/scan_chains.json --count 8
 	$(PYTHON) scripts/scan_check.py $(TOP_RESULTS)/6_final.def --chains $(TOP)/scan_chains.json --count 32 \
 	    --block ssu_slice=$(SLICE)/scan_chains.json --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SIGNOFF_DIR)/ssu_slice/layout/final.v \
@@ -315,6 +315,28 @@ slice-final-run:
 	$(ORFS_SLICE) do-finish
 	$(ORFS_SLICE) do-gds
 
+# ECO on the routed database: a results folder of its own, which the views, the top and sign-off read
+SLICE_ECO = $(SLICE)/orfs/results/asap7/ssu_slice/eco
+
+.PHONY: slice-eco slice-eco-run
+slice-eco: slice-final
+	$(STAGE) $(SLICE)/eco.stamp --in $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc \
+	    $(SLICE_LAYOUT_SDC) flow/ssu_slice/config.mk flow/ssu_slice/route_sdc.tcl flow/ssu_slice/eco.tcl \
+	    flow/ssu_slice/final.tcl flow/ssu_slice/report_stage.tcl flow/ssu_slice/supply_pins.tcl flow/slice_supply.tcl --key '$(FLOW_KEY)' \
+	    --out $(SLICE_ECO)/6_final.def $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/6_final.spef --log $(SLICE)/eco.log -- \
+	    $(MAKE) --no-print-directory slice-eco-run
+	@tail -8 $(SLICE)/orfs/reports/asap7/ssu_slice/eco/eco_changes.txt
+	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/eco/final_figures.txt
+
+# the script's log goes through tee, so a failed run shows only as missing results
+slice-eco-run:
+	rm -rf $(SLICE_ECO) $(SLICE)/orfs/reports/asap7/ssu_slice/eco $(SLICE)/orfs/logs/asap7/ssu_slice/eco
+	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/ssu_slice/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_SOURCE=$(SLICE_RESULTS)
+	test -f $(SLICE_ECO)/6_1_fill.odb
+	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report
+	$(ORFS_SLICE) FLOW_VARIANT=eco do-gds
+
 TOP_LAYOUT_SDC = constraints/gatun_ssu_func.sdc constraints/gatun_ssu_interface.sdc constraints/gatun_ssu_resets.sdc
 TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.tcl
 
@@ -339,19 +361,19 @@ top-route-run:
 	$(ORFS_TOP) do-route
 
 # the slices' own gds goes into the top's
-top-final: top-route slice-final
-	$(STAGE) $(TOP)/final.stamp --in $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds flow/gatun_ssu/config.mk \
+top-final: top-route slice-eco
+	$(STAGE) $(TOP)/final.stamp --in $(TOP_RESULTS)/5_route.odb $(SLICE_ECO)/6_final.gds flow/gatun_ssu/config.mk \
 	    flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl scripts/gds_blocks.py $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds --log $(TOP)/final.log -- \
 	    $(MAKE) --no-print-directory top-final-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/final_figures.txt
 
 top-final-run:
-	$(ORFS_TOP) do-finish SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
-	$(ORFS_TOP) do-gds SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+	$(ORFS_TOP) do-finish SLICE_GDS=$(SLICE_ECO)/6_final.gds
+	$(ORFS_TOP) do-gds SLICE_GDS=$(SLICE_ECO)/6_final.gds
 	cd $(TOP_RESULTS) && klayout -zz -r $(PROJECT_DIR)/scripts/gds_blocks.py -rd gds=6_final.gds -rd def=6_final.def \
 	    -rd lyt=$(TOP)/orfs/objects/asap7/gatun_ssu/base/klayout.lyt -rd top=gatun_ssu \
-	    -rd blocks="ssu_slice=$(SLICE_RESULTS)/6_final.gds"
+	    -rd blocks="ssu_slice=$(SLICE_ECO)/6_final.gds"
 
 top-routed: top-final
 	$(GATE) top_routed -- $(PYTHON) scripts/check_routed.py \

@@ -7,8 +7,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/ssu_slice/synth/netlist.v"
-def = "$flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.def"
-gds = "$flow/ssu_slice/orfs/results/asap7/ssu_slice/base/6_final.gds"
+def = "$flow/ssu_slice/orfs/results/asap7/ssu_slice/eco/6_final.def"
+gds = "$flow/ssu_slice/orfs/results/asap7/ssu_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"
