@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($::slice_supply_pitch * $dbu)}]
 set columns {}
+set slice_x {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ssu_slice"} continue
+    lappend slice_x [[$inst getBBox] xMin]
     if {[$inst getOrient] ne "R0"} { error "[$inst getName] is placed [$inst getOrient], and its supply pads are given for R0" }
     set pad [expr {[[$inst getBBox] xMin] + round([dict get $::slice_supply_offset VSS] * $dbu)}]
     lappend columns [expr {($pad - [[$block getCoreArea] xMin]) % $pitch}]
@@ -19,6 +21,8 @@ foreach inst [$block getInsts] {
 set columns [lsort -unique -integer $columns]
 if {[llength $columns] != 1} { error "the slices' supply pads fall on [llength $columns] columns of the M7 pitch" }
 set m7_offset [expr {double([lindex $columns 0]) / $dbu}]
+set slice_x [lsort -unique -integer $slice_x]
+if {[llength $slice_x] != 1} { error "the slices stand at [llength $slice_x] different x positions" }
 
 # rails and the low straps of the top's own cells, then M7 to M9 over the whole die
 define_pdn_grid -name core -voltage_domains CORE
@@ -30,6 +34,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width $::slice_supply_width -pitch $::slice_supply_pitch \
     -offset $m7_offset -starts_with GROUND \
     -spacing [expr {[dict get $::slice_supply_offset VDD] - [dict get $::slice_supply_offset VSS] - $::slice_supply_width}]
+foreach extra $::slice_supply_extra {
+    add_pdn_stripe -grid core -layer M7 -width $::slice_supply_width -pitch $::slice_supply_pitch \
+        -offset [expr {($slice_x + round($extra * $dbu) - [[$block getCoreArea] xMin]) / double($dbu)}] \
+        -number_of_straps 1 -starts_with GROUND \
+        -spacing [expr {[dict get $::slice_supply_offset VDD] - [dict get $::slice_supply_offset VSS] - $::slice_supply_width}]
+}
 # M9 carries power only, so it takes the widest strap that the deck allows (2 um) at the closest
 # pitch that its 1 um spacing leaves. Straps of 1.6 um at 12.5 um dropped 6.6% with the slices at
 # their run's power. M8 keeps its pitch: at 6 um over the M7 routes, the top placed and built its

@@ -6,6 +6,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set half [expr {round($::slice_supply_width * $dbu / 2)}]
 
+# the extra pads must stand over the descriptor SRAMs' centres
+set pair [expr {([dict get $::slice_supply_offset VDD] - [dict get $::slice_supply_offset VSS]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+    set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+    set nearest [tcl::mathfunc::min {*}[lmap extra $::slice_supply_extra { expr {abs($extra + $pair - $centre)} }]]
+    if {$nearest > 0.5} { error "[$inst getName] is centred at $centre um, $nearest um from the extra supply pads" }
+}
+
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
 
@@ -22,9 +31,13 @@ foreach net_name {VDD VSS} {
     if {[llength $rows] == 0} { error "no M6 straps on $net_name" }
 
     set columns {}
-    for {set x [expr {round([dict get $::slice_supply_offset $net_name] * $dbu)}]} \
+    set offset [dict get $::slice_supply_offset $net_name]
+    for {set x [expr {round($offset * $dbu)}]} \
         {$x + $half <= [$die xMax]} {incr x [expr {round($::slice_supply_pitch * $dbu)}]} {
         lappend columns $x
+    }
+    foreach extra $::slice_supply_extra {
+        lappend columns [expr {round(($extra + $offset - [dict get $::slice_supply_offset VSS]) * $dbu)}]
     }
 
     foreach term [$net getBTerms] {
