@@ -577,6 +577,12 @@ if {![llength $slices]} {
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
     }
+    foreach inst [$block getInsts] {
+        if {![regexp {^scan_lockup_end_\d+$} [$inst getName]]} continue
+        set net [[$inst findITerm Q] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         lassign [lindex $slices [expr {$chain / $slice_chains}]] slice_name slice
@@ -633,7 +639,18 @@ if {![llength $slices]} {
         [$gate findITerm A] connect [output_net $exit Q scan_lockup_out_q_$chain]
         [$gate findITerm B] connect [port_net scan_en]
         set previous [output_net $gate Y scan_exit_gate_${chain}_y]
-        finish [thread $tail $previous $chain] $chain [expr {[llength $tail] ? [lindex $tail end] : $exit}]
+        set previous [thread $tail $previous $chain]
+        set last [expr {[llength $tail] ? [lindex $tail end] : $exit}]
+
+        # The scan outputs are timed on clk. A tail that ends on another clock gets a lockup latch on clk
+        # beside its last flop, or the port path would fall under the crossing's 727 ps bound.
+        if {[llength $tail] && [clock_root $last] ne "clk"} {
+            set latch [scan_cell scan_lockup_end_$chain DLLx1_ASAP7_75t_R {*}[center $last]]
+            [$latch findITerm CLK] connect $clock
+            [$latch findITerm D] connect $previous
+            set previous [output_net $latch Q scan_lockup_end_q_$chain]
+        }
+        finish $previous $chain $last
         lappend descriptions [describe $chain [expr {[dict get $inner $bit] + [llength $head] + [llength $tail]}] $cells]
     }
 }

@@ -12,6 +12,8 @@ HOP_LIMIT_UM = 30.0
 LENGTH_LIMIT = 1500
 SPREAD_LIMIT = 0.02
 SYNC_FIRST_STAGE = r"(^|[./])meta(\[\d+\])?(\$|$)"
+# the scan outputs are timed on this clock, so a chain that ends on another one ends in a latch on it
+OUTPUT_CLOCK = "clk"
 
 
 def plain(name):
@@ -279,9 +281,11 @@ def check_chain(chain, elements, sync_pattern):
             source = before["clock"] if before else None
             boundary = (before and before["type"] == "block") or (after and after["type"] == "block")
             change = before and after and after["type"] == "flop" and before["clock"] != after["clock"]
-            if not (boundary or change):
+            ending = (before and after is None and before["type"] == "flop" and source != OUTPUT_CLOCK
+                      and element["clock"] == OUTPUT_CLOCK)
+            if not (boundary or change or ending):
                 faults.append("chain %d: lockup latch %s on neither a clock change nor a block edge" % (chain, element["name"]))
-            if before and element["clock"] != source:
+            if before and element["clock"] != source and not ending:
                 faults.append("chain %d: lockup latch %s on %s after a %s cell" % (chain, element["name"], element["clock"], source))
         elif element["type"] == "flop" and k > 0:
             before = cells[k - 1]
@@ -296,6 +300,9 @@ def check_chain(chain, elements, sync_pattern):
                 faults.append("chain %d leaves %s without a lockup latch" % (chain, element["name"]))
         if element["type"] == "flop" and element["clock"] is None:
             faults.append("chain %d: no clock found for %s" % (chain, element["name"]))
+
+    if cells and cells[-1]["type"] == "flop" and cells[-1]["clock"] != OUTPUT_CLOCK:
+        faults.append("chain %d ends on %s, on %s, with no latch on %s" % (chain, cells[-1]["name"], cells[-1]["clock"], OUTPUT_CLOCK))
 
     flops = [element for element in cells if element["type"] == "flop"]
     if cells and cells[-1]["type"] == "flop" and re.search(sync_pattern, cells[-1]["name"]):
