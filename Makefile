@@ -244,7 +244,7 @@ SLICE_MODES = $(foreach mode,func shift capture mbist,--mode $(mode)=constraints
 FLAT = --top gatun_ssu --top-run $(SIGNOFF_DIR)/gatun_ssu --block ssu_slice --block-run $(SIGNOFF_DIR)/ssu_slice
 
 .PHONY: signoff signoff-runs signoff-checks bumps
-signoff: slice-eco top-final
+signoff: slice-eco top-eco
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) -k --no-print-directory signoff-checks
 
@@ -253,8 +253,8 @@ signoff-runs:
 	signoff run signoff/gatun_ssu.toml -j $(THREADS)
 
 # feed points of the top's bumps, from the routed top's straps
-bumps: top-final
-	$(PYTHON) scripts/bumps.py $(TOP_RESULTS)/6_final.def --out signoff/gatun_ssu_power.toml
+bumps: top-eco
+	$(PYTHON) scripts/bumps.py $(TOP_ECO)/6_final.def --out signoff/gatun_ssu_power.toml
 
 signoff-checks:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_flat_timing.tcl $(FLAT) $(TOP_MODES) \
@@ -266,10 +266,10 @@ signoff-checks:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl $(FLAT) $(TOP_MODES) \
 	    --out $(CHECKS_DIR)/slew_flat
 	$(PYTHON) scripts/check_ir_sum.py --slice $(SIGNOFF_DIR)/ssu_slice --top $(SIGNOFF_DIR)/gatun_ssu
-	$(PYTHON) scripts/check_vt_mix.py $(TOP_RESULTS)/6_final.def --block $(SLICE_ECO)/6_final.def
-	$(PYTHON) scripts/check_hold_buffers.py $(TOP_RESULTS)/6_final.def --block $(SLICE_ECO)/6_final.def
+	$(PYTHON) scripts/check_vt_mix.py $(TOP_ECO)/6_final.def --block $(SLICE_ECO)/6_final.def
+	$(PYTHON) scripts/check_hold_buffers.py $(TOP_ECO)/6_final.def --block $(SLICE_ECO)/6_final.def
 	$(PYTHON) scripts/scan_check.py $(SLICE_ECO)/6_final.def --chains $(SLICE)/scan_chains.json --count 8
-	$(PYTHON) scripts/scan_check.py $(TOP_RESULTS)/6_final.def --chains $(TOP)/scan_chains.json --count 32 \
+	$(PYTHON) scripts/scan_check.py $(TOP_ECO)/6_final.def --chains $(TOP)/scan_chains.json --count 32 \
 	    --block ssu_slice=$(SLICE)/scan_chains.json --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SIGNOFF_DIR)/ssu_slice/layout/final.v \
 	    --chains $(SLICE)/scan_chains.json --out $(CHECKS_DIR)/shift_slice
@@ -375,7 +375,32 @@ top-final-run:
 	    -rd lyt=$(TOP)/orfs/objects/asap7/gatun_ssu/base/klayout.lyt -rd top=gatun_ssu \
 	    -rd blocks="ssu_slice=$(SLICE_ECO)/6_final.gds"
 
-top-routed: top-final
+# ECO on the routed top, as on the slice: the routed check, sign-off and the bumps read its results
+TOP_ECO = $(TOP)/orfs/results/asap7/gatun_ssu/eco
+
+.PHONY: top-eco top-eco-run
+top-eco: top-final
+	$(STAGE) $(TOP)/eco.stamp --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
+	    $(SLICE_ECO)/6_final.gds $(TOP_SDC) flow/gatun_ssu/config.mk flow/gatun_ssu/route_sdc.tcl flow/gatun_ssu/fastroute.tcl \
+	    flow/gatun_ssu/eco.tcl flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl scripts/gds_blocks.py $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
+	    --out $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef --log $(TOP)/eco.log -- \
+	    $(MAKE) --no-print-directory top-eco-run
+	@tail -8 $(TOP)/orfs/reports/asap7/gatun_ssu/eco/eco_changes.txt
+	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/eco/final_figures.txt
+
+# the script's log goes through tee, so a failed run shows only as missing results
+top-eco-run:
+	rm -rf $(TOP_ECO) $(TOP)/orfs/reports/asap7/gatun_ssu/eco $(TOP)/orfs/logs/asap7/gatun_ssu/eco
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/gatun_ssu/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_SOURCE=$(TOP_RESULTS)
+	test -f $(TOP_ECO)/6_1_fill.odb
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
+	$(ORFS_TOP) FLOW_VARIANT=eco do-gds SLICE_GDS=$(SLICE_ECO)/6_final.gds
+	cd $(TOP_ECO) && klayout -zz -r $(PROJECT_DIR)/scripts/gds_blocks.py -rd gds=6_final.gds -rd def=6_final.def \
+	    -rd lyt=$(TOP)/orfs/objects/asap7/gatun_ssu/eco/klayout.lyt -rd top=gatun_ssu \
+	    -rd blocks="ssu_slice=$(SLICE_ECO)/6_final.gds"
+
+top-routed: top-eco
 	$(GATE) top_routed -- $(PYTHON) scripts/check_routed.py \
-	    --figures $(TOP)/orfs/reports/asap7/gatun_ssu/base/final_figures.txt \
-	    --route-log $(TOP)/orfs/logs/asap7/gatun_ssu/base/5_2_route.log
+	    --figures $(TOP)/orfs/reports/asap7/gatun_ssu/eco/final_figures.txt \
+	    --route-log $(TOP)/orfs/logs/asap7/gatun_ssu/eco/6_eco.log
