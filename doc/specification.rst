@@ -541,6 +541,13 @@ stages 6 to 8 as its own item, and the cycle-9 register collects the taps of
 every bank cycle and tag pass of a quad before it leaves. A half-row fill
 writes four different banks in one cycle.
 
+A bank's chip enable is asserted only in cycles in which that bank is read or
+written, so that idle banks draw no access power. A bank cycle enables the
+banks that its taps read, each once, and no other bank. A fill beat enables
+only the four banks that it writes. Taps share a read only within one bank
+cycle. A tap that waited behind a conflict therefore reads its entry again,
+even if a tap of an earlier bank cycle of the same pass read that entry.
+
 The banks hold each texel as its ordered key, not as its FP32 pattern. The
 key is formed on the fill path, between the fill boundary register and the
 fill write register, so the fill bus and the shared cache carry raw patterns
@@ -1343,8 +1350,8 @@ writes the directed and random quad vectors used by both testbenches.
 Atlas Content
 -------------
 
-Every testbench and the reference model use the same atlas content, served
-for any atlas base. The texel at (X, Y) is the 32-bit pattern below, with all
+The testbenches and the reference model use one atlas content, served for any
+atlas base. The texel at (X, Y) is the 32-bit pattern below, with all
 arithmetic modulo 2\ :sup:`32`::
 
    h = X * 0x9E3779B1 + Y * 0x85EBCA77 + 0x165667B1
@@ -1355,8 +1362,15 @@ arithmetic modulo 2\ :sup:`32`::
    if (h >> 28) == 0: texel = texel | 0x80000000
 
 Texels are floats in [0.125, 0.5), about one in sixteen negated. Texel (0, 0)
-is 0x3E6D8125. No texel is a zero, so the signed-zero and other compare
-cases that need a chosen texel value are checked against the model alone.
+is 0x3E6D8125. No texel is a zero, an infinity or a NaN, and no negative texel
+has a magnitude of 2 or more, so bit 30 of a negative texel's key never
+changes. The single compares that the reference model writes cover such
+texels, and each testbench checks its own compare against them. The last
+phase of the slice testbench's depth run replaces this content with the
+full-range content of *Gatun-SSU Test Plan* (Slice Testbench), whose texels
+range over all 32-bit patterns and include these special values, and sends
+them through the fill path, the banks and the compare of the slice. The slice
+is invalidated before the content changes and again before it changes back.
 
 
 The testbench runs, the protocol models and the project's check scripts are

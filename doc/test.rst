@@ -47,6 +47,26 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
   third cycle of a reset, and ``req_ready`` rising exactly 2 cycles after
   ``rst_n`` rises
 
+The bank SRAM model counts the enabled cycles of all its instances, read and
+write apart, in a package of its own that the testbench reads after every
+clock edge, so the banks are watched without a reference into the design.
+Outside a memory test, an edge with a bank write must write exactly four
+banks and read none, because a fill beat writes a half-row into four banks and
+no bank read is issued in a cycle with a fill beat to write. While the collars
+take the MBIST bus, which reaches them one cycle after the slice pins, every
+bank must be enabled exactly in the cycles in which ``bist_ce`` asks for an
+operation, and written exactly when ``bist_we`` is also high.
+
+The bank reads are also counted against the bank cycles of *Gatun-SSU
+Specification* (Banks and Conflicts). For each retired quad the reference
+schedules the taps of every tag pass in bank cycles and counts one read for
+each bank that a bank cycle enables, including the second read of an entry
+by a tap that waited behind a conflict. In every cycle in which no quad is
+outstanding, the reads outside a memory test since the slice was last empty
+must equal the sum for the quads retired since then. A result that more than
+one descriptor version explains adds the range of their sums. The counts
+restart in every cycle of a reset.
+
 .. list-table:: Slice runs
    :header-rows: 1
    :widths: 16 48 36
@@ -83,8 +103,13 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
    * - ``depth``
      - the 34 depth vectors twice, 8 quads whose weight sum is exactly 32768,
        16 quads with a negative texel in every lane's footprint and a
-       reference depth within one step of it
-     - results, including the rounding boundary
+       reference depth within one step of it, then after an invalidate 128
+       quads over eight 16x16 tiles of the full-range content, each lane's
+       reference equal to one of its own texels (the other zero for a zero)
+       under ``less``, ``equal``, ``lequal``, ``greater``, ``notequal`` or
+       ``gequal``
+     - results, including the rounding boundary, and every key bit of both
+       signs through the fill path
    * - ``reset``
      - from a random power-up state, with the design's assertions off until
        the first reset acts, four resets of 64 cycles in traffic, the last
@@ -103,7 +128,9 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
        8), a pass on the victim candidate slot and a new line in both lane
        orders, 200 hitting quads with a 20-cycle result stall, a quad on 16
        new lines with every slot valid (sent twice), 100 quads whose lanes
-       share texels
+       share texels, 120 quads at a tile corner whose lanes start at texel
+       -1, 0, 1 or 2 on each axis, half of them clamped so that all 16 taps
+       read one texel
      - results (depths chosen so that a read of a new line changes every
        lane), each line missed exactly once after each reset (870 misses),
        shared bank entries within the hitting latency
@@ -112,22 +139,40 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
        invalidates and gaps, one reset and one clean March C- at random phases
      - all 20 flags low after the test, and the tags dropped after it
 
-The sign-off bench check ran all eleven runs on the RTL of commit eab3f13
-with the testbench of commit 625382b (Verilator 5.046) and passed them in
-40 s with the build. The workload run gave ``FIGURE quads_per_kcycle 1000``
-with every hitting quad 12 cycles from request pins to result pins. Line
-coverage was 99.74% (770 of 772) and branch coverage 97.97% (290 of 296).
-The lines not reached are the ``scan_mode`` paths of the SRAM wrapper and the
-slice reset, and the arms of the configuration unit for commands closer than
-the specified spacing. The sign-off mutant run, made before the shared-entry
-and negative-texel phases were added, passed both of its items. It caught 28
-of 30 mutants over all modules and 16 of 20 of the control logic. Its
-survivors were a slower schedule of shared entries and a key bit of negative
-texels, which those phases now catch, three bank chip enables stuck at 1,
-whose extra reads no register takes, and the collar's observation register
-loading outside ``scan_mode``, which only ``scan_mode`` shows.
+The full-range content replaces the atlas content of *Gatun-SSU Specification*
+(Atlas Content) in the last phase of the depth run only, because that content
+leaves bit 30 of a negative texel's key unchanged and holds no zero, infinity
+or NaN. Its texel is the hash h of that section before the masking, except
+that a texel whose h[27:24] is zero is one of eight patterns chosen by h[2:0]:
+0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000,
+0x7FFFFFFF and 0xFFFFFFFF. The fill model and the reference read the same
+content, and the slice is invalidated before the content changes.
 
-.. table:: Slice runs at commit 625382b
+The sign-off bench check ran all eleven runs on the RTL of commit 2ed3fd0
+(Verilator 5.046) and passed them in 44 s with the build, 2.7 s of it
+simulation. The workload run gave ``FIGURE quads_per_kcycle 1000`` with
+every hitting quad 12 cycles from request pins to result pins. Line coverage
+was 99.74% (770 of 772) and branch coverage 97.97% (290 of 296). The lines
+not reached are the ``scan_mode`` paths of the SRAM wrapper and the slice
+reset, and the arms of the configuration unit for commands closer than the
+specified spacing.
+
+The sign-off mutant run on the same RTL passed both of its items. It caught
+all 30 mutants drawn over all modules and all 20 of the control logic, with
+one more in each draw proved equivalent, and left no survivor. The
+shared-entry and negative-texel phases alone had left two survivors: a shared
+entry of tap 8 (lane 2, tap 0) and tap 2 (lane 0, tap 2) scheduled as a
+conflict, because lanes on one texel pair only taps of the same number, and
+bit 30 stuck at 0 ahead of the inversion in the key of fill texel 0, which no
+atlas texel shows. The corner quads and the full-range phase now catch them in
+the hazard and depth runs, and the bank checks catch the chip enables of bank
+15 (functional side) and bank 6 (macro pin) stuck at 1, which read in fill
+cycles and during the memory test. The read count catches bank 0's chip enable
+stuck at 1 in the issue of a bank cycle. That extra read is issued only when
+stage 8 can take the data and never beside a fill write, so no result and no
+other check shows it.
+
+.. table:: Slice runs on the RTL of commit 2ed3fd0
 
    ================  =======  =======  ======
    Run               Cycles   Results  Misses
@@ -137,18 +182,32 @@ loading outside ``scan_mode``, which only ``scan_mode`` shows.
    conflicts         14,269   404      582
    backpressure      50,163   390      1,406
    config            26,197   368      1,070
-   depth             6,878    92       333
+   depth             7,950    220      365
    reset             17,882   170      618
    mbist             2,794    0        0
-   hazard            21,959   1,201    870
+   hazard            22,091   1,321    870
    random, seed 1    66,806   498      1,901
    random, seed 2    56,120   498      1,795
    ================  =======  =======  ======
 
-Each new check of the hazard, depth and pin-monitor rules was seen to fail on
-a copy of the RTL with one planted fault. The hazard run fails on the RTL
-without the pin of the waiting bank read (design review finding R2-7), with a
-wrong visibility in all four lanes of one quad.
+Each new check of the hazard, depth, bank and pin-monitor rules was seen to
+fail on a copy of the RTL with one planted fault and to pass on the RTL. The
+hazard run fails on the RTL without the pin of the waiting bank read (design
+review finding R2-7), with a wrong visibility in all four lanes of one quad.
+With the shared entry of taps 8 and 2 scheduled as a conflict, the corner
+quads reached the result pins 14 to 17 cycles after their requests. With bit
+30 forced into the key of every negative texel 0 of a half-row, the full-range
+phase read visibility ``9600ff00`` for tag 93 where ``96006700`` was expected.
+With bank 15's functional chip enable tied high, every run with fills reported
+a bank read in a cycle with a fill beat to write, and with bank 6's macro chip
+enable tied high the ``mbist`` run also reported a bank enabled under
+``bist_en`` while the bus asked for no operation. A copy with bank 0 enabled
+in every issued bank cycle failed nine of the eleven runs on the read count.
+In the ``misses`` run its first error counted 1,763 bank reads where the
+retired quads needed 1,475. Only the ``workload`` run, whose bank cycles
+enable all 16 banks, and the ``mbist`` run passed on it. A count that let a
+shared entry be read once per tag pass failed eight runs on the RTL, so the
+second read after a conflict is part of the rule.
 
 Scan Observation Testbench
 --------------------------
@@ -183,6 +242,19 @@ every flag clear, each faulty macro raised its own flag alone, and each inverted
 20. Expecting the wrong flag for a faulty bank failed it (``bist_fail 00020 at capture, expected
 00080``). It runs without timing, covers neither the nine SRAMs of the shared cache nor the TAP and
 sequencer of the top's netlist, and models a fault only as an inverted read bit.
+
+``tb/gate/gatun_ssu_mbist_gate_tb.sv`` runs the top's and slices' final netlists together, with no
+RTL. Through the TAP it reads IDCODE and the status after reset, loads the start mask ``11111``,
+polls busy until it clears and reads the 95-bit status twice. It checks every done bit and all 89
+fail flags, that ``req_ready`` falls during the test and returns after it, and that ``jtag_tdo`` is
+never unknown. ``tb/gate/mbist_top_gate_sim.py`` runs eight cases from ``make signoff-checks``:
+clean, one faulty macro in each controller region (a data SRAM and the tag SRAM of the shared cache,
+and a bank or descriptor copy in each slice), each of which must raise exactly its own flag, and
+every macro faulty at once. On the exports of runs S7 and S8 all eight passed in 45 s. Busy read set at
+the poll 2,641 clk cycles after the start and clear at the poll 3,247 cycles after it. A case that expected flag 84 for a fault in data
+SRAM 3 failed (flag 83 read 1 and flag 84 read 0). The expected read data comes from the netlist's
+own controllers here, so the element inversion of the slice's run has no counterpart. Partial start
+masks, traffic in flight at the start and the status read over APB are not run on the netlist.
 
 Top Testbench
 -------------

@@ -1,3 +1,9 @@
+// enabled cycles of every instance, summed for testbenches that count macro accesses
+package fakeram7_256x32_activity;
+  longint unsigned reads = 0;
+  longint unsigned writes = 0;
+endpackage
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input logic [7:0] addr_in,
@@ -31,6 +37,9 @@ module fakeram7_256x32 (
       rd_out <= memory[addr_in] ^ fault_mask;
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        fakeram7_256x32_activity::writes++;
+      end else begin
+        fakeram7_256x32_activity::reads++;
       end
     end else begin
       rd_out <= 32'($urandom);

@@ -56,13 +56,39 @@ package ssu_slice_ref_pkg;
   endfunction
 
   // atlas content
-  function automatic logic [31:0] atlas_texel(input int unsigned x, input int unsigned y);
+  localparam int CONTENT_ATLAS = 0;
+  localparam int CONTENT_FULL_RANGE = 1;
+
+  // the fill model and the reference read the same content, and the slice must hold no line when it changes
+  int atlas_content = CONTENT_ATLAS;
+
+  function automatic logic [31:0] texel_hash(input int unsigned x, input int unsigned y);
     logic [31:0] h;
-    logic [31:0] texel;
     h = x * 32'h9E3779B1 + y * 32'h85EBCA77 + 32'h165667B1;
     h = h ^ (h >> 15);
     h = h * 32'h2C1B3C6D;
     h = h ^ (h >> 12);
+    return h;
+  endfunction
+
+  // every bit pattern, with zeros of both signs, infinities and NaNs among them
+  function automatic logic [31:0] full_range_texel(input logic [31:0] h);
+    logic [31:0] special[8];
+    special = '{32'h00000000, 32'h80000000, 32'h7F800000, 32'hFF800000, 32'h7FC00000, 32'hFFC00000, 32'h7FFFFFFF,
+                32'hFFFFFFFF};
+    if (h[27:24] == 4'd0) begin
+      return special[h[2:0]];
+    end
+    return h;
+  endfunction
+
+  function automatic logic [31:0] atlas_texel(input int unsigned x, input int unsigned y);
+    logic [31:0] h;
+    logic [31:0] texel;
+    h = texel_hash(x, y);
+    if (atlas_content == CONTENT_FULL_RANGE) begin
+      return full_range_texel(h);
+    end
     texel = 32'h3E000000 + (h & 32'h01FFFFFF);
     if (h[31:28] == 4'd0) begin
       texel[31] = 1'b1;
@@ -139,6 +165,74 @@ package ssu_slice_ref_pkg;
 
   function automatic bit crosses_line(input footprint_t area);
     return area.x0[11:3] != area.x1[11:3] || area.y0[11:3] != area.y1[11:3];
+  endfunction
+
+  // bank reads of a quad
+  // Each tag pass is scheduled in bank cycles, and a bank cycle enables each bank that its taps read once. A tap
+  // that shares its texel with a granted tap can still wait behind a lower tap in conflict, and is then read again.
+  function automatic int bank_reads(input quad_t quad, input logic [63:0][27:0] descriptors);
+    footprint_t area;
+    logic [15:0][11:0] x;
+    logic [15:0][11:0] y;
+    int pass[16];
+    bit cross_x;
+    bit cross_y;
+    logic [15:0] waiting;
+    logic [15:0] granted;
+    logic [15:0] enabled;
+    bit blocked;
+    int reads;
+    for (int lane = 0; lane < 4; lane++) begin
+      area = footprint(quad.u[lane], quad.v[lane], descriptors[quad.light[lane]]);
+      cross_x = area.x0[11:3] != area.x1[11:3];
+      cross_y = area.y0[11:3] != area.y1[11:3];
+      for (int tap = 0; tap < 4; tap++) begin
+        x[4 * lane + tap] = tap_x(area, tap);
+        y[4 * lane + tap] = tap_y(area, tap);
+        if (cross_x && cross_y) begin
+          pass[4 * lane + tap] = tap;
+        end else if (cross_x) begin
+          pass[4 * lane + tap] = tap % 2;
+        end else if (cross_y) begin
+          pass[4 * lane + tap] = tap / 2;
+        end else begin
+          pass[4 * lane + tap] = 0;
+        end
+      end
+    end
+
+    // with fewer lanes the request stage splits the quad, and each part has tag passes of its own
+    reads = 0;
+    for (int first = 0; first < 4; first += LANES) begin
+      for (int tag_pass = 0; tag_pass < 4; tag_pass++) begin
+        waiting = '0;
+        for (int i = 4 * first; i < 4 * (first + LANES) && i < 16; i++) begin
+          waiting[i] = pass[i] == tag_pass;
+        end
+        while (waiting != '0) begin
+          granted = '0;
+          enabled = '0;
+          for (int i = 0; i < 16; i++) begin
+            if (!waiting[i]) begin
+              continue;
+            end
+            blocked = 1'b0;
+            for (int j = 0; j < i; j++) begin
+              if (waiting[j] && {y[j][1:0], x[j][1:0]} == {y[i][1:0], x[i][1:0]} && (x[j] != x[i] || y[j] != y[i])) begin
+                blocked = 1'b1;
+              end
+            end
+            if (!blocked) begin
+              granted[i] = 1'b1;
+              enabled[{y[i][1:0], x[i][1:0]}] = 1'b1;
+            end
+          end
+          reads += $countones(enabled);
+          waiting = waiting & ~granted;
+        end
+      end
+    end
+    return reads;
   endfunction
 
   // depth compare

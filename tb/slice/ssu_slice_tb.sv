@@ -144,8 +144,9 @@ module ssu_slice_tb;
 
   task automatic finish_run();
     errors += generator.problems;
-    $display("%s: %0d results checked, %0d misses, %0d fills, %0d descriptor reads, %0d errors, %0d cycles",
-             test_name, results_checked, misses_seen, fills_done, reads_checked, errors, cycle);
+    $display("%s: %0d results checked, %0d misses, %0d fills, %0d descriptor reads, %0d bank reads, %0d bank writes, %0d errors, %0d cycles",
+             test_name, results_checked, misses_seen, fills_done, reads_checked, fakeram7_256x32_activity::reads,
+             fakeram7_256x32_activity::writes, errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -232,6 +233,11 @@ module ssu_slice_tb;
   int busy_cycles = 0;
   longint release_cycle = 0;
   bit awaiting_ready = 1'b0;
+
+  // functional bank reads since the slice was last empty, and what the retired quads account for
+  longint unsigned functional_reads = 0;
+  longint unsigned bank_reads_low = 0;
+  longint unsigned bank_reads_high = 0;
 
   // ready histories, index 1 is the previous cycle
   logic request_ready_1 = 1'b0;
@@ -325,6 +331,9 @@ module ssu_slice_tb;
     logic [31:0] candidate;
     bit matched;
     int latency;
+    int reads;
+    int reads_low;
+    int reads_high;
     if (outstanding.size() == 0) begin
       fail($sformatf("result tag %0d with no quad outstanding", res_tag));
       return;
@@ -339,15 +348,26 @@ module ssu_slice_tb;
       fail($sformatf("quad tag %0d was sent before any descriptor write", entry.tag));
       return;
     end
+    // a result that more than one descriptor version explains leaves the bank reads between their counts
     matched = 1'b0;
+    reads_low = 0;
+    reads_high = 0;
     expected = quad_visibility(entry.quad, entry.version);
     for (int version = entry.version; version <= newest_version() && version <= entry.version + 64; version++) begin
       candidate = quad_visibility(entry.quad, version);
       if (candidate == res_vis) begin
+        reads = bank_reads(entry.quad, descriptor_history[version]);
+        reads_low = matched && reads_low < reads ? reads_low : reads;
+        reads_high = matched && reads_high > reads ? reads_high : reads;
         matched = 1'b1;
-        break;
       end
     end
+    if (!matched) begin
+      reads_low = bank_reads(entry.quad, descriptor_history[entry.version]);
+      reads_high = reads_low;
+    end
+    bank_reads_low += reads_low;
+    bank_reads_high += reads_high;
     if (!matched) begin
       fail($sformatf("tag %0d visibility %08h, expected %08h (lights %0d %0d %0d %0d, u %04h %04h %04h %04h, v %04h %04h %04h %04h)",
                      entry.tag, res_vis, expected, entry.quad.light[0], entry.quad.light[1], entry.quad.light[2],
@@ -536,6 +556,77 @@ module ssu_slice_tb;
     result_ready_1 = res_ready;
     miss_ready_2 = miss_ready_1;
     miss_ready_1 = miss_ready;
+  end
+
+  // bank activity, from the enabled cycles that the bank models count
+  // The test bus reaches the collars through one boundary register, so the pins of the cycle before an edge
+  // decide which side drives the macros at it. The counters move on the rising edge and are read on the falling one.
+  logic test_en_1 = 1'b0;
+  logic test_ce_1 = 1'b0;
+  logic test_we_1 = 1'b0;
+  logic collar_test = 1'b0;
+  logic collar_ce = 1'b0;
+  logic collar_we = 1'b0;
+  longint unsigned bank_reads_seen = 0;
+  longint unsigned bank_writes_seen = 0;
+
+  always @(posedge clk) begin
+    collar_test = test_en_1;
+    collar_ce = test_ce_1;
+    collar_we = test_we_1;
+    test_en_1 = bist_en;
+    test_ce_1 = bist_ce;
+    test_we_1 = bist_we;
+  end
+
+  always @(negedge clk) begin
+    longint unsigned bank_reads;
+    longint unsigned bank_writes;
+    int expected;
+    string operation;
+    string needed;
+    bank_reads = fakeram7_256x32_activity::reads - bank_reads_seen;
+    bank_writes = fakeram7_256x32_activity::writes - bank_writes_seen;
+    bank_reads_seen = fakeram7_256x32_activity::reads;
+    bank_writes_seen = fakeram7_256x32_activity::writes;
+    if (checking) begin
+      if (collar_test) begin
+        expected = collar_ce ? 16 : 0;
+        operation = collar_we ? "writes" : "reads";
+        if (bank_reads + bank_writes != 64'(expected) || bank_writes != (collar_we ? 64'(expected) : 0)) begin
+          fail($sformatf("%0d bank reads and %0d bank writes under bist_en, the test bus asked for %0d %s",
+                         bank_reads, bank_writes, expected, operation));
+        end
+      end else begin
+        if (bank_writes != 0 && bank_writes != 4) begin
+          fail($sformatf("a fill beat wrote %0d banks, expected 4", bank_writes));
+        end
+        if (bank_writes != 0 && bank_reads != 0) begin
+          fail($sformatf("%0d bank reads in a cycle with a fill beat to write", bank_reads));
+        end
+      end
+    end
+
+    // a bank is enabled only in cycles in which it is read, so once every quad has left, the reads match those
+    // of the bank cycles that the retired quads needed
+    if (!checking || !rst_n) begin
+      functional_reads = 0;
+      bank_reads_low = 0;
+      bank_reads_high = 0;
+    end else if (!collar_test) begin
+      functional_reads += bank_reads;
+      if (outstanding.size() == 0) begin
+        if (functional_reads < bank_reads_low || functional_reads > bank_reads_high) begin
+          needed = bank_reads_low == bank_reads_high ? $sformatf("%0d", bank_reads_low)
+                                                     : $sformatf("%0d to %0d", bank_reads_low, bank_reads_high);
+          fail($sformatf("%0d bank reads since the slice was last empty, the retired quads needed %s",
+                         functional_reads, needed));
+        end
+        functional_reads = 0;
+        bank_reads_low = 0;
+        bank_reads_high = 0;
+      end
+    end
   end
 
   // request driver
@@ -1240,11 +1331,16 @@ module ssu_slice_tb;
     check_lines_dropped(probes, "an invalidate during fills");
   endtask
 
+  // equal and notequal see a key that moved either way, less and gequal one that rose, greater and lequal one that fell
+  localparam logic [2:0] FULL_RANGE_FUNCTIONS[8] = '{3'd2, 3'd5, 3'd1, 3'd6, 3'd4, 3'd3, 3'd2, 3'd5};
+
   task automatic run_depth();
     quad_t quad;
     footprint_t area;
     logic [31:0] texel;
     bit found;
+    int light;
+    int tap;
     quiet_knobs();
     start_slice();
     for (int pass = 0; pass < 2; pass++) begin
@@ -1287,6 +1383,31 @@ module ssu_slice_tb;
       send(quad);
     end
     wait_drain(20000);
+
+    // full-range texels through the fill path and the banks, each lane's reference on one of its own texels
+    // (the other zero for a zero) under a compare that tells a key one bit off
+    invalidate_and_wait();
+    atlas_content = CONTENT_FULL_RANGE;
+    for (int index = 0; index < 8; index++) begin
+      write_descriptor(index, make_descriptor(2 * index, 40 + 2 * generator.below(8), 0, 0, FULL_RANGE_FUNCTIONS[index]));
+    end
+    wait_commands();
+    for (int index = 0; index < 128; index++) begin
+      quad = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        light = generator.below(8);
+        generator.place_lane(quad, lane, light, generator.range(-1, 15), generator.range(-1, 15), generator.range(64, 192),
+                             generator.range(64, 192));
+        area = footprint(quad.u[lane], quad.v[lane], generator.descriptors[light]);
+        tap = generator.below(4);
+        texel = atlas_texel(tap_x(area, tap), tap_y(area, tap));
+        quad.depth[lane] = texel[30:0] == '0 ? {~texel[31], 31'd0} : texel;
+      end
+      send(quad);
+    end
+    wait_drain(20000);
+    invalidate_and_wait();
+    atlas_content = CONTENT_ATLAS;
   endtask
 
   // directed victim cases, on one light whose tile holds every line they use
@@ -1418,10 +1539,24 @@ module ssu_slice_tb;
     wait_drain(20000);
   endtask
 
+  // each lane's footprint starts at texel -1, 0, 1 or 2 of the tile on either axis, so all taps stay in the corner
+  // line and a bank is only ever shared, never in conflict; texel -1 clamps both taps of the axis to texel 0
+  function automatic quad_t corner_quad(input bit clamped);
+    quad_t quad;
+    quad = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      generator.place_lane(quad, lane, VICTIM_LIGHT, clamped ? -1 : generator.range(-1, 2),
+                           clamped ? -1 : generator.range(-1, 2), generator.range(128, 255), generator.range(128, 255));
+    end
+    quad.timed = 1'b1;
+    return quad;
+  endfunction
+
   task automatic run_hazard();
     quad_t quad;
     int stall_at;
     int expected_misses;
+    int timed_before;
     quiet_knobs();
     start_slice();
     write_descriptor(VICTIM_LIGHT, make_descriptor(32, 32, 4, 0, 1));
@@ -1447,6 +1582,17 @@ module ssu_slice_tb;
     wait_drain(20000);
     if (measured < 100) begin
       fail($sformatf("%0d of 100 quads with shared entries timed", measured));
+    end
+
+    // taps of one lane and of different lanes on one texel at the tile corner; in the clamped quads all 16 taps
+    // read one entry, so every tap pair shares it and no quad may take a second bank cycle
+    timed_before = measured;
+    for (int index = 0; index < 120; index++) begin
+      send(corner_quad(index % 2 == 0));
+    end
+    wait_drain(20000);
+    if (measured - timed_before != 120) begin
+      fail($sformatf("%0d of 120 corner quads timed", measured - timed_before));
     end
 
     // a hitting stream with the result port stalled for 20 cycles
