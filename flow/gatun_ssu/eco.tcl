@@ -197,7 +197,11 @@ proc mend_slew {net_name slew} {
         puts $::report "  left, driven by a block"
         return
     }
-    if {![$inst isDoNotTouch]} {
+    # The tree step holds the drivers of nets that a test port keeps constant, so that later repairs leave
+    # them strong. The hold is lifted for this edit and put back after it.
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    try {
         set master [[$inst getMaster] getName]
         foreach option [stronger $master] {
             replace_cell [$inst getName] $option
@@ -209,24 +213,26 @@ proc mend_slew {net_name slew} {
             }
             replace_cell [$inst getName] $master
         }
-    }
 
-    # buffer beside the driver, for all its loads
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $net_name] \
-                    -location [location_of $driver] -buffer_name slew -net_name slew]
-    set name [get_full_name $buffer]
-    foreach option {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
-        if {$option ne [get_property [get_cells $name] ref_name]} { replace_cell $name $option }
-        set now [net_slew [get_full_name [get_nets -of_objects [get_pins $name/Y]]]]
-        set upstream [net_slew $net_name]
-        if {max($now, $upstream) <= $::slew_target && [keeps $checks $before [measure $checks]]} {
-            lappend ::edited $name
-            puts $::report "  buffer $name $option, [format %.1f [expr {max($now, $upstream)}]] ps"
-            return
+        # buffer beside the driver, for all its loads
+        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $net_name] \
+                        -location [location_of $driver] -buffer_name slew -net_name slew]
+        set name [get_full_name $buffer]
+        foreach option {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
+            if {$option ne [get_property [get_cells $name] ref_name]} { replace_cell $name $option }
+            set now [net_slew [get_full_name [get_nets -of_objects [get_pins $name/Y]]]]
+            set upstream [net_slew $net_name]
+            if {max($now, $upstream) <= $::slew_target && [keeps $checks $before [measure $checks]]} {
+                lappend ::edited $name
+                puts $::report "  buffer $name $option, [format %.1f [expr {max($now, $upstream)}]] ps"
+                return
+            }
         }
+        remove_buffers $buffer
+        puts $::report "  left, no size or buffer keeps the watched slacks"
+    } finally {
+        $inst setDoNotTouch $held
     }
-    remove_buffers $buffer
-    puts $::report "  left, no size or buffer keeps the watched slacks"
 }
 
 # same function, drives up to x8, every threshold, at most two sites wider
@@ -425,8 +431,15 @@ for {set round 1} {$round <= 3} {incr round} {
     set edited [lsort -unique $edited]
     set changed [lsort -unique [concat $changed $edited]]
     puts $report "round $round changed cells [llength $edited]"
+    # A trial buffer that was taken out again leaves its net without wires, so even a round that keeps
+    # no change is routed.
     if {![llength $edited]} {
         global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+        if {[file size $::env(REPORTS_DIR)/eco_drc.rpt]} {
+            close $report
+            error "router violations left after the eco, see $::env(REPORTS_DIR)/eco_drc.rpt"
+        }
         break
     }
 
@@ -482,6 +495,17 @@ puts $report "changed cells [llength $changed]"
 # router count for the routed check
 if {![llength $changed]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+}
+
+# every signal net with more than one pin has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+    close $report
+    error "[llength $unrouted] nets have no wires after the eco: [lrange $unrouted 0 9]"
 }
 
 # fill and supplies
