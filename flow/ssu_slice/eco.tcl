@@ -275,8 +275,15 @@ for {set round 1} {$round <= 3} {incr round} {
     set edited [lsort -unique $edited]
     set changed [lsort -unique [concat $changed $edited]]
     puts $report "round $round changed cells [llength $edited]"
+    # A trial buffer that was taken out again leaves its net without wires, so even a round that keeps
+    # no change is routed.
     if {![llength $edited]} {
         global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+        if {[file size $::env(REPORTS_DIR)/eco_drc.rpt]} {
+            close $report
+            error "router violations left after the eco, see $::env(REPORTS_DIR)/eco_drc.rpt"
+        }
         break
     }
 
@@ -337,6 +344,17 @@ puts $report "changed cells [llength $changed]"
 # router count for the routed check
 if {![llength $changed]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+}
+
+# every signal net with more than one pin has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+    close $report
+    error "[llength $unrouted] nets have no wires after the eco: [lrange $unrouted 0 9]"
 }
 
 # fill and supplies
