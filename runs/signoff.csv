@@ -14,15 +14,15 @@ gatun_ssu,synth_cells,23267
 gatun_ssu,timed_endpoints,77484
 gatun_ssu,wire_length_um,902512
 ssu_slice,bench_quads_per_kcycle,1000
-ssu_slice,cell_area_um2,8391.39
+ssu_slice,cell_area_um2,8395.06
 ssu_slice,core_area_um2,22518.7
 ssu_slice,die_area_um2,23912.5
 ssu_slice,excepted_endpoints,0
 ssu_slice,exceptions,7
-ssu_slice,hold_slack_ns,-0.00287
+ssu_slice,hold_slack_ns,0.00353
 ssu_slice,period_ns,0.727
-ssu_slice,power_mw,115.328
-ssu_slice,setup_slack_ns,-0.002396
+ssu_slice,power_mw,115.484
+ssu_slice,setup_slack_ns,0.006857
 ssu_slice,synth_cells,50044
 ssu_slice,timed_endpoints,83972
-ssu_slice,wire_length_um,484907
+ssu_slice,wire_length_um,485536
