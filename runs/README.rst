@@ -585,3 +585,159 @@ named. Their figures are kept because they decided the next change, not as resul
      - 6,010
      - 77.0%
      - s8-top-signoff
+   * - B31
+     - 96dadb3 (working tree)
+     - ssu_slice
+     - routed, supply pads drawn at the floorplan (rejected)
+     - -16.6
+     - -0.126
+     - -1.5
+     - none
+     - 0
+     - 59,366
+     - 8,397
+     - 64.1%
+     - b31-supply-pads
+   * - B31M
+     - 96dadb3 (working tree)
+     - gatun_ssu
+     - routed, M7 over the slices in their macro grid (rejected)
+     - -17.3
+     - -5.60
+     - +12.4
+     - 33
+     - 0
+     - 47,492
+     - 5,926
+     - 76.9%
+     - b31-supply-pads
+   * - B31P
+     - 96dadb3 (working tree)
+     - gatun_ssu
+     - routed, core M7 on the slices' pads, slice views before the ECO
+     - -0.0
+     - 0
+     - +3.7
+     - 59
+     - 0
+     - 48,350
+     - 6,010
+     - 77.0%
+     - b31-supply-pads
+   * - E1
+     - 5aba80b
+     - ssu_slice
+     - ECO on the routed slice of B21
+     - +5.3
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 59,358
+     - 8,395
+     - 64.1%
+     - e1-eco-stages
+   * - S9
+     - layout of B21 with E1 (5aba80b)
+     - ssu_slice
+     - whole sign-off, FAIL (ir)
+     - +6.9 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,395
+     - 64.1%
+     - s11-slice-signoff
+   * - B32
+     - 5aba80b (working tree)
+     - gatun_ssu
+     - routed on the ECO's slice views
+     - -16.6
+     - -0.026
+     - +10.0
+     - 59
+     - 0
+     - 44,626
+     - 5,752
+     - 76.8%
+     - b31-supply-pads
+   * - B33
+     - 5aba80b (working tree)
+     - gatun_ssu
+     - routed, one extra M7 pair
+     - -20.2
+     - -1.39
+     - +12.3
+     - 38
+     - 0
+     - 48,184
+     - 5,913
+     - 76.9%
+     - b31-supply-pads
+   * - B34
+     - fbdcd86
+     - gatun_ssu
+     - routed with both extra pairs and chain-end latches, then its ECO (E1)
+     - -0.0
+     - 0
+     - +3.3
+     - 37
+     - 0
+     - 47,731
+     - 6,054
+     - 77.0%
+     - e1-eco-stages
+   * - S11
+     - slice of B34 (2ed3fd0)
+     - ssu_slice
+     - whole sign-off, PASS
+     - +6.9 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,395
+     - 64.1%
+     - s11-slice-signoff
+   * - S12
+     - layout of B34 (4dacab9)
+     - gatun_ssu
+     - whole sign-off, stopped: no slice power
+     - slack passed, figure not read
+     - 0
+     - slack passed, figure not read
+     - not read
+     - not run
+     - 23,267 synthesized
+     - 6,054
+     - 77.0%
+     - s11-slice-signoff
+   * - S13
+     - slice of B34 (4dacab9)
+     - ssu_slice
+     - whole sign-off, PASS
+     - +6.9 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,395
+     - 64.1%
+     - s11-slice-signoff
+   * - S14
+     - layout of B34 (4dacab9)
+     - gatun_ssu
+     - whole sign-off, FAIL (port skew)
+     - 0.0 (sign-off)
+     - 0
+     - +6.2 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 6,054
+     - 77.0%
+     - s14-top-signoff

@@ -40,8 +40,11 @@ Drawn at the floorplan, they changed the slice's tree and routing, and its route
 +4.9 to -16.6 ps at SS, so they are drawn just before the final database is written
 (``PRE_FINAL_REPORT_TCL``), and the slice's flow figures equal B21's. The top derives the offset of
 its core M7 straps from the slices' placement (2.0 um, as before). With the M7 straps in the
-slices' macro grid instead, the top's routed setup was -17.3 ps (TNS -5.6 ns); with the core's
-straps on the pads it was -0.0 ps, hold +10.5 ps at SS and +3.7 ps at FF, 48,350 cells, as in B30.
+slices' macro grid instead (run B31M), the top's routed setup was -17.3 ps (TNS -5.6 ns); with the
+core's straps on the pads (run B31P) it was -0.0 ps, hold +10.5 ps at SS and +3.7 ps at FF, 48,350
+cells, as in B30. Both used the slice's views from before its ECO. With the ECO's views the same
+top (run B32) routed at -16.6 ps (TNS -26 ps, three input endpoints), which the top's ECO stage then
+mended (run record E1).
 ``--only power,ir`` runs give the slices no power, so the drop with the slices' power comes from a
 whole run.
 
@@ -75,3 +78,9 @@ with an M7 pair above each were tried on the slice's final layout (``--only powe
 
 The last is kept (``flow/slice_supply.tcl``): the slice has 22 pad columns, and the top draws the
 two extra M7 pairs over the slices' column for the whole die height.
+
+The top was rebuilt with the extra pairs. With one pair (run B33) it routed at -20.2 ps (TNS
+-1.39 ns) at SS; with both and the chain-end latches of commit c2db55f (run B34) at -0.0 ps, hold
++2.4 ps at SS and +1.7 ps at FF, 47,686 cells, overflow 37 before global routing's repair, and its
+ECO stage took hold to +4.9 and +3.3 ps (47,731 cells). The top's flow swings by 20 ps between
+rebuilds whose inputs differ only slightly, so the ECO stage, not the flow, holds its last ps.

@@ -1,5 +1,5 @@
-S9 and S11: whole sign-off of the slice after the ECO
-=====================================================
+S9, S11 and S13: whole sign-off of the slice after the ECO
+============================================================
 
 Both runs are ``signoff run signoff/ssu_slice.toml -j 6 --record`` on the slice of run B21 with the
 ECO stage of run E1 (flow figures setup +5.3 ps at SS, hold +6.1 ps at SS and +4.8 ps at FF, 59,358
@@ -55,3 +55,10 @@ S11 ran from a clean checkout of its commit, with the layout in the shared build
 the slice's ECO stage was given a routing step for rounds that keep no change (commit cbc925a)
 and run again: the DEF, netlist and timing views came out identical, and only the GDS's
 time stamps changed.
+
+The top's whole run S12, started after S11, gave each slice no power (58.9 mW in all, its drop
+1.36% without the slices' current). S11 had run in a separate checkout of commit 2ed3fd0, and the
+testbench changed after it (commit f53949c); which of the two kept the top's power check from taking
+S11's figure was not found. S12 was stopped before its DRC, and the slice was signed off again. S13
+(commit 4dacab9, the checkout itself, beside a clean-clone test run) passed every check with the same
+figures as S11, mutants now 30 of 30 and 20 of 20 with none surviving, and took 63 minutes.
