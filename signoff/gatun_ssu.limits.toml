@@ -104,3 +104,8 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 4000
+
+# outline at RTL freeze, 240.30 x 682.56 um, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 165000

@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 1000
+
+# outline at RTL freeze, 216.54 x 110.43 um at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24000
