@@ -14,6 +14,8 @@ LAYOUT_EXE := $(shell command -v $(LAYPNR))
 ROUTE_ECO = $(TOOLS_DIR)/route_eco.tcl
 SLICE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 TOP_CTS_ARGS = $(SLICE_CTS_ARGS)
+# the top's clock tree and repairs estimate wires from the extraction rules
+ESTIMATE_RULES = $(TOOLS_DIR)/estimates.tcl
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) POST_DETAIL_ROUTE_TCL=$(ROUTE_ECO)
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
@@ -21,6 +23,9 @@ LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) $(TOOLS_DIR)/equivalence.sh
 
 TOOL_VERSIONS = for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool --version 2>&1 | head -1; done
+
+# stuck-at faults on the bank srams' inputs, seen by one scan capture, in the simulator
+SCAN_OBSERVE = $(POPPY) sim -F $(PROJECT_DIR)/tb/scan/ssu_scan_observe.f --top ssu_scan_observe_tb +seed=1 --threads 2
 
 # shift simulation of the placed netlists: FILE_LIST and TOP filled in by the script
 SHIFT_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --threads 2
