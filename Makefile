@@ -177,7 +177,7 @@ top-bench:
 # stuck-at faults on the bank SRAMs' functional inputs, seen by one scan capture
 .PHONY: scan-observe
 scan-observe:
-	$(POPPY) sim -F tb/scan/ssu_scan_observe.f --top ssu_scan_observe_tb +seed=1 --threads 2
+	$(SCAN_OBSERVE)
 
 # floorplan targets held against the placed design
 
@@ -296,7 +296,7 @@ slice-cts-run:
 	$(ORFS_SLICE) do-cts
 
 slice-route: slice-cts
-	$(STAGE) $(SLICE)/route.stamp --in $(SLICE_RESULTS)/4_cts.odb flow/ssu_slice/config.mk \
+	$(STAGE) $(SLICE)/route.stamp --in $(SLICE_RESULTS)/4_cts.odb $(SLICE_LAYOUT_SDC) flow/ssu_slice/config.mk \
 	    flow/ssu_slice/global_route.tcl flow/ssu_slice/report_stage.tcl flow/ssu_slice/route_sdc.tcl $(ROUTE_ECO) --key '$(FLOW_KEY)' \
 	    --out $(SLICE_RESULTS)/5_route.odb --log $(SLICE)/route.log -- $(MAKE) --no-print-directory slice-route-run
 	@cat $(SLICE)/orfs/reports/asap7/ssu_slice/base/global_route_figures.txt
@@ -352,7 +352,7 @@ top-cts-run:
 	$(ORFS_TOP) do-cts
 
 top-route: top-cts
-	$(STAGE) $(TOP)/route.stamp --in $(TOP_RESULTS)/4_cts.odb flow/gatun_ssu/config.mk \
+	$(STAGE) $(TOP)/route.stamp --in $(TOP_RESULTS)/4_cts.odb $(TOP_LAYOUT_SDC) flow/gatun_ssu/config.mk \
 	    flow/gatun_ssu/global_route.tcl flow/gatun_ssu/fastroute.tcl flow/gatun_ssu/route_sdc.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/5_route.odb --log $(TOP)/route.log -- $(MAKE) --no-print-directory top-route-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/global_route_figures.txt
