@@ -835,6 +835,11 @@ toggle handshake with held address and data. The register map is given in
 * Both toggles are reset together, each side by its own reset or by the other
   side's synchronized reset.
 * ``apb_pready`` stays low while the ``clk`` side is in reset.
+* ``apb_prdata`` changes only in the cycle in which ``apb_pready`` rises, and
+  reads 0 after a write, a failed access or an access cut by ``rst_n``.
+  ``presetn`` reaches the slave through two synchronizer stages and clears
+  it, so it reads 0 from the third rising ``pclk`` edge of the reset until
+  the first transfer after the reset completes.
 * A transfer cut by ``presetn`` is dropped and never replayed. A transfer cut
   by ``rst_n`` alone completes once after the ``clk`` side leaves reset, with
   ``apb_pready`` and ``apb_pslverr`` high, and is not executed after reset. A

@@ -283,6 +283,9 @@ every beat or to serve another ID first. The testbench also holds an APB master 
   from the sixth ``clk`` edge of a reset, ``apb_pready`` by the rule of
   *Gatun-SSU Interface* (sampled at the falling ``pclk`` edge), and no
   transfer while MBIST runs
+* ``apb_prdata`` 0 from the third rising ``pclk`` edge of ``presetn``, and
+  otherwise unchanged at every falling ``pclk`` edge at which ``apb_pready``
+  is low, by the APB slave rules of *Gatun-SSU Specification*
 * progress, with no quad accepted or retired for 20,000 cycles a failure
 
 .. list-table:: Top runs
@@ -336,13 +339,19 @@ every beat or to serve another ID first. The testbench also holds an APB master 
      - a test of all five controllers started through the TAP with fills in
        flight and faults in the macros named by ``+sram_fault``, then a test
        of the shared cache's controller alone (controller 4) started while the
-       L2 model holds a fill back, so that its drain outlasts a status read
+       L2 model holds a fill back, so that its drain outlasts a status read,
+       then controller 4 alone started idle, and again with ``tck`` stopped
+       in Update-DR across an ``rst_n`` and restarted 8 cycles after it, so
+       that the test starts within the tag sweep
      - No quad in flight while a test runs, STATUS.MBIST running seen, and
        lines read again after each test. After the first, done 11111 and
        exactly the fail bits listed by ``+fail_bits``. During the second,
        busy 1, done 01111, flags 80 to 88 clear and the slice flags kept.
        After it, done 11111, the flags of the first test and
-       STATUS.descriptors lost.
+       STATUS.descriptors lost. The test started in the sweep must end no
+       sooner than 256 cycles after ``rst_n`` rises plus the idle test's
+       ``req_ready`` low time less 16 cycles, and leaves done 10000 and
+       only the listed flags of 80 to 88.
    * - ``tap_reset``
      - power-up with ``tck`` stopped and traffic, then ``tck`` started;
        BYPASS, an unused instruction, ``trst_n`` with ``tck`` running
@@ -414,6 +423,39 @@ every done bit at any start::
    ERROR cycle 31343: MBIST_STATUS done 00000 while the shared cache's test waits for the drain, expected 01111
    ERROR cycle 40586: MBIST_STATUS done 10000 after the shared cache's test, expected 11111
 
+Two checks answer mutants 14 and 28 of the sign-off draw. The ``apb_prdata``
+rule of every run catches a changed bit of the read data's reset value in
+every run that resets ``presetn``. The test started in the tag sweep holds
+the drain rule of *Gatun-SSU Specification* (MBIST). What follows the
+drain of a test is the same whether or not it waited, and in a test started
+idle the drain ends 13 cycles after ``req_ready`` falls, so a test whose
+drain waited for the sweep cannot end sooner than 256 cycles after ``rst_n``
+rises plus the idle test's ``req_ready`` low time less 16 cycles. On the RTL
+of commit 19398fb the idle test held ``req_ready`` low for 2,858 cycles, and
+the test started in the sweep lowered it 41 cycles after ``rst_n`` rose and
+raised it after 3,108, against the bound of 3,098. Each check was seen to
+fail on a copy of that RTL with the mutant applied by hand, and the runs
+took 26 s together in the simulator, against 25.5 s before:
+
+.. table:: Mutants of the sign-off draw applied by hand
+
+   ======================================  ===================================================
+   Mutant                                  First error
+   ======================================  ===================================================
+   14, ``apb_prdata`` bit 23 set by        ``apb_prdata 00800000 under presetn, expected 0``
+   ``presetn``                             in ``apb`` and ``reset_all``, the two runs tried
+   28, shared cache idle stuck at 1        ``mbist``: the test started in the sweep ended
+                                           2,899 cycles after ``rst_n``
+   ======================================  ===================================================
+
+A sign-off run of the design, bench and mutant checks alone on the working
+tree at commit 19398fb, with these checks, passed all 12 runs (25.9 s of
+simulation, ``FIGURE quads_per_kcycle 4005``). Its mutant check drew the
+same mutants, caught all 30 over all modules, among them 14 (in
+``workload``) and 28 (in ``mbist``), with mutant 8 again proved equivalent,
+and caught 19 of the 20 in control logic, with mutant 108 proved equivalent.
+Mutant 98 survives.
+
 The earlier check on the RTL of commit d123c46 with the testbench of commit
 5fb7e15 (Verilator 5.046) passed in 19.6 s for the runs and 56.5 s with the
 build. In ``reset_clk`` 51 of the 139 offsets cut the write, every one with
@@ -427,19 +469,13 @@ ports.
 
 These points of the top are open:
 
-* Mutant 14 of the sign-off draw, a changed bit of ``apb_prdata`` under
-  ``presetn``, survives. *Gatun-SSU Interface* defines ``apb_prdata`` only as
-  the read data of a completing read, so no check holds its value elsewhere.
-* Mutant 28, the shared cache's idle stuck at 1, survives. A slice with a miss
-  outstanding is not idle, so the drain's slice condition already covers every
-  shared-cache activity except a dropped R beat and the tag sweep after
-  ``rst_n``. The drain waits for that sweep, but a test started during it
-  differs at the ports only in its length, since the collar blocks the
-  sweep's writes while the test runs and the invalidate at its end sweeps
-  again. No test length is specified that a check could hold.
 * Mutant 98, the reset of a bank collar's observation register in slice 1,
-  survives. The register reaches an output only in ``scan_mode``, which no
-  functional run sets, and the shift simulation pulses no capture.
+  survives. The register reaches an output only through a capture in
+  ``scan_mode``, which no functional run sets, and the shift simulation pulses
+  no capture. A check would raise ``scan_mode`` for the one cycle in which the
+  cycle-8 register takes a bank read of a lone quad after ``rst_n``, from a
+  random start or after an earlier capture, and compare its result against
+  texels of 0. No such run has been written.
 * In a short simulation of the top RTL of commit 055b519 from a random start
   state (seeds 1 to 3), the slices' assertion on the compare-line copies in
   ``ssu_lookup`` stopped every seed at time 0, because those copies have no

@@ -250,6 +250,9 @@ module gatun_ssu_tb;
   int     pclk_reset_edges;
   int     pready_lag;
   int     presetn_high_edges;
+  int     presetn_low_edges = 0;
+  bit     prdata_reset_seen = 0;
+  logic [31:0] previous_prdata;
 
   // external window in which no port may accept or return anything
   bit     running_window;
@@ -663,6 +666,8 @@ module gatun_ssu_tb;
     else pclk_reset_edges = 0;
     if (presetn) presetn_high_edges++;
     else presetn_high_edges = 0;
+    if (!presetn) presetn_low_edges++;
+    else presetn_low_edges = 0;
   end
 
   always @(negedge pclk) begin
@@ -670,6 +675,18 @@ module gatun_ssu_tb;
       pready_lag = pclk_reset_edges;
       if (pclk_reset_edges > PCLK_RESET_LAG) fail($sformatf("pready high %0d pclk edges after the clk side entered reset", pclk_reset_edges));
     end
+  end
+
+  // presetn passes two synchronizer stages, so apb_prdata is 0 from the third pclk edge of the
+  // reset until a transfer completes, and otherwise moves only with apb_pready
+  always @(negedge pclk) begin
+    if (presetn_low_edges >= 3) begin
+      if (apb_prdata != '0) fail($sformatf("apb_prdata %h under presetn, expected 0", apb_prdata));
+      prdata_reset_seen = 1;
+    end else if (prdata_reset_seen && !apb_pready && apb_prdata != previous_prdata) begin
+      fail($sformatf("apb_prdata moved from %h to %h without apb_pready", previous_prdata, apb_prdata));
+    end
+    previous_prdata = apb_prdata;
   end
 
   // sequence tasks
@@ -1622,6 +1639,88 @@ module gatun_ssu_tb;
     expect_mbist_status("after the shared cache's test", 0, 5'b11111, expected_fail);
     apb_expect(ADDRESS_STATUS, 32'h6, 32'h2);
     clear_lost();
+    run_mbist_in_sweep(expected_fail);
+  endtask
+
+  // req_ready of every port falls for a test and rises again at its end
+  task automatic time_test(input string when, output longint fall, output longint rise);
+    int waited = 0;
+    fall = 0;
+    rise = 0;
+    while (req_ready != 4'hF || waited == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("req_ready %b before the test %s", req_ready, when));
+        return;
+      end
+    end
+    while (req_ready == 4'hF) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("req_ready did not fall for the test %s", when));
+        return;
+      end
+    end
+    fall = cycle;
+    while (req_ready != 4'hF) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 12000) begin
+        fail($sformatf("req_ready did not return after the test %s", when));
+        return;
+      end
+    end
+    rise = cycle;
+  endtask
+
+  // The drain waits for the tag sweep that follows rst_n, and what follows the drain is the same
+  // as in a test started idle, whose drain ends 13 cycles after req_ready falls. A test started
+  // in the sweep therefore cannot end sooner than 256 cycles after rst_n rises plus that part.
+  task automatic run_mbist_in_sweep(input logic [88:0] expected_fail);
+    logic [3:0] instruction;
+    longint idle_fall;
+    longint idle_rise;
+    longint sweep_fall;
+    longint sweep_rise;
+    longint earliest;
+    bit ignored;
+
+    // the shared cache's controller alone, started idle
+    fork
+      start_mbist(5'h10);
+      time_test("started idle", idle_fall, idle_rise);
+    join
+
+    // the same mask shifted in, tck stopped in Update-DR, released a few cycles after rst_n
+    jtag.shift_ir(IR_MBIST_CTRL, instruction);
+    jtag.step(1, 0, ignored);
+    jtag.step(0, 0, ignored);
+    jtag.step(0, 0, ignored);
+    for (int i = 0; i < 5; i++) jtag.step(i == 4, i == 4, ignored);
+    jtag.step(1, 0, ignored);
+    tck_running = 0;
+    @(negedge tck);
+    jtag.set_pins(0, 0);
+    reset_clk_domain(RESET_CLK_CYCLES);
+    wait_cycles(8);
+    tck_running = 1;
+    fork
+      begin
+        jtag.step(0, 0, ignored);
+        jtag.step(0, 0, ignored);
+      end
+      time_test("started in the tag sweep", sweep_fall, sweep_rise);
+    join
+    forget_shared_cache();
+
+    earliest = rst_rise_cycle + 256 + (idle_rise - idle_fall) - 16;
+    $display("MBIST started idle: req_ready low for %0d cycles; started in the sweep: req_ready fell %0d and rose %0d cycles after rst_n, earliest %0d",
+             idle_rise - idle_fall, sweep_fall - rst_rise_cycle, sweep_rise - rst_rise_cycle, earliest - rst_rise_cycle);
+    if (sweep_fall - rst_rise_cycle > 150) fail($sformatf("the test meant for the tag sweep started %0d cycles after rst_n", sweep_fall - rst_rise_cycle));
+    if (sweep_rise < earliest) fail($sformatf("a test started in the tag sweep ended %0d cycles after rst_n, before the sweep could have ended", sweep_rise - rst_rise_cycle));
+    expect_mbist_status("after the test started in the tag sweep", 0, 5'b10000, {expected_fail[88:80], 80'h0});
   endtask
 
   task automatic run_tap_reset();

@@ -30,6 +30,12 @@ module gatun_ssu_tb_jtag (
     tdo_value = tdo;
   endtask
 
+  // pins for the next rising edge, set while tck is stopped
+  task automatic set_pins(input bit tms_value, input bit tdi_value);
+    tms = tms_value;
+    tdi = tdi_value;
+  endtask
+
   task automatic reset_logic();
     bit ignored;
     repeat (5) step(1, 0, ignored);
