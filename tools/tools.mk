@@ -33,3 +33,7 @@ SHIFT_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --thre
 # own timing checks on the sign-off command's final netlists and parasitics, and the four-state reset run
 STA_COMMAND = $(LAYOUT_SCRIPT)
 RESET_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --threads 2
+
+# the timer's note that a session's first mode holds every corner's scene concerns no constraint, so the
+# hand-off read-back does not count it
+READBACK_IGNORED = --ignore-warning STA-1556
