@@ -404,3 +404,5 @@ top-routed: top-eco
 	$(GATE) top_routed -- $(PYTHON) scripts/check_routed.py \
 	    --figures $(TOP)/orfs/reports/asap7/gatun_ssu/eco/final_figures.txt \
 	    --route-log $(TOP)/orfs/logs/asap7/gatun_ssu/eco/6_eco.log
+
+include mk/handoff.mk
