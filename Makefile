@@ -29,7 +29,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_FLOW_VARS) NUM_CORES=$(THREADS) \
        SKIP_REPORT_METRICS=1 PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_SLICE = $(ORFS) CTS_ARGS='$(SLICE_CTS_ARGS)' DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssu_slice/config.mk WORK_HOME=$(SLICE)/orfs LEVEL_DIR=$(SLICE)
-ORFS_TOP = $(ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
+ORFS_TOP = $(ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' ESTIMATE_RULES_TCL=$(ESTIMATE_RULES) DESIGN_CONFIG=$(PROJECT_DIR)/flow/gatun_ssu/config.mk WORK_HOME=$(TOP)/orfs LEVEL_DIR=$(TOP) \
            SLICE_VIEWS=$(SLICE)/views SLICE_INSERTION=$$(cat $(SLICE)/views/ssu_slice_insertion_slow.txt)
 # settings on the command line that change a layout
 FLOW_KEY = $(THREADS) $(DONT_USE)
@@ -338,7 +338,7 @@ slice-eco-run:
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-gds
 
 TOP_LAYOUT_SDC = constraints/gatun_ssu_func.sdc constraints/gatun_ssu_interface.sdc constraints/gatun_ssu_resets.sdc
-TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.tcl
+TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.tcl flow/gatun_ssu/clock_balance.tcl $(ESTIMATE_RULES)
 
 .PHONY: top-cts top-route top-final top-routed top-cts-run top-route-run top-final-run
 top-cts: top-place
@@ -353,7 +353,7 @@ top-cts-run:
 
 top-route: top-cts
 	$(STAGE) $(TOP)/route.stamp --in $(TOP_RESULTS)/4_cts.odb $(TOP_LAYOUT_SDC) flow/gatun_ssu/config.mk \
-	    flow/gatun_ssu/global_route.tcl flow/gatun_ssu/fastroute.tcl flow/gatun_ssu/route_sdc.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
+	    flow/gatun_ssu/global_route.tcl flow/gatun_ssu/pre_global_route.tcl flow/gatun_ssu/fastroute.tcl flow/gatun_ssu/route_sdc.tcl $(TOP_STAGE_TCL) $(ROUTE_ECO) --key '$(FLOW_KEY)' \
 	    --out $(TOP_RESULTS)/5_route.odb --log $(TOP)/route.log -- $(MAKE) --no-print-directory top-route-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/global_route_figures.txt
 

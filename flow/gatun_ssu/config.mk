@@ -60,6 +60,7 @@ export ROUTE_SDC_TCL = $(PROJECT_DIR)/flow/gatun_ssu/route_sdc.tcl
 
 # routing and final report
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gatun_ssu/global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gatun_ssu/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gatun_ssu/final.tcl

@@ -162,6 +162,9 @@ proc slew_nets {} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         set net_name [get_full_name $net]
+        # clock nets are the tree's; a buffer here moves every register below it (run A6)
+        set db_net [$::block findNet $net_name]
+        if {$db_net ne "NULL" && ([$db_net getSigType] eq "CLOCK" || [regexp {^clknet_|clock} $net_name])} continue
         if {![dict exists $nets $net_name] || [dict get $nets $net_name] < $slew} { dict set nets $net_name $slew }
     }
     return $nets
@@ -412,6 +415,44 @@ set changed {}
 figures before
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    lassign [clock_balance] edited nets
+    set changed [lsort -unique [concat $changed $edited]]
+    if {![llength $nets]} {
+        global_route -end_incremental
+        break
+    }
+    set movable {}
+    foreach name $edited {
+        dict set movable [$block findInst $name] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts $report "clock balance $round: [llength $edited] cells in, [llength $nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    read_parasitics $::env(RESULTS_DIR)/eco.spef
+    read_constraints
+    figures "clock balance $round"
+}
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     set edited {}

@@ -13,6 +13,93 @@ proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : [continue]}
+    }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# slice trunk
+# The slices' clock pins lie on one line at their bottom edges, above the clock entry. A repeater in the
+# channel under each slice drives the next one up and a tap for its slice.
+set slices [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "ssu_slice" ? [$inst getName] : [continue]} }]]
+set clock_net [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set stops {}
+foreach slice $slices {
+    set box [[$block findInst $slice] getBBox]
+    set below [$core yMin]
+    foreach other $slices {
+        set top [[[$block findInst $other] getBBox] yMax]
+        if {$top <= [$box yMin] && $top > $below} { set below $top }
+    }
+    lassign [center [[[$block findInst $slice] findITerm clk] getBBox]] x y
+    lappend stops [list $slice $x [expr {($below + [$box yMin]) / 2.0 / $dbu}]]
+    [[$block findInst $slice] findITerm clk] connect $clock_net
+}
+set stops [lsort -real -decreasing -index 2 $stops]
+set loads {}
+set slice_cells {}
+foreach stop $stops {
+    lassign $stop slice x y
+    set tap [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $slice/clk] -location [list [expr {$x + 3.0}] [expr {$y + 2.0}]] \
+        -buffer_name ${slice}_clock -net_name ${slice}_clock]
+    lappend slice_cells [get_full_name $tap]
+    lappend loads [get_full_name $tap]/A
+    set repeater [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $loads] -location [list $x $y] \
+        -buffer_name slice_clock_trunk -net_name slice_clock_trunk]
+    lappend slice_cells [get_full_name $repeater]
+    set loads [list [get_full_name $repeater]/A]
+}
+
+# over the slices only m7 is free, so the trunk is held to m6 and m7, where the estimates then price it
+set trunk_nets [lsort -unique [lmap cell $slice_cells { get_nets -of_objects [get_pins $cell/A] }]]
+if {[info exists ::env(ESTIMATE_RULES_TCL)]} {
+    route_on_top_layers $trunk_nets
+}
+estimate_parasitics -placement
+
+# Each slice's own insertion (its registers' mean) is more than the top needs to reach its registers, so
+# the register tree waits behind delay buffers at its root until its mean insertion is the latest slice
+# pin's plus that of the slice. The earlier slices are then delayed to the same point.
+source [file join [file dirname [info script]] slice_insertion.tcl]
+lassign [slice_insertion slow] slice_early slice_late slice_mean
+set registers [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    expr {[[[$block findInst [get_name [get_cells -of_objects $pin]]] getMaster] isBlock] ? [continue] : $pin}
+}]
+set slice_pins [lmap slice $slices { get_pins $slice/clk }]
+set latest [tcl::mathfunc::max {*}[lmap pin $slice_pins { get_property $pin arrival_max_rise }]]
+set register_mean [mean_arrival $registers]
+set register_target [expr {$latest + $slice_mean}]
+utl::info FLW 55 [format "register tree %.1f ps, latest slice pin %.1f ps, slice insertion %.1f ps" $register_mean $latest $slice_mean]
+set count 0
+lassign [center [[$block findInst $::clock_register_root] getBBox]] x y
+while {$register_mean < $register_target - 10.0 && $count < 16} {
+    lappend slice_cells [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $::clock_register_root/A] \
+        -location [list [expr {$x + 3.0 + $count}] $y] -buffer_name clock_registers_delay -net_name clock_registers_delay]]
+    estimate_parasitics -placement
+    set register_mean [mean_arrival $registers]
+    incr count
+}
+utl::info FLW 56 [format "register tree at %.1f ps with %d delay buffers at its root" $register_mean $count]
+set slice_target [expr {$register_mean - $slice_mean}]
+foreach slice $slices {
+    set pin [get_pins $slice/clk]
+    set count 0
+    lassign [center [[[$block findInst $slice] findITerm clk] getBBox]] x y
+    while {[get_property $pin arrival_max_rise] < $slice_target - 10.0 && $count < 16} {
+        lappend slice_cells [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin \
+            -location [list [expr {$x + 6.0 + $count}] [expr {$y - 3.0}]] -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay]]
+        estimate_parasitics -placement
+        incr count
+    }
+    utl::info FLW 52 [format "%s clock pin at %.1f ps with %d delay buffers, target %.1f ps; at FF %.1f ps" \
+        $slice [get_property $pin arrival_max_rise] $count $slice_target [get_property $pin arrival_min_rise]]
+}
+set_dont_touch [concat $slice_cells $::clock_register_root]
+
 # sram groups, with one branch buffer for clock pins closer than 20 um (the two srams of a
 # mirrored pair face one pin channel)
 set srams [lmap inst [$block getInsts] {
@@ -70,7 +157,7 @@ proc register_latency {block} {
     return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
-set taps [tree_taps $block]
+set taps [lmap tap [tree_taps $block] { expr {[string match *slice*clock* [[lindex $tap 0] getName]] ? [continue] : $tap} }]
 set register_latency [register_latency $block]
 
 # the srams are clocked this much ahead of the registers, so their input hold needs no
@@ -80,12 +167,22 @@ set target [expr {$register_latency - $sram_lead}]
 utl::info FLW 40 [format "register clock latency %.1f ps, sram target %.1f ps, %d tree nets to tap" \
     $register_latency $target [llength $taps]]
 
+proc tap_driver_place {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [center [[$iterm getInst] getBBox]] }
+    }
+    return [list $x $y]
+}
+
+# the tree net within 150 um nearest the target, with a price on distance; the branch's wire hangs on a
+# buffer of its own beside the net's driver, because on the tree net it made the net's slew 192 ps (run A6)
 proc best_tap {taps position target} {
     set best {}
     set best_cost 1e12
     foreach tap $taps {
         lassign $tap net place arrival
         set distance [expr {abs([lindex $place 0] - [lindex $position 0]) + abs([lindex $place 1] - [lindex $position 1])}]
+        if {$distance > 150.0} continue
         set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -124,27 +221,48 @@ foreach group $groups {
     }
     lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
 
-    set net [best_tap $taps [list $x $y] [expr {$target - $branch_delay}]]
+    set net [best_tap $taps [list $x $y] [expr {$target - 2 * $branch_delay}]]
     foreach iterm $pins { $iterm connect $net }
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }] \
         -location [list $x $y] -buffer_name sram_clock_$index -net_name sram_clock_$index]
-    lappend branches [list $buffer $pins $x $y]
+
+    # The branch's wire hangs on a buffer beside the tree net's driver, since on the tree net itself two
+    # branches made the registers below it 55 ps late (run A7).
+    set feed [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [get_full_name $buffer]/A] \
+        -location [tap_driver_place $net $x $y] -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
+    lappend branches [list $buffer $pins $x $y $feed]
     incr index
 }
 estimate_parasitics -placement
 
 # second pick, with the branch delay that the first one showed
 foreach branch $branches {
-    lassign $branch buffer pins x y
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    lassign $branch buffer pins x y feed
+    set input [[$block findInst [get_full_name $feed]] findITerm A]
     set sram_arrival [expr {[tcl::mathop::+ {*}[lmap iterm $pins { late_arrival $iterm }]] / [llength $pins]}]
     set driver [lindex [lmap term [[$input getNet] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
     set delay [expr {$driver eq "" ? $sram_arrival : $sram_arrival - [late_arrival $driver]}]
     set net [best_tap $taps [list $x $y] [expr {$target - $delay}]]
     $input disconnect
     $input connect $net
+    lassign [tap_driver_place $net $x $y] feed_x feed_y
+    [$block findInst [get_full_name $feed]] setLocation [expr {int($feed_x * $dbu)}] [expr {int($feed_y * $dbu)}]
 }
 estimate_parasitics -placement
+
+# delay buffers behind the branch while its pins are more than half a buffer early
+set sram_delays {}
+foreach branch $branches {
+    lassign $branch buffer pins x y
+    set names [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }]
+    set count 0
+    while {[tcl::mathop::+ {*}[lmap iterm $pins { late_arrival $iterm }]] / [llength $pins] < $target - 10.0 && $count < 8} {
+        lappend sram_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $names -location [list $x [expr {$y + 1.0 + $count}]] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay]
+        estimate_parasitics -placement
+        incr count
+    }
+}
 
 foreach branch $branches {
     lassign $branch buffer pins
@@ -154,7 +272,7 @@ foreach branch $branches {
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
         [expr {$register_latency - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
-set_dont_touch [lmap branch $branches { lindex $branch 0 }]
+set_dont_touch [concat [lmap branch $branches { lindex $branch 0 }] [lmap branch $branches { lindex $branch 4 }] $sram_delays]
 
 # test-mode reset delay
 # In shift and capture the board resets are timed as inputs, and their hold and removal checks
