@@ -59,11 +59,14 @@ mode. In the slice's own functional mode the tails are timed against the scan po
 At the top the flops are first grouped into clusters of one clock, in which every flop lies within
 24 um of another. Each cluster is ordered in rows, untangled and split wherever a hop is still over
 24 um, which leaves paths without a long hop. A path shorter than a share (the collar groups in the
-SRAM pin channels, the controllers' groups in the channels, the ``pclk`` cluster) is a piece of its
-own. Two such pieces whose sizes add up to a share make one share, and any other is completed by a
-piece cut from the nearest long path. The long paths are taken round the column of slices by their
-angle about the core centre, the longest (the cache control) last, and are cut into shares within
-20 flops of the mean. A share is therefore one piece or two. The shares go to the chains by mean
+SRAM pin channels, the controllers' groups in the channels, the ``pclk`` cluster) is a short path.
+Two short paths whose sizes add up to a share make one share. Every other short path joins the long
+path nearest to it, and a long path with the short paths that joined it is cut into shares of equal
+size, each short path sharing a chain with a piece of its long path. A long path that cannot be cut
+within the spread gives its rest to the nearest long path as a short one. Two pieces of one clock
+other than ``clk`` never share a chain, because the jump between them would pass no lockup latch.
+The long paths are taken round the column of slices by their angle about the core centre, the
+longest (the cache control) last. A share is therefore one piece or two. The shares go to the chains by mean
 height, the northernmost to slice 0's chains.
 
 Top chain :math:`k` is built in this order:
@@ -104,7 +107,9 @@ capture. Where a cut would leave one there, the cut moves.
 Every scan input and output of the top passes an ``AND2x2`` with ``scan_en``. The functional and
 capture modes hold ``scan_en`` at 0 by case analysis, so they hold every top scan output at 0 and
 time no path from or to a scan port, without a timing exception. The same AND stands behind each
-entry and exit lockup latch. A latch passes no constant, and its path to the next scan cell starts
+entry and exit lockup latch, and ahead of each entry latch and each latch at a change of clock,
+beside the flop that drives it, so the functional modes do not time the wire of up to 590 um to the
+latch (these were the top's critical endpoints at placement before, and pulled the flops toward it). A latch passes no constant, and its path to the next scan cell starts
 on the falling edge. Without the AND, the functional modes would time the hop from an exit latch
 to the tail's first scan input in half a cycle (78 ps short at SS in run S4).
 
@@ -118,7 +123,7 @@ Lockup latches
 A lockup latch is a ``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the
 net of the cell that launches into it. It holds the launched bit through the high phase, so the
 receiving flop gets half a cycle of hold margin against the skew between the two clock
-branches, and the shift still takes one cycle per flop. The top has 65 latches:
+branches, and the shift still takes one cycle per flop. The top has 66 latches (run B38):
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +137,9 @@ branches, and the shift still takes one cycle per flop. The top has 65 latches:
    * - after each slice scan output (32)
      - ``clk``
      - 2 um outside the slice's south edge, beside the pin
-   * - where the head piece steps from ``clk`` to ``pclk`` flops (1)
-     - ``clk``
-     - beside the flop after it
+   * - where a head piece steps between ``clk`` and ``pclk`` flops (2)
+     - the clock of the flop before it
+     - beside the flop after it, with an AND with ``scan_en`` beside the flop before it
 
 No other hop between scan cells may be longer than 30 um. A connection from a scan port or a
 lockup latch to the next scan cell is timed by the scan port budget or in shift at 10 ns, and is

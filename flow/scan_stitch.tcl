@@ -188,11 +188,18 @@ proc thread {flops previous label} {
         }
     }
 
+    # The latch stands beside the flop after it. An AND with scan_en beside the flop before it keeps the
+    # functional modes from timing the long wire between them, as ahead of the entry latch.
     set clock ""
     set index 0
     foreach flop $flops {
         set root [clock_root $flop]
         if {$clock ne "" && $root ne $clock} {
+            set launch [lindex $flops [expr {$index - 1}]]
+            set gate [scan_cell scan_in_gate_${label}_$index AND2x2_ASAP7_75t_R {*}[center $launch]]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect [port_net scan_en]
+            set previous [output_net $gate Y scan_in_gate_${label}_${index}_y]
             set latch [scan_cell scan_lockup_${label}_$index DLLx1_ASAP7_75t_R {*}[center $flop]]
             [$latch findITerm CLK] connect [port_net $clock]
             [$latch findITerm D] connect $previous
@@ -447,6 +454,194 @@ proc pieces {segments count spread short_paths} {
     return $shares
 }
 
+# Index of the longer path nearest to a short one that may share with it, other than skip. Where fit
+# is given, groups whose size would then allow no share count within it are passed by where others can.
+proc nearest_group {long segment skip {attached {}} {low 0} {high 0}} {
+    set clock [clock_root [lindex $segment 0]]
+    set best ""
+    set index 0
+    foreach candidate $long {
+        if {$index != $skip && ($clock eq "clk" || [clock_root [lindex $candidate 0]] eq "clk")} {
+            set penalty 0
+            if {$high > 0} {
+                set extras [lindex $attached $index]
+                set size [expr {[llength $candidate] + [llength [concat {*}$extras]] + [llength $segment]}]
+                if {max(1, [llength $extras] + 1, int(ceil(double($size) / $high))) > int(floor(double($size) / $low))} { set penalty 1 }
+            }
+            foreach end [list [lindex $segment 0] [lindex $segment end]] {
+                foreach flop $candidate {
+                    set distance [expr {[hop $end $flop] + $penalty * 1e12}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+                }
+            }
+        }
+        incr index
+    }
+    return [expr {$best eq "" ? -1 : [lindex $best 1]}]
+}
+
+# Each short path forms a share with a piece of the longer path nearest to it, and two short paths
+# whose sizes add up to a share make one. A longer path and its short ones are then cut into shares of
+# equal size, so no share leans on another path. A longer path that cannot be cut within the spread
+# gives its rest to the longer path nearest to it as a short one. Two pieces of one clock other than clk
+# never meet in a share, because the jump between them would pass no lockup latch. Returns an empty list
+# where no cut keeps the spread.
+proc grouped_shares {segments count spread} {
+    set total [llength [concat {*}$segments]]
+    set mean [expr {double($total) / $count}]
+    set low [expr {int(ceil($mean - $spread))}]
+    set high [expr {int(floor($mean + $spread))}]
+    set long {}
+    set short {}
+    foreach segment [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $segments] {
+        if {[llength $segment] >= $low} { lappend long $segment } else { lappend short $segment }
+    }
+    if {![llength $long]} { return {} }
+
+    set shares {}
+    set single {}
+    while {[llength $short]} {
+        set first [lindex $short 0]
+        set short [lrange $short 1 end]
+        set best -1
+        set index 0
+        foreach other $short {
+            set sum [expr {[llength $first] + [llength $other]}]
+            if {$sum >= $low && $sum <= $high && ([clock_root [lindex $first 0]] eq "clk" || [clock_root [lindex $other 0]] eq "clk")
+                && ($best < 0 || abs($sum - $mean) < abs([llength $first] + [llength [lindex $short $best]] - $mean))} {
+                set best $index
+            }
+            incr index
+        }
+        if {$best >= 0} {
+            lappend shares [list $first [lindex $short $best]]
+            set short [lreplace $short $best $best]
+        } else {
+            lappend single $first
+        }
+    }
+
+    # short paths join the nearest longer path that they may share with
+    set attached [lrepeat [llength $long] {}]
+    foreach segment $single {
+        set index [nearest_group $long $segment -1]
+        if {$index < 0} { return {} }
+        lset attached $index [concat [lindex $attached $index] [list $segment]]
+    }
+
+    # A group with more short paths than shares hands its last one on. A group whose size allows no
+    # share count within the spread gives the end of its longer path to the nearest group.
+    for {set round 0} {$round < 8 * $count} {incr round} {
+        set broken -1
+        set index 0
+        foreach group $long extras $attached {
+            set size [expr {[llength $group] + [llength [concat {*}$extras]]}]
+            if {max(1, [llength $extras], int(ceil(double($size) / $high))) > int(floor(double($size) / $low))} {
+                set broken $index
+                break
+            }
+            incr index
+        }
+        if {$broken < 0} break
+        set group [lindex $long $broken]
+        set extras [lindex $attached $broken]
+        set size [expr {[llength $group] + [llength [concat {*}$extras]]}]
+        set parts [expr {int(floor($size / $mean))}]
+        if {[llength $extras] > $parts || $parts < 1} {
+            set rest [lindex $extras end]
+            lset attached $broken [lrange $extras 0 end-1]
+        } else {
+            set keep [expr {[llength $group] - ($size - int(round($parts * $mean)))}]
+            if {$keep < 1} { return {} }
+            set rest [lrange $group $keep end]
+            lset long $broken [lrange $group 0 [expr {$keep - 1}]]
+        }
+        set index [nearest_group $long $rest $broken $attached $low $high]
+        if {$index < 0} { return {} }
+        lset attached $index [concat [lindex $attached $index] [list $rest]]
+    }
+
+    # share counts: the nearest to the mean, then moved by one where the total asks for it
+    set wanted [expr {$count - [llength $shares]}]
+    set counts {}
+    set ranges {}
+    set index 0
+    foreach group $long {
+        set size [expr {[llength $group] + [llength [concat {*}[lindex $attached $index]]]}]
+        set least [expr {max(1, [llength [lindex $attached $index]], int(ceil(double($size) / $high)))}]
+        set most [expr {int(floor(double($size) / $low))}]
+        if {$least > $most} { return {} }
+        lappend ranges [list $least $most $size]
+        lappend counts [expr {min($most, max($least, int(round($size / $mean))))}]
+        incr index
+    }
+    while {[tcl::mathop::+ {*}$counts] != $wanted} {
+        set step [expr {[tcl::mathop::+ {*}$counts] < $wanted ? 1 : -1}]
+        set best ""
+        set index 0
+        foreach range $ranges parts $counts {
+            lassign $range least most size
+            set next [expr {$parts + $step}]
+            if {$next >= $least && $next <= $most} {
+                set deviation [expr {abs(double($size) / $next - $mean)}]
+                if {$best eq "" || $deviation < [lindex $best 0]} { set best [list $deviation $index] }
+            }
+            incr index
+        }
+        if {$best eq ""} { return {} }
+        set index [lindex $best 1]
+        lset counts $index [expr {[lindex $counts $index] + $step}]
+    }
+
+    # each short path takes the piece of its longer path nearest to it
+    set index 0
+    foreach group $long parts $counts {
+        set extras [lindex $attached $index]
+        set size [expr {[llength $group] + [llength [concat {*}$extras]]}]
+        set keyed {}
+        foreach extra $extras {
+            set best ""
+            set position 0
+            foreach flop $group {
+                set distance [hop [lindex $extra 0] $flop]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $position] }
+                incr position
+            }
+            lappend keyed [list [lindex $best 1] $extra]
+        }
+        set slots [lrepeat $parts {}]
+        foreach entry [lsort -integer -index 0 $keyed] {
+            lassign $entry position extra
+            set want [expr {min($parts - 1, $position * $parts / max(1, [llength $group]))}]
+            set chosen -1
+            for {set offset 0} {$offset < $parts && $chosen < 0} {incr offset} {
+                foreach slot [list [expr {$want + $offset}] [expr {$want - $offset}]] {
+                    if {$chosen < 0 && $slot >= 0 && $slot < $parts && ![llength [lindex $slots $slot]]} { set chosen $slot }
+                }
+            }
+            lset slots $chosen [list $extra]
+        }
+        set start 0
+        for {set part 0} {$part < $parts} {incr part} {
+            set share_size [expr {($size * ($part + 1)) / $parts - ($size * $part) / $parts}]
+            set extra [lindex $slots $part]
+            set piece_size [expr {$share_size - [llength [concat {*}$extra]]}]
+            if {$piece_size < 1} { return {} }
+            set piece [lrange $group $start [expr {$start + $piece_size - 1}]]
+            incr start $piece_size
+            if {[llength $extra]} {
+                lappend shares [list $piece [lindex $extra 0]]
+            } else {
+                lappend shares [list $piece]
+            }
+        }
+        if {$start != [llength $group]} { return {} }
+        incr index
+    }
+    if {[llength $shares] != $count} { return {} }
+    return $shares
+}
+
 # A share's piece of another clock goes ahead of the slice, behind the first half of its clk piece, so
 # that every chain starts and ends on clk flops, which the scan port budgets time. The change of clock
 # passes a lockup latch. No chain ends on a synchronizer's first stage.
@@ -469,10 +664,10 @@ proc arrange {share} {
     return [list $head $tail]
 }
 
-# lockups inside a chain follow the order, so the previous pass's go
+# lockups inside a chain and their gates follow the order, so the previous pass's go
 foreach inst [$block getInsts] {
-    if {![regexp {^scan_lockup_\d+(_head)?_\d+$} [$inst getName]]} continue
-    set net [[$inst findITerm Q] getNet]
+    if {![regexp {^scan_(lockup|in_gate)_\d+(_head)?_\d+$} [$inst getName]]} continue
+    set net [[$inst findITerm [expr {[$inst findITerm Q] ne "NULL" ? "Q" : "Y"}]] getNet]
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
 }
@@ -552,7 +747,8 @@ if {![llength $slices]} {
         if {![llength $shares]} { set shares [pieces $segments $chains 40 drop] }
         if {![llength $shares]} { set shares [pieces $segments $chains 20 join] }
     } else {
-        set shares [pieces $segments $chains 20 attach]
+        set shares [grouped_shares $segments $chains 20]
+        if {![llength $shares]} { set shares [pieces $segments $chains 20 attach] }
         if {![llength $shares]} { set shares [pieces $segments $chains 20 join] }
     }
     if {![llength $shares]} { utl::error FLW 22 "scan stitch: no cut of the top's flops into $chains shares" }
@@ -570,9 +766,9 @@ if {![llength $slices]} {
     }
     close $handle
 
-    # gates of an earlier pass behind the entry and exit latches are made again
+    # gates of an earlier pass beside the entry and exit latches are made again
     foreach inst [$block getInsts] {
-        if {![regexp {^(scan_in_gate_\d+_slice|scan_exit_gate_\d+)$} [$inst getName]]} continue
+        if {![regexp {^(scan_in_gate_\d+_(slice|lockup)|scan_exit_gate_\d+)$} [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
@@ -613,6 +809,16 @@ if {![llength $slices]} {
         if {[llength $head]} {
             set previous [thread $head $previous ${chain}_head]
             set entry_clock [port_net [clock_root [lindex $head end]]]
+
+            # The wire to the entry latch can run 400 um. Without an AND with scan_en beside the head's last
+            # flop, the functional modes time it from that flop's output, and setup repair pulls the flop
+            # off its neighbours toward the latch.
+            set last [lindex $head end]
+            set gate [scan_cell scan_in_gate_${chain}_lockup AND2x2_ASAP7_75t_R {*}[center $last]]
+            $gate setLocation {*}[center $last]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect [port_net scan_en]
+            set previous [output_net $gate Y scan_in_gate_${chain}_lockup_y]
         }
 
         set entry [scan_cell scan_lockup_in_$chain DLLx1_ASAP7_75t_R $pin_x $below]
