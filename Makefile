@@ -263,8 +263,10 @@ signoff-checks:
 	    --mode func=constraints/gatun_ssu_func.sdc --set skew_ps=120 --set block_skew_ps=60 --out $(CHECKS_DIR)/skew_flat
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_skew.tcl --top ssu_slice \
 	    --top-run $(SIGNOFF_DIR)/ssu_slice --mode func=constraints/ssu_slice_func.sdc --set skew_ps=60 --out $(CHECKS_DIR)/skew_slice
+	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl --top ssu_slice \
+	    --top-run $(SIGNOFF_DIR)/ssu_slice $(SLICE_MODES) --corner SS TT FF --out $(CHECKS_DIR)/slew_slice
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl $(FLAT) $(TOP_MODES) \
-	    --out $(CHECKS_DIR)/slew_flat
+	    --corner SS TT FF --out $(CHECKS_DIR)/slew_flat
 	$(PYTHON) scripts/check_ir_sum.py --slice $(SIGNOFF_DIR)/ssu_slice --top $(SIGNOFF_DIR)/gatun_ssu
 	$(PYTHON) scripts/check_vt_mix.py $(TOP_ECO)/6_final.def --block $(SLICE_ECO)/6_final.def
 	$(PYTHON) scripts/check_hold_buffers.py $(TOP_ECO)/6_final.def --block $(SLICE_ECO)/6_final.def

@@ -1,6 +1,10 @@
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The clock-path slew limit is the 60 ps of the typical corner at clock pins, scaled by 1.4 to the
+# slow corner, where the tree is built and repaired.
+set_max_transition -clock_path 85 [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

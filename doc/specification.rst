@@ -1238,6 +1238,32 @@ The two registers of each slice boundary crossing are held within 20 ps of
 each other at the fast corner, checked in flat timing. These paths then need
 almost no hold buffers.
 
+Every pin of the clock network is held to a transition of 85 ps at the slow
+corner. This covers tree buffers and inverters, clock gates and muxes, and the
+clock pins of registers, latches, SRAMs and slices. The limit is set for all
+clocks by ``set_max_transition -clock_path`` in the top's interface
+constraints, so the layout flow reads it with the other constraints. The
+slice's constraints do not carry it yet. With it, the slice's repair after
+routing rebuilt the SRAM clock branches, whose slew reaches 158 ps at SS on
+the signed-off layout, and the slice's setup fell from +5.3 ps to -13.0 ps, so
+the rule is an open item at the slice.
+
+Sign-off allows 60 ps at clock pins at the typical corner. At input slews of
+10 to 80 ps and loads that give 20 to 80 ps at the typical corner, the slower
+edge of the tree cells' transition tables is 1.3 to 1.6 times as long at the
+slow corner, and 1.5 times for the large buffers (``BUFx10`` to ``BUFx24``)
+that make up most of the tree. The wire adds a share that is the same at every
+corner, so a routed clock pin scales by less. The slice of run S13 has its
+slowest register clock pin at 32.8 ps at the typical corner and 43.9 ps at the
+slow one, 1.34 times. The rule takes 1.4, and 60 ps times 1.4 is rounded up to
+85 ps. A pin whose slew comes mostly from its wire can pass 85 ps at the slow
+corner and still exceed 60 ps at the typical one, so sign-off's own limit is
+checked as well. The kit characterizes its cells for input slews of 5 to 320
+ps and the SRAM views for clock slews of 9 to 227 ps at every corner, so both
+limits lie well inside every table. The same 85 ps applies at the typical and
+fast corners, where it cannot bind first, because the fast corner's tables are
+0.7 to 0.8 times the typical ones.
+
 Budgets
 -------
 
@@ -1258,6 +1284,8 @@ Budgets
    Scan            at most 1,450 flops a top chain against the limit of 1,500
    Static drop     0.5% slice, 2.5% top
    Skew            60 ps slice, 120 ps hierarchy
+   Clock slew      85 ps at SS on every clock-network pin, 60 ps at TT at
+                   clock pins
    Threshold       SLVT at most 28% of cells
    ==============  ==============================================================
 
@@ -1266,9 +1294,10 @@ Timing Constraints
 ------------------
 
 Each level has one constraint file per mode, which sets the clocks and the
-case analysis and reads the level's interface file (derates, drivers, loads
-and port delays by interface). Cells and nets are derated by 5%, and the
-SRAMs by 10%, because their Liberty views hold one table for every corner.
+case analysis and reads the level's interface file (clock-path slew limit,
+derates, drivers, loads and port delays by interface). Cells and nets are
+derated by 5%, and the SRAMs by 10%, because their Liberty views hold one
+table for every corner.
 The top's functional-rate modes also read its reset file. No blanket false
 path and no clock group is used.
 

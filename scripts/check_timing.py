@@ -32,7 +32,6 @@ def main():
     check = os.path.splitext(os.path.basename(args.script))[0]
 
     failures = []
-    unset = []
     for mode in args.mode:
         name, _, sdc = mode.partition("=")
         if not sdc:
@@ -59,15 +58,9 @@ def main():
             if not verdicts:
                 print("  no verdict (see %s)" % log)
                 failures.append((name, corner))
-            elif verdicts[-1] == "FAIL" or result.returncode != 0:
+            elif verdicts[-1] != "PASS" or result.returncode != 0:
                 failures.append((name, corner))
-            elif verdicts[-1] == "UNSET":
-                unset.append("%s at %s" % (name, corner))
 
-    # a mode and corner with no limit to judge checked nothing, which is no pass
-    if unset:
-        print("limit not set, nothing checked: " + ", ".join(unset))
-        failures.extend(tuple(item.split(" at ")) for item in unset)
     for name, corner in failures:
         print("miss: mode %s, corner %s" % (name, corner))
     print("%s %s" % (check.upper().replace("_", " "), "FAIL" if failures else "PASS"))
