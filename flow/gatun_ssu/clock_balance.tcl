@@ -90,11 +90,13 @@ proc clock_balance {} {
             set_dont_touch $cell
             lappend edited [get_full_name $cell]
         }
+        # the chain's cells are held against repair, and odb refuses to rewire a held cell
+        if {[llength $chain]} { unset_dont_touch [get_cells $chain] }
         for {set index 0} {$index < -$best} {incr index} {
-            set name [lindex $chain $index]
-            unset_dont_touch [get_cells $name]
-            lappend nets [take_out $name]
+            lappend nets [take_out [lindex $chain $index]]
         }
+        set rest [lrange $chain [expr {max(0, -$best)}] end]
+        if {[llength $rest]} { set_dont_touch [get_cells $rest] }
         lappend nets [[[$::block findInst $slice] findITerm clk] getNet]
     }
     foreach name $edited {
