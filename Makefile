@@ -248,9 +248,11 @@ signoff: slice-eco top-eco
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) -k --no-print-directory signoff-checks
 
+# both levels run whatever the first one's verdict, and their figures go to runs/signoff.csv
 signoff-runs:
-	signoff run signoff/ssu_slice.toml -j $(THREADS)
-	signoff run signoff/gatun_ssu.toml -j $(THREADS)
+	signoff run signoff/ssu_slice.toml -j $(THREADS) --record; slice=$$?; \
+	signoff run signoff/gatun_ssu.toml -j $(THREADS) --record; top=$$?; \
+	exit $$((slice | top))
 
 # feed points of the top's bumps, from the routed top's straps
 bumps: top-eco
