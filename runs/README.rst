@@ -741,3 +741,68 @@ named. Their figures are kept because they decided the next change, not as resul
      - 6,054
      - 77.0%
      - s14-top-signoff
+   * - B35
+     - 5c688a1 working tree
+     - ssu_slice
+     - routed with the scan mend and the clock-path limit, then its ECO
+     - -14.8
+     - -0.09
+     - +5.1 (FF)
+     - not read
+     - 0
+     - not read
+     - not read
+     - 64.1%
+     - b35-slice-rebuilds
+   * - B36
+     - 5c688a1 working tree
+     - ssu_slice
+     - routed with the clock-path limit alone, then its ECO
+     - -13.0
+     - -0.07
+     - +5.0 (FF)
+     - not read
+     - 0
+     - not read
+     - not read
+     - 64.1%
+     - b35-slice-rebuilds
+   * - B37
+     - 5c688a1
+     - ssu_slice
+     - rebuilt as B21, then its ECO
+     - +5.3
+     - 0
+     - +4.8 (FF)
+     - not read
+     - 0
+     - 59,358
+     - 8,395
+     - 64.1%
+     - b35-slice-rebuilds
+   * - A1-A9
+     - 0855ddc working tree
+     - gatun_ssu
+     - clock distribution tried on B34's placement
+     - see record
+     - see record
+     - see record
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - a-top-clock
+   * - B38
+     - 5c688a1
+     - gatun_ssu
+     - new stitch and clock distribution, routed, then its ECO
+     - -0.0
+     - 0
+     - +8.3 (FF)
+     - not read
+     - 0
+     - 44,513
+     - 5,562
+     - 76.7%
+     - a-top-clock

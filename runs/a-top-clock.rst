@@ -69,3 +69,50 @@ corner's miss is smallest.
    * - A9
      - trunk layers set before global routing
      - registers -14/+24 ps about 477 ps (SS, extracted); slices at 208 to 228 ps against a 219 ps target
+
+B38: the rebuilt top
+--------------------
+
+B38 is the top built from commit 5c688a1 (the new stitch and this clock distribution, on B37's slice),
+routed and through its ECO stage. Its own final report (flow timing, derates in, one session with both
+corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B34 (before)
+     - B38 (after)
+   * - Top register insertion at SS, mean
+     - 606.8 ps (sign-off, port registers)
+     - 501.6 ps (478.1 to 515.5)
+   * - Top register insertion at FF, mean
+     - 357.2 ps (sign-off, port registers)
+     - 308.3 ps (282.1 to 325.7)
+   * - Slice pins at SS
+     - not read
+     - 240.2 to 253.4 ps, against 243.5 ps (registers less 258.1 ps)
+   * - Slice pins at FF
+     - 248.3 ps at slice 3 (own check)
+     - 122.7 to 153.4 ps, against 158.7 ps (registers less 149.6 ps)
+   * - SRAM clocks against the register mean, SS
+     - 10 to 28 ps ahead
+     - 10.9 ps behind on average (454.9 to 570.1 ps)
+   * - Setup and hold WNS after the ECO, SS
+     - -0.0 / +4.9 ps
+     - -0.0 / +23.0 ps
+   * - Hold WNS after the ECO, FF
+     - +3.3 ps
+     - +8.3 ps
+   * - Cells, cell area
+     - 47,731, 6,054 um2
+     - 44,513, 5,562 um2
+   * - Hold cells of the top (own check)
+     - 6,278, 8.87%
+     - 3,443, 5.49%
+
+The top's tree spends more of its insertion in wire than a slice's does, so it gains less from SS to FF
+(0.61 of SS, against 0.58 inside a slice). Balanced at SS, the slices' registers run 5 to 36 ps ahead of
+the top's at FF, slice 3 most. The ECO's balance weighs both corners but finds no buffer count that
+improves the worse one. Sign-off's port skew, the boundary pairs and flat timing of these layouts are in
+the record of the sign-off runs made from them.
