@@ -42,6 +42,17 @@ Clocks
    ``tck``    40 ns        JTAG clock, asynchronous to both
    =========  ===========  ====================================================
 
+The block's insertion of ``clk`` is its own: a trunk of repeaters from the
+clock pin in the south edge feeds each slice, and the tree of the top's
+registers waits behind delay buffers at its root until its registers and the
+slices' registers arrive together. In run B38 the top's registers see a mean
+insertion of 501.6 ps at SS (478.1 to 515.5 ps) and 308.3 ps at FF, by the
+flow's own timing with the derates of the constraints. The port budgets are
+counted from the mean arrival at the port registers, so the chip's clock is
+balanced against that arrival, not against the clock pin. The reference that
+sign-off used at each corner is written into the hand-off constraints (see
+below).
+
 The L2 side of the AXI port runs at half the ``clk`` rate with a fixed phase.
 The chip must drive ``m_axi_aclken`` high in exactly the ``clk`` cycles that
 end on an L2 clock edge, with the port budget of the AXI interface. The block
@@ -95,9 +106,9 @@ of ``clk`` and ``pclk`` in each capture cycle, because the two domains are
 asynchronous in function and the capture timing covers each clock alone. The
 TAP and its ``tck`` registers are outside scan. Every ``scan_out`` pin is 0
 while ``scan_en`` is low, and every ``scan_in`` pin is gated with ``scan_en``
-before its first scan cell. The 32 chains hold 1,399 to 1,435 flops in the
-placement of commit 0c0dfed, and each chain's length is given by its chain
-description (see *Scan*).
+before its first scan cell. The 32 chains hold 1,402 to 1,436 flops, with
+66 lockup latches, in run B38, and each chain's cells and length are given by
+its chain description (see *Scan*).
 
 MBIST is started and read through the TAP. A test drains the block first and
 stops requests until it ends, so it may be started with traffic running. The
@@ -115,3 +126,21 @@ grid is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard. The
 static drop allowed inside the block is 3% per rail, of which 2.5% is the
 top's and 0.5% the slices'. It holds at 1.25 times full-rate gather power and
 at the MBIST peak, when all five controllers run at once.
+
+Hand-off Views
+==============
+
+``make handoff`` writes, for each level, into ``build/handoff/ssu_slice`` and
+``build/handoff/gatun_ssu``: the merged GDS (the top's with the slices' cells),
+a LEF abstract, Liberty at SS, TT and FF (each corner written in a session of
+its own, from constraints without ``set_driving_cell``), the final netlist with
+scan, SPEF at each corner, and the constraints of each mode at each corner.
+The constraints stand alone. They source no script of an installed tool, and
+their port budgets are written against the reference register that sign-off
+picked at that corner, named by its clock pin. The scan description of each
+chain (ports, cells in shift order, lockup latches, length, and the test
+signals in shift and capture) is traced from the netlist. A read-back in
+fresh timer sessions, also run by ``make handoff``, checks that the LEF and
+Liberty load, that every constraint matches objects and that the SPEF
+annotates every net with loads. The SRAMs have no layout in the kit, so their
+cells are empty in the GDS.

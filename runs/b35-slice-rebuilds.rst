@@ -38,6 +38,17 @@ build came from a routing stage whose stamp did not cover the constraints, so ta
 kept the stale routing; the route stages now hash the layout constraints (commit 1b8bdac), and B37
 rebuilt B21's slice exactly (+4.9 ps routed, +5.3 ps after the ECO, the same chain order).
 
+B39, made after these in a scratch checkout of commit 0143de1 and not taken into it, added to B35's
+inputs a branch cell of ``BUFx24`` in place of ``BUFx12f`` and split the slice's SRAM groups into pairs
+(the four descriptor SRAMs had shared one branch). The slice closed: +3.7 ps setup routed and +5.1 ps
+after its ECO, hold +5.3 ps at SS and +4.9 ps at FF, with no scan hop over 30 um. The own clock-slew check
+on its final netlist and parasitics still finds four SRAM clock pins over 85 ps at SS, at banks 10 to 13
+(110.6 to 113.7 ps, down from 158.4 ps), whose branch buffer stands 50 um from the pins on the only free
+side. Its register clock pins reach at most 66.0 ps at SS and 45.3 ps at TT. The top rebuilt on B39's
+views in the same scratch checkout (B40) routed at -16.7 ps of setup at SS and ended its ECO stage at
+-21.1 ps (TNS -0.14 ns), with the slices balanced within 17 ps at SS and FF, so B39 would also need the
+top closed again.
+
 Open: the slice's scan hops and its clock-path slew stay in ``signoff/pending``. Both need the slice's
-SRAM clock branches rebuilt (a stronger branch cell, the descriptor group split, a branch at the pins) and
-the slice closed again after it, which this session did not reach.
+SRAM clock branches rebuilt as in B39, the branches of banks 10 to 13 brought to their pins or widened, and
+the slice signed off again with the top rebuilt on it.
