@@ -245,8 +245,9 @@ FLAT = --top gatun_ssu --top-run $(SIGNOFF_DIR)/gatun_ssu --block ssu_slice --bl
 
 .PHONY: signoff signoff-runs signoff-checks bumps
 signoff: slice-eco top-eco
-	$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) -k --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory signoff-runs; runs=$$?; \
+	$(MAKE) -k --no-print-directory signoff-checks; checks=$$?; \
+	exit $$((runs | checks))
 
 # both levels run whatever the first one's verdict, and their figures go to runs/signoff.csv
 signoff-runs:
