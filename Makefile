@@ -259,31 +259,64 @@ signoff-runs:
 bumps: top-eco
 	$(PYTHON) scripts/bumps.py $(TOP_ECO)/6_final.def --out signoff/gatun_ssu_power.toml
 
-signoff-checks:
+# each own check is a target of its own, so that make -k runs every one and fails if any fails
+SIGNOFF_CHECKS = check-flat check-skew-flat check-skew-slice check-slew-slice check-slew-flat check-ir-sum check-vt-final check-hold-final check-scan-slice-final check-scan-top-final check-shift-slice check-shift-top check-mbist-slice check-mbist-top check-reset
+.PHONY: $(SIGNOFF_CHECKS)
+signoff-checks: $(SIGNOFF_CHECKS)
+
+check-flat:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_flat_timing.tcl $(FLAT) $(TOP_MODES) \
 	    --set pair_ps=20 --out $(CHECKS_DIR)/flat
+
+check-skew-flat:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_skew.tcl $(FLAT) \
 	    --mode func=constraints/gatun_ssu_func.sdc --set skew_ps=120 --set block_skew_ps=60 --out $(CHECKS_DIR)/skew_flat
+
+check-skew-slice:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_skew.tcl --top ssu_slice \
 	    --top-run $(SIGNOFF_DIR)/ssu_slice --mode func=constraints/ssu_slice_func.sdc --set skew_ps=60 --out $(CHECKS_DIR)/skew_slice
+
+check-slew-slice:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl --top ssu_slice \
 	    --top-run $(SIGNOFF_DIR)/ssu_slice $(SLICE_MODES) --corner SS TT FF --out $(CHECKS_DIR)/slew_slice
+
+check-slew-flat:
 	env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_timing.py scripts/check_clock_slew.tcl $(FLAT) $(TOP_MODES) \
 	    --corner SS TT FF --out $(CHECKS_DIR)/slew_flat
+
+check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --slice $(SIGNOFF_DIR)/ssu_slice --top $(SIGNOFF_DIR)/gatun_ssu
+
+check-vt-final:
 	$(PYTHON) scripts/check_vt_mix.py $(TOP_ECO)/6_final.def --block $(SLICE_ECO)/6_final.def
+
+check-hold-final:
 	$(PYTHON) scripts/check_hold_buffers.py $(TOP_ECO)/6_final.def --block $(SLICE_ECO)/6_final.def
+
+check-scan-slice-final:
 	$(PYTHON) scripts/scan_check.py $(SLICE_ECO)/6_final.def --chains $(SLICE)/scan_chains.json --count 8
+
+check-scan-top-final:
 	$(PYTHON) scripts/scan_check.py $(TOP_ECO)/6_final.def --chains $(TOP)/scan_chains.json --count 32 \
 	    --block ssu_slice=$(SLICE)/scan_chains.json --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/views/ssu_slice.lef
+
+check-shift-slice:
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SIGNOFF_DIR)/ssu_slice/layout/final.v \
 	    --chains $(SLICE)/scan_chains.json --out $(CHECKS_DIR)/shift_slice
+
+check-shift-top:
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) scripts/shift_sim.py $(SIGNOFF_DIR)/gatun_ssu/layout/final.v \
 	    --chains $(TOP)/scan_chains.json --source $(SIGNOFF_DIR)/ssu_slice/layout/final.v --out $(CHECKS_DIR)/shift_top
+
+check-mbist-slice:
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) tb/gate/mbist_gate_sim.py --netlist $(SIGNOFF_DIR)/ssu_slice/layout/final.v \
 	    --out $(CHECKS_DIR)/mbist_slice
+
+check-mbist-top:
 	env SHIFT_SIMULATOR='$(SHIFT_SIMULATOR)' $(PYTHON) tb/gate/mbist_top_gate_sim.py --netlist $(SIGNOFF_DIR)/gatun_ssu/layout/final.v \
 	    --slice-netlist $(SIGNOFF_DIR)/ssu_slice/layout/final.v --out $(CHECKS_DIR)/mbist_top
+
+check-reset:
 	env RESET_SIMULATOR='$(RESET_SIMULATOR)' $(PYTHON) scripts/check_reset.py --out $(CHECKS_DIR)/reset_rtl
 
 # clock tree, routing and the final database with its gds
