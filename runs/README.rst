@@ -806,3 +806,29 @@ named. Their figures are kept because they decided the next change, not as resul
      - 5,562
      - 76.7%
      - a-top-clock
+   * - S15
+     - slice of B37 (5c688a1, clean checkout)
+     - ssu_slice
+     - whole sign-off from make signoff, PASS
+     - +6.9 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,395
+     - 64.1%
+     - s15-clean-signoff
+   * - S16
+     - layout of B38 (5c688a1, clean checkout)
+     - gatun_ssu
+     - whole sign-off from make signoff, FAIL (a stale pending row alone)
+     - 0.0 (sign-off)
+     - 0
+     - +5.7 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 5,562
+     - 76.7%
+     - s15-clean-signoff
