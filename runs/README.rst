@@ -832,3 +832,16 @@ named. Their figures are kept because they decided the next change, not as resul
      - 5,562
      - 76.7%
      - s15-clean-signoff
+   * - S17
+     - layout of B38 (1de4ed2, the clean checkout of S16)
+     - gatun_ssu
+     - whole sign-off, PASS
+     - 0.0 (sign-off)
+     - 0
+     - +5.7 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 5,562
+     - 76.7%
+     - s15-clean-signoff

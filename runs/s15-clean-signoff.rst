@@ -87,3 +87,12 @@ whose only change for it is the pending row taken out.
      - PASS at both levels (slice 26 cases; top 8 cases through the TAP, a failing macro caught)
    * - Four-state reset
      - PASS
+
+S17
+---
+
+S17 ran the top's whole sign-off in the same clone at commit 1de4ed2, with ``--record`` and its own output
+folder, on S16's layout and S15's slice. It took 49 min and ended SIGNOFF PASS, 28 checks passed (lock,
+frozen, antenna, rebuilt, faults and record not applicable), with the figures of S16: clocks 55 of 55,
+port skew 9.3 ps at SS, slack 111 of 111. Both levels are therefore signed off by the sign-off command on
+the layouts of commit 5c688a1, while the own checks above still miss.
