@@ -20,7 +20,7 @@ ended 263 ps apart. The same mispricing sits in every long net of the stock tree
 balance moved by tens of picoseconds once routed.
 
 With the kit's extraction rules read before the tree is built, and the trunk held to M6 and M7 (the only
-free layers over a slice), the estimate of a trunk hop fell to 52 ps. Both are laypnr settings and stand
+free layers over a slice), the estimate of a trunk hop fell to 52 ps. Both are the router's own settings and stand
 in ``tools/estimates.tcl``; the top's tree stage and its global routing source it.
 
 Design
