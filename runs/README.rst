@@ -10,6 +10,8 @@ the sign-off command.
 Runs marked "working tree" were made on RTL that was not committed at the time; the nearest commit is
 named. Their figures are kept because they decided the next change, not as results of that commit.
 
+The hand-off views of the signed-off layouts and their read-back are in ``h1-handoff.rst``.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,0 +1,23 @@
+H1: hand-off views of the signed-off layouts
+============================================
+
+``make handoff`` ran in the clean checkout of S15 to S17 (commit c766dfc), on the layouts of B37 and B38
+and the sign-off exports of S15 and S16, whose constraints give each corner's reference register. Every
+flow stage was up to date, so nothing was rebuilt. It wrote 347 MB for the slice and 516 MB for the top
+into ``build/handoff``: GDS, LEF, Liberty at SS, TT and FF, the netlist with scan, SPEF at each corner,
+12 and 15 stand-alone constraint files (each mode at each corner) and the scan descriptions.
+
+The read-back, each level in a fresh timer session with the other level's abstracts beside it, passed::
+
+    ssu_slice: lef steps 3, liberty steps 57, model steps 3, netlist steps 1, failed 0
+    ssu_slice: SPEF at SS, TT and FF, unannotated nets with loads 0 (83 drivers without any load)
+    ssu_slice: constraint files 12, warnings while reading them 0
+    gatun_ssu: lef steps 8, liberty steps 57, model steps 3, netlist steps 1, failed 0
+    gatun_ssu: SPEF at SS, TT and FF, unannotated nets with loads 0 (214 drivers without any load)
+    gatun_ssu: constraint files 15, warnings while reading them 0
+    HANDOFF READBACK PASS
+
+The scan descriptions trace the chains from the hand-off netlists: 8 chains of 1,254 flops at the slice
+and 32 chains at the top, each with its two lockup latches at the slice edge, every one in the stitch's
+order. The SRAMs have no layout in the kit, so their cells are empty in both GDS files. The views were
+not read by a chip-level flow.
