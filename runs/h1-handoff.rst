@@ -18,6 +18,7 @@ The read-back, each level in a fresh timer session with the other level's abstra
     HANDOFF READBACK PASS
 
 The scan descriptions trace the chains from the hand-off netlists: 8 chains of 1,254 flops at the slice
-and 32 chains at the top, each with its two lockup latches at the slice edge, every one in the stitch's
+and 32 chains at the top, each with two lockup latches at the slice edge (and two chains with one more
+at a change of clock), every one in the stitch's
 order. The SRAMs have no layout in the kit, so their cells are empty in both GDS files. The views were
 not read by a chip-level flow.
