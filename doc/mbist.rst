@@ -16,16 +16,38 @@ Controllers
    * - Controller
      - Place
      - SRAMs
-   * - ``u_mbist0`` to ``u_mbist3``
-     - channel at the south edge of slice 0 to 3
-     - 16 banks (256x32) and 4 descriptor copies (64x28) of that slice
+     - Fail index
+     - ``MBIST_STATUS`` bits
+   * - ``u_mbist0``
+     - channel at the south edge of slice 0
+     - 16 banks (256x32) and 4 descriptor copies (64x28) of ``u_slice0``
+     - 0 to 19
+     - 25:6
+   * - ``u_mbist1``
+     - channel at the south edge of slice 1
+     - the same 20 SRAMs of ``u_slice1``
+     - 20 to 39
+     - 45:26
+   * - ``u_mbist2``
+     - channel at the south edge of slice 2
+     - the same 20 SRAMs of ``u_slice2``
+     - 40 to 59
+     - 65:46
+   * - ``u_mbist3``
+     - channel at the south edge of slice 3
+     - the same 20 SRAMs of ``u_slice3``
+     - 60 to 79
+     - 85:66
    * - ``u_mbist4``
      - north band
      - 8 data SRAMs (256x256) and the tag SRAM (256x32) of the shared cache
+     - 80 to 88
+     - 94:86
 
-Each controller sweeps addresses 0 to 255, one operation a cycle, and its bus reaches all of its
-SRAMs at once. A 64x28 macro acts only on addresses 0 to 63 and is idle for the rest of each
-element.
+Controller :math:`c` is started by bit :math:`c` of ``MBIST_CTRL`` and reports on done bit
+:math:`c + 1` of ``MBIST_STATUS``. Each controller sweeps addresses 0 to 255, one operation a
+cycle, and its bus reaches all of its SRAMs at once. A 64x28 macro acts only on addresses 0 to 63
+and is idle for the rest of each element.
 
 .. list-table:: March C- as run
    :header-rows: 1
@@ -59,39 +81,67 @@ element.
      - r0
      - 256
 
-The data bit is written to, and expected in, every bit of the word. A controller takes one cycle
-to clear the fail flags, 2,560 cycles of operations and 8 cycles for its last reads to be
-compared, about 1.9 us. The peak of the schedule is all five controllers at once.
+The data bit is written to, and expected in, every bit of the word. Counted from the cycle in
+which it takes its start, a controller spends one cycle in that start, one clearing the collars'
+fail flags (``bist_clear``), 2,560 cycles of operations and 8 cycles with ``bist_en`` still high
+and no operation, in which the last reads are compared. It raises ``done`` 2,570 cycles after
+the start (1.868 us at 727 ps). The schedule around the controllers is given under Schedule.
 
 Collar
 ------
 
-The test bus is registered once per level, by the controller's output registers at the top and
-by the slice's boundary registers in a slice, and the collar applies it to its macro in the
-cycle in which it arrives. The collar itself holds no register on the bus, which saves flops
-under the scan budget. While ``bist_en`` is high the collar multiplexer takes the macro's ``ce``, ``we``, address and write data from the bus.
-In the cycle after a read with ``bist_cmp`` set, the collar compares ``rd_out`` with the expected
-bit repeated over the word and sets its fail flag on any difference. The flag stays set until
-``bist_clear``, which the controller sends as the test starts.
+The test bus is registered once per level, by the controller's output registers at the top and by
+the slice's boundary registers in a slice, and the collar applies it to its macro in the cycle in
+which it arrives. The collar itself holds no register on the bus, which saves flops under the scan
+budget. While ``bist_en`` is high the collar multiplexer takes the macro's ``ce``, ``we``, address
+and write data from the bus. In the cycle after a read with ``bist_cmp`` set, the collar compares
+``rd_out`` with the expected bit repeated over the word and sets its fail flag on any difference.
+The flag stays set until ``bist_clear``, which the controller sends as the test starts.
 
 Fail bit map
 ------------
 
+Every macro has one fail index :math:`n`, and its result is bit :math:`6 + n` of
+``MBIST_STATUS``. The table gives each macro by its wrapper in the final netlists (B37, B38),
+with :math:`k` the slice, :math:`m` the bank, :math:`l` the lane and :math:`r` the cache row.
+The macro itself is the wrapper's ``u_macro`` (for example
+``u_slice3/u_lookup.u_bank_array.g_bank[12].u_sram.g_256x32.u_macro``).
+
 .. list-table::
    :header-rows: 1
 
-   * - Fail index
-     - SRAM
-   * - 20k + m, m = 0 to 15
-     - bank m of slice k
-   * - 20k + 16 + l, l = 0 to 3
-     - descriptor copy of lane l of slice k
-   * - 80 + r, r = 0 to 7
-     - shared cache data SRAM r (row r of each line)
-   * - 88
-     - shared cache tag SRAM
+   * - Wrapper
+     - Macro
+     - Controller
+     - Fail index
+     - ``MBIST_STATUS`` bit
+   * - ``u_slice<k>/u_lookup.u_bank_array.g_bank[m].u_sram``, bank m of slice k
+     - ``fakeram7_256x32``
+     - ``u_mbist<k>``
+     - 20k + m
+     - 20k + m + 6
+   * - ``u_slice<k>/u_desc_stage.g_copy[l].u_copy``, descriptor copy of lane l of slice k
+     - ``fakeram7_64x28``
+     - ``u_mbist<k>``
+     - 20k + 16 + l
+     - 20k + l + 22
+   * - ``u_scache.g_data[r].u_sram``, shared cache data SRAM r (row r of each line)
+     - ``fakeram7_256x256``
+     - ``u_mbist4``
+     - 80 + r
+     - 86 + r
+   * - ``u_scache.u_tag``, shared cache tag SRAM
+     - ``fakeram7_256x32``
+     - ``u_mbist4``
+     - 88
+     - 94
 
-The map is for ``LANES`` = 4. Fail index n is bit 6 + n of the ``MBIST_STATUS`` register.
+The map is for ``LANES`` = 4. Inside a slice the fail flags leave through the slice's own output
+register as ``bist_fail[19:0]`` (banks in bits 15:0, copies in bits 19:16), and the top holds each
+slice's 20 flags and the cache's 9 in capture registers in the region of their memories. The
+simulations of the final netlists from the TAP, on the exports of runs S15 and S16 at commit
+c766dfc, put a fault into single macros and found exactly flags 0, 38, 53, 79, 83 and 88, and all
+89 with every macro faulty.
 
 TAP instructions
 ----------------
@@ -145,34 +195,134 @@ Start and read
 #. Shift ``1000`` into the instruction register and pass Update-IR.
 #. Shift the 5-bit mask into the data register, controller 0 first, and pass Update-DR. A mask of
    ``11111`` tests all 89 SRAMs.
-#. Wait about 2,600 ``clk`` cycles plus the time needed to drain the traffic, then poll the
+#. Wait at least 2,859 ``clk`` cycles (2.078 us) and the drain of the traffic, then poll the
    status.
 #. Shift ``1001`` into the instruction register, then capture and shift out the 95-bit status. While
    bit 0 is 1 the test is still running. When it reads 0, each of bits 5:1 that was in the mask
-   reads 1, and every fail bit of the tested SRAMs reads 0 for a good part. The done bits and fail
-   bits of controllers outside the mask keep the values of their own last test.
+   reads 1, and the test is complete.
+#. Read each macro from bit :math:`6 + n` of the same status, with :math:`n` its fail index. A 0
+   is a pass and a 1 is a failing macro, valid for the macros of the controllers in the mask.
+   The done bits and fail bits of controllers outside the mask keep the values of their own last
+   test.
 
 Sequence in the core
 --------------------
 
 When a start arrives the sequencer clears the done bits of the selected controllers and their fail
-flags in their regions, sets busy, and publishes the status 6 cycles after the start is seen.
-``STATUS`` bit 2 (MBIST running) is 1 from the start until busy clears. Every outer ``req_ready``
-falls 3 cycles after the start. After 16 cycles the sequencer waits until every slice reports
-``cfg_idle``, the shared cache is idle and no invalidate is running. The shared cache is not idle
-while its tag sweep is pending or running, so a test started within the 256-cycle sweep after
-``rst_n`` waits for its end. Miss permits stay up during this drain, because a slice holding a quad
-on a miss that it has not yet sent can only drain once the miss is accepted, so quads already
-accepted complete with correct results. Two cycles after the drain ends the sequencer starts the
-selected controllers together, the miss permits fall, and it waits for all controllers to finish.
-Their fail flags are captured from the collars 3 cycles after the run, into registers in the region
-of their memories. The sequencer then invalidates both cache levels and waits for the invalidate to
-end. Finally it clears busy, sets the done bits of the selected controllers, resumes traffic and
-publishes the status again.
+flags in their regions, sets busy, holds the request ports and publishes the status. ``STATUS``
+bit 2 (MBIST running) is 1 from the start until busy clears. It then drains the block, waiting
+until every slice reports ``cfg_idle``, the shared cache is idle and no invalidate is running. The
+shared cache is not idle while its tag sweep is pending or running. Miss permits stay up during the
+drain, because a slice holding a quad on a miss that it has not yet sent can only drain once the
+miss is accepted, so quads already accepted complete with correct results. When the controllers
+start, the miss permits fall, and the sequencer waits for all of them to finish. It then captures
+their fail flags, invalidates both cache levels and waits for the invalidate to end. Finally it
+clears busy, sets the done bits, resumes traffic and publishes the status again.
 
 The status is published only at these two points, so a read during a test shows the flags of the
 start (cleared for the selected controllers). The fail flags of a test become visible once busy
 has cleared.
+
+Schedule
+--------
+
+The sequencer runs a test in the steps below. The cycles are counted on ``clk`` from the cycle in
+which the sequencer sees the start, two ``clk`` edges after the request from the TAP arrives (the
+two stages of ``ssu_sync``). They come from the RTL of ``ssu_mbist`` and ``ssu_mbist_seq`` and the
+relay registers of ``gatun_ssu``, and hold for every mask. Only the drain depends on traffic, and
+the column From assumes a drain of one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - From
+     - Content
+   * - start and settle
+     - 17
+     - 0
+     - done bits of the mask cleared, busy set, fail flags of the mask cleared in their regions
+       (3 cycles on), status published (toggle 6 cycles on), ``req_ready`` low 3 cycles on
+   * - drain
+     - 1 or more
+     - 17
+     - until every slice reports ``cfg_idle``, the shared cache is idle and no invalidate runs
+   * - start to the controllers
+     - 3
+     - 18
+     - sequencer start register, relay and region register, in whose cycle the controllers take
+       the start
+   * - clear
+     - 1
+     - 21
+     - ``bist_en`` and ``bist_clear`` on the bus, the collars clear their fail flags
+   * - March C-
+     - 2,560
+     - 22
+     - 10 operations for each of 256 addresses, one a cycle
+   * - compare tail
+     - 8
+     - 2,582
+     - ``bist_en`` high with no operation, until the last read has reached its fail flag
+   * - done back
+     - 3
+     - 2,590
+     - ``done``, relay and south register
+   * - capture and invalidate
+     - 265
+     - 2,593
+     - capture pulse through relay and region register, flags held from cycle 2,596; invalidate
+       of both cache levels, most of it the shared cache's clear of 256 tag addresses
+   * - finish
+     - 1
+     - 2,858
+     - busy cleared, done bits of the mask set, status published, requests taken again
+
+With a drain of one cycle, busy clears after 2,859 cycles, 2.078 us at 727 ps. The operations
+alone take 1.861 us. The toggle then needs two ``tck`` edges through the synchronizer and one more
+to reload the status copy, up to 120 ns at 40 ns. The capture and invalidate step does not depend on
+traffic, because no request is taken and no miss is outstanding after the drain. The drain lasts
+as long as the quads already accepted need to finish, their misses to the L2 included. It also
+waits for an invalidate that is running, and a test started within the 256-cycle tag sweep after
+``rst_n`` waits for the end of the sweep.
+
+The final-netlist simulation of the slice (own check on the S15 export, commit c766dfc) measured
+2,570 cycles from the controller's start to its ``done``, as counted above.
+
+Power at the peak
+-----------------
+
+The peak of the schedule is the 2,560 operation cycles with the mask ``11111``, when all five
+controllers run at once. The project's own IR check took it on the exports of the clean-checkout
+sign-off runs S15 (slice) and S16 (top) at commit c766dfc. It sets every SRAM at its rate of
+*Gatun-SSU Specification* (section Layers and Power), keeps the logic at its workload power, and
+scales each level's drop from the workload's by power. The top's macros are its nine SRAMs and
+the four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice (S15)
+     - Top (S16)
+   * - workload power at TT, of it in macros
+     - 115.5 mW, 77.7 mW
+     - 518.9 mW, 500.7 mW
+   * - power at the MBIST peak
+     - 69.8 mW, SRAMs 32.0 mW
+     - 343.2 mW, SRAMs 45.8 mW, four slices
+   * - drop at the peak, VDD
+     - 1.90 mV
+     - 7.11 mV
+   * - drop at the peak, VSS
+     - 1.82 mV
+     - 5.89 mV
+
+Added over both levels the drop at the peak is 9.01 mV (1.29%) on VDD and 7.71 mV (1.10%) on VSS,
+against 21.0 mV (3.0% of 0.700 V) per rail, and the check passed. The same check gave 2.48% on VDD
+at 1.25 times the workload. Both are estimates, because the SRAM powers are given rates and the
+drops are the workload's scaled by power.
 
 After a test
 ------------

@@ -5,10 +5,11 @@ Gatun-SSU has full scan on every register of the ``clk`` and ``pclk`` domains at
 TAP and its ``tck`` registers are outside scan, because they hold the test mode. Synthesis maps
 every register to ``DFFHQNx1`` to ``DFFHQNx3``. After the floorplan each of these is replaced by
 the scan flop of the same drive and threshold voltage (``SDFHx1`` to ``SDFHx3``) with SE on
-``scan_en``. After the first global placement the flops are ordered by location, split into
-chains and stitched, with lockup latches at the slice edges and at every change of clock. The
-stitch runs again on the legal placement, before setup repair. It also writes a chain
-description that the scan check and the shift simulation read.
+``scan_en``. Repair later sizes some of them up, so the final layouts also hold ``SDFHx4``.
+After the first global placement the flops are ordered by location, split into chains and
+stitched, with lockup latches at the slice edges and at every change of clock. The stitch runs
+again on the legal placement, before setup repair. It also writes a chain description that the
+scan check and the shift simulation read.
 
 Ports
 -----
@@ -31,11 +32,54 @@ Ports
    * - slice
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - eight chains
+     - eight chains, chain :math:`i` from ``scan_in[i]`` to ``scan_out[i]``
    * - top
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - in, out
-     - 32 chains, south edge
+     - 32 chains, chain :math:`k` from ``scan_in[k]`` to ``scan_out[k]``, south edge
+
+Test signals
+------------
+
+The scan descriptions of run H1 read the values of ``scan_mode`` and ``scan_en`` from the shift
+and capture constraints that the hand-off carries (layouts B37 and B38). The tester drives the clocks,
+``tck`` and ``trst_n`` as given. In ``scan_mode`` ``rst_n`` and ``presetn`` reach the
+flops directly (see Shift and capture).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Level
+     - Shift
+     - Capture
+   * - ``scan_mode``
+     - both
+     - 1
+     - 1
+   * - ``scan_en``
+     - both
+     - 1
+     - 0
+   * - ``clk``
+     - both
+     - 10 ns
+     - one pulse in a cycle that captures the ``clk`` domain, else low
+   * - ``pclk``
+     - top
+     - 10 ns, with ``clk``
+     - one pulse in a cycle that captures the ``pclk`` domain, else low
+   * - ``tck``
+     - top
+     - low
+     - low
+   * - ``trst_n``
+     - top
+     - 0
+     - 0
+
+The shift and capture constraints still declare ``tck`` at 40 ns, so the TAP's own paths are timed
+in those modes as well, and the H1 descriptions list it among the clocks of the top.
 
 Chains
 ------
@@ -59,15 +103,15 @@ mode. In the slice's own functional mode the tails are timed against the scan po
 At the top the flops are first grouped into clusters of one clock, in which every flop lies within
 24 um of another. Each cluster is ordered in rows, untangled and split wherever a hop is still over
 24 um, which leaves paths without a long hop. A path shorter than a share (the collar groups in the
-SRAM pin channels, the controllers' groups in the channels, the ``pclk`` cluster) is a short path.
+SRAM pin channels, the controllers' groups in the channels, the ``pclk`` clusters) is a short path.
 Two short paths whose sizes add up to a share make one share. Every other short path joins the long
 path nearest to it, and a long path with the short paths that joined it is cut into shares of equal
 size, each short path sharing a chain with a piece of its long path. A long path that cannot be cut
 within the spread gives its rest to the nearest long path as a short one. Two pieces of one clock
 other than ``clk`` never share a chain, because the jump between them would pass no lockup latch.
 The long paths are taken round the column of slices by their angle about the core centre, the
-longest (the cache control) last. A share is therefore one piece or two. The shares go to the chains by mean
-height, the northernmost to slice 0's chains.
+longest (the cache control) last. A share is therefore one piece or two. The shares go to the
+chains by mean height, the northernmost to slice 0's chains.
 
 Top chain :math:`k` is built in this order:
 
@@ -84,9 +128,11 @@ Top chain :math:`k` is built in this order:
 #. ``scan_out[k]`` of the top
 
 Both ends of every piece meet a scan port or a lockup latch, so the jump between two clusters
-always falls at a latch or a port and never on a hop between two flops. The ``pclk`` cluster
-(89 flops of ``u_apb`` and its reset synchronizer) is one piece. It goes ahead of the slice, behind
-the first half of its share's ``clk`` piece, so every chain starts and ends on a ``clk`` flop.
+always falls at a latch or a port and never on a hop between two flops. A ``pclk`` piece goes
+ahead of the slice, behind the first half of its share's ``clk`` piece, so every chain starts and
+ends on a ``clk`` flop. In B38 the 89 ``pclk`` flops (``u_apb`` and its reset synchronizer) form
+two pieces, 86 flops on chain 30 and 3 on chain 31. Of the 32 chains, 21 have a head piece and
+all 32 a tail piece.
 
 On the first pass, before the pins are placed, short paths stay off the chains, so that a far latch
 or port does not pull them out of their channels in the global placement that follows. The pass
@@ -98,20 +144,22 @@ up to 6 um.
 With :math:`F_t` top flops the mean top chain holds :math:`(F_t + 4F_s)/32` flops and no chain holds
 more than 20 above it, so the limit of 1,500 flops a chain holds while
 :math:`F_t + 4F_s \le 47{,}360`. The budget of *Gatun-SSU Specification* (section Flop Budget) keeps
-the mean at 1,450 (10,200 flops a slice and 5,600 at the top).
+the mean at 1,450 (10,200 flops a slice and 5,600 at the top). The final layouts hold
+:math:`F_s = 10{,}032` (B37) and :math:`F_t = 5{,}328` (B38), a mean of 1,420.5.
 
 A chain never ends on the first stage of a synchronizer (a register named ``meta`` in
 ``ssu_sync`` or ``ssu_reset_sync``), because such a flop samples an asynchronous input in
 capture. Where a cut would leave one there, the cut moves.
 
-Every scan input and output of the top passes an ``AND2x2`` with ``scan_en``. The functional and
-capture modes hold ``scan_en`` at 0 by case analysis, so they hold every top scan output at 0 and
-time no path from or to a scan port, without a timing exception. The same AND stands behind each
-entry and exit lockup latch, and ahead of each entry latch and each latch at a change of clock,
-beside the flop that drives it, so the functional modes do not time the wire of up to 590 um to the
-latch (these were the top's critical endpoints at placement before, and pulled the flops toward it). A latch passes no constant, and its path to the next scan cell starts
-on the falling edge. Without the AND, the functional modes would time the hop from an exit latch
-to the tail's first scan input in half a cycle (78 ps short at SS in run S4).
+Every scan input and output of the top passes an AND with ``scan_en`` (placed as ``AND2x2``). The
+functional and capture modes hold ``scan_en`` at 0 by case analysis, so they hold every top scan
+output at 0 and time no path from or to a scan port, without a timing exception. The same AND stands
+behind each entry and exit lockup latch, and ahead of each entry latch and each latch at a change of
+clock, beside the flop that drives it, so the functional modes do not time the wire of up to 590 um
+to the latch (these were the top's critical endpoints at placement before, and pulled the flops
+toward it). A latch passes no constant, and its path to the next scan cell starts on the falling
+edge. Without the AND, the functional modes would time the hop from an exit latch to the tail's
+first scan input in half a cycle (78 ps short at SS in run S4).
 
 Registers clocked by neither ``clk`` nor ``pclk`` stay out of the chains. The two ``tck``
 synchronizers in the TAP are plain flops in the RTL and become scan flops in the swap. Their
@@ -120,26 +168,35 @@ scan input is tied to their own D input, so they keep their function whatever ``
 Lockup latches
 --------------
 
-A lockup latch is a ``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by the
-net of the cell that launches into it. It holds the launched bit through the high phase, so the
-receiving flop gets half a cycle of hold margin against the skew between the two clock
-branches, and the shift still takes one cycle per flop. The top has 66 latches (run B38):
+A lockup latch is placed as a ``DLLx1_ASAP7_75t_R``, transparent while its clock is low, clocked by
+the net of the cell that launches into it. It holds the launched bit through the high phase, so
+the receiving flop gets half a cycle of hold margin against the skew between the two clock
+branches, and the shift still takes one cycle per flop. A slice has no lockup latch. The top has
+66 (H1 on B38, and the sign-off structure check of run S16 lists 66 latches):
 
 .. list-table::
    :header-rows: 1
 
    * - Place
+     - Names
      - Clock
-     - Location
+     - Location in B38
    * - before each slice scan input (32)
-     - ``clk``, or ``pclk`` for the chain whose head piece ends in the ``pclk`` cluster
-     - 2 um outside the slice's south edge, beside the pin
+     - ``scan_lockup_in_k``
+     - ``clk``, or ``pclk`` on chains 30 and 31, whose head pieces end in ``pclk`` flops
+     - 2 to 3 um outside the slice's south edge, within 5 um of the pin
    * - after each slice scan output (32)
+     - ``scan_lockup_out_k``
      - ``clk``
-     - 2 um outside the slice's south edge, beside the pin
-   * - where a head piece steps between ``clk`` and ``pclk`` flops (2)
-     - the clock of the flop before it
-     - beside the flop after it, with an AND with ``scan_en`` beside the flop before it
+     - 2 to 3 um outside the slice's south edge, within 5 um of the pin
+   * - where a head piece steps from ``clk`` to ``pclk`` flops (2)
+     - ``scan_lockup_30_head_31``, ``scan_lockup_31_head_72``
+     - ``clk``, the clock of the flop before it
+     - south band, beside the ``pclk`` flop after it, with an AND with ``scan_en`` beside the flop
+       before it
+
+Repair after the stitch sized 12 of the exit latches (``DLLx2``, ``DLLx3``, or other threshold
+voltages), and the rest stand as placed.
 
 No other hop between scan cells may be longer than 30 um. A connection from a scan port or a
 lockup latch to the next scan cell is timed by the scan port budget or in shift at 10 ns, and is
@@ -148,12 +205,11 @@ reported separately.
 Inversion
 ---------
 
-The ASAP7 scan flops have only a QN output, and in shift QN takes the inverse of SI. Every flop of
-a chain inverts once, and lockup latches do not invert. A chain of :math:`L` flops, slice flops
-included, therefore gives
-``scan_out[k]`` at shift cycle :math:`t` equal to ``scan_in[k]`` at cycle :math:`t-L`,
-inverted when :math:`L` is odd. The chain description gives :math:`L` for every
-chain.
+The ASAP7 scan flops have only a QN output, and in shift QN takes the inverse of SI. Every flop of a
+chain inverts once, and lockup latches do not invert. A chain of :math:`L` flops, slice flops
+included, therefore gives ``scan_out[k]`` at shift cycle :math:`t` equal to ``scan_in[k]`` at cycle
+:math:`t-L`, inverted when :math:`L` is odd. The chain description gives :math:`L` for every chain.
+In B37 no slice chain inverts (1,254 is even), and in B38 18 of the 32 top chains do.
 
 Shift and capture
 -----------------
@@ -162,8 +218,14 @@ In shift ``scan_mode`` and ``scan_en`` are 1 and ``clk`` and ``pclk`` run togeth
 Scan inputs change early in the low phase of the clock. Every top chain ends on a ``clk`` flop of
 its tail piece, so its scan output changes shortly after the rising edge.
 
+A pattern shifts at least :math:`L_{max}` cycles (1,254 in a slice, 1,436 at the top in B38)
+with ``scan_en`` at 1, lowers ``scan_en``, gives the capture pulse, raises ``scan_en`` again and
+shifts the response out while the next pattern shifts in.
+
 In capture ``scan_en`` is 0. Each capture cycle pulses exactly one of ``clk`` and ``pclk``,
-never both. The capture constraints time each clock alone and check no hold time on the paths
+never both. A ``clk`` pulse captures every ``clk`` flop of the top and of all four slices, and a
+``pclk`` pulse the 89 ``pclk`` flops of ``u_apb`` and its reset synchronizer. A slice alone has only
+``clk``. The capture constraints time each clock alone and check no hold time on the paths
 between the two domains, which keep only the functional bound of 727 ps on their delay. A cycle
 that pulsed both clocks would capture values that depend on the tester's skew between them.
 ``tck`` stays low and ``trst_n`` stays asserted in both scan modes.
@@ -181,8 +243,9 @@ that pulsed both clocks would capture values that depend on the tester's skew be
   ``scan_mode`` into an enable beside the registered reset, and the ``mbist`` mode, which holds
   ``scan_mode`` at 0, still timed the test bus through the fold.
 * In ``scan_mode`` the collar returns the observation register, repeated to :math:`W` bits, on
-  ``rdata`` in place of the macro's read data. The registers behind the SRAMs (among them cycles
-  2 and 8 of the slice pipeline) therefore load known, scan-controlled values. The macros themselves are tested by MBIST.
+  ``rdata`` in place of the macro's read data. The registers behind the SRAMs (among them cycles 2
+  and 8 of the slice pipeline) therefore load known, scan-controlled values. The macros themselves
+  are tested by MBIST.
 
 ``scan_en`` drives the SE pin of every scan flop and clock gate and one input of every scan AND
 gate at the top. Design repair in the placement's resize step buffers it as a tree, because the net
@@ -191,7 +254,8 @@ breaks the maximum slew and capacitance of its driver.
 Chain description
 -----------------
 
-The stitch writes the chain description as JSON. The fields are:
+The stitch writes a chain description of each level as JSON, which the chain check and the shift
+simulation read. The fields are:
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +269,18 @@ The stitch writes the chain description as JSON. The fields are:
    * - ``chains[].length``
      - flops from scan input to scan output, slice chains included
    * - ``chains[].cells[]``
-     - the names of the cells that the stitch itself places on the chain, in shift order: at
-       the top the entry lockup latch, the slice instance and the exit lockup latch, and empty
-       in a slice
+     - the name of every scan cell in shift order: flops, lockup latches and, at the top, the
+       slice instance, which stands for its own chain
+
+``make handoff`` traces the chains again from each level's hand-off netlist with
+``scripts/scan_description.py`` and writes the scan description beside the other views
+(``scan_chains.json`` and ``scan_chains.txt`` in ``build/handoff/ssu_slice`` and
+``build/handoff/gatun_ssu``). It holds the test signals with their values in shift and capture,
+the clocks of the two modes' constraints, and for each chain its ports, length, parity, lockup
+latches and cells in shift order. Each cell carries its type (flop, lockup or block), instance,
+library cell, clock root and polarity against the bit shifted in. A slice stands in the top's
+description as one block with its chain number and length. Each chain is also compared with the
+stitch's description.
 
 Verification
 ------------
@@ -240,43 +313,84 @@ compared with its SI cone masked by SE. The entry latches and the ANDs that feed
 Results
 -------
 
-The figures come from the placement of commit 0c0dfed, which stitched the RTL of commit ad5f895.
-The shift simulations ran on the placed netlists.
+The scan descriptions come from run H1, which wrote the hand-off views of the final layouts, B37
+(slice) and B38 (top). The chain checks, the shift simulations and the equivalence ran on the same
+layouts with the exports of the clean-checkout sign-off runs S15 (slice) and S16 (top), the own
+checks at commit c766dfc.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Slice
-     - Top
+   * - Figure
+     - Slice (B37)
+     - Top (B38)
+     - Run
    * - chains
      - 8
      - 32
+     - H1
    * - scan flops
      - 10,032
-     - 5,279, besides 4 held ``tck`` flops
-   * - lengths
-     - 1,254 each
-     - 1,399 to 1,435 (1.41% spread), mean 1,419.0
+     - 5,328 (5,239 on ``clk``, 89 on ``pclk``), besides 4 held ``tck`` flops
+     - H1, S16
+   * - lengths, min / max / mean
+     - 1,254 / 1,254 / 1,254.0
+     - 1,402 / 1,436 / 1,420.5, at most 1.30% from the mean
+     - H1, S15, S16
+   * - chains of odd length (inverting)
+     - none
+     - 18
+     - H1
    * - lockup latches
      - none
-     - 65
-   * - longest hop
-     - 26.9 um, none over 30 um
-     - 25.8 um, none over 30 um
+     - 66
+     - H1, S16
+   * - chains in the stitch's order
+     - 8 of 8
+     - 32 of 32
+     - H1
+   * - hops between scan cells
+     - 10,024, longest 41.0 um, 2 over 30 um
+     - 5,273, longest 24.0 um, none over 30 um
+     - S15, S16
+   * - connections at lockup latches
+     - none
+     - 57 hops, longest 586.9 um
+     - S16
+   * - connections from or to scan ports
+     - 16, longest 204.5 um
+     - 64, longest 846.5 um
+     - S15, S16
    * - chain check
+     - fail (the two hops)
      - pass
-     - pass
-   * - shift simulation
+     - S15, S16
+   * - shift simulation of the final netlist
      - pass, 10,544 bits over 2,572 cycles
-     - pass, 48,481 bits over 2,934 cycles
-   * - equivalence
-     - not run
-     - equivalent
+     - pass, 48,496 bits over 2,936 cycles
+     - S15, S16
+   * - equivalence with ``scan_en`` at 0
+     - pass
+     - pass, slice ``scan_in`` pins at 0
+     - S15, S16
+   * - setup WNS at SS, shift and capture
+     - +5,328.5 ps
+     - +47.3 ps shift, +205.3 ps capture
+     - S15, S16
 
-At the top the longest connection at a lockup latch is 606.8 um and the longest from or to a
-scan port 735.9 um. Both are timed in shift at 10 ns and buffered by repair, and whether they cost
-anything after routing has not been checked. At 1,435 the longest chain keeps 65 flops of margin
-to the limit of 1,500, but the spread leaves only 8 flops a chain to the 2% limit. A placement
-with more or smaller flop groups in the channels can leave no cut within the tolerance. The stitch
-then joins short paths with long hops, which the chain check reports.
+The slice's two long hops are both in chain 5, and they are open:
+
+* 41.0 um from ``u_lookup.u_miss_table.write_data[25]`` to ``u_lookup.out_texel[443]``;
+* 37.7 um from ``u_filter.pass_high_q[15]`` to ``u_filter.high_equal_q[15]``.
+
+The stitch left no hop over 26.3 um in this slice. Setup repair after it moved those flops by
+about 40 um toward their late paths. A mend after that repair put the runs back (longest hop
+27.2 um at placement), but the slice routed with it and with the clock-path limit (run B35) ended
+at -14.8 ps of setup after its ECO, so it was not taken. The shift simulation passes through both
+hops, and the sign-off of S15 met every shift path, these included.
+
+The connections at the top's lockup latches and scan ports are timed in shift at 10 ns and
+buffered by repair, and S16 met them. At 1,436 the longest top chain keeps 64 flops of margin to
+the limit of 1,500, and the shortest (1,402) is 10 flops inside the 2% limit. A placement with more
+or smaller flop groups in the channels can leave no cut within the tolerance. The stitch then
+joins short paths with long hops, which the chain check reports.
