@@ -987,6 +987,22 @@ observed bit. In ``scan_mode`` the wrapper's read data returns this register
 repeated to the word width, so the registers behind the SRAMs (among them
 cycles 2 and 8) load known, scan-controlled values.
 
+``scan_mode`` is static in operation, but a pulse of it during a lookup has a
+defined outcome, by which the collars are checked at the ports. A register
+behind an SRAM that loads in a cycle with ``scan_mode`` high takes the
+observation register in place of the read data. A bank read taken by the
+cycle-8 register in such a cycle gives each of its taps, as its texel key, the
+observation register of its bank repeated to 32 bits, and the quad's
+visibility is formed from those keys by the normal compare and filter. For a
+hitting quad without conflicts or crossings the read data is at the SRAM
+outputs in cycle 9 of the latency from port to port (slice cycle 7, see
+*Requests and Results*). The reset clears every observation register, so a
+bank read taken in the first cycle with ``scan_mode`` high after ``rst_n``
+gives every tap the key 0, whatever the power-up state and the captures before
+the reset. An earlier cycle with ``scan_mode`` high would load the fold first.
+With ``rst_n`` high the bypass of the reset synchronizers leaves every reset
+inactive.
+
 Flop Budget
 -----------
 

@@ -333,8 +333,12 @@ every beat or to serve another ID first. The testbench also holds an APB master 
    * - ``reset_all``
      - from a random power-up state, all resets together from power-up at their minimum lengths, ``rst_n``
        alone with quads waiting, ``presetn`` alone with lookups, ``trst_n`` in
-       a shift, all together again with an access in the first cycle after
-     - ID and IDCODE after each reset, descriptors kept across ``presetn``
+       a shift, all together again with an access in the first cycle after,
+       then a quad of light 16 alone on all four ports with ``scan_mode``
+       high for the cycle of its bank read, after the last reset and again
+       after that capture and ``rst_n`` alone
+     - ID and IDCODE after each reset, descriptors kept across ``presetn``,
+       the captured quads' visibility formed from texel key 0 at every tap
    * - ``mbist``
      - a test of all five controllers started through the TAP with fills in
        flight and faults in the macros named by ``+sram_fault``, then a test
@@ -435,7 +439,29 @@ of commit 19398fb the idle test held ``req_ready`` low for 2,858 cycles, and
 the test started in the sweep lowered it 41 cycles after ``rst_n`` rose and
 raised it after 3,108, against the bound of 3,098. Each check was seen to
 fail on a copy of that RTL with the mutant applied by hand, and the runs
-took 26 s together in the simulator, against 25.5 s before:
+took 26 s together in the simulator, against 25.5 s before.
+
+A sign-off run of the design, bench and mutant checks alone on the working
+tree at commit 19398fb, with these checks, passed all 12 runs (25.9 s of
+simulation, ``FIGURE quads_per_kcycle 4005``). Its mutant check drew the
+same mutants, caught all 30 over all modules, among them 14 (in
+``workload``) and 28 (in ``mbist``), with mutant 8 again proved equivalent,
+and caught 19 of the 20 in control logic, with mutant 108 proved equivalent.
+Mutant 98 survived it, before the ``scan_mode`` reads were added.
+
+The ``scan_mode`` reads of the ``reset_all`` run answer mutant 98, the reset
+of the observation register of bank 9's collar in slice 1, by the rule for a
+``scan_mode`` pulse in *Gatun-SSU Specification* (Scan). Light 16 compares for
+equality against reference key 0 (depth ``FFFFFFFF``, bias 0), which no atlas
+texel's key matches. Its quad has four lanes at fractions of one half that
+together read all 16 banks in one bank cycle, so a lane gives 255 only if its
+four taps read the key 0 of cleared observation registers, 191 if one of them
+reads another value, and 0 if the pulse misses the read. The quad first
+misses its line and is then sent alone on all four ports in one cycle, with
+``scan_mode`` high in cycle 9 counted from the transfer. The first such read
+follows the run's last reset, so from the random power-up state only
+``rst_n`` has cleared the registers. The second follows that capture and
+``rst_n`` alone.
 
 .. table:: Mutants of the sign-off draw applied by hand
 
@@ -446,15 +472,26 @@ took 26 s together in the simulator, against 25.5 s before:
    ``presetn``                             in ``apb`` and ``reset_all``, the two runs tried
    28, shared cache idle stuck at 1        ``mbist``: the test started in the sweep ended
                                            2,899 cycles after ``rst_n``
+   98, bank 9 observation register reset   ``reset_all``: ``result port 1 tag 7b: visibility
+                                           ffbfffff after a bank read in scan_mode, expected
+                                           ffffffff from texel key 0``, at the read from the
+                                           random start, and again at the read after the
+                                           capture (tag 7d)
    ======================================  ===================================================
 
-A sign-off run of the design, bench and mutant checks alone on the working
-tree at commit 19398fb, with these checks, passed all 12 runs (25.9 s of
-simulation, ``FIGURE quads_per_kcycle 4005``). Its mutant check drew the
-same mutants, caught all 30 over all modules, among them 14 (in
-``workload``) and 28 (in ``mbist``), with mutant 8 again proved equivalent,
-and caught 19 of the 20 in control logic, with mutant 108 proved equivalent.
-Mutant 98 survives.
+Mutant 98 was applied to a copy of the RTL of the working tree at commit
+98919ba, in that one register alone, and ``reset_all`` was run in the
+simulator with the sign-off run's plusargs (random start, seed 5). From a
+zero start (``+verilator+rand+reset+0``) the first read passed and the read
+after the capture failed with the same error for tag 7d. The unchanged RTL
+passed both starts. A copy of the testbench that raised ``scan_mode`` one
+cycle early or one cycle late failed on the unchanged RTL with visibility
+``00000000`` on every port, so the pulse meets the read only in the cycle
+that the rule gives. A sign-off bench check on the working tree with the
+reads passed all 12 runs in 54.6 s, 23.5 s of it simulation (``reset_all``
+1.60 s for 21,143 cycles), against 53.1 s, 22.6 s and 1.23 s for 20,242
+cycles before on the same tree without them. The sign-off mutant check has
+not been run with the reads.
 
 The earlier check on the RTL of commit d123c46 with the testbench of commit
 5fb7e15 (Verilator 5.046) passed in 19.6 s for the runs and 56.5 s with the
@@ -467,15 +504,8 @@ fault, except the random start, whose fault was also caught from a zero start.
 T1 is a sweep, and which of its delays met the readout is not visible at the
 ports.
 
-These points of the top are open:
+This point of the top is open:
 
-* Mutant 98, the reset of a bank collar's observation register in slice 1,
-  survives. The register reaches an output only through a capture in
-  ``scan_mode``, which no functional run sets, and the shift simulation pulses
-  no capture. A check would raise ``scan_mode`` for the one cycle in which the
-  cycle-8 register takes a bank read of a lone quad after ``rst_n``, from a
-  random start or after an earlier capture, and compare its result against
-  texels of 0. No such run has been written.
 * In a short simulation of the top RTL of commit 055b519 from a random start
   state (seeds 1 to 3), the slices' assertion on the compare-line copies in
   ``ssu_lookup`` stopped every seed at time 0, because those copies have no

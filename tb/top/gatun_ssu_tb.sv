@@ -15,6 +15,10 @@ module gatun_ssu_tb;
   // a line's readout sends 8 rows read one every other cycle, and its set is held until row 7 is
   // read, so another line of the set is never requested sooner than this after the last beat
   localparam int READOUT_CYCLES = 16;
+
+  // a hitting quad's bank read is at the SRAM outputs in cycle 9 after its outer transfer (slice
+  // cycle 7), so the cycle-8 register takes it at the ninth clk edge after the accepting one
+  localparam int CAPTURE_EDGE = 9;
   localparam logic [31:0] ID_VALUE = 32'h0A55_0001;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -203,6 +207,7 @@ module gatun_ssu_tb;
     longint           accepted;
     logic [3:0][27:0] descriptor;
     logic [3:0]       known;
+    bit               captured;
   } entry_t;
 
   quad_t  pending [4][$];
@@ -253,6 +258,12 @@ module gatun_ssu_tb;
   int     presetn_low_edges = 0;
   bit     prdata_reset_seen = 0;
   logic [31:0] previous_prdata;
+
+  // scan_mode pulse on the bank read of the quads accepted while armed
+  bit     capture_armed;
+  longint capture_accepted;
+  longint capture_edge;
+  int     captured_results;
 
   // external window in which no port may accept or return anything
   bit     running_window;
@@ -369,6 +380,10 @@ module gatun_ssu_tb;
     scan_en = 0;
     scan_mode = 0;
     scan_in = '0;
+    capture_armed = 0;
+    capture_accepted = -1;
+    capture_edge = -1;
+    captured_results = 0;
     cycle = 0;
     previous_aclken = 0;
     previous_axi = '0;
@@ -516,6 +531,7 @@ module gatun_ssu_tb;
       rst_n <= 1;
     end
     m_axi_aclken <= !m_axi_aclken;
+    scan_mode <= cycle + 1 == capture_edge;
     drive_requests();
 
     // res_ready stalls of 1 to 24 cycles; no random draw while stalls are off
@@ -577,6 +593,14 @@ module gatun_ssu_tb;
     entry.quad = presenting[k];
     entry.tag = req_tag[8*k +: 8];
     entry.accepted = cycle;
+    entry.captured = capture_armed;
+    if (capture_armed) begin
+      if (capture_accepted >= 0 && capture_accepted != cycle) begin
+        fail($sformatf("request port %0d accepted its capture quad in cycle %0d, the others in %0d", k, cycle, capture_accepted));
+      end
+      capture_accepted = cycle;
+      capture_edge = cycle + CAPTURE_EDGE;
+    end
     for (int l = 0; l < 4; l++) begin
       int light = int'(entry.quad.lane[l].light);
       entry.descriptor[l] = descriptor[light];
@@ -606,6 +630,15 @@ module gatun_ssu_tb;
     last_progress = cycle;
     if (tag != entry.tag) begin
       fail($sformatf("result port %0d returned tag %h, expected %h", k, tag, entry.tag));
+    end else if (entry.captured) begin
+      logic [31:0] expected_visibility;
+      for (int l = 0; l < 4; l++) expected_visibility[8*l +: 8] = arithmetic::key_visibility(entry.quad.lane[l], entry.descriptor[l], 32'h0);
+      if (entry.known != 4'hF) fail($sformatf("result port %0d tag %h: capture quad sent with a descriptor not written", k, tag));
+      if (visibility != expected_visibility) begin
+        fail($sformatf("result port %0d tag %h: visibility %h after a bank read in scan_mode, expected %h from texel key 0 (lanes %s)",
+                       k, tag, visibility, expected_visibility, describe(entry)));
+      end
+      captured_results++;
     end else if (!visibility_matches(entry, visibility, cycle)) begin
       fail($sformatf("result port %0d tag %h: visibility %h, expected %h (lanes %s)", k, tag, visibility, snapshot_visibility(entry), describe(entry)));
     end
@@ -1396,6 +1429,37 @@ module gatun_ssu_tb;
     if (captured[31:0] != ID_VALUE) fail($sformatf("IDCODE %h %s", captured[31:0], when));
   endtask
 
+  // light 16, free in every run, compares for equality with reference key 0 (depth FFFFFFFF), which
+  // no atlas texel's key matches, so only a bank read replaced by cleared observation registers
+  // passes. The quad first misses its line, then is sent again alone on all ports in lockstep.
+  localparam int SCAN_LIGHT = 16;
+
+  task automatic scan_read(input string when);
+    logic [27:0] value = arithmetic::make_descriptor(72, 40, 0, 0, 2);
+    int results_before = captured_results;
+    quad_t quad;
+    write_descriptor(SCAN_LIGHT, value);
+    quad.hit = 0;
+    for (int l = 0; l < 4; l++) begin
+      quad.lane[l] = stimulus::lane_at(SCAN_LIGHT, value, 2 * (l % 2), 2 * (l / 2), 128, 128, 32'hFFFF_FFFF);
+    end
+    send_all(quad);
+    wait_idle(20000);
+
+    quad.hit = 1;
+    lockstep = 1;
+    capture_accepted = -1;
+    capture_armed = 1;
+    send_all(quad);
+    wait_accepted(100);
+    capture_armed = 0;
+    lockstep = 0;
+    wait_idle(20000);
+    if (captured_results != results_before + 4) begin
+      fail($sformatf("%0d results of the scan_mode read %s, expected 4", captured_results - results_before, when));
+    end
+  endtask
+
   task automatic run_reset_all();
     logic [31:0] data;
     set_l2(4, 40, 80, 85);
@@ -1502,6 +1566,15 @@ module gatun_ssu_tb;
     clear_lost();
     for (int index = 0; index < 8; index++) send_all(stimulus::random_quad(8, 15));
     wait_idle(20000);
+
+    // scan_mode for the cycle of one bank read, first from the random start, then after that
+    // capture and rst_n alone
+    scan_read("from the random start");
+    reset_clk_domain(RESET_CLK_CYCLES);
+    wait_idle(40000);
+    set_atlas_base(default_base);
+    clear_lost();
+    scan_read("after a capture and rst_n");
     $display("reset_all: %0d quads retired, %0d lanes checked for tag and order only", retired, unchecked_lanes);
   endtask
 

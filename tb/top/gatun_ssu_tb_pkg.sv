@@ -171,6 +171,17 @@ package gatun_ssu_tb_pkg;
       return 8'((sum * 255 + 32768) >> 16);
     endfunction
 
+    // every tap on one texel key, as a bank read taken by the cycle-8 register in scan_mode gives
+    static function logic [7:0] key_visibility(input lane_t lane, input logic [27:0] descriptor, input logic [31:0] key);
+      footprint_t taps = footprint(lane, descriptor);
+      logic [31:0] reference = reference_key(lane.depth, descriptor[24:19]);
+      longint sum = 0;
+      for (int t = 0; t < 4; t++) begin
+        if (passes(descriptor[27:25], reference, key)) sum += longint'(taps.weight[t]);
+      end
+      return 8'((sum * 255 + 32768) >> 16);
+    endfunction
+
     static function logic [27:0] make_descriptor(input int origin_x, input int origin_y, input int size_log,
                                                     input int bias, input int func);
       return {3'(func), 6'(bias), 3'(size_log), 8'(origin_y), 8'(origin_x)};
