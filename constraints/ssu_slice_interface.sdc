@@ -1,3 +1,7 @@
+# The clock-path slew limit is the 60 ps of the typical corner at clock pins, scaled by 1.4 to the
+# slow corner, where the tree is built and repaired.
+set_max_transition -clock_path 85 [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -60,6 +60,8 @@ array unset ::env SKIP_LAST_GASP
 array set ::env $saved
 detailed_placement
 
+mend_scan_chains
+
 if {[env_var_exists_and_non_empty THRESHOLD_RECOVERY_MARGIN]} {
     recover_threshold $::env(THRESHOLD_RECOVERY_MARGIN)
 }

@@ -664,6 +664,191 @@ proc arrange {share} {
     return [list $head $tail]
 }
 
+# Setup repair moves cells along late paths after the stitch, flops among them, and a flop that moved
+# can leave a scan hop over 30 um. mend_scan_chains, called after that repair, takes the run of flops
+# that moved out of its chain and puts it between the two neighbouring flops of its clock nearest to it,
+# in its own chain where one fits. Only the scan inputs around the run change, and buffers that repair
+# put on a net left without loads go too.
+proc drop_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc attach {iterm net} {
+    set old [$iterm getNet]
+    if {$old eq $net} return
+    $iterm disconnect
+    $iterm connect $net
+    drop_unloaded $old
+}
+
+proc scan_output {flop} {
+    return [output_net $flop QN scan_mend_[string map {\\ {} [ _ ] _ . _ $ _} [$flop getName]]]
+}
+
+# first cell on the path from a flop to a lockup latch: the AND with scan_en, or a buffer of repair
+proc latch_root {latch flop} {
+    set net [[$latch findITerm D] getNet]
+    set root ""
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} return
+        if {$driver eq $flop} { return $root }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]] && ![string match scan_in_gate_* [$driver getName]]} return
+        set root $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc mend_scan_chains {{limit_um 28}} {
+    if {![info exists ::env(SCAN_CHAINS_JSON)]} return
+    set block [ord::get_db_block]
+    set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+    set handle [open $::env(SCAN_CHAINS_JSON)]
+    set text [read $handle]
+    close $handle
+    regexp {"design": "([^"]*)"} $text -> design
+    set chains {}
+    set lengths {}
+    set numbers {}
+    foreach line [split $text \n] {
+        if {![regexp {"chain": (\d+), "length": (\d+)} $line -> number length]} continue
+        set names [lmap {-> name} [regexp -all -inline {"name": "((?:[^"\\]|\\.)*)"} $line] { string map {\\\\ \\ \\\" \"} $name }]
+        lappend chains [lmap name $names { $block findInst $name }]
+        lappend lengths $length
+        lappend numbers $number
+    }
+
+    set moved 0
+    set passed {}
+    for {set round 0} {$round < 64} {incr round} {
+        set found ""
+        set chain 0
+        foreach cells $chains {
+            for {set i 0} {$i < [llength $cells] - 1 && $found eq ""} {incr i} {
+                set a [lindex $cells $i]
+                set b [lindex $cells [expr {$i + 1}]]
+                if {[string match SDFH* [[$a getMaster] getName]] && [string match SDFH* [[$b getMaster] getName]]
+                    && [hop $a $b] > $limit && [lsearch -exact $passed [list $a $b]] < 0} { set found [list $chain $i] }
+            }
+            if {$found ne ""} break
+            incr chain
+        }
+        if {$found eq ""} break
+        lassign $found chain i
+
+        # Repair may have moved a few chained flops together, so runs of up to 12 flops on either side of
+        # the long hop are tried, the wrong way round too.
+        set cells [lindex $chains $chain]
+        set best ""
+        set runs {}
+        for {set size 1} {$size <= 12} {incr size} {
+            lappend runs [list [expr {$i + 1}] [expr {$i + $size}]] [list [expr {$i - $size + 1}] $i]
+        }
+        foreach run $runs {
+            lassign $run start end
+            if {$start < 0 || $end > [llength $cells] - 2} continue
+            set run_cells [lrange $cells $start $end]
+            set before [expr {$start > 0 ? [lindex $cells [expr {$start - 1}]] : ""}]
+            set after [lindex $cells [expr {$end + 1}]]
+            if {[lsearch -not -glob [lmap inst $run_cells { [$inst getMaster] getName }] SDFH*] >= 0} continue
+            set clock [clock_root [lindex $run_cells 0]]
+            if {[lsearch -not -exact [lmap inst $run_cells { clock_root $inst }] $clock] >= 0} continue
+            set flop_before [expr {$before ne "" && [string match SDFH* [[$before getMaster] getName]]}]
+            if {$flop_before && [clock_root $before] ne $clock} continue
+
+            # The cell after the run takes over the scan input net of its first flop, or the output of
+            # the flop before it. Where a lockup latch follows the run, the input of the AND or buffer
+            # that leads to it moves to the flop before, so no functional net gets the long wire to the
+            # latch. That flop must not be a synchronizer's first stage.
+            set root ""
+            if {[string match SDFH* [[$after getMaster] getName]]} {
+                if {[clock_root $after] ne $clock || ($flop_before && [hop $before $after] > $limit)} continue
+            } elseif {[string match DLL* [[$after getMaster] getName]] && $flop_before && ![synchronizer_input $before]} {
+                set root [latch_root $after [lindex $run_cells end]]
+                if {$root eq "" || [hop $before $root] > $limit} continue
+            } else {
+                continue
+            }
+            set head [lindex $run_cells 0]
+            set tail [lindex $run_cells end]
+            set target 0
+            foreach others $chains {
+                for {set j 0} {$j < [llength $others] - 1} {incr j} {
+                    set u [lindex $others $j]
+                    set v [lindex $others [expr {$j + 1}]]
+                    if {[lsearch -exact $run_cells $u] >= 0 || [lsearch -exact $run_cells $v] >= 0} continue
+                    if {![string match SDFH* [[$u getMaster] getName]] || ![string match SDFH* [[$v getMaster] getName]]} continue
+                    foreach reverse {0 1} {
+                        set first [hop $u [expr {$reverse ? $tail : $head}]]
+                        set second [hop [expr {$reverse ? $head : $tail}] $v]
+                        if {$first > $limit || $second > $limit || [clock_root $u] ne $clock || [clock_root $v] ne $clock} continue
+                        set cost [expr {$first + $second - [hop $u $v] + ($target == $chain ? 0 : $limit) + $reverse * $limit / 2}]
+                        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $start $end $target $j $reverse $root] }
+                    }
+                }
+                incr target
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 28 "scan mend: no place within $limit_um um for the flops beside [[lindex $cells $i] getName]"
+            lappend passed [lrange $cells $i [expr {$i + 1}]]
+            continue
+        }
+
+        lassign $best -> start end target j reverse root
+        set run_cells [lrange $cells $start $end]
+        set before [expr {$start > 0 ? [lindex $cells [expr {$start - 1}]] : ""}]
+        set after [lindex $cells [expr {$end + 1}]]
+        if {$root ne ""} {
+            attach [$root findITerm A] [scan_output $before]
+        } elseif {$before ne "" && [string match SDFH* [[$before getMaster] getName]]} {
+            attach [$after findITerm SI] [scan_output $before]
+        } else {
+            attach [$after findITerm SI] [[[lindex $run_cells 0] findITerm SI] getNet]
+        }
+        if {$reverse} { set run_cells [lreverse $run_cells] }
+        set u [lindex $chains $target $j]
+        set v [lindex $chains $target [expr {$j + 1}]]
+        set previous $u
+        foreach flop [concat $run_cells [list $v]] {
+            attach [$flop findITerm SI] [scan_output $previous]
+            set previous $flop
+        }
+
+        lset chains $chain [lreplace $cells $start $end]
+        set j [lsearch -exact [lindex $chains $target] $u]
+        lset chains $target [linsert [lindex $chains $target] [expr {$j + 1}] {*}$run_cells]
+        if {$target != $chain} {
+            lset lengths $chain [expr {[lindex $lengths $chain] - [llength $run_cells]}]
+            lset lengths $target [expr {[lindex $lengths $target] + [llength $run_cells]}]
+        }
+        incr moved
+    }
+
+    set descriptions {}
+    foreach cells $chains length $lengths number $numbers {
+        lappend descriptions [describe $number $length [lmap inst $cells { $inst getName }]]
+    }
+    set handle [open $::env(SCAN_CHAINS_JSON) w]
+    puts $handle [format "{\"design\": \"%s\", \"chains\": \[\n%s\n\]}" $design [join $descriptions ",\n"]]
+    close $handle
+    utl::info FLW 29 "scan mend: $moved runs of flops put back between near neighbours"
+}
+
 # lockups inside a chain and their gates follow the order, so the previous pass's go
 foreach inst [$block getInsts] {
     if {![regexp {^scan_(lockup|in_gate)_\d+(_head)?_\d+$} [$inst getName]]} continue

@@ -34,6 +34,11 @@ foreach inst $srams {
     set groups [linsert $rest end [linsert $joined end $inst]]
 }
 
+# one branch for each SRAM: a fakeram clock pin is 25 fF, and two of them at the end of the 50 um climb
+# to the north row's inner banks gave 49 ps of wire delay and 110 to 116 ps of slew at SS (runs B39, B41)
+set groups [lmap group $groups { lmap inst $group { list $inst } }]
+set groups [concat {*}$groups]
+
 # tree nets of the clock's own polarity, with the place and late arrival of their driver
 set clock_net [[$block findBTerm clk] getNet]
 set taps [list [list $clock_net [center [[$block findBTerm clk] getBBox]] 0.0]]
@@ -121,7 +126,7 @@ foreach group $groups {
 
     set net [best_tap $taps [list $x $y] [expr {$target - $branch_delay}]]
     foreach iterm $pins { $iterm connect $net }
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }] \
+    set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }] \
         -location [list $x $y] -buffer_name sram_clock_$index -net_name sram_clock_$index]
     lappend branches [list $buffer $pins $x $y]
     incr index
@@ -150,6 +155,7 @@ foreach branch $branches {
         [expr {$register_latency - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 set_dont_touch [lmap branch $branches { lindex $branch 0 }]
+
 
 # port buffers: inputs under case analysis and the scan outputs stitched after placement were left
 # without one, and sign-off wants a buffer between every port and its logic
