@@ -847,3 +847,55 @@ The hand-off views of the signed-off layouts and their read-back are in ``h1-han
      - 5,562
      - 76.7%
      - s15-clean-signoff
+   * - B41
+     - scratch checkout of 98919ba with B39's inputs
+     - ssu_slice
+     - non-default rule on the SRAM branches, routed, then its ECO
+     - +1.6
+     - 0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - b41-slice-branches
+   * - B42
+     - scratch checkout of 98919ba
+     - gatun_ssu
+     - on B41's views, routed, then its ECO
+     - -0.0
+     - 0
+     - +8.6 (FF)
+     - 144 (global route)
+     - 0
+     - 44,437
+     - 5,557
+     - 76.7%
+     - b41-slice-branches
+   * - B43
+     - af089e5
+     - ssu_slice
+     - one clock branch for each SRAM, limit, scan mend; routed, then its ECO
+     - +5.1
+     - 0
+     - +5.0 (FF)
+     - not read
+     - 0
+     - 60,216 routed
+     - 8,449
+     - 64.3%
+     - b41-slice-branches
+   * - B44
+     - af089e5
+     - gatun_ssu
+     - on B43's views, routed, then its ECO
+     - -0.0
+     - 0
+     - +10.1 (FF)
+     - 30 (global route)
+     - 0
+     - 46,640
+     - 5,704
+     - 76.8%
+     - b41-slice-branches

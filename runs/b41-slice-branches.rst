@@ -1,0 +1,71 @@
+B41 to B44: a clock branch for each slice SRAM
+==============================================
+
+B39 (``b35-slice-rebuilds.rst``) had closed a slice with the clock-path limit in its constraints, the scan
+mend after the placement's setup repair and the SRAMs in pairs on ``BUFx24`` branches, but four SRAM clock
+pins (banks 10 to 13) stayed at 110.6 to 113.7 ps at SS. These runs were made in a scratch checkout of
+commit 98919ba with B39's inputs, at six threads; B43 and B44 are what commit af089e5 builds. Slews below
+are the flow's own, read on each final database and its extraction (``6_final.spef``) in a session of the
+slow corner alone; sign-off's figures come from the release run.
+
+Cause
+-----
+
+The SRAM pins sit on the bank's outer edge, which in the north row is the core's north edge. The inner
+banks of that row (10 to 13) face a neighbouring bank on either side, so their branch buffer stands in the
+crossbar band, about 50 um below the pins, and the wire climbs the pair channel on M5. Read on B41, the
+branch of banks 10 and 11 is a ``BUFx24`` with 49.9 ps of slew at its output, 57.0 fF of load (two
+fakeram clock pins of 25 fF and 7.0 fF of wire, 55.5 um), and 48.9 ps of wire delay to the pins, where
+the slew is 115.6 ps. The wire's resistance against the two pins' capacitance is most of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Slice after its ECO (SS setup / SS hold / FF hold)
+     - SRAM clock pins at SS, worst
+     - Top on it, after its ECO (SS setup / SS hold / FF hold)
+   * - B41
+     - B39's inputs and a non-default rule of three times the width on M4 to M6 for the branch nets
+     - +1.6 / +7.3 / +4.0 ps
+     - 115.6 ps (banks 10 to 13 at 110.3 to 115.6 ps, the rest at most 57.2 ps)
+     - B42: -0.0 / +23.3 / +8.6 ps
+   * - B43
+     - one ``BUFx24`` branch for each SRAM, no routing rule (commit af089e5)
+     - +5.1 / +7.5 / +5.0 ps
+     - 66.2 ps (bank 13); banks 10 to 13 at 63.0 to 66.2 ps
+     - B44: -0.0 / +23.7 / +10.1 ps
+
+B41's rule did not reach the wires: the router wrote every segment of those nets as ``TAPER``, at the
+default width, so the slews stayed as B39's. With one branch for each SRAM (B43), each climbing wire
+carries one pin of 25 fF, and the worst SRAM clock pin fell to 66.2 ps at SS, under the 85 ps limit; on
+B37, without the limit, the worst was 133.3 ps on the same reading (158.4 ps in sign-off's).
+
+Other figures of B43 and B44 (the flow's own, and the own checks on their final DEFs):
+
+* Slice B43: 60,216 cells, 8,449.2 um2, 64.3% utilization; register insertion 335.9 ps mean at SS (323.4 ps
+  on B37) and 190.2 ps at FF (178.5 ps); SRAM clocks 205.2 to 318.9 ps at SS, 57.4 ps ahead of the
+  register mean on average. Scan: 8 chains of 1,254, longest hop 27.2 um, none over 30 um (41.0 um on
+  B37). Placed setup +17.2 ps, as B37's.
+* Top B44: 46,640 cells, 5,704.4 um2, 76.8%; top register insertion 526.1 ps mean at SS and 327.1 ps at
+  FF; skew through the hierarchy (flow's reading) 26.9 ps at SS and 63.6 ps at FF; boundary pairs (flow's
+  reading, slice register mean by the views) 0 of 32 slice pins over 20 ps at SS and 16 over at FF,
+  4.9 to 35.2 ps. Scan: 32 chains of 1,401 to 1,439 (1.37% from the mean), 66 lockup latches, longest
+  hop 25.1 um. Routed with no violations.
+* Hold cells on the final layouts (own check): slice 2.70%, whole design 3.50%, but the top 8.20%
+  (5,270 cells, 467.9 um2), against 5.49% on B38 and the limit of 7%. Threshold mix: top SLVT 13.5%,
+  slice 9.5%, whole design 10.1%.
+
+The top's hold cells
+--------------------
+
+The top's repair at global routing added 2,236 hold buffers on B44 against 1,049 on B38: 97 endpoints
+missed hold before it (worst -8.6 ps at ``u_scache.u_ctrl.beat_id[2]``), the worst stopped at -0.5 ps
+(``u_rescol.g_port[0].u_port.port_data[27]``) after its tenth pass, and the remaining passes added
+about 1,900 buffers to endpoints within the hold margin. The slice's views changed under the top: built
+to the clock-path limit, the slice's tree aims at a slew of 65.4 ps at its registers and inserts 12 ps
+more, and the hold required at its inputs in the FF view rose by 2 to 24 ps (the maximum of each input
+bus's table: ``req_depth`` 135.6 to 151.5 ps, ``res_ready`` 111.8 to 136.0 ps). Not yet tried: a hold
+margin at global routing that follows what the final stage needs, or an ECO step that takes back hold
+buffers whose paths keep their margin without them.
