@@ -66,6 +66,6 @@ missed hold before it (worst -8.6 ps at ``u_scache.u_ctrl.beat_id[2]``), the wor
 about 1,900 buffers to endpoints within the hold margin. The slice's views changed under the top: built
 to the clock-path limit, the slice's tree aims at a slew of 65.4 ps at its registers and inserts 12 ps
 more, and the hold required at its inputs in the FF view rose by 2 to 24 ps (the maximum of each input
-bus's table: ``req_depth`` 135.6 to 151.5 ps, ``res_ready`` 111.8 to 136.0 ps). Not yet tried: a hold
+bus's table: ``req_depth`` 135.6 to 151.5 ps, ``res_ready`` 111.8 to 136.0 ps). Traced forward from each hold cell of the final top DEF to the first cell that is not one (a throwaway script), most of them end at the request distribution's registers, ``u_reqdist``, behind the ``req_*`` inputs: 3,384 of 5,270 on B44 against 2,035 of 3,443 on B38; ``u_scache`` takes 486 on both and ``u_rescol`` 391 against 213. Not yet tried: a hold
 margin at global routing that follows what the final stage needs, or an ECO step that takes back hold
 buffers whose paths keep their margin without them.
