@@ -69,3 +69,13 @@ more, and the hold required at its inputs in the FF view rose by 2 to 24 ps (the
 bus's table: ``req_depth`` 135.6 to 151.5 ps, ``res_ready`` 111.8 to 136.0 ps). Traced forward from each hold cell of the final top DEF to the first cell that is not one (a throwaway script), most of them end at the request distribution's registers, ``u_reqdist``, behind the ``req_*`` inputs: 3,384 of 5,270 on B44 against 2,035 of 3,443 on B38; ``u_scache`` takes 486 on both and ``u_rescol`` 391 against 213. Not yet tried: a hold
 margin at global routing that follows what the final stage needs, or an ECO step that takes back hold
 buffers whose paths keep their margin without them.
+
+B45: the top with a setup margin
+--------------------------------
+
+The top closes only in its ECO stage: B44 read -0.0 ps at SS after the tree, -26.2 ps after routing, -5.9 ps
+in its final stage and -0.0 ps after the ECO. The slice keeps 10 ps of setup margin in its repairs and the
+top none, so B45 (scratch checkout of commit ae6a9c4, on B43's slice) set the top's ``SETUP_SLACK_MARGIN`` to
+10 ps. The repairs did not reach the margin: -0.0 ps after the tree and after routing, -11.0 ps (TNS
+-357 ps) in the final stage, and -3.2 ps (TNS -6 ps) after the ECO, with hold +19.4 ps at SS and +6.5 ps at
+FF, 47,340 cells and hold cells at 7.29% of the top's cell area. Not taken.
