@@ -420,7 +420,7 @@ TOP_ECO = $(TOP)/orfs/results/asap7/gatun_ssu/eco
 top-eco: top-final
 	$(STAGE) $(TOP)/eco.stamp --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
 	    $(SLICE_ECO)/6_final.gds $(TOP_SDC) flow/gatun_ssu/config.mk flow/gatun_ssu/route_sdc.tcl flow/gatun_ssu/fastroute.tcl \
-	    flow/gatun_ssu/eco.tcl flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl scripts/gds_blocks.py $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
+	    flow/gatun_ssu/eco.tcl flow/gatun_ssu/hold_recovery.tcl flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl scripts/gds_blocks.py $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
 	    --out $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef --log $(TOP)/eco.log -- \
 	    $(MAKE) --no-print-directory top-eco-run
 	@tail -8 $(TOP)/orfs/reports/asap7/gatun_ssu/eco/eco_changes.txt

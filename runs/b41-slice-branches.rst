@@ -51,11 +51,12 @@ Other figures of B43 and B44 (the flow's own, and the own checks on their final 
 * Top B44: 46,640 cells, 5,704.4 um2, 76.8%; top register insertion 526.1 ps mean at SS and 327.1 ps at
   FF; skew through the hierarchy (flow's reading) 26.9 ps at SS and 63.6 ps at FF; boundary pairs (flow's
   reading, slice register mean by the views) 0 of 32 slice pins over 20 ps at SS and 16 over at FF,
-  4.9 to 35.2 ps. Scan: 32 chains of 1,401 to 1,439 (1.37% from the mean), 66 lockup latches, longest
-  hop 25.1 um. Routed with no violations.
+  4.9 to 35.2 ps. Scan: 32 chains of 1,406 to 1,433 with the slices' own (1.02% from the mean), 67 lockup
+  latches, longest hop 27.5 um. Routed with no violations. Whole design 287,504 cells.
 * Hold cells on the final layouts (own check): slice 2.70%, whole design 3.50%, but the top 8.20%
-  (5,270 cells, 467.9 um2), against 5.49% on B38 and the limit of 7%. Threshold mix: top SLVT 13.5%,
-  slice 9.5%, whole design 10.1%.
+  (5,270 cells, 467.9 um2), against 5.49% on B38 and the limit of 7%. Threshold mix: top SLVT 16.9%,
+  slice 9.9%, whole design 11.1%.
+* B42, the top on B41, had 6.79% hold cells, 32 chains of 1,401 to 1,439 and a longest hop of 25.1 um.
 
 The top's hold cells
 --------------------
@@ -79,3 +80,20 @@ top none, so B45 (scratch checkout of commit ae6a9c4, on B43's slice) set the to
 10 ps. The repairs did not reach the margin: -0.0 ps after the tree and after routing, -11.0 ps (TNS
 -357 ps) in the final stage, and -3.2 ps (TNS -6 ps) after the ECO, with hold +19.4 ps at SS and +6.5 ps at
 FF, 47,340 cells and hold cells at 7.29% of the top's cell area. Not taken.
+
+B46: hold cells taken back in the ECO stage
+-------------------------------------------
+
+Most of B44's hold cells came from repair on estimated wires, up to a margin of 10 ps at global routing.
+The top's ECO stage (``flow/gatun_ssu/hold_recovery.tcl``, after the clock balance) now tries each hold
+cell on the extracted wires of the routed design: one whose loads keep at least 23 ps of hold in every
+scene (func, shift and capture at SS and FF) is taken out, and kept out if they still hold 15 ps and setup
+stays at the margin or no worse; otherwise it is put back before the same loads. The changed nets are
+routed again and extracted before the ECO's setup and hold rounds.
+
+B46 (scratch checkout of commit ae6a9c4, B43's slice and B44's routed top) took out 2,487 of 5,266 hold
+cells and put 991 of its trials back. Routed with no violations; after the ECO setup -0.0 ps at SS, hold
++23.7 ps at SS and +10.1 ps at FF, as B44. The top's hold cells fell to 2,783 cells and 253.8 um2, 4.62%
+of its 5,490.2 um2 (8.20% on B44); whole design 2.97%. Scan: 32 chains of 1,406 to 1,433, longest hop
+27.5 um. Threshold mix: top SLVT 17.7%, whole design 11.1%. 44,153 top cells. This is the commit after the
+release's; sign-off has not run on it.

@@ -453,6 +453,43 @@ for {set round 1} {$round <= 2} {incr round} {
     read_constraints
     figures "clock balance $round"
 }
+source [file join [file dirname [info script]] hold_recovery.tcl]
+global_route -start_incremental
+lassign [recover_hold_cells 15] nets placed
+if {[llength $placed]} {
+    set movable {}
+    foreach name $placed {
+        dict set movable [$block findInst $name] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts $report "hold recovery: [llength $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+if {[file size $::env(REPORTS_DIR)/eco_drc.rpt]} {
+    close $report
+    error "router violations left after the hold recovery, see $::env(REPORTS_DIR)/eco_drc.rpt"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+read_parasitics $::env(RESULTS_DIR)/eco.spef
+read_constraints
+figures "hold recovery"
+
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     set edited {}
