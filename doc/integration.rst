@@ -45,13 +45,14 @@ Clocks
 The block's insertion of ``clk`` is its own: a trunk of repeaters from the
 clock pin in the south edge feeds each slice, and the tree of the top's
 registers waits behind delay buffers at its root until its registers and the
-slices' registers arrive together. In run B38 the top's registers see a mean
-insertion of 501.6 ps at SS (478.1 to 515.5 ps) and 308.3 ps at FF, by the
-flow's own timing with the derates of the constraints. The port budgets are
-counted from the mean arrival at the port registers, so the chip's clock is
-balanced against that arrival, not against the clock pin. The reference that
-sign-off used at each corner is written into the hand-off constraints (see
-below).
+slices' registers arrive together. Sign-off of release 1.0 (run S19, layout B44)
+measured the mean arrival of ``clk`` at the block's port registers at 492.2 ps
+at SS, 373.9 ps at TT and 309.4 ps at FF, with a port skew of 13.1, 14.3 and
+15.8 ps against its bound of 36.35 ps; ``pclk`` arrives at 105.0, 80.7 and
+68.0 ps and ``tck`` at 105.1, 78.5 and 63.9 ps. The port budgets are counted
+from the mean arrival at the port registers, so the chip's clock is balanced
+against that arrival, not against the clock pin. The reference that sign-off
+used at each corner is written into the hand-off constraints (see below).
 
 The L2 side of the AXI port runs at half the ``clk`` rate with a fixed phase.
 The chip must drive ``m_axi_aclken`` high in exactly the ``clk`` cycles that
@@ -106,8 +107,8 @@ of ``clk`` and ``pclk`` in each capture cycle, because the two domains are
 asynchronous in function and the capture timing covers each clock alone. The
 TAP and its ``tck`` registers are outside scan. Every ``scan_out`` pin is 0
 while ``scan_en`` is low, and every ``scan_in`` pin is gated with ``scan_en``
-before its first scan cell. The 32 chains hold 1,402 to 1,436 flops, with
-66 lockup latches, in run B38, and each chain's cells and length are given by
+before its first scan cell. The 32 chains hold 1,406 to 1,433 flops, with
+67 lockup latches, in run B44, and each chain's cells and length are given by
 its chain description (see *Scan*).
 
 MBIST is started and read through the TAP. A test drains the block first and
@@ -125,7 +126,14 @@ The block routes signals up to M7, and M8 and M9 carry power only. Its power
 grid is fed from bumps on a 50 um grid, VDD and VSS in a checkerboard. The
 static drop allowed inside the block is 3% per rail, of which 2.5% is the
 top's and 0.5% the slices'. It holds at 1.25 times full-rate gather power and
-at the MBIST peak, when all five controllers run at once.
+at the MBIST peak, when all five controllers run at once. In release 1.0 the
+sign-off runs measured 1.543% on VDD and 1.267% on VSS at the top (S19, the
+workload at 514.5 mW with each slice at 114.3 mW) and 0.448% and 0.402% inside
+a slice (S18). The project's own sum of both levels, with the drops scaled by
+power, is 2.49% on VDD and 2.09% on VSS at 1.25 times the workload and 1.28%
+and 1.07% at the MBIST peak (338.3 mW), which leaves 0.51% of VDD and 0.91% of
+VSS of the block's 3% at the worst point, besides whatever the chip's own grid
+drops ahead of the bumps.
 
 Hand-off Views
 ==============
@@ -144,3 +152,27 @@ fresh timer sessions, also run by ``make handoff``, checks that the LEF and
 Liberty load, that every constraint matches objects and that the SPEF
 annotates every net with loads. The SRAMs have no layout in the kit, so their
 cells are empty in the GDS.
+
+Not Signed Off
+==============
+
+Release 1.0 (commit af089e5) passes the sign-off command at both levels, but
+the project's own checks on its layouts miss these items (run S18 and S19's
+exports, recorded with the release):
+
+* Flat timing across the hierarchy: setup -26.2 ps at SS in the functional
+  modes on the AXI read data paths into the shared cache, and hold -1.2 ps at
+  FF on the slices' result outputs into the result collection, with port
+  budgets counted from the mean of both levels' registers. The
+  slices' registers arrive up to 37 ps before the top's at FF, because the
+  top's tree, longer in wire, gains less from SS to FF than a slice's.
+* Boundary register pairs: 518 of 3,771 differ by more than 20 ps at FF,
+  worst 37.2 ps at slice 3, from the same cause.
+* Clock-path slew: one slice tree net that feeds six SRAM branch buffers
+  reaches 97.3 ps at SS, and the input of the top's tag SRAM branch, 140 um from
+  its feed, 88.9 ps, against 85 ps. Register and SRAM clock pins are within it.
+* Hold cells of the top: 8.20% of its cell area against 7%, most of them on
+  the request inputs into the request distribution.
+
+Commits after the release take the top's hold cells back to 4.62% in its ECO
+stage (run B46); they have not been signed off.
