@@ -899,3 +899,94 @@ The hand-off views of the signed-off layouts and their read-back are in ``h1-han
      - 5,704
      - 76.8%
      - b41-slice-branches
+   * - B45
+     - scratch checkout of ae6a9c4
+     - gatun_ssu
+     - setup margin of 10 ps in the top's repairs, on B43
+     - -3.2
+     - -0.006
+     - +6.5 (FF)
+     - 60 (global route)
+     - 0
+     - 47,340
+     - 5,747
+     - 76.8%
+     - b41-slice-branches
+   * - B46
+     - scratch checkout of ae6a9c4
+     - gatun_ssu
+     - hold-cell recovery in the ECO stage, on B44's routed top
+     - -0.0
+     - 0
+     - +10.1 (FF)
+     - 30 (global route)
+     - 0
+     - 44,153
+     - 5,490
+     - 76.7%
+     - b41-slice-branches
+   * - S18
+     - slice of B43 (af089e5, clean checkout)
+     - ssu_slice
+     - whole sign-off from make signoff, PASS
+     - +3.2 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,449
+     - 64.3%
+     - r1-release
+   * - S19
+     - layout of B44 (af089e5, clean checkout)
+     - gatun_ssu
+     - whole sign-off from make signoff, PASS
+     - 0.0 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 5,704
+     - 76.8%
+     - r1-release
+   * - B47
+     - scratch checkout of a92471d
+     - ssu_slice
+     - at most two SRAM branches on a tree net
+     - -9.1
+     - -0.027
+     - +5.0 (FF)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - b41-slice-branches
+   * - B49
+     - scratch checkout of a92471d
+     - ssu_slice
+     - at most three, BUFx12f branches
+     - +0.1
+     - 0
+     - +4.3 (FF)
+     - not read
+     - 0
+     - 58,767 routed
+     - 8,338
+     - 63.8%
+     - b41-slice-branches
+   * - B50
+     - scratch checkout of a92471d
+     - gatun_ssu
+     - on B49, BUFx12f SRAM feeds, hold-cell recovery
+     - -0.0
+     - 0
+     - +5.5 (FF)
+     - not read
+     - 0
+     - 43,126
+     - 5,411
+     - 76.6%
+     - b41-slice-branches

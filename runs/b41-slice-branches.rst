@@ -97,3 +97,39 @@ cells and put 991 of its trials back. Routed with no violations; after the ECO s
 of its 5,490.2 um2 (8.20% on B44); whole design 2.97%. Scan: 32 chains of 1,406 to 1,433, longest hop
 27.5 um. Threshold mix: top SLVT 17.7%, whole design 11.1%. 44,153 top cells. This is the commit after the
 release's; sign-off has not run on it.
+
+B47 to B50: the tree nets that feed the SRAM branches
+-----------------------------------------------------
+
+The own clock-slew check of the release run (``r1-release.rst``) found every register and SRAM clock pin
+within 85 ps at SS, but the slice's tree net ``clknet_2_2_0_clk`` carried six ``BUFx24`` branch buffers
+and a leaf buffer and reached 97.3 ps at their inputs, and at the top the input of the tag SRAM's
+``BUFx12f`` branch, 140 um from its ``BUFx6f`` feed, reached 88.9 ps. Made in the scratch checkout of
+commit a92471d, at six threads; slews are the flow's own reading at SS on each final database (on B43
+and B44 it read 95.8 ps and 90.0 ps where sign-off's read 97.3 and 88.9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - B47
+     - slice: at most two branch buffers on a tree net
+     - slice after its ECO -9.1 ps at SS: bank 12 took an early net (184.6 ps against registers at 347.5 ps)
+       and its address path missed; the top was not built on it
+   * - B49
+     - slice: at most three on a tree net, and ``BUFx12f`` branches (half the input load of ``BUFx24``)
+     - slice after its ECO: setup +0.1 ps SS, hold +7.2 ps SS and +4.3 ps FF; worst clock pin 72.3 ps at SS
+       (an SRAM branch input), SRAM clock pins at most 71.1 ps; 58,767 cells; scan longest hop 27.2 um
+   * - B50
+     - top on B49, feed ``BUFx12f``, with the hold-cell recovery of B46
+     - placed -5.5 ps (TNS -15 ps); routed -4.1 ps; final stage -0.0 ps; after the ECO setup -0.0 ps SS,
+       hold +24.3 ps SS and +5.5 ps FF; worst clock pin 77.0 ps at SS (a register tree buffer); hold cells
+       1,655 before the ECO's recovery took out 1,056 of 2,702 (2.84% of the top's 5,410.6 um2; whole
+       design 2.75%); 43,126 top cells, 278,194 in the whole design; scan 32 chains of 1,402 to 1,434,
+       66 lockup latches, longest hop 27.6 um; boundary pairs (flow's reading) 2 of 32 slice pins over
+       20 ps at SS and 9 at FF, -19.2 to 48.5 ps
+
+B49 and B50 are what the commit after the release's records builds; sign-off and the own checks on
+sign-off's exports have not run on them.

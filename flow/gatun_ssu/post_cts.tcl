@@ -227,8 +227,9 @@ foreach group $groups {
         -location [list $x $y] -buffer_name sram_clock_$index -net_name sram_clock_$index]
 
     # The branch's wire hangs on a buffer beside the tree net's driver, since on the tree net itself two
-    # branches made the registers below it 55 ps late (run A7).
-    set feed [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [get_full_name $buffer]/A] \
+    # branches made the registers below it 55 ps late (run A7). A BUFx6f there left 88.9 ps of slew at SS
+    # at the end of a 140 um feed (release run of commit af089e5).
+    set feed [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [get_full_name $buffer]/A] \
         -location [tap_driver_place $net $x $y] -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
     lappend branches [list $buffer $pins $x $y $feed]
     incr index

@@ -35,7 +35,8 @@ foreach inst $srams {
 }
 
 # one branch for each SRAM: a fakeram clock pin is 25 fF, and two of them at the end of the 50 um climb
-# to the north row's inner banks gave 49 ps of wire delay and 110 to 116 ps of slew at SS (runs B39, B41)
+# to the north row's inner banks gave 49 ps of wire delay and 110 to 116 ps of slew at SS (runs B39, B41).
+# A BUFx12f drives one pin, and loads the tree net about half as much as a BUFx24.
 set groups [lmap group $groups { lmap inst $group { list $inst } }]
 set groups [concat {*}$groups]
 
@@ -77,11 +78,19 @@ set target [expr {$register_latency - $sram_lead}]
 utl::info FLW 40 [format "register clock latency %.1f ps, sram target %.1f ps, %d tree nets to tap" \
     $register_latency $target [llength $taps]]
 
+# A tree net takes at most three branch buffers: six BUFx24 on one net drove its slew to 97.3 ps at SS
+# (release run of commit af089e5), against the limit of 85 ps; at two, an inner bank took an early net
+# and its address path missed setup by 9 ps (run B47).
+set ::branches_on {}
+proc branch_count {net} {
+    expr {[dict exists $::branches_on $net] ? [dict get $::branches_on $net] : 0}
+}
 proc best_tap {taps position target} {
     set best {}
     set best_cost 1e12
     foreach tap $taps {
         lassign $tap net place arrival
+        if {[branch_count $net] >= 3} continue
         set distance [expr {abs([lindex $place 0] - [lindex $position 0]) + abs([lindex $place 1] - [lindex $position 1])}]
         set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
         if {$cost < $best_cost} {
@@ -125,8 +134,9 @@ foreach group $groups {
     lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
 
     set net [best_tap $taps [list $x $y] [expr {$target - $branch_delay}]]
+    dict incr ::branches_on $net
     foreach iterm $pins { $iterm connect $net }
-    set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }] \
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }] \
         -location [list $x $y] -buffer_name sram_clock_$index -net_name sram_clock_$index]
     lappend branches [list $buffer $pins $x $y]
     incr index
@@ -140,7 +150,9 @@ foreach branch $branches {
     set sram_arrival [expr {[tcl::mathop::+ {*}[lmap iterm $pins { late_arrival $iterm }]] / [llength $pins]}]
     set driver [lindex [lmap term [[$input getNet] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
     set delay [expr {$driver eq "" ? $sram_arrival : $sram_arrival - [late_arrival $driver]}]
+    dict incr ::branches_on [$input getNet] -1
     set net [best_tap $taps [list $x $y] [expr {$target - $delay}]]
+    dict incr ::branches_on $net
     $input disconnect
     $input connect $net
 }
