@@ -22,3 +22,25 @@ and 32 chains at the top, each with two lockup latches at the slice edge (and tw
 at a change of clock), every one in the stitch's
 order. The SRAMs have no layout in the kit, so their cells are empty in both GDS files. The views were
 not read by a chip-level flow.
+
+H2: hand-off views of release 1.0
+---------------------------------
+
+``make handoff`` ran again in the clean checkout of the release (commit af089e5), on the layouts of B43
+and B44 and the exports of S18 and S19, while R2 ran; it took 3 min 22 s. It wrote
+348 MB for the slice and 531 MB for the top into ``build/handoff``, with the same set of files as H1. The
+read-back passed::
+
+    ssu_slice: lef steps 8, liberty steps 57, model steps 3, macro steps 1, netlist steps 1, failed 0
+    ssu_slice: linked 60236 instances, 61722 nets
+    ssu_slice: SPEF at SS, TT and FF, unannotated nets with loads 0 (82 drivers without any load)
+    ssu_slice: constraint files 12, warnings while reading them 0
+    gatun_ssu: lef steps 8, liberty steps 57, model steps 3, macro steps 1, netlist steps 1, failed 0
+    gatun_ssu: linked 46653 instances, 50853 nets
+    gatun_ssu: SPEF at SS, TT and FF, unannotated nets with loads 0 (233 drivers without any load)
+    gatun_ssu: constraint files 15, warnings while reading them 0
+    HANDOFF READBACK PASS
+
+The top's scan description traces 32 chains of 1,406 to 1,433 flops from the hand-off netlist, 29 with two
+lockup latches and 3 with three (67 in all), every one in the stitch's order; the slice's, 8 chains of
+1,254. The views were not read by a chip-level flow.
