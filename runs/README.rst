@@ -10,7 +10,8 @@ the sign-off command.
 Runs marked "working tree" were made on RTL that was not committed at the time; the nearest commit is
 named. Their figures are kept because they decided the next change, not as results of that commit.
 
-The hand-off views of the signed-off layouts and their read-back are in ``h1-handoff.rst``.
+The hand-off views of the signed-off layouts and their read-back are in ``h1-handoff.rst`` (H1, and H2 for
+release 1.0). R runs are ``signoff run --release``.
 
 .. list-table::
    :header-rows: 1
@@ -990,3 +991,29 @@ The hand-off views of the signed-off layouts and their read-back are in ``h1-han
      - 5,411
      - 76.6%
      - b41-slice-branches
+   * - R1
+     - slice of B43 (af089e5, clean checkout)
+     - ssu_slice
+     - signoff run --release, PASS
+     - +3.2 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 50,044 synthesized
+     - 8,449
+     - 64.3%
+     - r1-release
+   * - R2
+     - layout of B44 (af089e5, clean checkout)
+     - gatun_ssu
+     - signoff run --release, PASS
+     - 0.0 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 23,267 synthesized
+     - 5,704
+     - 76.8%
+     - r1-release

@@ -106,3 +106,34 @@ Run by ``make signoff`` on the exports of S18 and S19 (``build/signoff``) and on
        faulty macro in each controller region, every macro faulty)
    * - Reset, four-state
      - PASS
+
+Release runs
+------------
+
+``signoff run --release`` at each level, in the same clone after ``make signoff``, one at a time, each
+with its own output folder (``build/release``), so that the own checks could read S18's and S19's exports
+meanwhile. The record check, which ``--record`` had left out in S18 and S19, compared every main figure
+with ``runs/signoff.csv`` as S18 and S19 had written it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Duration, exit
+     - Verdict
+   * - R1
+     - ``ssu_slice``
+     - 50 min 5 s, exit 0
+     - SIGNOFF PASS, 29 checks passed (record 15 of 15); frozen, antenna, rebuilt, levels and faults not
+       applicable. Figures as S18's.
+   * - R2
+     - ``gatun_ssu``
+     - 45 min 27 s, exit 0
+     - SIGNOFF PASS, 30 checks passed (record 16 of 16, levels 1 of 1); frozen, antenna, rebuilt and faults
+       not applicable. Figures as S19's: setup 0.0 ps and hold +9.6 ps, port skew 21.4 ps at most (shift,
+       SS), IR drop 1.543%, 514.5 mW, mutants 30 of 30 and 20 of 20.
+
+Release 1.0 is therefore signed off by the sign-off command at both levels in every mode and corner, and
+not signed off by the project, because the own checks above miss flat timing, the boundary pairs, the
+clock-path slew and the top's hold cells.
