@@ -947,8 +947,11 @@ during the test. While ``bist_en`` is high a slice issues no functional SRAM
 access, and when it falls the slice clears its tags. The descriptors must be
 written again before the next lookup.
 
-The march takes 2,560 cycles (1.9 us) after the drain. The schedule's power
-peak is all five controllers running at once.
+The march takes 2,560 cycles (1.86 us) after the drain; with its clear and its
+compare tail a controller runs 2,570 cycles, and a test with a drain of one
+cycle holds busy for 2,859 cycles (2.08 us), as *Memory built-in self-test*
+(Schedule) counts them. The schedule's power peak is all five controllers
+running at once.
 
 Scan
 ====
