@@ -102,7 +102,7 @@ Fail bit map
 ------------
 
 Every macro has one fail index :math:`n`, and its result is bit :math:`6 + n` of
-``MBIST_STATUS``. The table gives each macro by its wrapper in the final netlists (B37, B38),
+``MBIST_STATUS``. The table gives each macro by its wrapper in the final netlists (B43, B44),
 with :math:`k` the slice, :math:`m` the bank, :math:`l` the lane and :math:`r` the cache row.
 The macro itself is the wrapper's ``u_macro`` (for example
 ``u_slice3/u_lookup.u_bank_array.g_bank[12].u_sram.g_256x32.u_macro``).
@@ -139,8 +139,8 @@ The macro itself is the wrapper's ``u_macro`` (for example
 The map is for ``LANES`` = 4. Inside a slice the fail flags leave through the slice's own output
 register as ``bist_fail[19:0]`` (banks in bits 15:0, copies in bits 19:16), and the top holds each
 slice's 20 flags and the cache's 9 in capture registers in the region of their memories. The
-simulations of the final netlists from the TAP, on the exports of runs S15 and S16 at commit
-c766dfc, put a fault into single macros and found exactly flags 0, 38, 53, 79, 83 and 88, and all
+simulations of the final netlists from the TAP, on the exports of runs S18 and S19 at commit
+af089e5, put a fault into single macros and found exactly flags 0, 38, 53, 79, 83 and 88, and all
 89 with every macro faulty.
 
 TAP instructions
@@ -287,7 +287,7 @@ as long as the quads already accepted need to finish, their misses to the L2 inc
 waits for an invalidate that is running, and a test started within the 256-cycle tag sweep after
 ``rst_n`` waits for the end of the sweep.
 
-The final-netlist simulation of the slice (own check on the S15 export, commit c766dfc) measured
+The final-netlist simulation of the slice (own check on the S18 export, commit af089e5) measured
 2,570 cycles from the controller's start to its ``done``, as counted above.
 
 Power at the peak
@@ -295,7 +295,7 @@ Power at the peak
 
 The peak of the schedule is the 2,560 operation cycles with the mask ``11111``, when all five
 controllers run at once. The project's own IR check took it on the exports of the clean-checkout
-sign-off runs S15 (slice) and S16 (top) at commit c766dfc. It sets every SRAM at its rate of
+sign-off runs S18 (slice) and S19 (top) at commit af089e5. It sets every SRAM at its rate of
 *Gatun-SSU Specification* (section Layers and Power), keeps the logic at its workload power, and
 scales each level's drop from the workload's by power. The top's macros are its nine SRAMs and
 the four slices.
@@ -304,23 +304,23 @@ the four slices.
    :header-rows: 1
 
    * - Figure
-     - Slice (S15)
-     - Top (S16)
+     - Slice (S18)
+     - Top (S19)
    * - workload power at TT, of it in macros
-     - 115.5 mW, 77.7 mW
-     - 518.9 mW, 500.7 mW
+     - 114.3 mW, 77.7 mW
+     - 514.5 mW, 496.7 mW
    * - power at the MBIST peak
-     - 69.8 mW, SRAMs 32.0 mW
-     - 343.2 mW, SRAMs 45.8 mW, four slices
+     - 68.7 mW, SRAMs 32.0 mW
+     - 338.3 mW, SRAMs 45.8 mW, four slices
    * - drop at the peak, VDD
-     - 1.90 mV
-     - 7.11 mV
+     - 1.88 mV
+     - 7.10 mV
    * - drop at the peak, VSS
-     - 1.82 mV
-     - 5.89 mV
+     - 1.69 mV
+     - 5.83 mV
 
-Added over both levels the drop at the peak is 9.01 mV (1.29%) on VDD and 7.71 mV (1.10%) on VSS,
-against 21.0 mV (3.0% of 0.700 V) per rail, and the check passed. The same check gave 2.48% on VDD
+Added over both levels the drop at the peak is 8.98 mV (1.28%) on VDD and 7.52 mV (1.07%) on VSS,
+against 21.0 mV (3.0% of 0.700 V) per rail, and the check passed. The same check gave 2.49% on VDD
 at 1.25 times the workload. Both are estimates, because the SRAM powers are given rates and the
 drops are the workload's scaled by power.
 

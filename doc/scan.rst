@@ -41,8 +41,8 @@ Ports
 Test signals
 ------------
 
-The scan descriptions of run H1 read the values of ``scan_mode`` and ``scan_en`` from the shift
-and capture constraints that the hand-off carries (layouts B37 and B38). The tester drives the clocks,
+The scan descriptions of run H2 read the values of ``scan_mode`` and ``scan_en`` from the shift
+and capture constraints that the hand-off carries (layouts B43 and B44). The tester drives the clocks,
 ``tck`` and ``trst_n`` as given. In ``scan_mode`` ``rst_n`` and ``presetn`` reach the
 flops directly (see Shift and capture).
 
@@ -79,7 +79,7 @@ flops directly (see Shift and capture).
      - 0
 
 The shift and capture constraints still declare ``tck`` at 40 ns, so the TAP's own paths are timed
-in those modes as well, and the H1 descriptions list it among the clocks of the top.
+in those modes as well, and the H2 descriptions list it among the clocks of the top.
 
 Chains
 ------
@@ -130,9 +130,9 @@ Top chain :math:`k` is built in this order:
 Both ends of every piece meet a scan port or a lockup latch, so the jump between two clusters
 always falls at a latch or a port and never on a hop between two flops. A ``pclk`` piece goes
 ahead of the slice, behind the first half of its share's ``clk`` piece, so every chain starts and
-ends on a ``clk`` flop. In B38 the 89 ``pclk`` flops (``u_apb`` and its reset synchronizer) form
-two pieces, 86 flops on chain 30 and 3 on chain 31. Of the 32 chains, 21 have a head piece and
-all 32 a tail piece.
+ends on a ``clk`` flop. In B44 the 89 ``pclk`` flops (``u_apb`` and its reset synchronizer) form
+three pieces, 34 flops on chain 29, 45 on chain 30 and 10 on chain 31. Of the 32 chains, 27 have a
+head piece and all 32 a tail piece.
 
 On the first pass, before the pins are placed, short paths stay off the chains, so that a far latch
 or port does not pull them out of their channels in the global placement that follows. The pass
@@ -145,7 +145,7 @@ With :math:`F_t` top flops the mean top chain holds :math:`(F_t + 4F_s)/32` flop
 more than 20 above it, so the limit of 1,500 flops a chain holds while
 :math:`F_t + 4F_s \le 47{,}360`. The budget of *Gatun-SSU Specification* (section Flop Budget) keeps
 the mean at 1,450 (10,200 flops a slice and 5,600 at the top). The final layouts hold
-:math:`F_s = 10{,}032` (B37) and :math:`F_t = 5{,}328` (B38), a mean of 1,420.5.
+:math:`F_s = 10{,}032` (B43) and :math:`F_t = 5{,}328` (B44), a mean of 1,420.5.
 
 A chain never ends on the first stage of a synchronizer (a register named ``meta`` in
 ``ssu_sync`` or ``ssu_reset_sync``), because such a flop samples an asynchronous input in
@@ -155,8 +155,8 @@ Every scan input and output of the top passes an AND with ``scan_en`` (placed as
 functional and capture modes hold ``scan_en`` at 0 by case analysis, so they hold every top scan
 output at 0 and time no path from or to a scan port, without a timing exception. The same AND stands
 behind each entry and exit lockup latch, and ahead of each entry latch and each latch at a change of
-clock, beside the flop that drives it, so the functional modes do not time the wire of up to 590 um
-to the latch (these were the top's critical endpoints at placement before, and pulled the flops
+clock, beside the flop that drives it, so the functional modes do not time the wire of up to 463 um
+(B44) to the latch (these were the top's critical endpoints at placement before, and pulled the flops
 toward it). A latch passes no constant, and its path to the next scan cell starts on the falling
 edge. Without the AND, the functional modes would time the hop from an exit latch to the tail's
 first scan input in half a cycle (78 ps short at SS in run S4).
@@ -172,7 +172,7 @@ A lockup latch is placed as a ``DLLx1_ASAP7_75t_R``, transparent while its clock
 the net of the cell that launches into it. It holds the launched bit through the high phase, so
 the receiving flop gets half a cycle of hold margin against the skew between the two clock
 branches, and the shift still takes one cycle per flop. A slice has no lockup latch. The top has
-66 (H1 on B38, and the sign-off structure check of run S16 lists 66 latches):
+67 (H2 on B44, and the sign-off structure check of run S19 lists 67 latches):
 
 .. list-table::
    :header-rows: 1
@@ -180,22 +180,22 @@ branches, and the shift still takes one cycle per flop. A slice has no lockup la
    * - Place
      - Names
      - Clock
-     - Location in B38
+     - Location in B44
    * - before each slice scan input (32)
      - ``scan_lockup_in_k``
-     - ``clk``, or ``pclk`` on chains 30 and 31, whose head pieces end in ``pclk`` flops
+     - ``clk``, or ``pclk`` on chains 29 to 31, whose head pieces end in ``pclk`` flops
      - 2 to 3 um outside the slice's south edge, within 5 um of the pin
    * - after each slice scan output (32)
      - ``scan_lockup_out_k``
      - ``clk``
      - 2 to 3 um outside the slice's south edge, within 5 um of the pin
-   * - where a head piece steps from ``clk`` to ``pclk`` flops (2)
-     - ``scan_lockup_30_head_31``, ``scan_lockup_31_head_72``
+   * - where a head piece steps from ``clk`` to ``pclk`` flops (3)
+     - ``scan_lockup_29_head_69``, ``scan_lockup_30_head_58``, ``scan_lockup_31_head_78``
      - ``clk``, the clock of the flop before it
      - south band, beside the ``pclk`` flop after it, with an AND with ``scan_en`` beside the flop
        before it
 
-Repair after the stitch sized 12 of the exit latches (``DLLx2``, ``DLLx3``, or other threshold
+Repair after the stitch sized 13 of the exit latches (``DLLx2``, ``DLLx3``, or other threshold
 voltages), and the rest stand as placed.
 
 No other hop between scan cells may be longer than 30 um. A connection from a scan port or a
@@ -209,7 +209,7 @@ The ASAP7 scan flops have only a QN output, and in shift QN takes the inverse of
 chain inverts once, and lockup latches do not invert. A chain of :math:`L` flops, slice flops
 included, therefore gives ``scan_out[k]`` at shift cycle :math:`t` equal to ``scan_in[k]`` at cycle
 :math:`t-L`, inverted when :math:`L` is odd. The chain description gives :math:`L` for every chain.
-In B37 no slice chain inverts (1,254 is even), and in B38 18 of the 32 top chains do.
+In B43 no slice chain inverts (1,254 is even), and in B44 18 of the 32 top chains do.
 
 Shift and capture
 -----------------
@@ -218,7 +218,7 @@ In shift ``scan_mode`` and ``scan_en`` are 1 and ``clk`` and ``pclk`` run togeth
 Scan inputs change early in the low phase of the clock. Every top chain ends on a ``clk`` flop of
 its tail piece, so its scan output changes shortly after the rising edge.
 
-A pattern shifts at least :math:`L_{max}` cycles (1,254 in a slice, 1,436 at the top in B38)
+A pattern shifts at least :math:`L_{max}` cycles (1,254 in a slice, 1,433 at the top in B44)
 with ``scan_en`` at 1, lowers ``scan_en``, gives the capture pulse, raises ``scan_en`` again and
 shifts the response out while the next pattern shifts in.
 
@@ -313,84 +313,73 @@ compared with its SI cone masked by SE. The entry latches and the ANDs that feed
 Results
 -------
 
-The scan descriptions come from run H1, which wrote the hand-off views of the final layouts, B37
-(slice) and B38 (top). The chain checks, the shift simulations and the equivalence ran on the same
-layouts with the exports of the clean-checkout sign-off runs S15 (slice) and S16 (top), the own
-checks at commit c766dfc.
+The scan descriptions come from run H2, which wrote the hand-off views of the final layouts, B43
+(slice) and B44 (top). The chain checks, the shift simulations and the equivalence ran on the same
+layouts with the exports of the clean-checkout sign-off runs S18 (slice) and S19 (top), the own
+checks at commit af089e5.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slice (B37)
-     - Top (B38)
+     - Slice (B43)
+     - Top (B44)
      - Run
    * - chains
      - 8
      - 32
-     - H1
+     - H2
    * - scan flops
      - 10,032
      - 5,328 (5,239 on ``clk``, 89 on ``pclk``), besides 4 held ``tck`` flops
-     - H1, S16
+     - H2, S19
    * - lengths, min / max / mean
      - 1,254 / 1,254 / 1,254.0
-     - 1,402 / 1,436 / 1,420.5, at most 1.30% from the mean
-     - H1, S15, S16
+     - 1,406 / 1,433 / 1,420.5, at most 1.02% from the mean
+     - H2, S18, S19
    * - chains of odd length (inverting)
      - none
      - 18
-     - H1
+     - H2
    * - lockup latches
      - none
-     - 66
-     - H1, S16
+     - 67
+     - H2, S19
    * - chains in the stitch's order
      - 8 of 8
      - 32 of 32
-     - H1
+     - H2
    * - hops between scan cells
-     - 10,024, longest 41.0 um, 2 over 30 um
-     - 5,273, longest 24.0 um, none over 30 um
-     - S15, S16
+     - 10,024, longest 27.2 um, none over 30 um
+     - 5,266, longest 27.5 um, none over 30 um
+     - S18, S19
    * - connections at lockup latches
      - none
-     - 57 hops, longest 586.9 um
-     - S16
+     - 65 hops, longest 463.2 um
+     - S19
    * - connections from or to scan ports
      - 16, longest 204.5 um
-     - 64, longest 846.5 um
-     - S15, S16
+     - 64, longest 825.5 um
+     - S18, S19
    * - chain check
-     - fail (the two hops)
      - pass
-     - S15, S16
+     - pass
+     - S18, S19
    * - shift simulation of the final netlist
      - pass, 10,544 bits over 2,572 cycles
-     - pass, 48,496 bits over 2,936 cycles
-     - S15, S16
+     - pass, 48,304 bits over 2,930 cycles
+     - S18, S19
    * - equivalence with ``scan_en`` at 0
      - pass
      - pass, slice ``scan_in`` pins at 0
-     - S15, S16
+     - S18, S19
    * - setup WNS at SS, shift and capture
-     - +5,328.5 ps
-     - +47.3 ps shift, +205.3 ps capture
-     - S15, S16
-
-The slice's two long hops are both in chain 5, and they are open:
-
-* 41.0 um from ``u_lookup.u_miss_table.write_data[25]`` to ``u_lookup.out_texel[443]``;
-* 37.7 um from ``u_filter.pass_high_q[15]`` to ``u_filter.high_equal_q[15]``.
-
-The stitch left no hop over 26.3 um in this slice. Setup repair after it moved those flops by
-about 40 um toward their late paths. A mend after that repair put the runs back (longest hop
-27.2 um at placement), but the slice routed with it and with the clock-path limit (run B35) ended
-at -14.8 ps of setup after its ECO, so it was not taken. The shift simulation passes through both
-hops, and the sign-off of S15 met every shift path, these included.
+     - +5,291.3 ps
+     - +44.3 ps shift, +193.0 ps capture
+     - S18, S19
 
 The connections at the top's lockup latches and scan ports are timed in shift at 10 ns and
-buffered by repair, and S16 met them. At 1,436 the longest top chain keeps 64 flops of margin to
-the limit of 1,500, and the shortest (1,402) is 10 flops inside the 2% limit. A placement with more
+buffered by repair, and S19 met them. At 1,433 the longest top chain keeps 67 flops of margin to
+the limit of 1,500, and the shortest (1,406) is 14 flops inside the 2% limit. A placement with more
 or smaller flop groups in the channels can leave no cut within the tolerance. The stitch then
 joins short paths with long hops, which the chain check reports.
