@@ -11,3 +11,16 @@ the own checks. This is not a clean-checkout run.
   +11.6, +8.0 and +3.2 ps; shift and capture setup +5,281.8 ps at SS. Port skew 14.8 ps at SS, 11.4 ps at
   TT, 10.1 ps at FF (bound 36.35 ps); clock slew at TT 43.8 ps at most. IR drop 0.448% VDD, 0.402% VSS;
   114.1 mW; 58,767 cells, 8,337.7 um2.
+* S21, ``gatun_ssu`` (B50): SIGNOFF FAIL on the clocks check alone, 28 checks passed; frozen, antenna,
+  rebuilt, faults and record not applicable. Clock slew at TT: 78.9 ps at ``scan_lockup_out_25/CLK``
+  against 60 ps, 1 of 5,608 clock pins, in every mode. The tree builder put two exit lockup latches of
+  different slices, at (46.1, 15.9) and (46.2, 138.2) um, on one leaf buffer at (7.7, 89.4) um, about
+  200 um of wire; on B44 (S19) the worst clock pin read 53.6 ps at TT. Everything else passes: setup WNS
+  func, mbist and jtag 0.0 ps at SS, +88.5 ps at TT, +142.6 ps at FF; hold +24.5, +16.3 and +4.4 ps;
+  shift and capture setup +239.5 ps at SS. Port skew of ``clk`` 10.5, 14.1 and 16.1 ps (bound 36.35 ps);
+  mean insertion at the port registers 479.7 ps at SS. IR drop 1.522%; 513.5 mW; 43,126 cells,
+  5,410.6 um2.
+
+So the layouts after the release fix the slice's SRAM branch slew but not yet the top's clock slew, and
+the release (af089e5) stays the signed-off layout of both levels. ``runs/signoff.csv`` holds S20's and
+S21's figures.
