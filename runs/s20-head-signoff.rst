@@ -24,3 +24,15 @@ the own checks. This is not a clean-checkout run.
 So the layouts after the release fix the slice's SRAM branch slew but not yet the top's clock slew, and
 the release (af089e5) stays the signed-off layout of both levels. ``runs/signoff.csv`` holds S20's and
 S21's figures.
+
+Own checks on S20's and S21's exports (same ``make signoff``, 1 h 32 min in all, exit 2):
+
+* PASS: skew through the hierarchy 72.6 ps at SS and 49.9 ps at FF; slice skew; slice clock-path slew
+  (``check-slew-slice``: every slice pin within 85 ps at SS, TT and FF); IR sum 2.46% VDD at 1.25 times
+  the workload and 1.27% at the MBIST peak; threshold mix (top 17.8%, slice 9.3%, whole design 10.6% of
+  278,194 cells); hold cells (top 2.84%, slice 2.73%, whole design 2.75%); scan at both levels; shift and
+  MBIST simulations of both final netlists; reset.
+* FAIL: flat timing, setup -21.3 ps at SS in func, mbist and jtag (hold met: +0.3 ps at FF); boundary pairs,
+  288 of 3,771 over 20 ps at FF, worst 47.3 ps (``scan_lockup_out_4`` to slice 0); flat clock-path slew, one
+  pin over 85 ps at SS, 85.8 ps at the top's register tree buffer ``clkbuf_6_0__f_clock_registers9932``
+  (the lockup latch of S21's miss reads 83.3 ps at SS).
