@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# far registers to nearer leaves and weak tree buffers upsized, before any balancing reads the tree
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 proc late_arrival {iterm} {
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [get_property $pin arrival_max_rise]
