@@ -144,6 +144,7 @@ slice-views: slice-eco
 	    $(SLICE)/views/ssu_slice_func.sdc flow/views.tcl \
 	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
 	    $(SLICE)/views/ssu_slice_typical.lib $(SLICE)/views/ssu_slice_insertion_slow.txt \
+	    $(SLICE)/views/ssu_slice_insertion_late_slow.txt $(SLICE)/views/ssu_slice_insertion_late_fast.txt \
 	    --log $(SLICE)/views.log -- $(MAKE) --no-print-directory slice-views-run
 
 .PHONY: slice-views-run
@@ -382,7 +383,8 @@ TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.t
 top-cts: top-place
 	$(STAGE) $(TOP)/cts.stamp --in $(TOP_RESULTS)/3_place.odb $(TOP_LAYOUT_SDC) flow/gatun_ssu/config.mk \
 	    flow/gatun_ssu/cts.tcl flow/gatun_ssu/post_cts.tcl flow/gatun_ssu/clock_leaves.tcl $(TOP_STAGE_TCL) \
-	    $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib --key '$(FLOW_KEY) $(TOP_CTS_ARGS)' \
+	    $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
+	    $(SLICE)/views/ssu_slice_insertion_late_slow.txt $(SLICE)/views/ssu_slice_insertion_late_fast.txt --key '$(FLOW_KEY) $(TOP_CTS_ARGS)' \
 	    --out $(TOP_RESULTS)/4_cts.odb --log $(TOP)/cts.log -- $(MAKE) --no-print-directory top-cts-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/cts_figures.txt
 

@@ -22,3 +22,19 @@ if {$corner eq "slow"} {
 set insertion [open $::env(VIEWS_DIR)/ssu_slice_insertion_$corner.txt w]
 puts $insertion [format %.1f [mean_clock_arrival clk]]
 close $insertion
+
+# The mean above lies midway between the early and the late arrival, while the top's clock tree is
+# balanced on late arrivals (its registers' and the slices' pins'). The mean of the late arrivals at the
+# registers is what the tree adds to a slice's pin on that scale: on layout B49 it reads 287.8 ps at SS
+# against 266.0 ps midway, and in flat timing of a top balanced on the midway mean (layout B52) the
+# slices' registers averaged 540.4 ps at SS against 496.4 ps for the top's.
+set late {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend late $arrival }
+}
+if {![llength $late]} { error "no register clock pin with a late arrival" }
+set insertion [open $::env(VIEWS_DIR)/ssu_slice_insertion_late_$corner.txt w]
+puts $insertion [format %.1f [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+close $insertion

@@ -78,6 +78,14 @@ proc clock_leaf_far_sinks {block {far 40.0} {window 10.0}} {
             incr moved
         }
     }
+    # a leaf left with no load goes, or its net would stand in the layout without a sink
+    foreach leaf $leaves {
+        lassign $leaf inst tree place net
+        if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+        utl::info FLW 65 "[$inst getName] drives nothing now and is taken out"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
     return $moved
 }
 

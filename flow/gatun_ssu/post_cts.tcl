@@ -88,12 +88,18 @@ while {$register_mean < $register_target - 10.0 && $count < 16} {
 }
 utl::info FLW 56 [format "register tree at %.1f ps with %d delay buffers at its root" $register_mean $count]
 set slice_target [expr {$register_mean - $slice_mean}]
+
+# The delays at the slices' pins are SLVT buffers, since they stand in for trunk that the nearer slices
+# lack, and must shrink from SS to FF as the trunk and the register tree do (SS/FF delay about 1.6 in
+# the library's tables) rather than as RVT buffers (about 1.9). With BUFx4f RVT the pins met within
+# 13 ps at SS but spread over 31 ps at FF, the slice with six delays first (layout B50). A BUFx16f SLVT
+# adds about 12 ps at SS, so a pin within 6 ps of its target is nearest.
 foreach slice $slices {
     set pin [get_pins $slice/clk]
     set count 0
     lassign [center [[[$block findInst $slice] findITerm clk] getBBox]] x y
-    while {[get_property $pin arrival_max_rise] < $slice_target - 10.0 && $count < 16} {
-        lappend slice_cells [get_full_name [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin \
+    while {[get_property $pin arrival_max_rise] < $slice_target - 6.0 && $count < 24} {
+        lappend slice_cells [get_full_name [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pin \
             -location [list [expr {$x + 6.0 + $count}] [expr {$y - 3.0}]] -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay]]
         estimate_parasitics -placement
         incr count

@@ -1,5 +1,5 @@
 # clock insertion inside the slice, as its views for a corner state it, in ps: the earliest and latest
-# sink at the sharpest clock edge of the model, and the mean over its registers where the views give it
+# sink at the sharpest clock edge of the model, and the mean of its registers' late arrivals
 proc slice_insertion {corner} {
     set variable [string toupper $corner]_LIB_FILES
     set view [lsearch -inline [split $::env($variable)] *ssu_slice_$corner.lib]
@@ -20,13 +20,11 @@ proc slice_insertion {corner} {
         lappend result [lindex [regexp -all -inline {[-+0-9.eE]+} [string range $text $open+6 $close]] 0]
     }
 
-    set mean_file [file join [file dirname $view] ssu_slice_insertion_$corner.txt]
-    if {[file exists $mean_file]} {
-        set channel [open $mean_file]
-        lappend result [string trim [read $channel]]
-        close $channel
-    } else {
-        lappend result [expr {([lindex $result 0] + [lindex $result 1]) / 2.0}]
-    }
+    # the mean of the registers' late arrivals, on the scale of the top's own arrivals (see flow/views.tcl)
+    set mean_file [file join [file dirname $view] ssu_slice_insertion_late_$corner.txt]
+    if {![file exists $mean_file]} { error "no $mean_file beside the slice's view" }
+    set channel [open $mean_file]
+    lappend result [string trim [read $channel]]
+    close $channel
     return $result
 }
