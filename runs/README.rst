@@ -1017,3 +1017,68 @@ release 1.0). R runs are ``signoff run --release``.
      - 5,704
      - 76.8%
      - r1-release
+   * - B51
+     - commit 45faf5b
+     - gatun_ssu
+     - far registers to a nearer leaf, weak tree buffers upsized
+     - -0.0
+     - not read
+     - +12.8 (FF)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - b51-top-clock-leaves
+   * - B52
+     - scratch worktree on 45faf5b
+     - gatun_ssu
+     - SLVT delays at the slice pins
+     - -3.8
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - b51-top-clock-leaves
+   * - B53
+     - scratch worktree on 45faf5b
+     - gatun_ssu
+     - slice pins balanced on the slices' late register mean
+     - +4.4
+     - 0
+     - +11.2 (FF)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - b51-top-clock-leaves
+   * - B54
+     - commit a376be4
+     - gatun_ssu
+     - B53 and empty leaves removed
+     - +5.6
+     - 0
+     - +10.0 (FF)
+     - 76 (global route)
+     - 0
+     - 44,137
+     - 5,545
+     - 76.7%
+     - b51-top-clock-leaves
+   * - B55
+     - working tree on a376be4
+     - gatun_ssu
+     - ECO clock balance on late arrivals (not taken)
+     - +5.3
+     - 0
+     - +10.0 (FF)
+     - 76 (global route)
+     - 0
+     - 44,136
+     - 5,546
+     - 76.7%
+     - b51-top-clock-leaves
