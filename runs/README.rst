@@ -1082,3 +1082,16 @@ release 1.0). R runs are ``signoff run --release``.
      - 5,546
      - 76.7%
      - b51-top-clock-leaves
+   * - B56
+     - working tree on 919d08a
+     - gatun_ssu
+     - slice insertion read at the pin's slew (not taken)
+     - +1.9
+     - 0
+     - +4.7 (FF)
+     - 42 (global route)
+     - 0
+     - 43,389
+     - 5,498
+     - 76.7%
+     - b51-top-clock-leaves

@@ -111,3 +111,50 @@ where the slice's views give a late mean of 170.4 ps; the old reading's early ar
 for that. The change was not taken: a balance on the views' insertion needs an insertion that agrees with
 the flat timing first (not yet found: the clock slew at a slice's pin in the top against the slew that the
 slice's own constraints give its clock port is a candidate, not checked).
+
+B56: the slices' insertion read at the slew of their pins, not taken
+--------------------------------------------------------------------
+
+A cause of B55's offset was looked for in the views. ``flow/views.tcl`` measures the slice's late register
+mean with the clock port as its constraints leave it, with no transition (6.5 ps at ``clkbuf_0_clk/A`` at
+FF), while in flat timing of B54 the slew there is 16.8 to 18.9 ps at FF and 19.8 to 23.7 ps at SS. A
+probe session on the slice's final database (a throwaway script) read the late mean against a transition
+set at the clock port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port transition
+     - 0 ps
+     - 10 ps
+     - 20 ps
+     - 30 ps
+     - 40 ps
+   * - Late register mean at SS
+     - 287.8 ps
+     - 291.7 ps
+     - 295.4 ps
+     - 298.9 ps
+     - 301.9 ps
+   * - Late register mean at FF
+     - 170.4 ps
+     - 173.3 ps
+     - 175.5 ps
+     - 177.3 ps
+     - 178.8 ps
+
+B56 (working tree on commit 919d08a, six threads, from the top's tree) wrote this table with the views and
+read each slice's insertion from it at the slew that the top's tree gives the slice's pin, in the tree's
+delays, the stage figures and the ECO's balance (late arrivals per scene, as B55). The top read its slice
+pins at 13.6 to 15.8 ps of slew at SS and 9.6 to 11.7 ps at FF, so the insertion rose by 5 to 6 ps at SS
+and 3 ps at FF; the register tree took eight root delays (558.0 ps mean at SS after the tree, 536.9 ps on
+B54). Setup after routing -10.3 ps and in the final stage -16.4 ps at SS; after the ECO +1.9 ps at SS, hold
++25.6 ps at SS and +4.7 ps at FF; 43,389 cells.
+
+Own checks on its exports: flat setup +3.4 ps at SS and hold +3.4 ps at FF in every mode, clock slew
+passes, but boundary pairs 146 over 20 ps at FF, worst 43.3 ps. The probe read the slices' register means
+at FF as 341.2, 333.1, 341.4 and 339.1 ps, against 333.4 ps for the top's registers by the flow's reading:
+``u_slice0`` sat 177.1 ps behind its pin, as on B54, where the table gave 173.2 ps at the pin's 9.6 ps. The
+slice's insertion in flat timing thus does not follow the slew that the top's own timing reads at the pin
+(9.6 ps there, 17.2 ps at the slice's first buffer in flat timing), and the offset between the flow's
+timing and the flat check's is not found yet. Not taken; the flow stays at commit a376be4's.
