@@ -174,5 +174,16 @@ exports, recorded with the release):
 * Hold cells of the top: 8.20% of its cell area against 7%, most of them on
   the request inputs into the request distribution.
 
-Commits after the release take the top's hold cells back to 4.62% in its ECO
-stage (run B46); they have not been signed off.
+The layouts of commit 919d08a (slice run B49, top run B54) pass the sign-off
+command at both levels from a clean checkout (runs S22 and S23) and meet the
+flat timing, the clock-path slew and the hold-cell share. One item stays
+unmet on them:
+
+* Boundary register pairs: 31 of 3,771 differ by more than 20 ps at FF,
+  worst 40.2 ps, between the top's scan lockup latch of chain 4 and the
+  register of slice 0 that drives it. At FF the slices' registers average
+  318.9 to 330.0 ps in flat timing, and the misses pair registers from
+  opposite tails of the top's and a slice's arrivals.
+
+These layouts have had no run of ``signoff run --release``; release 1.0
+remains the released layout.

@@ -1095,3 +1095,29 @@ release 1.0). R runs are ``signoff run --release``.
      - 5,498
      - 76.7%
      - b51-top-clock-leaves
+   * - S22
+     - layout of B49 (919d08a, clean checkout)
+     - ssu_slice
+     - make signoff, SIGNOFF PASS
+     - +0.9 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 58,767
+     - 8,338
+     - 63.8%
+     - s22-clean-signoff
+   * - S23
+     - layout of B54 (919d08a, clean checkout)
+     - gatun_ssu
+     - make signoff, SIGNOFF PASS
+     - +7.1 (sign-off)
+     - 0
+     - +9.4 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 44,137
+     - 5,545
+     - 76.7%
+     - s22-clean-signoff

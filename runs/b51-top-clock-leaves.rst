@@ -1,5 +1,5 @@
 B51 to B54: the top's clock leaves and the slices' insertion
-===========================================================
+============================================================
 
 S21 (``s20-head-signoff.rst``) failed the top's sign-off on one clock pin, ``scan_lockup_out_25/CLK`` at
 78.9 ps at TT against 60 ps: the tree builder had put two exit lockup latches of different slices, 120 um
@@ -89,7 +89,7 @@ Own checks on the exports of ``signoff run --only parasitics`` at both levels (s
   319.7 ps. The slice pins, within 2.4 ps at FF after the tree, spread 11.5 ps after routing and the ECO.
 
 B55: the ECO's clock balance on late arrivals, not taken
--------------------------------------------------------
+--------------------------------------------------------
 
 The ECO stage's clock balance (``flow/gatun_ssu/clock_balance.tcl``) reads a pin's arrival from its
 properties, which give the latest arrival over every scene and the earliest over every scene: its FF
