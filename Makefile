@@ -20,8 +20,9 @@ SLICE := $(BUILD)/ssu_slice
 TOP := $(BUILD)/gatun_ssu
 SLICE_RTL := $(call design_files,ssu_slice)
 TOP_RTL := $(call design_files,gatun_ssu)
-SLICE_SDC := $(wildcard constraints/ssu_slice_*.sdc)
-TOP_SDC := $(wildcard constraints/gatun_ssu_*.sdc)
+SDC_GUARD := constraints/sdc_guard.tcl
+SLICE_SDC := $(wildcard constraints/ssu_slice_*.sdc) $(SDC_GUARD)
+TOP_SDC := $(wildcard constraints/gatun_ssu_*.sdc) $(SDC_GUARD)
 
 # given here because the platform overwrites the variable; DFFHQx4 has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -36,7 +37,7 @@ FLOW_KEY = $(THREADS) $(DONT_USE)
 SLICE_RESULTS = $(SLICE)/orfs/results/asap7/ssu_slice/base
 TOP_RESULTS = $(TOP)/orfs/results/asap7/gatun_ssu/base
 
-.PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions \
+.PHONY: all synth floorplan place views early bench check-floorplan equivalence signoff test versions slice-sdc-guard top-sdc-guard \
         slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place \
         slice-early top-early slice-bench top-bench slice-check-floorplan top-check-floorplan \
         slice-equivalence top-equivalence slice-routed slice-cts slice-route slice-final slice-eco checks slice-scan-check top-scan-check slice-shift top-shift \
@@ -139,9 +140,10 @@ slice-views: slice-eco
 	mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' constraints/ssu_slice_interface.sdc > $(SLICE)/views/ssu_slice_interface.sdc
 	cp constraints/ssu_slice_func.sdc $(SLICE)/views/ssu_slice_func.sdc
+	cp $(SDC_GUARD) $(SLICE)/views/sdc_guard.tcl
 	cp $(SLICE)/scan_chains.json $(SLICE)/views/ssu_slice_chains.json
 	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef $(SLICE)/views/ssu_slice_interface.sdc \
-	    $(SLICE)/views/ssu_slice_func.sdc flow/views.tcl \
+	    $(SLICE)/views/ssu_slice_func.sdc $(SLICE)/views/sdc_guard.tcl flow/views.tcl \
 	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
 	    $(SLICE)/views/ssu_slice_typical.lib $(SLICE)/views/ssu_slice_insertion_slow.txt \
 	    $(SLICE)/views/ssu_slice_insertion_late_slow.txt $(SLICE)/views/ssu_slice_insertion_late_fast.txt \
@@ -217,7 +219,21 @@ vt-mix: top-place slice-place
 hold-buffers: top-place slice-place
 	$(GATE) hold_buffers -- $(PYTHON) scripts/check_hold_buffers.py $(TOP)/placed.def --block $(SLICE)/placed.def
 
-checks: slice-scan-check top-scan-check slice-shift top-shift vt-mix hold-buffers
+# every mode's constraints read on the synthesized netlists, and stop with an error in copies where a
+# register or a port that they name has another name
+SDC_GUARD_CHECK = env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_sdc_guard.py
+
+slice-sdc-guard: slice-synth
+	$(SDC_GUARD_CHECK) --top ssu_slice --netlist $(SLICE)/synth/netlist.v $(SLICE_MODES) \
+	    --rename 'func:bist_en_q$$_SDFF_PP0_=bist_en_x$$_SDFF_PP0_' --rename-port 'func:bist_en=bist_enable' \
+	    --out $(SLICE)/sdc_guard
+
+top-sdc-guard: top-synth slice-synth
+	$(SDC_GUARD_CHECK) --top gatun_ssu --netlist $(TOP)/synth/netlist.v --block $(SLICE)/synth/netlist.v $(TOP_MODES) \
+	    --rename 'func:u_mbist3.bist_en$$_DFF_P_=u_mbist3.bist_on$$_DFF_P_' --rename-port 'func:scan_en=scan_enable' \
+	    --out $(TOP)/sdc_guard
+
+checks: slice-scan-check top-scan-check slice-shift top-shift vt-mix hold-buffers slice-sdc-guard top-sdc-guard
 
 # the last netlist of the flow against the rtl
 
@@ -322,7 +338,7 @@ check-reset:
 
 # clock tree, routing and the final database with its gds
 
-SLICE_LAYOUT_SDC = constraints/ssu_slice_func.sdc constraints/ssu_slice_interface.sdc
+SLICE_LAYOUT_SDC = constraints/ssu_slice_func.sdc constraints/ssu_slice_interface.sdc $(SDC_GUARD)
 
 .PHONY: slice-cts-run slice-route-run slice-final-run
 slice-cts: slice-place
@@ -376,7 +392,7 @@ slice-eco-run:
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-6_report
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-gds
 
-TOP_LAYOUT_SDC = constraints/gatun_ssu_func.sdc constraints/gatun_ssu_interface.sdc constraints/gatun_ssu_resets.sdc
+TOP_LAYOUT_SDC = constraints/gatun_ssu_func.sdc constraints/gatun_ssu_interface.sdc constraints/gatun_ssu_resets.sdc $(SDC_GUARD)
 TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.tcl flow/gatun_ssu/clock_balance.tcl $(ESTIMATE_RULES)
 
 .PHONY: top-cts top-route top-final top-routed top-cts-run top-route-run top-final-run

@@ -1,3 +1,7 @@
+# every object list that these constraints name must match something (sdc_guard.tcl)
+source [file join [file dirname [info script]] sdc_guard.tcl]
+sdc_guard::begin
+
 create_clock -name clk -period 727 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 40000 [get_ports tck]
@@ -18,4 +22,6 @@ source [file join [file dirname [info script]] gatun_ssu_resets.sdc]
 
 # The memory test controllers are idle in this mode, so their collar selects stay at their reset value of 0.
 # Case analysis on the scan_mode and scan_en ports cannot reach these registers.
-set_case_analysis 1 [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]
+set_case_analysis 1 [register_pins u_mbist?.bist_en QN 5]
+
+sdc_guard::end

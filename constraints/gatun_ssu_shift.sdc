@@ -1,3 +1,7 @@
+# every object list that these constraints name must match something (sdc_guard.tcl)
+source [file join [file dirname [info script]] sdc_guard.tcl]
+sdc_guard::begin
+
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 40000 [get_ports tck]
@@ -16,3 +20,5 @@ set_input_delay {*}$apb_clock -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
 set_input_delay {*}$jtag_clock -max 16000 [get_ports trst_n]
 set_input_delay {*}$jtag_clock -min 0 [get_ports trst_n]
+
+sdc_guard::end

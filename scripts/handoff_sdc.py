@@ -16,6 +16,7 @@ CORNERS = ("SS", "TT", "FF")
 # reference pin that the sign-off's session of the same mode and corner chose for the clock.
 RECORDER = r"""
 set ::clock_tree_built 1
+set ::sdc_guard_resolving 1
 array unset ::env SLICE_INSERTION
 array set ::reference $reference_pairs
 set ::installed $installed
@@ -30,10 +31,20 @@ set ::commands {
 }
 set ::getters {
     get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
-    all_inputs all_outputs all_clocks all_registers
+    all_inputs all_outputs all_clocks all_registers register_pins
 }
 
 puts $::out "# written by scripts/handoff_sdc.py from $sdc_name; clock references of the sign-off at $corner"
+
+# the project's guard goes in first, so that a constraint whose objects are missing stops with an error
+set guard [open $guard_file]
+puts $::out ""
+puts $::out [string trimright [read $guard] \n]
+close $guard
+puts $::out "\nsdc_guard::begin"
+namespace eval sdc_guard {}
+proc sdc_guard::begin {} {}
+proc sdc_guard::end {} {}
 
 proc object {name args} { return "\x01[list $name {*}$args]" }
 foreach getter $::getters { interp alias {} $getter {} object $getter }
@@ -94,6 +105,7 @@ rename unknown tcl_unknown
 proc unknown {name args} { error "$name is no constraint command that the resolved copy can hold" }
 
 source $sdc_file
+puts $::out "\nsdc_guard::end"
 close $::out
 """
 
@@ -117,6 +129,9 @@ def tcl_word(text):
 
 
 def resolve(sdc, out, corner, reference, installed, drop_drivers):
+    guard = Path(sdc).resolve().parent / "sdc_guard.tcl"
+    if not guard.is_file():
+        sys.exit(f"handoff_sdc: no guard {guard} beside {sdc}")
     pairs = " ".join(f"{tcl_word(clock)} {tcl_word(pin)}" for clock, pin in sorted(reference.items()))
     script = "\n".join([
         f"set reference_pairs {tcl_word(pairs)}",
@@ -124,6 +139,7 @@ def resolve(sdc, out, corner, reference, installed, drop_drivers):
         f"set out_file {tcl_word(str(out))}",
         f"set sdc_file {tcl_word(str(Path(sdc).resolve()))}",
         f"set sdc_name {tcl_word(str(sdc))}",
+        f"set guard_file {tcl_word(str(guard))}",
         f"set corner {corner}",
         f"set ::drop_drivers {int(drop_drivers)}",
         RECORDER,

@@ -38,7 +38,7 @@ proc read_constraints {} {
     source $::env(TIMING_SDC)
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports {scan_mode scan_en}]
-    unset_case_analysis [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]
+    unset_case_analysis [register_pins u_mbist?.bist_en QN 5]
     set_mode func
 }
 

@@ -363,7 +363,7 @@ set_propagated_clock [all_clocks]
 
 # The controllers' collar selects are freed, so that the memory test's write data to the cache SRAMs
 # gets setup repair with the functional paths. Sign-off holds each mode by its own case analysis.
-unset_case_analysis [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]
+unset_case_analysis [register_pins u_mbist?.bist_en QN 5]
 estimate_parasitics -placement
 repair_timing_helper -setup
 

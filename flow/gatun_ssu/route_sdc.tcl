@@ -5,4 +5,4 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # collar selects free for setup repair, as after the clock tree
-unset_case_analysis [get_pins {u_mbist?.bist_en$_DFF_P_/QN}]
+unset_case_analysis [register_pins u_mbist?.bist_en QN 5]

@@ -212,7 +212,7 @@ set_propagated_clock [all_clocks]
 # The test enables are left free here, so that shift paths get hold repair and the memory test's
 # write data gets setup repair with the functional paths. Sign-off holds each mode by its own case analysis.
 unset_case_analysis [get_ports {bist_en scan_en}]
-unset_case_analysis [get_pins {bist_en_q$_SDFF_PP0_/QN}]
+unset_case_analysis [register_pins bist_en_q QN]
 estimate_parasitics -placement
 
 repair_timing_helper -setup

@@ -6,4 +6,4 @@ set_propagated_clock [all_clocks]
 
 # test enables free, as after the clock tree
 unset_case_analysis [get_ports {bist_en scan_en}]
-unset_case_analysis [get_pins {bist_en_q$_SDFF_PP0_/QN}]
+unset_case_analysis [register_pins bist_en_q QN]
