@@ -134,7 +134,14 @@ top-place-run:
 	$(ORFS_TOP) do-place
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place PLACED_DIR=$(TOP) CORNERS=slow
 
-# slice abstract for the top: one corner a session, from constraints without port drivers
+# slice abstract for the top: one corner a session, from constraints without port drivers, on the final
+# layout's parasitics as the sign-off extracts them (flow/extract.tcl)
+
+# the extraction runs in OpenROAD: the router's own gave the slice 8% more wire capacitance than the sign-off
+EXTRACT = env EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_RC=$(PLATFORM_DIR)/setRC.tcl
+EXTRACT_RUN = openroad -no_splash -no_init -threads 1 -exit $(PROJECT_DIR)/flow/extract.tcl
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SLICE_EXTRACT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
 slice-views: slice-eco
 	mkdir -p $(SLICE)/views
@@ -142,15 +149,17 @@ slice-views: slice-eco
 	cp constraints/ssu_slice_func.sdc $(SLICE)/views/ssu_slice_func.sdc
 	cp $(SDC_GUARD) $(SLICE)/views/sdc_guard.tcl
 	cp $(SLICE)/scan_chains.json $(SLICE)/views/ssu_slice_chains.json
-	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef $(SLICE)/views/ssu_slice_interface.sdc \
-	    $(SLICE)/views/ssu_slice_func.sdc $(SLICE)/views/sdc_guard.tcl flow/views.tcl \
-	    --out $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
+	$(STAGE) $(SLICE)/views.stamp --in $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.def $(SLICE)/views/ssu_slice_interface.sdc \
+	    $(SLICE)/views/ssu_slice_func.sdc $(SLICE)/views/sdc_guard.tcl flow/views.tcl flow/extract.tcl flow/clock_tree_arcs.tcl \
+	    --out $(SLICE)/views/ssu_slice.spef $(SLICE)/views/ssu_slice.lef $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
 	    $(SLICE)/views/ssu_slice_typical.lib $(SLICE)/views/ssu_slice_insertion_slow.txt \
 	    $(SLICE)/views/ssu_slice_insertion_late_slow.txt $(SLICE)/views/ssu_slice_insertion_late_fast.txt \
 	    --log $(SLICE)/views.log -- $(MAKE) --no-print-directory slice-views-run
 
 .PHONY: slice-views-run
 slice-views-run:
+	$(EXTRACT) EXTRACT_LEFS='$(SLICE_EXTRACT_LEFS)' EXTRACT_DEF=$(SLICE_ECO)/6_final.def EXTRACT_SPEF=$(SLICE)/views/ssu_slice.spef \
+	    $(EXTRACT_RUN) > $(SLICE)/views/extract.log
 	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(SLICE)/views CORNERS=slow
 	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(SLICE)/views CORNERS=fast
 	$(ORFS_SLICE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEWS_DIR=$(SLICE)/views CORNERS=typical
@@ -277,7 +286,7 @@ bumps: top-eco
 	$(PYTHON) scripts/bumps.py $(TOP_ECO)/6_final.def --out signoff/gatun_ssu_power.toml
 
 # each own check is a target of its own, so that make -k runs every one and fails if any fails
-SIGNOFF_CHECKS = check-flat check-skew-flat check-skew-slice check-slew-slice check-slew-flat check-ir-sum check-vt-final check-hold-final check-scan-slice-final check-scan-top-final check-shift-slice check-shift-top check-mbist-slice check-mbist-top check-reset
+SIGNOFF_CHECKS = check-model-views check-model-slice check-model-top check-flat check-skew-flat check-skew-slice check-slew-slice check-slew-flat check-ir-sum check-vt-final check-hold-final check-scan-slice-final check-scan-top-final check-shift-slice check-shift-top check-mbist-slice check-mbist-top check-reset
 .PHONY: $(SIGNOFF_CHECKS)
 signoff-checks: $(SIGNOFF_CHECKS)
 
@@ -335,6 +344,17 @@ check-mbist-top:
 
 check-reset:
 	env RESET_SIMULATOR='$(RESET_SIMULATOR)' $(PYTHON) scripts/check_reset.py --out $(CHECKS_DIR)/reset_rtl
+
+# the timing models against flat timing of the same layouts: the slice's views that the top's flow and
+# sign-off read, and both levels' hand-off models (mk/handoff.mk)
+CHECK_MODEL = env STA_COMMAND='$(STA_COMMAND)' $(PYTHON) scripts/check_model.py --bound-ps 5
+VIEW_CORNERS = SS=slow TT=typical FF=fast
+
+check-model-views: slice-handoff
+	$(CHECK_MODEL) --level ssu_slice --run $(SIGNOFF_DIR)/ssu_slice \
+	    $(foreach pair,$(VIEW_CORNERS),--model $(firstword $(subst =, ,$(pair)))=$(SLICE)/views/ssu_slice_$(lastword $(subst =, ,$(pair))).lib \
+	    --sdc $(firstword $(subst =, ,$(pair)))=$(SLICE_HANDOFF)/ssu_slice_func_$(firstword $(subst =, ,$(pair))).sdc) \
+	    --out $(CHECKS_DIR)/model_views
 
 # clock tree, routing and the final database with its gds
 

@@ -153,6 +153,25 @@ Liberty load, that every constraint matches objects and that the SPEF
 annotates every net with loads. The SRAMs have no layout in the kit, so their
 cells are empty in the GDS.
 
+The Liberty models are written from the parasitics that the sign-off extracts
+(OpenROAD on the final DEF), each corner in a session of its own, with no port
+drivers and the clock's source latency at 0. Their delay arcs carry no derate:
+apply the specification's OCV derates (0.95 early, 1.05 late on cells and
+nets) to the block's cell, as to any cell, and the clock-to-output arcs then
+equal flat timing. The setup and hold arcs already hold the derates of the
+block's inside. The min and max clock tree path arcs on each clock pin carry
+the derated insertion, from the clock's edge at the pin to the earliest and
+latest register, as flat timing gives it; they are not path delays. Drive each
+input as the instantiating level does: a pin holds one capacitance, and on a
+pin that leads to a long wire inside the block a weak driver's delay differs
+from flat timing by several picoseconds (``BUFx2`` on every port: up to 7 ps
+at SS on the slice).
+
+``scripts/check_model.py`` holds each model to flat timing of the same
+layout (``make handoff`` and ``make signoff`` run it). On the slice's layout
+B49, every arc of its models agrees with flat timing within 0.84 ps at SS, TT
+and FF, against a bound of 5 ps (``runs/c1-model-correlation.rst``).
+
 Not Signed Off
 ==============
 

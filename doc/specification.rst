@@ -1390,6 +1390,41 @@ held within 20 ps of each other at FF.
    ``scan_*`` (south)                  350 ps               40% of 10 ns
    ==================================  ===================  ===================
 
+Every mode's constraint file loads ``constraints/sdc_guard.tcl`` first and
+brackets its constraints with ``sdc_guard::begin`` and ``sdc_guard::end``.
+Between them, a port, pin, cell, net, clock or library-cell list that a
+constraint names stops the read with an error if it matches nothing, or if
+one pattern of the list matches nothing on its own; without the guard the
+timer only warns, and the constraint holds nothing. The registers that the
+case analysis names are found by their RTL variable (``register_pins
+bist_en_q QN`` in the slice, ``register_pins u_mbist?.bist_en QN 5`` at the
+top), which takes the register's cell whatever tag synthesis gives its kind
+and stops unless the count matches. The hand-off constraints carry the same
+guard.
+
+Timing Models
+~~~~~~~~~~~~~
+
+The top's flow and sign-off time each slice through the slice's timing
+model, and chip integration receives a model of each level (``make
+handoff``). Each model, at SS, TT and FF, is held to flat timing of the same
+routed netlists and sign-off parasitics under the same port constraints
+(the ``func`` hand-off constraints, port budgets from the clock at the port,
+no port drivers), a top with its slices' netlists and parasitics in place.
+Every arc class (setup and hold of each input, late and early clock to
+output of each output, the min and max clock tree path) agrees within 5 ps
+at every port. This is tighter than 5 ps or 1% of the arc, whichever is
+larger. ``scripts/check_model.py`` judges it in ``make signoff`` (the
+slice's views that the top reads, and both hand-off models) and in ``make
+handoff``.
+
+The models are written from the parasitics that the sign-off extracts
+(``flow/extract.tcl``), and their clock tree path arcs carry the
+constraints' derates (``flow/clock_tree_arcs.tcl``), because the model
+writer leaves the derates out of them. Its delay arcs are also written
+without derates; the instantiating level's derates apply to them as to any
+cell, which is how flat timing sees them.
+
 Verification
 ============
 

@@ -6,7 +6,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_DIR)/ssu_slice_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# the final layout's parasitics as the sign-off extracts them (flow/extract.tcl); the flow's own 6_final.spef
+# put 8% more capacitance on the wires and moved the arcs by up to 17 ps
+read_spef $::env(VIEWS_DIR)/ssu_slice.spef
 set_propagated_clock [all_clocks]
 
 # the model would otherwise carry the clock's source latency into every arc
@@ -14,6 +16,9 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model $::env(VIEWS_DIR)/ssu_slice_$corner.lib
+# the clock tree path arcs with the constraints' derates, which the writer leaves out of them
+source [file join [file dirname [info script]] clock_tree_arcs.tcl]
+clock_tree_arcs::rewrite $::env(VIEWS_DIR)/ssu_slice_$corner.lib clk
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/ssu_slice.lef
 }

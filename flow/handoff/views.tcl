@@ -6,35 +6,30 @@ set design $::env(DESIGN_NAME)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 
-# A net that bears the name of a port on another net is renamed by the netlist writer alone, and the SPEF
-# would then name the port's net. Such nets are renamed here, before the netlist and the SPEF are written.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-    set net [$block findNet [$port getName]]
-    if {$net eq "NULL" || ([$port getNet] ne "NULL" && [$net getId] == [[$port getNet] getId])} continue
-    set name net_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-    if {[$block findNet $name] ne "NULL"} { error "[$net getName] can't be renamed $name, which is taken" }
-    puts "handoff: net [$net getName] renamed $name"
-    $net rename $name
-}
-
-# the routed database's extraction, as the flow's final report makes it
-if {$corner eq "SS"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/${design}_SS.spef
-}
+source [file join [file dirname [info script]] .. port_nets.tcl]
 
 # the hand-off constraints of the corner without port drivers, whose slew would go into every input arc
 read_sdc $::env(HANDOFF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $out/${design}_SS.spef
+# the final layout's parasitics as the sign-off extracts them (flow/extract.tcl)
+read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
 
 # the model would otherwise carry the clock's source latency into every arc
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+# the clock tree path arcs with the constraints' derates, which the writer leaves out of them; a hardened
+# block's clock pin counts with the block's own arcs
+source [file join [file dirname [info script]] .. clock_tree_arcs.tcl]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set clock_ports [lsort -unique $clock_ports]
+set block_models {}
+if {[info exists ::env(HANDOFF_BLOCK_MODELS)]} { set block_models $::env(HANDOFF_BLOCK_MODELS) }
+clock_tree_arcs::rewrite $out/${design}_$corner.lib $clock_ports $block_models
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
