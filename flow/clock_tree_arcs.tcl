@@ -20,13 +20,15 @@ proc clock_tree_arcs::pin_range {text port} {
     return [list $start $next]
 }
 
-# {kind {edge {template values}}} of the clock tree path arcs on PORT
+# {"sense kind" {edge {template values}}} of the clock tree path arcs on PORT; the writer gives registers
+# that see the port's edge as the same transition a positive_unate arc, and those behind an inverter a
+# negative_unate one
 proc clock_tree_arcs::tables {text port} {
     set group [string range $text {*}[pin_range $text $port]]
     set found {}
-    set pattern {timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\);\s*\}\s*cell_fall\((\w+)\)\s*\{\s*values\("([^"]*)"\);}
-    foreach {all kind rise_template rise fall_template fall} [regexp -all -inline $pattern $group] {
-        dict set found $kind [list rise [list $rise_template [split $rise ,]] fall [list $fall_template [split $fall ,]]]
+    set pattern {timing_sense\s*:\s*(positive|negative)_unate\s*;\s*timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\);\s*\}\s*cell_fall\((\w+)\)\s*\{\s*values\("([^"]*)"\);}
+    foreach {all sense kind rise_template rise fall_template fall} [regexp -all -inline $pattern $group] {
+        dict set found "$sense $kind" [list rise [list $rise_template [split $rise ,]] fall [list $fall_template [split $fall ,]]]
     }
     return $found
 }
@@ -56,39 +58,49 @@ proc clock_tree_arcs::block_arc {master pin kind edge} {
     if {![dict exists $block_arcs $master $pin]} {
         set text [dict get $block_texts $master]
         set arcs [tables $text $pin]
-        if {[lsort [dict keys $arcs]] ne {max min}} { error "clock tree arcs: the model of $master has no min and max arc on $pin" }
-        dict for {k edges} $arcs {
+        if {![dict exists $arcs "positive min"] || ![dict exists $arcs "positive max"] || [dict size $arcs] != 2} {
+            error "clock tree arcs: the model of $master has no plain min and max arc on $pin"
+        }
+        dict for {key edges} $arcs {
             dict for {e table} $edges {
                 lassign $table template values
-                dict set block_arcs $master $pin $k $e [list [index $text $template] $values]
+                dict set block_arcs $master $pin [lindex $key 1] $e [list [index $text $template] $values]
             }
         }
     }
     return [dict get $block_arcs $master $pin $kind $edge]
 }
 
-# the earliest early (min) or latest late (max) arrival of EDGE at the registers of the clocks from PORT
-proc clock_tree_arcs::measure {port kind edge} {
+# The earliest early (min) or latest late (max) arrival of TRANSITION at the clock pins of the registers of
+# the clocks from PORT that see the port's edge as the same transition (SENSE positive) or as the other one
+# (negative), counted from the port's edge that causes it. A pin's transitions from the two edges come half
+# a period apart, so the one that the rising edge gives is the earlier.
+proc clock_tree_arcs::measure {port kind sense transition} {
     variable block_texts
+    set cause [expr {$sense eq "positive" ? $transition : ($transition eq "rise" ? "fall" : "rise")}]
+    set edge_time [get_property [get_ports $port] arrival_${kind}_$cause]
     set found {}
     foreach clock [all_clocks] {
         set sources [lmap source [get_property $clock sources] { get_full_name $source }]
         if {$port ni $sources} continue
         foreach pin [all_registers -clock $clock -clock_pins] {
-            set arrival [get_property $pin arrival_${kind}_$edge]
-            if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+            set late_rise [get_property $pin arrival_max_rise]
+            set late_fall [get_property $pin arrival_max_fall]
+            set arrival [get_property $pin arrival_${kind}_$transition]
+            if {![string is double -strict $late_rise] || ![string is double -strict $late_fall] || \
+                ![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+            if {($late_rise > $late_fall) != ($sense eq "negative")} continue
+            set arrival [expr {$arrival - $edge_time}]
             set master [get_property [get_cells -of_objects $pin] ref_name]
             if {[dict exists $block_texts $master]} {
-                lassign [block_arc $master [get_property $pin lib_pin_name] $kind $edge] slews values
-                set arrival [expr {$arrival + [interpolate $slews $values [get_property $pin slew_${kind}_$edge]]}]
+                lassign [block_arc $master [get_property $pin lib_pin_name] $kind $transition] slews values
+                set arrival [expr {$arrival + [interpolate $slews $values [get_property $pin slew_${kind}_$transition]]}]
             }
             lappend found $arrival
         }
     }
-    if {![llength $found]} { error "clock tree arcs: no register arrival for $port" }
-    # from the edge at the port (the falling one comes half a period in)
-    set edge_time [get_property [get_ports $port] arrival_${kind}_$edge]
-    return [expr {($kind eq "min" ? [tcl::mathfunc::min {*}$found] : [tcl::mathfunc::max {*}$found]) - $edge_time}]
+    if {![llength $found]} { error "clock tree arcs: no $sense register arrival for $port" }
+    return [expr {$kind eq "min" ? [tcl::mathfunc::min {*}$found] : [tcl::mathfunc::max {*}$found]}]
 }
 
 # rewrites the arcs on PORTS in LIB_FILE; BLOCK_MODELS: {master file} of hardened blocks inside the level
@@ -105,23 +117,29 @@ proc clock_tree_arcs::rewrite {lib_file ports {block_models {}}} {
     close $stream
     foreach port $ports {
         set arcs [tables $text $port]
-        if {[lsort [dict keys $arcs]] ne {max min}} { error "clock tree arcs: the model has no min and max arc on $port" }
-        dict for {kind edges} $arcs {
-            dict for {edge table} $edges {
+        if {![dict exists $arcs "positive min"] || ![dict exists $arcs "positive max"]} {
+            error "clock tree arcs: the model has no min and max arc on $port"
+        }
+        dict for {key edges} $arcs {
+            lassign $key sense kind
+            dict for {transition table} $edges {
                 lassign $table template values
                 set measured {}
                 foreach slew [index $text $template] {
                     set_input_transition $slew [get_ports $port]
-                    lappend measured [format %.2f [measure $port $kind $edge]]
+                    lappend measured [format %.2f [measure $port $kind $sense $transition]]
                 }
-                # the values of this arc: after its timing_type and cell_EDGE within the port's group
+                # the values of this arc: after its sense, timing type and cell_TRANSITION in the port's group
                 lassign [pin_range $text $port] start next
-                set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-                set at [string first "cell_$edge\(" $text $at]
+                set pattern "timing_sense\\s*:\\s*${sense}_unate\\s*;\\s*timing_type\\s*:\\s*${kind}_clock_tree_path"
+                if {![regexp -start $start -indices $pattern $text at] || [lindex $at 0] > $next} {
+                    error "clock tree arcs: no $sense $kind arc on $port"
+                }
+                set at [string first "cell_$transition\(" $text [lindex $at 1]]
                 set open [string first "values(\"" $text $at]
                 set close [string first "\")" $text $open]
-                if {$at < 0 || $open < 0 || $close < 0 || $close > $next} { error "clock tree arcs: no $kind $edge table on $port" }
-                puts "clock tree arcs: $port ${kind}_clock_tree_path $edge [join $values ,] -> [join $measured ,]"
+                if {$at < 0 || $open < 0 || $close < 0 || $close > $next} { error "clock tree arcs: no $sense $kind $transition table on $port" }
+                puts "clock tree arcs: $port $sense ${kind}_clock_tree_path $transition [join $values ,] -> [join $measured ,]"
                 set text [string replace $text $open [expr {$close + 1}] "values(\"[join $measured ,]\")"]
             }
         }

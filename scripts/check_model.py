@@ -86,7 +86,9 @@ def liberty_group(text, start):
 
 
 def clock_tree_paths(library, pin):
-    """{'min'|'max': (slews, rise values)} of the clock tree path arcs on PIN of the model."""
+    """{(sense, 'min'|'max'): (slews, values)} of the clock tree path arcs on PIN of the model, for the port's
+    rising edge: cell_rise of a positive_unate arc, cell_fall of a negative_unate one (registers behind an
+    inverter)."""
     text = Path(library).read_text()
     templates = {}
     for match in re.finditer(r"lu_table_template\((\w+)\)", text):
@@ -100,11 +102,16 @@ def clock_tree_paths(library, pin):
         for timing in re.finditer(r"timing\(\)", group):
             arc = liberty_group(group, timing.end())
             kind = re.search(r"timing_type\s*:\s*(min|max)_clock_tree_path", arc)
-            rise = re.search(r'cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)', arc)
-            if kind and rise:
-                if rise.group(1) not in templates:
-                    raise SystemExit(f"model check: {library} has no template {rise.group(1)}")
-                found[kind.group(1)] = (templates[rise.group(1)], [float(v) for v in rise.group(2).split(",")])
+            sense = re.search(r"timing_sense\s*:\s*(positive|negative)_unate", arc)
+            if not kind or not sense:
+                continue
+            edge = "rise" if sense.group(1) == "positive" else "fall"
+            table = re.search(r'cell_%s\((\w+)\)\s*\{\s*values\("([^"]*)"\)' % edge, arc)
+            if not table:
+                raise SystemExit(f"model check: {library} has a clock tree path arc on {pin} without cell_{edge}")
+            if table.group(1) not in templates:
+                raise SystemExit(f"model check: {library} has no template {table.group(1)}")
+            found[(sense.group(1), kind.group(1))] = (templates[table.group(1)], [float(v) for v in table.group(2).split(",")])
     return found
 
 
@@ -131,8 +138,8 @@ def session(command, environment, log):
             ports[words[2]] = (words[1], words[3], words[4])
         elif words[0] == "clock" and len(words) == 6:
             clocks[words[1]] = (words[2], words[3], words[4], words[5])
-        elif words[0] == "tree" and len(words) == 4:
-            trees[words[1]] = (float(words[2]), float(words[3]))
+        elif words[0] == "tree" and len(words) == 5:
+            trees[(words[1], words[2])] = (float(words[3]), float(words[4]))
         elif words[0] == "verdict":
             verdict = " ".join(words[1:])
         else:
@@ -218,25 +225,24 @@ def main():
                 differences[kind].append((difference, name))
                 lines.append(f"{corner} {kind} {name} flat {flat} model {model} difference {difference:+.2f}")
 
-        for clock, (port, flat_slew, _, _) in flat_clocks.items():
-            if clock not in trees:
-                continue
+        for (clock, sense), (earliest, latest) in sorted(trees.items()):
+            port, flat_slew, _, _ = flat_clocks[clock]
             if clock not in model_clocks:
                 failures.append(f"{corner}: clock {clock} has no pin on the model")
                 continue
             _, model_slew, model_late, model_early = model_clocks[clock]
             model_slew = float(model_slew)
             paths = clock_tree_paths(models[corner], port)
-            if set(paths) != {"min", "max"}:
-                failures.append(f"{corner}: the model has no min and max clock tree path on {port}")
+            if (sense, "min") not in paths or (sense, "max") not in paths:
+                failures.append(f"{corner}: the model has no {sense} min and max clock tree path on {port}")
                 continue
-            earliest, latest = trees[clock]
             # the model's pin carries the delay of a driver at the port, which flat timing shows at the registers
-            for kind, value, flat in (("clock_tree_max", float(model_late) + interpolate(paths["max"], model_slew), latest),
-                                      ("clock_tree_min", float(model_early) + interpolate(paths["min"], model_slew), earliest)):
+            for kind, value, flat in (("clock_tree_max", float(model_late) + interpolate(paths[(sense, "max")], model_slew), latest),
+                                      ("clock_tree_min", float(model_early) + interpolate(paths[(sense, "min")], model_slew), earliest)):
                 difference = value - flat
-                differences[kind].append((difference, port))
-                lines.append(f"{corner} {kind} {port} flat {flat:.2f} model {value:.2f} at slew {model_slew:.2f} "
+                name = port if sense == "positive" else f"{port} (inverted)"
+                differences[kind].append((difference, name))
+                lines.append(f"{corner} {kind} {name} flat {flat:.2f} model {value:.2f} at slew {model_slew:.2f} "
                              f"(flat {flat_slew}) difference {difference:+.2f}")
 
         (out / f"differences_{corner}.txt").write_text("\n".join(lines) + "\n")

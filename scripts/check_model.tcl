@@ -5,8 +5,9 @@
 # Printed lines: "result port DIRECTION NAME SETUP_OR_MAX_SLACK HOLD_OR_MIN_SLACK" for each port bit that no
 # clock enters; "result clock CLOCK PORT SLEW LATE EARLY" with the slew and the rising edge's arrivals at the
 # clock's port or model pin (a port's driver delay shows at its loads, a model pin's at the pin); on the flat
-# side "result tree CLOCK EARLIEST LATEST", the early and late arrival of the clock's rising edge at its
-# registers' clock pins, from that edge at the port; and "result verdict PASS" once all is printed.
+# side "result tree CLOCK SENSE EARLIEST LATEST", the early and late arrival of the clock's rising edge at
+# its registers' clock pins, from that edge at the port, for the registers that see it as a rise (positive)
+# and as a fall (negative); and "result verdict PASS" once all is printed.
 
 set side $::env(CHECK_MODEL_SIDE)
 if {$side eq "flat"} {
@@ -70,22 +71,36 @@ if {$count == 0} {
     exit 1
 }
 
+# The rising edge at the port reaches a register's clock pin as a rise (sense positive) or, behind an
+# inverter, as a fall (negative); the transition from the falling edge comes half a period later, so the
+# later of a pin's two late arrivals tells the sense.
 if {$side eq "flat"} {
     foreach clock [all_clocks] {
-        set early {}
-        set late {}
-        foreach pin [all_registers -rise_clock $clock -clock_pins] {
-            set value [get_property $pin arrival_min_rise]
-            if {[string is double -strict $value] && abs($value) < 1e6} { lappend early $value }
-            set value [get_property $pin arrival_max_rise]
-            if {[string is double -strict $value] && abs($value) < 1e6} { lappend late $value }
+        set port [get_ports [get_full_name [lindex [get_property $clock sources] 0]]]
+        set arrivals {positive {} negative {}}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set values {}
+            foreach kind {min max} {
+                foreach edge {rise fall} {
+                    set value [get_property $pin arrival_${kind}_$edge]
+                    if {![string is double -strict $value] || abs($value) > 1e6} { set values {}; break }
+                    dict set values $kind$edge $value
+                }
+                if {$values eq {}} break
+            }
+            if {[dict size $values] != 4} continue
+            if {[dict get $values maxrise] > [dict get $values maxfall]} {
+                dict lappend arrivals negative [list [dict get $values minfall] [dict get $values maxfall]]
+            } else {
+                dict lappend arrivals positive [list [dict get $values minrise] [dict get $values maxrise]]
+            }
         }
-        if {[llength $early] && [llength $late]} {
+        dict for {sense pairs} $arrivals {
+            if {![llength $pairs]} continue
             # from the rising edge at the port, after its driver
-            set port [get_ports [get_full_name [lindex [get_property $clock sources] 0]]]
-            set earliest [expr {[tcl::mathfunc::min {*}$early] - [get_property $port arrival_min_rise]}]
-            set latest [expr {[tcl::mathfunc::max {*}$late] - [get_property $port arrival_max_rise]}]
-            puts "result tree [get_name $clock] [figure $earliest] [figure $latest]"
+            set earliest [expr {[tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]] - [get_property $port arrival_min_rise]}]
+            set latest [expr {[tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]] - [get_property $port arrival_max_rise]}]
+            puts "result tree [get_name $clock] $sense [figure $earliest] [figure $latest]"
         }
     }
 }

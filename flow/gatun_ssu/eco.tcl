@@ -377,12 +377,159 @@ proc mend_port_hold {pin} {
         if {$choice eq ""} {
             remove_buffers $buffer
             puts $::report "  $pin left at [format %.1f $hold] ps, no delay cell keeps the watched slacks"
+            mend_path_hold $pin
             return
         }
         if {$choice ne [get_property [get_cells $name] ref_name]} { replace_cell $name $choice }
         lappend ::edited $name
         puts $::report "  $pin $name $choice, test-mode hold [format {%.1f -> %.1f} $hold $best] ps"
     }
+}
+
+# Port hold at the port itself: where an endpoint's other paths leave no setup for a delay cell before it,
+# a delay cell on the input port's net, ahead of all its loads, delays only the paths from that port. On the
+# first top built from the views with the sign-off's parasitics (B57), m_axi_arready reached u_scache's state
+# registers with 0.4 ps of hold at FF in func, which flat timing read as -5.7 ps, and no delay cell before
+# those registers kept their setup.
+proc port_hold_scenes {} {
+    return [concat fast [lmap mode $::test_modes { list ${mode}_slow ${mode}_fast }]]
+}
+
+proc port_slack {port kind} {
+    set scenes [expr {$kind eq "min" ? [concat {*}[port_hold_scenes]] : [concat slow [lmap mode $::test_modes { list ${mode}_slow }]]}]
+    set worst 1e6
+    foreach scene $scenes {
+        set path [lindex [find_timing_paths -path_delay $kind -from [get_ports $port] -scenes $scene] 0]
+        if {$path ne ""} { set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}] }
+    }
+    return $worst
+}
+
+proc port_hold_starts {} {
+    set starts {}
+    foreach scene [concat {*}[port_hold_scenes]] {
+        foreach path [find_timing_paths -path_delay min -from $::port_inputs -scenes $scene \
+                          -group_path_count 1000 -endpoint_path_count 1 -slack_max $::port_hold_margin] {
+            set start [get_property $path startpoint]
+            if {![$start is_top_level_port]} continue
+            set name [get_full_name $start]
+            set slack [sta::time_sta_ui [$path slack]]
+            if {![dict exists $starts $name] || [dict get $starts $name] > $slack} { dict set starts $name $slack }
+        }
+    }
+    return [lsort -real -stride 2 -index 1 $starts]
+}
+
+proc mend_port_side_hold {port} {
+    set hold [port_slack $port min]
+    if {$hold >= $::port_hold_margin} return
+    set setup [port_slack $port max]
+    # the port's net is dont_touch, so the cell goes behind the port buffer, ahead of all that it drives
+    set net [[$::block findBTerm $port] getNet]
+    set buffers [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {[llength $buffers] != 1} {
+        puts $::report "  port $port left at [format %.1f $hold] ps, its net has [llength $buffers] loads, not one buffer"
+        return
+    }
+    set output ""
+    foreach iterm [[lindex $buffers 0] getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} return
+    set loads [lmap iterm [[$output getNet] getITerms] { if {[$iterm isInputSignal]} { pin_name $iterm } else continue }]
+    if {![llength $loads]} return
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
+                    -location [location_of $output] -buffer_name hold -net_name hold]
+    set name [get_full_name $buffer]
+    set choice {}
+    set best $hold
+    foreach option $::delay_cells {
+        if {$option ne [get_property [get_cells $name] ref_name]} { replace_cell $name $option }
+        set now [port_slack $port min]
+        if {$now > $best + 0.2 && [port_slack $port max] >= min($setup, $::port_setup_margin) - 0.05} {
+            set choice $option
+            set best $now
+            if {$now >= $::port_hold_margin} break
+        }
+    }
+    if {$choice eq ""} {
+        remove_buffers $buffer
+        puts $::report "  port $port left at [format %.1f $hold] ps, no delay cell keeps its setup"
+        return
+    }
+    if {$choice ne [get_property [get_cells $name] ref_name]} { replace_cell $name $choice }
+    lappend ::edited $name
+    puts $::report "  port $port $name $choice, hold [format {%.1f -> %.1f} $hold $best] ps, setup from the port [format %.1f $setup] -> [format %.1f [port_slack $port max]] ps"
+}
+
+# Where the endpoint takes no delay cell, one goes before a pin further up the worst hold path, the nearest
+# to the endpoint through which every path has setup to spare; on B57 the short paths from m_axi_arready
+# shared their last gates with setup paths that had none.
+proc pin_hold {pin} {
+    set worst 1e6
+    foreach scene [concat {*}[port_hold_scenes]] {
+        set worst [expr {min($worst, [slack_at [get_pins $pin] min $scene])}]
+    }
+    return $worst
+}
+
+proc mend_path_hold {pin} {
+    set worst ""
+    set worst_slack 1e6
+    foreach scene [concat {*}[port_hold_scenes]] {
+        set path [lindex [find_timing_paths -path_delay min -to [get_pins $pin] -scenes $scene] 0]
+        if {$path eq ""} continue
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < $worst_slack} {
+            set worst $path
+            set worst_slack $slack
+        }
+    }
+    if {$worst eq "" || $worst_slack >= $::port_hold_margin} return
+    set names [lmap point [get_property $worst points] { get_full_name [get_property $point pin] }]
+    set setup_scenes [concat slow [lmap mode $::test_modes { list ${mode}_slow }]]
+    foreach name [lreverse [lrange $names 1 end-1]] {
+        set load [get_pins -quiet $name]
+        if {$load eq "" || [get_property $load direction] ne "input"} continue
+        set through [tcl::mathfunc::min {*}[lmap scene $setup_scenes { slack_through $load max $scene }]]
+        if {$through < $::setup_margin + 5} {
+            puts $::report "    $name has [format %.1f $through] ps of setup through it"
+            continue
+        }
+        # the paths through the pin keep the plain setup margin of 5 ps, where port paths otherwise aim at
+        # 15 ps: on B57 the short and the long paths of m_axi_arready shared every gate, with 10.8 to 20 ps
+        # of setup, and sign-off and flat timing judge the trade
+        set checks [lmap scene $setup_scenes { list $name max $scene through $::setup_margin }]
+        lappend checks [list $pin max slow to $::setup_margin]
+        set before [measure $checks]
+        set iterm [[$::block findInst [get_name [get_cells -of_objects $load]]] findITerm [lindex [split $name /] end]]
+        # a port's net is dont_touch
+        if {[llength [[$iterm getNet] getBTerms]]} continue
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+                        -location [location_of $iterm] -buffer_name hold -net_name hold]
+        set cell [get_full_name $buffer]
+        set hold [pin_hold $pin]
+        set choice {}
+        set best $hold
+        foreach option $::delay_cells {
+            if {$option ne [get_property [get_cells $cell] ref_name]} { replace_cell $cell $option }
+            set now [pin_hold $pin]
+            if {$now > $best + 0.2 && [keeps $checks $before [measure $checks]]} {
+                set choice $option
+                set best $now
+                if {$now >= $::port_hold_margin} break
+            }
+        }
+        if {$choice eq ""} {
+            remove_buffers $buffer
+            continue
+        }
+        if {$choice ne [get_property [get_cells $cell] ref_name]} { replace_cell $cell $choice }
+        lappend ::edited $cell
+        puts $::report "  $pin $cell $choice before $name, hold [format {%.1f -> %.1f} $hold $best] ps, setup through it [format %.1f $through] ps"
+        return
+    }
+    puts $::report "  $pin left at [format %.1f $worst_slack] ps, no pin of its worst hold path takes a delay cell"
 }
 
 proc port_hold_ends {} {
@@ -504,6 +651,10 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach {pin slack} [port_hold_ends] {
         puts $report "round $round port hold $pin [format %.1f $slack] ps"
         mend_port_hold $pin
+    }
+    foreach {port slack} [port_hold_starts] {
+        puts $report "round $round port-side hold $port [format %.1f $slack] ps"
+        mend_port_side_hold $port
     }
 
     set edited [lsort -unique $edited]
