@@ -193,16 +193,29 @@ exports, recorded with the release):
 * Hold cells of the top: 8.20% of its cell area against 7%, most of them on
   the request inputs into the request distribution.
 
-The layouts of commit 919d08a (slice run B49, top run B54) pass the sign-off
-command at both levels from a clean checkout (runs S22 and S23) and meet the
-flat timing, the clock-path slew and the hold-cell share. One item stays
-unmet on them:
+The layouts of commit 919d08a (slice run B49, top run B54) passed the sign-off
+command at both levels from a clean checkout (runs S22 and S23) and met every
+own check but the boundary register pairs (31 of 3,771 over 20 ps at FF,
+worst 40.2 ps).
 
-* Boundary register pairs: 31 of 3,771 differ by more than 20 ps at FF,
-  worst 40.2 ps, between the top's scan lockup latch of chain 4 and the
-  register of slice 0 that drives it. At FF the slices' registers average
-  318.9 to 330.0 ps in flat timing, and the misses pair registers from
-  opposite tails of the top's and a slice's arrivals.
+Since then the slice's timing views read the sign-off's parasitics, and the
+top, rebuilt on them, is layout B58 (commit 42442d2). In a working checkout
+the slice signs off (S24) and the top passes every check of the sign-off
+command (S25, whose record check failed on one exact count until S26 recorded
+B58's figures). These own checks miss on B58 (``runs/s24-whole-signoff.rst``):
 
-These layouts have had no run of ``signoff run --release``; release 1.0
-remains the released layout.
+* Flat timing: hold -5.7 ps at FF in every mode from ``m_axi_arready`` into
+  the shared cache's state registers, which sit on a late leaf of the top's
+  tree; sign-off reads +1.1 ps, because flat timing picks the port's
+  reference register among both levels' registers.
+* Clock-path slew of the top: 99.4 ps at SS on one register tree net, against
+  85 ps.
+* Boundary register pairs: 153 of 3,771 differ by more than 20 ps at FF,
+  worst 27.7 ps.
+* The top's model at its reset inputs: ``rst_n``, ``presetn`` and ``trst_n``
+  are bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty arc
+  can't hold; the model is up to 456 ps optimistic there at SS. Time these
+  three inputs against the hand-off constraints on the netlist and SPEF.
+
+B58 has had no clean-checkout run and no run of ``signoff run --release``;
+release 1.0 remains the released layout.

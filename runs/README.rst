@@ -11,7 +11,8 @@ Runs marked "working tree" were made on RTL that was not committed at the time; 
 named. Their figures are kept because they decided the next change, not as results of that commit.
 
 The hand-off views of the signed-off layouts and their read-back are in ``h1-handoff.rst`` (H1, and H2 for
-release 1.0). R runs are ``signoff run --release``.
+release 1.0). R runs are ``signoff run --release``. The timing models held to flat timing, and the causes of
+their differences, are in ``c1-model-correlation.rst`` (C1).
 
 .. list-table::
    :header-rows: 1
@@ -1121,3 +1122,68 @@ release 1.0). R runs are ``signoff run --release``.
      - 5,545
      - 76.7%
      - s22-clean-signoff
+   * - B57
+     - 96b2f9c (working checkout)
+     - gatun_ssu
+     - rebuilt on the slice views with the sign-off's parasitics; ECO
+     - +5.1
+     - 0
+     - +0.3 (FF)
+     - 48 (global route)
+     - 0
+     - 44,880
+     - 5,597
+     - 76.7%
+     - b57-corrected-views
+   * - B58
+     - 42442d2 (working checkout)
+     - gatun_ssu
+     - ECO alone on B57, port hold up the path
+     - +4.9
+     - 0
+     - +0.5 (FF)
+     - 48 (global route)
+     - 0
+     - 44,910
+     - 5,599
+     - 76.7%
+     - b57-corrected-views
+   * - S24
+     - layout of B49 (42442d2, working checkout)
+     - ssu_slice
+     - whole sign-off, SIGNOFF PASS
+     - +0.9 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 58,767
+     - 8,338
+     - 63.8%
+     - s24-whole-signoff
+   * - S25
+     - layout of B58 (42442d2, working checkout)
+     - gatun_ssu
+     - whole sign-off, SIGNOFF FAIL on the record check alone
+     - +2.4 (sign-off)
+     - 0
+     - +1.1 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 44,910
+     - 5,599
+     - 76.7%
+     - s24-whole-signoff
+   * - S26
+     - layout of B58 (42442d2, working checkout)
+     - gatun_ssu
+     - whole sign-off with --record, SIGNOFF PASS
+     - +2.4 (sign-off)
+     - 0
+     - +1.1 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 44,910
+     - 5,599
+     - 76.7%
+     - s24-whole-signoff

@@ -129,6 +129,60 @@ hand-off models), on the exports of ``signoff run --only parasitics,slack`` of B
 Both sets give the same figures to the hundredth: the two scripts now make the same model from the same
 inputs. MODEL CHECK PASS.
 
+The top's model
+---------------
+
+``check-model-top`` on B58 (the exports of S25 and S24; the top's hand-off model is written with the slices'
+hand-off models in place, and its clock tree arcs count each slice's own at the slew on its pin), worst per
+class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+     - Clock tree, max
+     - Clock tree, min
+   * - SS
+     - **+456.26 ps** (``rst_n``)
+     - -0.01 ps
+     - -0.61 ps
+     - -0.69 ps
+     - 0.00 ps
+     - +0.68 ps
+   * - TT
+     - **+342.20 ps** (``rst_n``)
+     - +0.01 ps
+     - -0.46 ps
+     - -0.52 ps
+     - 0.00 ps
+     - +0.53 ps
+   * - FF
+     - **+278.08 ps** (``rst_n``)
+     - +0.01 ps
+     - -0.53 ps
+     - -0.34 ps
+     - 0.00 ps
+     - +0.72 ps
+
+MODEL CHECK FAIL, on three ports alone: ``rst_n`` as above, ``presetn`` +69.9 / +54.0 / +45.2 ps and
+``trst_n`` +84.4 / +66.4 / +57.2 ps at SS / TT / FF. Every other arc of the 1,477 inputs and 248 outputs, and
+every clock tree arc of ``clk``, ``pclk`` and ``tck`` (the TAP's inverted registers with arcs of their own),
+agrees within 0.72 ps. The three are the asynchronous reset inputs, which the constraints bound with
+``set_max_delay -ignore_clock_latency`` (727 ps for ``rst_n`` and ``presetn``, 2,000 ps for ``trst_n``). The
+model's setup arcs on them are those of a synchronous input, with the clock's insertion into the registers
+subtracted, and the exception leaves the latency out on the model's pin too: the model is optimistic there
+by about the insertion. A Liberty arc can't hold such an exception. Integration should time these three
+inputs against the hand-off constraints' bounds on the netlist and SPEF, not on the model; this is listed in
+``signoff/pending``.
+
+The first version of the rewrite merged the TAP's registers behind an inverter on ``tck`` with the others;
+the writer gives those their own negative_unate arcs, and the check then read ``tck``'s arcs 5.3 to 9.8 ps
+off. Both now go by sense.
+
 The check seen to fail
 ----------------------
 

@@ -62,8 +62,13 @@ Sign-off
      - 1,000 quads per kcycle
      - 4,005 quads per kcycle
 
-The slice's figures are S20's, since its layout is the same. ``runs/signoff.csv`` holds S22's and S23's
-figures.
+The slice's column is not S22's own: apart from the verdict, it was copied from S20 (commit 168b236, the
+same slice layout), and S22's report.json was not kept (the machine that held the run has been replaced).
+S22's own figures that survive are those that its ``--record`` wrote to ``runs/signoff.csv``: setup
++0.939 ps and hold +3.218 ps (the worst over modes and corners), 114.111 mW, 8,337.66 um2 of cells, 50,044
+synthesized cells, 83,972 timed endpoints, all equal to the column above. Whole sign-off runs of the same
+slice layout in a later session (S24, ``runs/s24-whole-signoff.rst``) give the figures of their own report.
+The top's column is S23's own.
 
 Own checks
 ----------
