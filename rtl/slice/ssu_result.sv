@@ -30,9 +30,12 @@ module ssu_result #(
 
   // quad assembly
   logic [3:0][7:0] quad;
+  logic [3:0][7:0] base;
+  logic load;
+  logic send;
 
   always_comb begin
-    quad = res_vis;
+    quad = base;
     for (int l = 0; l < LANES; l++) begin
       if (int'(in_pass_index) * LANES + l < 4) begin
         quad[int'(in_pass_index) * LANES + l] = in_visibility[l];
@@ -42,8 +45,11 @@ module ssu_result #(
 
   if (PASSES == 1) begin : g_whole
     assign partial = 1'b0;
+    assign base = res_vis;
+    assign load = in_valid && advance;
   end else begin : g_split
     logic held;
+    logic [3:0][7:0] assembly;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -53,13 +59,20 @@ module ssu_result #(
       end
     end
 
+    // the earlier passes wait here, so that res_vis changes only when a result is sent
+    always_ff @(posedge clk) begin
+      if (in_valid && advance) begin
+        assembly <= quad;
+      end
+    end
+
     assign partial = held;
+    assign base = assembly;
+    assign load = send;
   end
 
   // a result leaves only while the receiver's ready of two cycles before was high,
   // which is the registered permit of the cycle before the output register loads
-  logic send;
-
   assign send = in_valid && in_pass_last && permit;
   assign advance = !(in_valid && in_pass_last && !permit);
 
@@ -70,7 +83,7 @@ module ssu_result #(
       res_tag <= '0;
     end else begin
       res_valid <= send;
-      if (in_valid && advance) begin
+      if (load) begin
         res_vis <= quad;
       end
       if (send) begin
