@@ -32,7 +32,7 @@ The cell counts are the planned estimates.
 
 Every SRAM is a kit fakeram (``fakeram7_256x32``, ``fakeram7_64x28``,
 ``fakeram7_256x256``) behind the wrapper ``ssu_sram``, which holds its MBIST
-collar. The slice parameter ``LANES`` (accepted 2 to 4) sets the number of
+collar. The slice parameter ``LANES`` (accepted 2 or 4) sets the number of
 lane datapaths from descriptor to filter. It was fixed at the first synthesis
 of the slice (commit a56a1ce, the project's synthesis script at the slow
 corner) to the value whose cell count came nearest the estimate of 62,000:
@@ -48,9 +48,15 @@ corner) to the value whose cell count came nearest the estimate of 62,000:
    =========  =======  =========
 
 ``LANES`` is therefore 4, its default. The gap to the estimate is left as it
-is, because no logic is added to reach a size. With four lanes the SRAM count,
-4 x (16 + ``LANES``) + 9, is 89, and the throughput goals are 250 x ``LANES``
-= 1,000 quads per thousand cycles for a slice and 4,000 for the top.
+is, because no logic is added to reach a size.
+
+A slice takes each quad in ceil(4 / ``LANES``) passes (see *Pipeline*), so
+without bank conflicts or line crossings it retires 1,000 / ceil(4 /
+``LANES``) quads per thousand cycles. The requirement of one quad every 4 /
+``LANES`` cycles is therefore met with 2 and 4 lanes but not with 3, which
+would give 500 quads per thousand cycles against 750. With four lanes the
+SRAM count, 4 x (16 + ``LANES``) + 9, is 89, and the throughput goals are
+1,000 quads per thousand cycles for a slice and 4,000 for the top.
 
 Ports and registers are listed in *Gatun-SSU Interface*. Integration rules for
 the surrounding chip are in *Gatun-SSU Integration Notes*, and the
@@ -1228,14 +1234,34 @@ draw 32 mW at full rate (40 mW at 1.25 times), and the top's 45.8 mW.
 Clock Tree
 ----------
 
-Each slice's clock pin is at the middle of its south edge. The top has one
-tree on ``clk`` from the clock port at the middle of the south edge, built
-with a skew bound of 40 ps. The four slice clock pins are sinks of that tree.
-The slice's timing views are written from the routed slice with its tree
-propagated, so every arc carries the slice's insertion, and the tree builder
-adds that insertion to each slice pin when it balances the pins against the
-top's registers. Skew is held to 60 ps within a slice and 120 ps across the
-hierarchy.
+Each slice's clock pin is at the middle of its south edge. Before the top's
+tree is built, the slice clock pins and the top's SRAM clock pins are taken
+off ``clk``, and the top's registers are put behind one root buffer
+(``BUFx16f``) at the clock entry. The tree below that buffer is built with a
+skew bound of 40 ps, and ``pclk`` and ``tck`` get trees of their own. A
+register more than 40 um from its leaf buffer then moves to a leaf at most
+half as far whose arrival is within 10 ps of its own leaf's, and a tree
+buffer whose loads see more than 65 ps on the placement estimate takes the
+next larger size.
+
+The slices get a repeater trunk of their own from the clock entry. A
+``BUFx16f`` in the channel under each slice drives the next one up and a tap
+(``BUFx12f``) for that slice's pin, and the trunk is routed on M6 and M7, the
+only layers free over a slice. The slice's timing views are written from the
+routed slice with its tree propagated, so every arc carries the slice's
+insertion, and the mean insertion of its registers is read from a file beside
+the views. The root of the top's register tree takes delay buffers
+(``BUFx4f``) until the top's register mean is within 10 ps of the latest slice
+pin's arrival plus that insertion. Each slice pin then takes delay buffers
+until it is at most 6 ps earlier than the top's register mean less the
+slice's insertion, so that the slices' registers and the top's arrive
+together. These are SLVT ``BUFx16f`` cells, because they stand in for trunk
+and must scale from SS to FF as the trunk does. After routing, the ECO stage
+reads each slice pin at SS and FF on the extracted wires and adds or takes out
+delay buffers so that the worse of its two misses is smallest. The slice's own
+tree is built on its ``clk`` pin with the same skew bound, after its SRAMs are
+taken off the clock. Skew is held to 60 ps within a slice and 120 ps across
+the hierarchy.
 
 Until the tree is built, the functional constraints give each slice clock pin
 a lead equal to the slice's mean register insertion, read from a file beside
@@ -1245,13 +1271,16 @@ again once it stands.
 
 Every SRAM is clocked from an early branch, about 50 ps ahead of the
 registers that drive it, so its 50 ps input hold needs no buffers, and its
-read path, which ends in a register, absorbs the difference. The SRAM clock
-pins are taken off the clock before the tree is built and hung on it
-afterwards in groups, each on one ``BUFx12f`` driven from the tree net whose
-arrival comes nearest the register mean less 50 ps. The top has five groups
-(each mirrored pair of data SRAMs, whose clock pins are within 20 um, and the
-tag SRAM alone), and the slice has nine (eight bank pairs and the descriptor
-column).
+read path, which ends in a register, absorbs the difference. Once the tree
+stands, each branch buffer (``BUFx12f``) is hung on the tree net that brings
+its clock pins nearest the register mean less 50 ps, with a price on
+distance. At the top, clock pins within 20 um share a branch, which gives
+five (each mirrored pair of data SRAMs, whose clock pins face one pin
+channel, and the tag SRAM alone). A top branch takes its tree net, within
+150 um, through a second ``BUFx12f`` beside the net's driver, and takes delay
+buffers while its pins arrive more than 10 ps early. In the slice each of the
+20 SRAMs has a branch of its own, and no tree net drives more than three
+branch buffers.
 
 The two registers of each slice boundary crossing are held within 20 ps of
 each other at the fast corner, checked in flat timing. These paths then need
@@ -1260,12 +1289,8 @@ almost no hold buffers.
 Every pin of the clock network is held to a transition of 85 ps at the slow
 corner. This covers tree buffers and inverters, clock gates and muxes, and the
 clock pins of registers, latches, SRAMs and slices. The limit is set for all
-clocks by ``set_max_transition -clock_path`` in the top's interface
-constraints, so the layout flow reads it with the other constraints. The
-slice's constraints do not carry it yet. With it, the slice's repair after
-routing rebuilt the SRAM clock branches, whose slew reaches 158 ps at SS on
-the signed-off layout, and the slice's setup fell from +5.3 ps to -13.0 ps, so
-the rule is an open item at the slice.
+clocks by ``set_max_transition -clock_path`` in each level's interface
+constraints, so the layout flow reads it with the other constraints.
 
 Sign-off allows 60 ps at clock pins at the typical corner. At input slews of
 10 to 80 ps and loads that give 20 to 80 ps at the typical corner, the slower
