@@ -42,6 +42,9 @@ Clocks
    ``tck``    40 ns        JTAG clock, asynchronous to both
    =========  ===========  ====================================================
 
+``pclk`` may stop between APB transfers. It must run during a transfer and
+while ``rst_n`` or ``presetn`` is held.
+
 The block's insertion of ``clk`` is its own: a trunk of repeaters from the
 clock pin in the south edge feeds each slice, and the tree of the top's
 registers waits behind delay buffers at its root until its registers and the
@@ -97,6 +100,14 @@ because the block reuses the same ARID values after reset and would take the
 old beats as new data. A beat that arrives for an ARID with no burst
 outstanding is dropped and sets STATUS.AXI error, so such a fault of the link
 is visible.
+
+Atlas Updates
+=============
+
+The block's caches are not coherent with L2. The chip may change the atlas in
+L2, or ATLAS_BASE, only while no lookup is in flight, and must then write CTRL
+bit 0 before the next lookup, because otherwise the block goes on using lines
+cached before the change.
 
 Test
 ====

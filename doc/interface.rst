@@ -44,7 +44,7 @@ Within a port, lane l of ``req_u`` and ``req_v`` is at ``[16l+15:16l]``, of
    ``m_axi_arvalid``       out    1      clk      read address valid
    ``m_axi_arready``       in     1      clk      read address ready
    ``m_axi_arid``          out    3      clk      MSHR index
-   ``m_axi_araddr``        out    40     clk      ``atlas_base + line * 256``
+   ``m_axi_araddr``        out    40     clk      ``atlas_base + line * 256`` modulo 2\ :sup:`40`
    ``m_axi_arlen``         out    8      clk      7
    ``m_axi_arsize``        out    3      clk      3'b101
    ``m_axi_arburst``       out    2      clk      2'b01 (INCR)
@@ -81,8 +81,8 @@ A quad is transferred on port k in every cycle in which ``req_valid[k]`` and
 slice k's permit one cycle late. It is low from the sixth ``clk`` edge after
 ``rst_n`` falls until the slice has left reset, while the slice is busy with
 an invalidate or its queue is full, and from 3 cycles after the start of an
-MBIST test to its end. A quad accepted in the five cycles after ``rst_n``
-falls is lost with the rest of the traffic.
+MBIST test to 3 cycles after its end. A quad accepted in the five cycles
+after ``rst_n`` falls is lost with the rest of the traffic.
 
 A result is transferred in every cycle in which ``res_valid[k]`` and
 ``res_ready[k]`` are both high, and ``res_vis`` and ``res_tag`` are held
@@ -174,10 +174,13 @@ The slice behaves at these ports as follows.
    ``rst_n`` low                   ``req_ready``, ``res_valid``, ``miss_valid`` and
                                    ``cfg_rvalid`` low from the third cycle of reset
    ``cfg_valid`` with              all copies written 1 cycle later; a quad on the request pins
-   ``cfg_write``                   2 or more cycles after the command uses the new word
+   ``cfg_write``                   2 or more cycles after the command uses the new word, and a
+                                   read of the same light 2 or more cycles after it returns
+                                   the new word
    ``cfg_valid`` without           ``cfg_rvalid`` and ``cfg_rdata`` exactly 4 cycles later
    ``cfg_write``
-   two configuration commands      at least 2 cycles apart, otherwise the result is undefined
+   two configuration commands,     at least 2 cycles apart, otherwise the result is undefined
+   ``cfg_invalidate`` included
    ``cfg_invalidate``              ``req_ready`` low and ``cfg_busy`` high from 2 cycles
                                    later until the slice is idle and the tags are clear
    ``bist_en`` high                no functional SRAM access, ``req_ready`` low,
@@ -200,9 +203,10 @@ APB Registers
 
 Registers are 32 bits wide at byte addresses. An access to any other address,
 including an address that is not a multiple of 4, completes with
-``apb_pslverr`` high and has no effect. Bits not listed read 0. Every transfer
-has wait states while it crosses into ``clk`` and back, 5 to 7 ``pclk`` cycles
-from ``apb_penable`` to ``apb_pready`` and up to one more for a read of DESC.
+``apb_pslverr`` high and has no effect, and so does a write to ID. Bits not
+listed read 0. Every transfer has wait states while it crosses into ``clk``
+and back, 5 to 7 ``pclk`` cycles from ``apb_penable`` to ``apb_pready`` and up
+to one more for a read of DESC.
 ``apb_pready`` is low while the ``clk`` side is in reset. It may still rise
 at the first three rising ``pclk`` edges after the ``clk`` side has entered
 reset, which happens at the latest at the seventh ``clk`` edge after ``rst_n``
@@ -242,9 +246,15 @@ From the start of an MBIST test to its end, accesses to CTRL and DESC answer
 A write to DESC[n] goes to all copies in every slice, and reaches all four
 slices in the same cycle. A read of DESC[n] returns the copy of lane 0 in
 slice 0. Writing 1 to CTRL bit 0 keeps STATUS.invalidate busy high for at least
-13 ``clk`` cycles. The shared cache's tag sweep after ``rst_n`` does not set
-it. The reset values are those after ``rst_n``. ``presetn`` alone does not
-change any register.
+13 ``clk`` cycles. After a second such write during an invalidate it stays
+high until the last sweep has ended. The shared cache's tag sweep after
+``rst_n`` does not set it. The reset values are those after ``rst_n``.
+``presetn`` alone does not change any register.
+
+The caches are not coherent with L2. The atlas in L2 and ATLAS_BASE may be
+changed only while no lookup is in flight, and CTRL bit 0 must then be
+written before the next lookup. Otherwise lines cached before the change are
+used.
 
 TAP Instructions
 ================

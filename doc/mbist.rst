@@ -166,7 +166,9 @@ The instruction register has 4 bits and loads ``0001`` in Capture-IR. Test-Logic
    * - ``1000``
      - ``MBIST_CTRL``
      - 5
-     - the last start mask
+     - the last nonzero mask that the TAP passed to the ``clk`` side, whether or not a test
+       started. A zero mask, or an Update-DR while a start is still crossing, leaves it
+       unchanged. ``trst_n`` clears it, and Test-Logic-Reset entered with TMS keeps it.
      - a nonzero mask starts the controllers of its set bits (bit 4 is the top)
    * - ``1001``
      - ``MBIST_STATUS``
@@ -278,6 +280,7 @@ the column From assumes a drain of one cycle.
      - 1
      - 2,858
      - busy cleared, done bits of the mask set, status published, requests taken again
+       (``req_ready`` high 3 cycles on, through the relay that lowered it)
 
 With a drain of one cycle, busy clears after 2,859 cycles, 2.078 us at 727 ps. The operations
 alone take 1.861 us. The toggle then needs two ``tck`` edges through the synchronizer and one more

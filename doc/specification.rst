@@ -143,13 +143,15 @@ bypass, so in capture every region's reset comes from the scan load.
 No port accepts a transfer while the logic behind it is in reset.
 ``req_ready``, ``res_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are
 registers that reset to 0, so they are low from the sixth ``clk`` edge after
-``rst_n`` falls until the logic behind them has left reset. A transfer made in
-the five cycles before is lost with the rest of the traffic. At power-up the
-same outputs hold their power-up values until the sixth edge, which is why the
-L2 must ignore the read port while ``rst_n`` is low. The ``pclk`` side
-sees through its synchronizer that the ``clk`` side is in reset, so
-``apb_pready`` falls up to three ``pclk`` edges after it, by the rule given in
-*Gatun-SSU Interface* (APB Registers).
+``rst_n`` falls until the logic behind them has left reset. A transfer made
+in the five cycles before is lost with the rest of the traffic. ``req_ready``
+rises at the eighth ``clk`` edge after ``rst_n`` rises, one edge later with
+the synchronizer's uncertainty. At power-up the same outputs hold their
+power-up values until the sixth edge, which is why the L2 must ignore the read
+port while ``rst_n`` is low. The ``pclk`` side sees through its synchronizer
+that the ``clk`` side is in reset, so ``apb_pready`` falls up to three
+``pclk`` edges after it, by the rule given in *Gatun-SSU Interface* (APB
+Registers).
 
 The TAP follows IEEE 1149.1. Its registers are asynchronous-reset flops
 (``DFFASRHQNx1``) cleared directly by ``trst_n``, so the TAP is in
@@ -204,8 +206,11 @@ cycles (40 ns), so a reset held for 5 ``pclk`` cycles meets both minimums.
                 No access is replayed. Lookups, fills and the ``clk``
                 registers (CTRL, STATUS, ATLAS_BASE) are not affected.
    ``trst_n``   The TAP enters Test-Logic-Reset, IR holds IDCODE and the
-                MBIST_CTRL register clears. A test already started runs to its
-                end, and its results stay readable.
+                MBIST_CTRL register clears. A ``trst_n`` before the ``clk``
+                side has taken a start, which it does a few ``clk`` cycles
+                after the ``tck`` edge that leaves Update-DR, may cancel it. A
+                test already started runs to its end, and its results stay
+                readable.
    ===========  =================================================================
 
 Modes
@@ -237,10 +242,13 @@ Pipeline
 --------
 
 A slice accepts one quad a cycle with four lanes. With fewer lanes the
-request stage splits a quad into ceil(4 / ``LANES``) passes and the result
-stage joins them again. The pipeline is in order, and results leave in the
-order in which the quads were accepted. The table gives the cycle in which
-each register stage is valid, counted from the request register.
+request stage splits a quad into ceil(4 / ``LANES``) passes, and pass p
+carries request lanes p x ``LANES`` to p x ``LANES`` + ``LANES`` - 1. Each
+pass follows the one before it by one cycle through every stage, and the
+result stage holds the earlier passes and sends the quad with its last one.
+The pipeline is in order, and results leave in the order in which the quads
+were accepted. The table gives the cycle in which each register stage is
+valid, counted from the request register.
 
 .. table:: Slice pipeline
 
@@ -276,6 +284,8 @@ A quad that hits every line it needs, has no bank conflict and crosses no line
 edge reaches the result register 11 cycles after its request register, 12
 cycles from its request pins to its result pins. The limit is 12 register to
 register, and the spare cycle is kept for a split that placement may need.
+With two lanes such a quad takes 13 cycles pin to pin, and the bank data of
+its second pass is registered one cycle after that of the first.
 The bilinear weights are formed in cycles 10 and 11 from the two 8-bit
 fractions carried through the lookup, which keeps them out of the lookup's
 side band.
@@ -458,10 +468,11 @@ each tap belongs to the pass of its own line.
 A pass stays at stage 5 until every active lane's line is valid. A missing
 line is allocated one per cycle, lowest-numbered missing lane first, and every
 lane of the pass with the same line takes the same slot. The slot gets the
-line address with pending set and valid clear, and a miss table entry (at most
-``LANES``, since only the held pass allocates). Requests leave lowest entry
-first, at most one a cycle, under the permit of *Slice Boundary*. No second
-request is made for a pending line.
+line address with pending set and valid clear, and the line takes the lowest
+free miss table entry (there are ``LANES``, since only the held pass
+allocates). Requests leave lowest entry first, at most one a cycle, under the
+permit of *Slice Boundary*, so the requests of a pass leave in lane order. No
+second request is made for a pending line.
 
 The victim register holds one candidate slot, chosen in the cycle before it is
 used. A slot is pinned while it is pending, while it is matched by the pass
@@ -846,6 +857,10 @@ toggle handshake with held address and data. The register map is given in
   ``presetn`` reaches the slave through two synchronizer stages and clears
   it, so it reads 0 from the third rising ``pclk`` edge of the reset until
   the first transfer after the reset completes.
+* Until that third rising edge the reset has not reached the slave, and its
+  outputs follow its earlier state, or its power-up state at power-up. An
+  access set up while the slave is still leaving ``presetn`` counts, for the
+  rules of ``rst_n``, as starting when the slave takes it up.
 * A transfer cut by ``presetn`` is dropped and never replayed. A transfer cut
   by ``rst_n`` alone completes once after the ``clk`` side leaves reset, with
   ``apb_pready`` and ``apb_pslverr`` high, and is not executed after reset. A
