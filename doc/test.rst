@@ -34,7 +34,9 @@ drives the configuration and MBIST buses. In every run its pin monitor checks:
   written between the quad's request and its result, the same in all lanes,
   and a quad sent 2 or more cycles after a write must use the new word
 * results in acceptance order, and a hitting quad on the result pins at most
-  13 cycles after its request pins
+  13 cycles after its request pins, or with fewer than four lanes after the
+  cycle in which the request queue head was free for it, if that is later
+* at least 250 x ``LANES`` quads per thousand cycles in the workload run
 * ``res_valid`` and ``miss_valid`` only two cycles after their ready
 * no second miss for a line whose fill is pending, and no miss for a line that
   no quad in flight needs
@@ -76,7 +78,7 @@ restart in every cycle of a reset.
      - Checks in addition
    * - ``workload``
      - 48 lines of 12 lights warmed up, then 2,000 hitting quads at full rate
-     - no miss in the stream, latency, ``FIGURE`` against 1,000
+     - no miss in the stream, latency, ``FIGURE`` against 250 x ``LANES``
    * - ``misses``
      - 60 quads over 48 lines, each sent 1 to 4 times with fills delayed 4
        to 30 cycles, then 120 quads over more than 64 lines, then the first
@@ -134,6 +136,12 @@ restart in every cycle of a reset.
      - results (depths chosen so that a read of a new line changes every
        lane), each line missed exactly once after each reset (870 misses),
        shared bank entries within the hitting latency
+   * - ``hold``
+     - 48 lines of 12 lights warmed up, then 200 hitting quads of visibility
+       ``ffffffff`` and ``00000000`` in turn, each followed by 1 to 6 idle
+       cycles
+     - no miss among them, latency; every byte of ``res_vis`` changes at
+       each result and must hold in between
    * - ``random``, seeds 1 and 2
      - eight phases of mixed quads with descriptor writes and reads,
        invalidates and gaps, one reset and one clean March C- at random phases

@@ -2,6 +2,9 @@ package ssu_slice_stimulus_pkg;
 
   import ssu_slice_ref_pkg::*;
 
+  // a quad has four lanes whatever LANES is, and a slice with fewer lanes takes it in several passes
+  localparam int QUAD_LANES = 4;
+
   class ssu_slice_stimulus;
 
     longint unsigned state;
@@ -105,7 +108,7 @@ package ssu_slice_stimulus_pkg;
         bank_x[index] = '0;
         bank_y[index] = '0;
       end
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         area = footprint(quad.u[lane], quad.v[lane], descriptors[quad.light[lane]]);
         if (crosses_line(area)) begin
           return 1'b0;
@@ -139,7 +142,7 @@ package ssu_slice_stimulus_pkg;
       int light;
       quad = '0;
       for (int attempt = 0; attempt < 100; attempt++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < QUAD_LANES; lane++) begin
           light = hot_lights[below(hot_lights.size())];
           place_lane(quad, lane, light, 8 * below(2) + 4 * below(2) + 2 * (lane & 1),
                      8 * below(2) + 4 * below(2) + 2 * (lane >> 1), range(16, 255),
@@ -153,10 +156,33 @@ package ssu_slice_stimulus_pkg;
       return quad;
     endfunction
 
+    // a clean quad whose lanes all read 255 or all read 0; a reference of minus or plus infinity passes every tap
+    // or none under the compare functions of the hot lights
+    function quad_t solid_quad(input bit visible);
+      quad_t quad;
+      logic [31:0] infinities[2];
+      logic [7:0] target;
+      bit found;
+      infinities = '{32'hFF800000, 32'h7F800000};
+      target = visible ? 8'hFF : 8'h00;
+      quad = clean_quad();
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
+        found = 1'b0;
+        for (int index = 0; index < 2 && !found; index++) begin
+          quad.depth[lane] = infinities[index];
+          found = lane_visibility(quad.u[lane], quad.v[lane], quad.depth[lane], descriptors[quad.light[lane]]) == target;
+        end
+        if (!found) begin
+          problem($sformatf("no depth gives visibility %02h on light %0d", target, quad.light[lane]));
+        end
+      end
+      return quad;
+    endfunction
+
     function quad_t line_quad(input int light, input int column, input int row);
       quad_t quad;
       quad = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         place_lane(quad, lane, light, 8 * column + 2 * (lane & 1), 8 * row + 2 * (lane >> 1), range(16, 255),
                    range(16, 255));
       end
@@ -166,7 +192,7 @@ package ssu_slice_stimulus_pkg;
     function quad_t uniform_quad(input int first_light, input int light_count);
       quad_t quad;
       quad = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         random_lane(quad, lane, first_light + below(light_count));
       end
       return quad;
@@ -191,7 +217,7 @@ package ssu_slice_stimulus_pkg;
       base_y = 8 * below(lines);
       inner_x = below(3);
       inner_y = below(3);
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         case (kind)
           // four lanes on one bank quarter at four entries of one line
           0: place_lane(quad, lane, light, base_x + inner_x + 4 * (lane & 1), base_y + inner_y + 4 * (lane >> 1),
@@ -265,7 +291,7 @@ package ssu_slice_stimulus_pkg;
     function quad_t atlas_edge_quad();
       quad_t quad;
       quad = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         random_lane(quad, lane, edge_light());
         if (below(2) == 0) begin
           quad.u[lane] = 16'hFFFF - 16'(below(256));
@@ -296,7 +322,7 @@ package ssu_slice_stimulus_pkg;
         problem("no descriptor with less and zero bias");
         return quad;
       end
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         for (int attempt = 0; attempt < 20; attempt++) begin
           place_lane(quad, lane, light, below(tile_size(descriptors[light]) - 1), below(tile_size(descriptors[light])),
                      128, 0);
@@ -335,7 +361,7 @@ package ssu_slice_stimulus_pkg;
       quad_t quad;
       logic [111:0] lane_bits;
       quad = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         lane_bits = vector[112 * lane +: 112];
         quad.depth[lane] = lane_bits[79:48];
         quad.u[lane] = lane_bits[47:32];

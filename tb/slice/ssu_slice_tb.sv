@@ -6,10 +6,16 @@ module ssu_slice_tb;
   import ssu_slice_stimulus_pkg::*;
 
   localparam int FLAGS = 16 + LANES;
+  localparam int PASSES = (QUAD_LANES + LANES - 1) / LANES;
   localparam int RESET_CYCLES = 64;
   // a hitting quad on the request pins in cycle p is in the request register in p + 1, and the result register,
   // which drives the result pins, may hold it 12 cycles later, so the bench asserts a result by cycle p + 13
+  // with fewer lanes a quad holds the queue head for PASSES cycles and the next one waits behind it, so p is
+  // the later of its own request cycle and the cycle in which the head was free for it
   localparam int LATENCY_LIMIT = 13;
+  // 250 quads per thousand cycles for each lane
+  localparam int THROUGHPUT_GOAL = 250 * LANES;
+  localparam int HOLD_QUADS = 200;
   // a quad that reaches the request pins two or more cycles after a descriptor write must use the new word
   localparam int DESCRIPTOR_SETTLE = 2;
   // cfg_idle may lag a new request by the input register and its own output register
@@ -172,6 +178,7 @@ module ssu_slice_tb;
     logic [7:0] tag;
     int version;
     longint sent;
+    longint start;
   } entry_t;
 
   typedef struct packed {
@@ -229,6 +236,7 @@ module ssu_slice_tb;
   longint last_measured = 0;
   int latency_min = 1000;
   int latency_max = 0;
+  longint head_free = 0;
   int misses_timed = 0;
   int busy_cycles = 0;
   longint release_cycle = 0;
@@ -257,7 +265,7 @@ module ssu_slice_tb;
   // reference
   function automatic logic [31:0] quad_visibility(input quad_t quad, input int version);
     logic [31:0] result;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
       result[8 * lane +: 8] = lane_visibility(quad.u[lane], quad.v[lane], quad.depth[lane],
                                               descriptor_history[version][quad.light[lane]]);
     end
@@ -311,7 +319,7 @@ module ssu_slice_tb;
         if (version < 0 || version > outstanding[index].version + 64) begin
           continue;
         end
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < QUAD_LANES; lane++) begin
           area = footprint(outstanding[index].quad.u[lane], outstanding[index].quad.v[lane],
                            descriptor_history[version][outstanding[index].quad.light[lane]]);
           for (int tap = 0; tap < 4; tap++) begin
@@ -375,9 +383,9 @@ module ssu_slice_tb;
                      entry.quad.v[0], entry.quad.v[1], entry.quad.v[2], entry.quad.v[3]));
     end
     if (entry.quad.timed) begin
-      latency = int'(now - entry.sent);
+      latency = int'(now - entry.start);
       if (latency > LATENCY_LIMIT) begin
-        fail($sformatf("hitting quad tag %0d took %0d cycles from request pins to result pins, limit %0d",
+        fail($sformatf("hitting quad tag %0d took %0d cycles to the result pins, limit %0d",
                        entry.tag, latency, LATENCY_LIMIT));
       end
       latency_min = latency < latency_min ? latency : latency_min;
@@ -438,6 +446,8 @@ module ssu_slice_tb;
         entry.quad.timed = request_timed;
         entry.tag = req_tag;
         entry.sent = cycle;
+        entry.start = cycle > head_free ? cycle : head_free;
+        head_free = entry.start + PASSES;
         entry.version = version_for(cycle);
         outstanding.push_back(entry);
       end
@@ -785,7 +795,7 @@ module ssu_slice_tb;
     // the bench arithmetic must agree with the reference model on every vector
     mismatches = 0;
     for (int index = 0; index < quad_vector_count + depth_vector_count; index++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         lane_bits = index < quad_vector_count ? quad_vectors[index][112 * lane +: 112]
                                               : depth_vectors[index - quad_vector_count][112 * lane +: 112];
         if (lane_bits[111:80] != {4'd0, vector_descriptors[lane_bits[13:8]]}
@@ -997,7 +1007,7 @@ module ssu_slice_tb;
     footprint_t area;
     logic [17:0] line;
     bit known;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
       area = footprint(quad.u[lane], quad.v[lane], generator.descriptors[quad.light[lane]]);
       for (int tap = 0; tap < 4; tap++) begin
         line = line_of(tap_x(area, tap), tap_y(area, tap));
@@ -1100,18 +1110,12 @@ module ssu_slice_tb;
     $display("march c- over %0d macros: bist_fail %05h", FLAGS, expected);
   endtask
 
-  // runs
-  task automatic run_workload();
-    quad_t quad;
-    int throughput;
-    quiet_knobs();
-    start_slice();
+  // every line of the hitting working set once
+  task automatic warm_working_set();
     generator.choose_hot_lights(12);
     if (generator.hot_lights.size() < 12) begin
       fail("fewer than 12 lights for the hitting working set");
     end
-
-    // warm-up: every line of the working set once
     foreach (generator.hot_lights[index]) begin
       for (int column = 0; column < 2; column++) begin
         for (int row = 0; row < 2; row++) begin
@@ -1120,6 +1124,15 @@ module ssu_slice_tb;
       end
     end
     wait_drain(20000);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    quad_t quad;
+    int throughput;
+    quiet_knobs();
+    start_slice();
+    warm_working_set();
 
     // hitting stream
     misses_timed = 0;
@@ -1138,10 +1151,42 @@ module ssu_slice_tb;
       fail("no throughput measured");
     end else begin
       throughput = int'((64'(measured) - 1) * 1000 / (last_measured - first_measured));
-      $display("hitting quads: %0d, latency %0d to %0d cycles from request pins to result pins",
+      $display("hitting quads: %0d, latency %0d to %0d cycles to the result pins",
                measured, latency_min, latency_max);
       $display("FIGURE quads_per_kcycle %0d", throughput);
+      if (throughput < THROUGHPUT_GOAL) begin
+        fail($sformatf("%0d quads per thousand cycles in the hitting stream, at least %0d expected", throughput,
+                       THROUGHPUT_GOAL));
+      end
     end
+  endtask
+
+  // hitting quads of visibility ffffffff and 00000000 in turn change every byte of res_vis at each result, and
+  // the pin monitor checks that it holds in between; after each request the pins stay idle for 1 to 6 cycles
+  task automatic run_hold();
+    quad_t quad;
+    quiet_knobs();
+    start_slice();
+    warm_working_set();
+    misses_timed = 0;
+    measuring = 1'b1;
+    for (int index = 0; index < HOLD_QUADS; index++) begin
+      quad = generator.solid_quad(index % 2 == 0);
+      quad.timed = 1'b1;
+      send(quad);
+      wait_sent();
+      wait_cycles(generator.range(1, 4));
+    end
+    wait_drain(20000);
+    measuring = 1'b0;
+    if (misses_timed != 0) begin
+      fail($sformatf("%0d misses among the hitting quads", misses_timed));
+    end
+    if (measured != HOLD_QUADS) begin
+      fail($sformatf("%0d of %0d hitting quads timed", measured, HOLD_QUADS));
+    end
+    $display("alternating visibility: %0d results, latency %0d to %0d cycles to the result pins", measured,
+             latency_min, latency_max);
   endtask
 
   task automatic run_misses();
@@ -1363,7 +1408,7 @@ module ssu_slice_tb;
     // negative texels against references next to them
     for (int index = 0; index < 16; index++) begin
       quad = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         found = 1'b0;
         for (int attempt = 0; attempt < 400 && !found; attempt++) begin
           generator.random_lane(quad, lane, generator.below(64));
@@ -1394,7 +1439,7 @@ module ssu_slice_tb;
     wait_commands();
     for (int index = 0; index < 128; index++) begin
       quad = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < QUAD_LANES; lane++) begin
         light = generator.below(8);
         generator.place_lane(quad, lane, light, generator.range(-1, 15), generator.range(-1, 15), generator.range(64, 192),
                              generator.range(64, 192));
@@ -1430,7 +1475,7 @@ module ssu_slice_tb;
     logic [27:0] descriptor;
     bit uses_line;
     bit separated;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
       descriptor = generator.descriptors[quad.light[lane]];
       area = footprint(quad.u[lane], quad.v[lane], descriptor);
       uses_line = 1'b0;
@@ -1496,13 +1541,15 @@ module ssu_slice_tb;
     waiting = generator.line_quad(VICTIM_LIGHT, 1, 0);
     allocating = generator.line_quad(VICTIM_LIGHT, 20, 20);
     second = generator.line_quad(VICTIM_LIGHT, 21, 20);
-    allocating.light[2] = second.light[2];
-    allocating.light[3] = second.light[3];
-    allocating.u[2] = second.u[2];
-    allocating.u[3] = second.u[3];
-    allocating.v[2] = second.v[2];
-    allocating.v[3] = second.v[3];
-    replacements = {quad_line(allocating, 0), quad_line(allocating, 2)};
+    // the upper half of each pass goes to the second line
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
+      if (lane % LANES >= LANES / 2) begin
+        allocating.light[lane] = second.light[lane];
+        allocating.u[lane] = second.u[lane];
+        allocating.v[lane] = second.v[lane];
+      end
+    end
+    replacements = {quad_line(allocating, 0), quad_line(allocating, LANES / 2)};
     separate_lines(waiting, quad_line(waiting, 0), replacements);
 
     result_ready_percent = 0;
@@ -1526,8 +1573,8 @@ module ssu_slice_tb;
     fill_every_slot();
     quad = generator.line_quad(VICTIM_LIGHT, 0, 0);
     missing = generator.line_quad(VICTIM_LIGHT, 24, 24);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if ((lane < 2) == missing_first) begin
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
+      if ((lane % LANES < LANES / 2) == missing_first) begin
         quad.light[lane] = missing.light[lane];
         quad.u[lane] = missing.u[lane];
         quad.v[lane] = missing.v[lane];
@@ -1544,7 +1591,7 @@ module ssu_slice_tb;
   function automatic quad_t corner_quad(input bit clamped);
     quad_t quad;
     quad = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
       generator.place_lane(quad, lane, VICTIM_LIGHT, clamped ? -1 : generator.range(-1, 2),
                            clamped ? -1 : generator.range(-1, 2), generator.range(128, 255), generator.range(128, 255));
     end
@@ -1572,7 +1619,7 @@ module ssu_slice_tb;
     fill_every_slot();
     for (int index = 0; index < 100; index++) begin
       quad = generator.line_quad(VICTIM_LIGHT, generator.below(8), generator.below(8));
-      for (int lane = 1; lane < LANES; lane++) begin
+      for (int lane = 1; lane < QUAD_LANES; lane++) begin
         quad.u[lane] = quad.u[0];
         quad.v[lane] = quad.v[0];
       end
@@ -1614,7 +1661,7 @@ module ssu_slice_tb;
 
     // sixteen new lines in one quad with every slot valid
     quad = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < QUAD_LANES; lane++) begin
       generator.place_lane(quad, lane, VICTIM_LIGHT, 8 * (10 + 2 * lane) + 7, 87, generator.range(16, 255),
                            generator.range(16, 255));
     end
@@ -1776,6 +1823,7 @@ module ssu_slice_tb;
       "mbist": run_mbist();
       "random": run_random();
       "hazard": run_hazard();
+      "hold": run_hold();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (test_name != "mbist" && results_checked == 0) begin
