@@ -27,6 +27,9 @@ TOOL_VERSIONS = for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool 
 # stuck-at faults on the bank srams' inputs, seen by one scan capture, in the simulator
 SCAN_OBSERVE = $(POPPY) sim -F $(PROJECT_DIR)/tb/scan/ssu_scan_observe.f --top ssu_scan_observe_tb +seed=1 --threads 2
 
+# a testbench run in the simulator: FILE_LIST TOP PLUSARGS
+BENCH_SIMULATOR = $(POPPY) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed 1 --threads 1 $(3)
+
 # shift simulation of the placed netlists: FILE_LIST and TOP filled in by the script
 SHIFT_SIMULATOR = $(POPPY) sim -nospecify -f {files} --top {top} --seed 1 --threads 2
 
