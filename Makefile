@@ -8,6 +8,7 @@ STAGE = $(PYTHON) $(PROJECT_DIR)/scripts/stage.py
 
 include tools/tools.mk
 -include mk/model.mk
+include mk/lanes.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -50,7 +51,7 @@ floorplan: slice-floorplan top-floorplan
 place: slice-place top-place
 views: slice-views
 early: slice-early top-early
-bench: slice-bench top-bench scan-observe
+bench: slice-bench top-bench scan-observe slice-bench-lanes
 check-floorplan: slice-check-floorplan top-check-floorplan
 equivalence: slice-equivalence top-equivalence
 

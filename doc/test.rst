@@ -217,6 +217,35 @@ enable all 16 banks, and the ``mbist`` run passed on it. A count that let a
 shared entry be read once per tag pass failed eight runs on the RTL, so the
 second read after a conflict is part of the rule.
 
+The ``hold`` run belongs to the two-lane runs below and is not among the
+sign-off bench check's runs.
+
+Slice Testbench with Two Lanes
+------------------------------
+
+The sign-off bench check runs the slice at its default of four lanes and
+allows no parameter override. ``make slice-bench-lanes`` therefore copies the
+slice top and the reference package into the build folder with ``LANES`` set
+to 2, which is all that differs from the committed files, and runs the
+testbench on them in the four-state simulator: the eleven runs of the
+sign-off bench check and the ``hold`` run. A run passes when the simulator
+exits 0 and its last line is ``BENCH PASS``. A quad still has four lanes and
+takes two passes, so the bank read count of the reference schedules each
+pass on its own. The ``reset`` run starts there with every register
+unknown instead of random.
+
+On the RTL of commit 9e13405 all twelve runs passed in 6 s. The workload run
+gave ``FIGURE quads_per_kcycle 500`` with every hitting quad 13 cycles after
+a free queue head, and the ``hold`` run 13 cycles after its request pins.
+With the result stage of the commit before it, which loads ``res_vis`` with
+every pass, all runs but ``mbist`` failed on the hold rule. Counted without
+the stop after ten errors, ``res_vis`` in the ``hold`` run changed once
+between every two of its 200 results, to ``ffff0000`` after ``ffffffff`` and
+to ``0000ffff`` after ``00000000``. With a bubble between the two passes of
+every quad, the workload run failed on latency, and counted in the same way
+its quads reached the result pins 14 to 21 cycles after a free queue head at
+333 quads per thousand cycles against 500.
+
 Scan Observation Testbench
 --------------------------
 
@@ -674,10 +703,10 @@ make the simulator exit 1.
 Results of the Checks
 =====================
 
-``make test`` runs both testbenches, the placement of both levels, the early
-sign-off checks, the equivalence jobs, the floorplan check, the chain check,
-the shift simulation, the threshold mix, the hold-buffer share and the
-routed-result check of both levels. The chain figures come from the placement
+``make test`` runs both testbenches, the slice testbench with two lanes, the
+placement of both levels, the early sign-off checks, the equivalence jobs, the
+floorplan check, the chain check, the shift simulation, the threshold mix, the
+hold-buffer share and the routed-result check of both levels. The chain figures come from the placement
 of commit 0c0dfed, which stitched the RTL of commit ad5f895, and the shift
 simulations ran on its placed netlists.
 
