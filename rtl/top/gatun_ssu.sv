@@ -168,7 +168,8 @@ module gatun_ssu (
   logic              start_request;
   logic [4:0]        start_mask;
   logic              start_ack;
-  logic              status_toggle;
+  logic              status_request;
+  logic              status_ack;
   logic [5:0]        sequence_status;
   logic [94:0]       status_word;
 
@@ -398,7 +399,7 @@ module gatun_ssu (
   end
 
   // fail flags, kept in the region of their memories; the test clock reads
-  // them only after the status toggle, so they need not reach the south band
+  // them only after the status request, so they need not reach the south band
   // in one cycle
   logic [3:0][19:0]  slice_fail_flags;
   logic [8:0]        cache_fail_flags;
@@ -549,7 +550,8 @@ module gatun_ssu (
     .start_request(start_request),
     .start_mask(start_mask),
     .start_ack(start_ack),
-    .status_toggle(status_toggle),
+    .status_request(status_request),
+    .status_ack(status_ack),
     .status_word(status_word)
   );
 
@@ -559,7 +561,8 @@ module gatun_ssu (
     .start_request(start_request),
     .start_mask(start_mask),
     .start_ack(start_ack),
-    .status_toggle(status_toggle),
+    .status_request(status_request),
+    .status_ack(status_ack),
     .status_word(sequence_status),
     .slice_idle(slice_idle),
     .cache_idle(cache_idle_relay),

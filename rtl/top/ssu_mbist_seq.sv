@@ -6,7 +6,8 @@ module ssu_mbist_seq (
   input  logic             start_request,
   input  logic [4:0]       start_mask,
   output logic             start_ack,
-  output logic             status_toggle,
+  output logic             status_request,
+  input  logic             status_ack,
   output logic [5:0]       status_word,
 
   // drain
@@ -157,13 +158,49 @@ module ssu_mbist_seq (
   assign cache_hold = phase == RUN;
   assign running = busy;
 
-  // status toward the test clock changes only here and in the fail flag
-  // registers of each region, at least one cycle before its toggle
+  // status handshake toward the test clock. The request is held until it is acknowledged and is
+  // raised again for any publication that came meanwhile. The acknowledge synchronizer is not
+  // reset, so that after rst_n no request is raised while the tck side still acknowledges the last.
+  logic       status_ack_sync;
+  logic       status_pending;
+  logic [2:0] status_settle;
+  logic       status_raise;
+
+  ssu_sync #(.WIDTH(1)) u_status_ack_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(status_ack),
+    .q(status_ack_sync)
+  );
+
+  // The request rises 9 cycles after the last change. After trst_n the tck side can load on a
+  // request it still sees from before and acknowledge just as a new one rises, so the status must
+  // already be stable then.
+  assign status_raise = !status_request && !status_ack_sync && status_pending && status_settle == 3'd7 && !publish;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_toggle <= 1'b0;
-    end else if (publish) begin
-      status_toggle <= ~status_toggle;
+      status_request <= 1'b0;
+      status_pending <= 1'b1;
+      status_settle <= 3'd0;
+    end else begin
+      if (publish) begin
+        status_settle <= 3'd0;
+      end else if (status_settle != 3'd7) begin
+        status_settle <= status_settle + 3'd1;
+      end
+
+      if (publish) begin
+        status_pending <= 1'b1;
+      end else if (status_raise) begin
+        status_pending <= 1'b0;
+      end
+
+      if (status_request && status_ack_sync) begin
+        status_request <= 1'b0;
+      end else if (status_raise) begin
+        status_request <= 1'b1;
+      end
     end
   end
 

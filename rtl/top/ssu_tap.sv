@@ -9,7 +9,8 @@ module ssu_tap (
   output logic        start_request,
   output logic [4:0]  start_mask,
   input  logic        start_ack,
-  input  logic        status_toggle,
+  input  logic        status_request,
+  output logic        status_ack,
   input  logic [94:0] status_word
 );
 
@@ -45,8 +46,8 @@ module ssu_tap (
   logic [94:0] data_shift;
   logic [94:0] status_shadow;
   logic        ack_sync;
-  logic        toggle_sync;
-  logic        toggle_seen;
+  logic        status_sync;
+  logic        status_load;
 
   // controller
   always_comb begin
@@ -148,21 +149,30 @@ module ssu_tap (
     end
   end
 
-  // status, reloaded after each toggle from the core clock side. The shadow holds in
-  // Test-Logic-Reset, so the first tck edges after trst_n is released load nothing.
+  // status copy, loaded once for each request from the core clock side and never in
+  // Test-Logic-Reset. trst_n clears only the acknowledge, so the copy survives it and the request
+  // still seen afterwards loads it again.
   ssu_sync #(.WIDTH(1)) u_status_sync (
     .clk(tck),
     .rst_n(1'b1),
-    .d(status_toggle),
-    .q(toggle_sync)
+    .d(status_request),
+    .q(status_sync)
   );
+
+  assign status_load = (state != TEST_LOGIC_RESET) & status_sync & ~status_ack;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      toggle_seen <= 1'b0;
-      status_shadow <= '0;
-    end else if (state != TEST_LOGIC_RESET && toggle_sync != toggle_seen) begin
-      toggle_seen <= toggle_sync;
+      status_ack <= 1'b0;
+    end else if (status_load) begin
+      status_ack <= 1'b1;
+    end else if (!status_sync) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (status_load) begin
       status_shadow <= status_word;
     end
   end
