@@ -173,9 +173,9 @@ module ssu_mbist_seq (
     .q(status_ack_sync)
   );
 
-  // The request rises 9 cycles after the last change. After trst_n the tck side can load on a
-  // request it still sees from before and acknowledge just as a new one rises, so the status must
-  // already be stable then.
+  // The request rises 9 cycles after the last change. With TMS low at the first tck edge after
+  // trst_n, the tck side can load on a request that it still sees from before and acknowledge just
+  // as a new one rises, so the status must already be stable at that load.
   assign status_raise = !status_request && !status_ack_sync && status_pending && status_settle == 3'd7 && !publish;
 
   always_ff @(posedge clk) begin
