@@ -81,7 +81,7 @@ set_max_delay 727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 # asynchronous crossing, hold has no meaning here
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# mbist start mask is held while its toggle is synchronized into clk
+# mbist start mask is held while its request is synchronized into clk
 set_max_delay 727 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # asynchronous crossing, hold has no meaning here
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
