@@ -344,8 +344,9 @@ testbench must accept both.
                                         ``bist_en`` rises. After the test both cache levels are
                                         invalid and STATUS.descriptors lost is set.
    APB and TAP read MBIST status        Both only read. STATUS.MBIST running and MBIST_STATUS
-                                        busy come from one bit through separate synchronizers, so
-                                        each may lag the other by its synchronizer delay. A read
+                                        busy come from one bit, and MBIST_STATUS follows it by
+                                        the status request and acknowledge, so it may lag by up
+                                        to 9 ``tck`` edges taken outside Test-Logic-Reset. A read
                                         while a test runs shows the flags as published at its
                                         start.
    APB access cut by ``rst_n`` alone    Completes once after reset ends, with ``apb_pready`` and

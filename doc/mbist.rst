@@ -184,11 +184,17 @@ The instruction register has 4 bits and loads ``0001`` in Capture-IR. Test-Logic
 A start is taken only when no earlier start is still crossing into ``clk``. The TAP holds the
 request until the ``clk`` side returns it through a synchronizer, which takes a few ``tck``
 cycles. A request that is already present when ``rst_n`` ends is ignored.
-``MBIST_STATUS`` captures a copy of the status held on the ``tck`` side. That copy is reloaded
-whenever the ``clk`` side publishes a change: after reset, when a test starts and when it ends.
-``tck`` must run for the copy to follow, and the copy is not reloaded while the TAP controller is in
-Test-Logic-Reset. The first ``tck`` edges after ``trst_n`` is released, with TMS high, therefore
-load no status register, and the copy follows in Run-Test/Idle, two edges before any Capture-DR.
+``MBIST_STATUS`` captures a copy of the status held on the ``tck`` side. The ``clk`` side
+publishes its status after ``rst_n``, when a test starts and when it ends, and offers each
+publication by a request that it holds until the TAP acknowledges it. A publication made while a
+request is pending is offered again once the acknowledge has fallen. The copy loads once for each
+request and never while the TAP controller is in Test-Logic-Reset, so the first ``tck`` edges after
+``trst_n`` is released with TMS high load nothing. ``trst_n`` does not clear the copy, which keeps
+the last status loaded and loads again for a request still pending. Once ``tck`` runs, the copy
+equals the ``clk`` side's status after at most 9 rising ``tck`` edges taken outside
+Test-Logic-Reset, counted from the last publication, the end of ``rst_n`` or the restart of
+``tck``, whichever comes last, while ``clk`` runs at its functional rate. At power-up the copy is
+unknown until its first load after ``rst_n``.
 
 Start and read
 --------------
@@ -245,7 +251,7 @@ the column From assumes a drain of one cycle.
      - 17
      - 0
      - done bits of the mask cleared, busy set, fail flags of the mask cleared in their regions
-       (3 cycles on), status published (toggle 6 cycles on), ``req_ready`` low 3 cycles on
+       (3 cycles on), status published (request 14 cycles on), ``req_ready`` low 3 cycles on
    * - drain
      - 1 or more
      - 17
@@ -283,8 +289,8 @@ the column From assumes a drain of one cycle.
        (``req_ready`` high 3 cycles on, through the relay that lowered it)
 
 With a drain of one cycle, busy clears after 2,859 cycles, 2.078 us at 727 ps. The operations
-alone take 1.861 us. The toggle then needs two ``tck`` edges through the synchronizer and one more
-to reload the status copy, up to 120 ns at 40 ns. The capture and invalidate step does not depend on
+alone take 1.861 us. The status request rises 9 cycles later and then needs two ``tck`` edges
+through the synchronizer and one more to load the copy, up to about 127 ns at 40 ns. The capture and invalidate step does not depend on
 traffic, because no request is taken and no miss is outstanding after the drain. The drain lasts
 as long as the quads already accepted need to finish, their misses to the L2 included. It also
 waits for an invalidate that is running, and a test started within the 256-cycle tag sweep after

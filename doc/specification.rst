@@ -85,8 +85,8 @@ L2 clock edge, and every AXI handshake signal is sampled and changed only in
 those cycles. No AXI path needs a multicycle exception.
 
 ``pclk`` and ``tck`` cross into ``clk`` only through the APB toggle handshake
-and the TAP's MBIST start and status synchronizers, all behind the
-``ssu_sync`` wrapper.
+and the MBIST start and status handshakes, all behind the ``ssu_sync``
+wrapper.
 
 Resets
 ------
@@ -153,10 +153,11 @@ that the ``clk`` side is in reset, so ``apb_pready`` falls up to three
 ``pclk`` edges after it, by the rule given in *Gatun-SSU Interface* (APB
 Registers).
 
-The TAP follows IEEE 1149.1. Its registers are asynchronous-reset flops
-(``DFFASRHQNx1``) cleared directly by ``trst_n``, so the TAP is in
-Test-Logic-Reset at power-up even with ``tck`` stopped. The two ``tck``
-synchronizers of the TAP have no reset. Their outputs are used only in ways
+The TAP follows IEEE 1149.1. Its registers except the MBIST status copy are
+asynchronous-reset flops (``DFFASRHQNx1``) cleared directly by ``trst_n``, so
+the TAP is in Test-Logic-Reset at power-up even with ``tck`` stopped. The two
+``tck`` synchronizers of the TAP, its status copy and the synchronizer of the
+status acknowledge on ``clk`` have no reset. Their outputs are used only in ways
 that leave every TAP output at its reset value until ``tck`` runs.
 
 .. table:: Minimum reset lengths
@@ -208,8 +209,9 @@ cycles (40 ns), so a reset held for 5 ``pclk`` cycles meets both minimums.
    ``trst_n``   The TAP enters Test-Logic-Reset, IR holds IDCODE and the
                 MBIST_CTRL register clears. A ``trst_n`` before the ``clk``
                 side has taken a start, which it does a few ``clk`` cycles
-                after the ``tck`` edge that leaves Update-DR, may cancel it. A
-                test already started runs to its end, and its results stay
+                after the ``tck`` edge that leaves Update-DR, may cancel it,
+                and MBIST_STATUS busy shows whether the test runs. A test
+                already started runs to its end, and its results stay
                 readable.
    ===========  =================================================================
 
@@ -893,8 +895,9 @@ The TAP follows IEEE 1149.1 on ``tck`` with an asynchronous ``trst_n``. The
 instruction register has 4 bits and resets to IDCODE. The block has no pads,
 so it has no boundary-scan register. Its instructions are listed in
 *Gatun-SSU Interface*. The MBIST start crosses into ``clk`` through a
-synchronizer reset by ``rst_n``, and the status crosses into ``tck`` through
-synchronizers.
+synchronizer reset by ``rst_n``. The status crosses into ``tck`` by a
+four-phase request and acknowledge (*Memory built-in self-test*, TAP
+instructions).
 
 MBIST
 =====
@@ -936,7 +939,8 @@ Update-DR), by any set of controllers at once, and runs in these steps.
    level, so a request left from before the reset never starts a test.
 #. Start. The done bits of the selected controllers are cleared, their fail
    flags are cleared in their regions, busy is set, STATUS.MBIST running rises
-   and MBIST_STATUS is published 6 cycles after the start is seen. Every outer
+   and the request that offers MBIST_STATUS rises 14 cycles after the start is
+   seen. Every outer
    ``req_ready`` falls 3 cycles after the start.
 #. Drain. After 16 cycles the sequencer waits until every slice reports
    ``cfg_idle``, the shared cache is idle (queues empty, no lookup, every
@@ -1396,8 +1400,9 @@ between the top's clocks are bounded in every mode with ``set_max_delay
 -ignore_clock_latency`` and have their hold check cut: ``pclk`` to ``clk``,
 ``clk`` to ``pclk`` and ``tck`` to ``clk`` at 727 ps, because each feeds a
 synchronizer or a register qualified by one, and ``clk`` to ``tck`` at 2,000
-ps, because the done and fail flags it carries change only one cycle before
-the status toggle. In ``func``, ``mbist`` and ``jtag`` the asynchronous reset
+ps, because the done and fail flags it carries are stable from 9 cycles
+before the status request rises until the copy has loaded them, or the
+request is raised again. In ``func``, ``mbist`` and ``jtag`` the asynchronous reset
 ports are bounded the same way, ``rst_n`` and ``presetn`` at 727 ps and
 ``trst_n`` at 2,000 ps. In ``shift`` and ``capture`` they are ordinary inputs
 at 40% of their clock, since ``scan_mode`` takes them past the synchronizers.
