@@ -1641,13 +1641,18 @@ module gatun_ssu_tb;
     for (int light = 0; light < 64; light++) descriptor_known[light] = 0;
   endtask
 
-  task automatic expect_mbist_status(input string when, input bit busy, input logic [4:0] done, input logic [88:0] flags);
-    logic [94:0] status;
-    read_mbist_status(status);
+  function automatic void check_mbist_status(input string when, input logic [94:0] status, input bit busy,
+                                             input logic [4:0] done, input logic [88:0] flags);
     $display("MBIST status %s: busy %0d done %b fail %h", when, status[0], status[5:1], status[94:6]);
     if (status[0] != busy) fail($sformatf("MBIST_STATUS busy %0d %s", status[0], when));
     if (status[5:1] != done) fail($sformatf("MBIST_STATUS done %b %s, expected %b", status[5:1], when, done));
     if (status[94:6] != flags) fail($sformatf("MBIST fail bits %h %s, expected %h", status[94:6], when, flags));
+  endfunction
+
+  task automatic expect_mbist_status(input string when, input bit busy, input logic [4:0] done, input logic [88:0] flags);
+    logic [94:0] status;
+    read_mbist_status(status);
+    check_mbist_status(when, status, busy, done, flags);
   endtask
 
   task automatic run_mbist();
@@ -1713,6 +1718,7 @@ module gatun_ssu_tb;
     apb_expect(ADDRESS_STATUS, 32'h6, 32'h2);
     clear_lost();
     run_mbist_in_sweep(expected_fail);
+    run_status_copy(expected_fail);
   endtask
 
   // req_ready of every port falls for a test and rises again at its end
@@ -1794,6 +1800,225 @@ module gatun_ssu_tb;
     if (sweep_fall - rst_rise_cycle > 150) fail($sformatf("the test meant for the tag sweep started %0d cycles after rst_n", sweep_fall - rst_rise_cycle));
     if (sweep_rise < earliest) fail($sformatf("a test started in the tag sweep ended %0d cycles after rst_n, before the sweep could have ended", sweep_rise - rst_rise_cycle));
     expect_mbist_status("after the test started in the tag sweep", 0, 5'b10000, {expected_fail[88:80], 80'h0});
+  endtask
+
+  // all four req_ready as one, which a test lowers 3 cycles after its start and raises at its end
+  int      ready_falls = 0;
+  int      ready_rises = 0;
+  realtime ready_fall_time = 0;
+  realtime ready_rise_time = 0;
+  bit      ready_previous = 0;
+
+  always @(posedge clk) begin
+    if (ready_previous && req_ready != 4'hF) begin
+      ready_falls++;
+      ready_fall_time = $realtime;
+    end
+    if (!ready_previous && req_ready == 4'hF) begin
+      ready_rises++;
+      ready_rise_time = $realtime;
+    end
+    ready_previous = req_ready == 4'hF;
+  end
+
+  task automatic wait_ready(input bit rise, input int count, input int limit, input string when);
+    int waited = 0;
+    while ((rise ? ready_rises : ready_falls) <= count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("req_ready did not %s %s", rise ? "rise" : "fall", when));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int cycles_of(input realtime interval);
+    return int'(interval / period_ns);
+  endfunction
+
+  function automatic logic [88:0] controller_flags(input logic [4:0] controllers, input logic [88:0] flags);
+    logic [88:0] kept = '0;
+    for (int c = 0; c < 4; c++) if (controllers[c]) kept[20*c +: 20] = flags[20*c +: 20];
+    if (controllers[4]) kept[88:80] = flags[88:80];
+    return kept;
+  endfunction
+
+  // from Run-Test/Idle to Exit1-DR with the mask shifted in
+  task automatic shift_mask(input logic [4:0] mask, input bit load_instruction);
+    logic [3:0] instruction;
+    bit ignored;
+    if (load_instruction) jtag.shift_ir(IR_MBIST_CTRL, instruction);
+    jtag.step(1, 0, ignored);
+    jtag.step(0, 0, ignored);
+    jtag.step(0, 0, ignored);
+    for (int i = 0; i < 5; i++) jtag.step(i == 4, mask[i], ignored);
+    forget_shared_cache();
+  endtask
+
+  task automatic pass_update(output realtime update_time);
+    bit ignored;
+    jtag.step(1, 0, ignored);
+    update_time = $realtime;
+  endtask
+
+  // Each step leaves the tck side's copy of the status behind the clk side in its own way, and
+  // the status read that follows must show the clk side's status. The copy starts from the read
+  // after the test in the tag sweep (done 10000), and each step ends with the status that the
+  // next one must replace.
+  task automatic run_status_copy(input logic [88:0] expected_fail);
+    realtime latency;
+    realtime length;
+    status_with_tck_stopped(expected_fail);
+    status_after_trst(expected_fail, latency, length);
+    status_after_two_publishes(expected_fail, latency, length);
+    status_after_core_reset();
+    status_after_logic_reset(expected_fail);
+  endtask
+
+  // all five controllers start and end while tck is stopped low in Run-Test/Idle
+  task automatic status_with_tck_stopped(input logic [88:0] expected_fail);
+    realtime update_time;
+    int falls = ready_falls;
+    int rises = ready_rises;
+    bit ignored;
+    clear_lost();
+    shift_mask(5'b11111, 1);
+    pass_update(update_time);
+    jtag.step(0, 0, ignored);
+    tck_running = 0;
+    @(negedge tck);
+    jtag.set_pins(0, 0);
+    watch_mbist();
+    apb_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h2);
+    if (ready_falls == falls || ready_rises == rises) fail("req_ready did not fall and rise for the test with tck stopped");
+    $display("MBIST with tck stopped: req_ready low for %0d cycles", cycles_of(ready_rise_time - ready_fall_time));
+
+    // restart with three edges in Run-Test/Idle, the first from the pins set while stopped
+    wait_cycles(300);
+    tck_running = 1;
+    jtag.step(0, 0, ignored);
+    jtag.step(0, 0, ignored);
+    expect_mbist_status("after a test with tck stopped", 0, 5'b11111, expected_fail);
+  endtask
+
+  // Controller 4 alone after the test of all five, with a trst_n pulse early in it. The read is
+  // taken 1,000 cycles into the test, at the third edge of the data register scan. The test
+  // also times a start from Update-DR to the fall of req_ready, and how long req_ready stays low.
+  task automatic status_after_trst(input logic [88:0] expected_fail, output realtime latency, output realtime length);
+    realtime update_time;
+    realtime start_time;
+    logic [3:0] instruction;
+    logic [127:0] captured;
+    int falls = ready_falls;
+    int rises = ready_rises;
+    bit ignored;
+    clear_lost();
+    shift_mask(5'b10000, 1);
+    pass_update(update_time);
+    jtag.step(0, 0, ignored);
+    jtag.step(0, 0, ignored);
+    @(negedge tck);
+    #2 trst_n = 0;
+    #8 trst_n = 1;
+    $display("MBIST of controller 4: trst_n pulse of 8 ns %0d cycles after Update-DR", cycles_of($realtime - update_time));
+    jtag.step(0, 0, ignored);
+    jtag.shift_ir(IR_MBIST_STATUS, instruction);
+    wait_ready(0, falls, 200, "for the test of controller 4");
+    latency = ready_fall_time - update_time;
+    start_time = ready_fall_time - 3 * period_ns;
+    while ($realtime + 120.0 < start_time + 1000 * period_ns) jtag.step(0, 0, ignored);
+    $display("MBIST of controller 4: status captured %0d cycles into the test", cycles_of($realtime + 120.0 - start_time));
+    jtag.shift_dr(128'h0, 95, captured);
+    check_mbist_status("in a test of controller 4 after trst_n", captured[94:0], 1, 5'b01111, controller_flags(5'b01111, expected_fail));
+
+    wait_ready(1, rises, 6000, "at the end of the test of controller 4");
+    length = ready_rise_time - ready_fall_time;
+    $display("MBIST of controller 4: req_ready fell %0d cycles after Update-DR and stayed low for %0d cycles",
+             cycles_of(latency), cycles_of(length));
+  endtask
+
+  // Test B (controllers 0, 3 and 4) is shifted in while test A (0 to 3) runs, and waits in
+  // Pause-DR. Its Update-DR is placed from the timing of the test of controller 4, so that
+  // idle it would lower req_ready 3 cycles after A raises it. B therefore starts as A ends, and
+  // A's end and B's start are published a few cycles apart. A request that reaches the clk side
+  // while A still runs is not taken, so the edge cannot go earlier. The last low phase of tck in
+  // Pause-DR is stretched by up to 40 ns to place it.
+  task automatic status_after_two_publishes(input logic [88:0] expected_fail, input realtime latency, input realtime length);
+    realtime update_time;
+    realtime target;
+    realtime start_time;
+    realtime end_time;
+    int falls = ready_falls;
+    int rises;
+    bit ignored;
+    clear_lost();
+    shift_mask(5'b01111, 1);
+    pass_update(update_time);
+    jtag.step(0, 0, ignored);
+    wait_ready(0, falls, 200, "for test A");
+    falls = ready_falls;
+    rises = ready_rises;
+    target = ready_fall_time + length + 3 * period_ns - latency;
+
+    shift_mask(5'b11001, 0);
+    jtag.step(0, 0, ignored);
+    while (target - $realtime > 120.0) jtag.step(0, 0, ignored);
+    tck_running = 0;
+    @(negedge tck);
+    #(target - 60.0 - $realtime);
+    jtag.set_pins(1, 0);
+    tck_running = 1;
+    pass_update(update_time);
+    jtag.step(0, 0, ignored);
+
+    wait_ready(1, rises, 400, "at the end of test A");
+    end_time = ready_rise_time;
+    wait_ready(0, falls, 60, "for test B at the end of test A");
+    start_time = ready_fall_time - 3 * period_ns;
+    rises = ready_rises;
+    $display("MBIST test B: Update-DR %0d cycles before test A raised req_ready, which fell again %0d cycles later",
+             cycles_of(end_time - update_time), cycles_of(ready_fall_time - end_time));
+
+    // status register capture at the 13th edge of the read
+    while ($realtime + 520.0 < start_time + 1600 * period_ns) jtag.step(0, 0, ignored);
+    $display("MBIST test B: status captured %0d cycles into the test", cycles_of($realtime + 520.0 - start_time));
+    expect_mbist_status("in test B started as test A ended", 1, 5'b00110, controller_flags(5'b00110, expected_fail));
+    wait_ready(1, rises, 6000, "at the end of test B");
+  endtask
+
+  // rst_n with tck stopped low in Run-Test/Idle clears every result
+  task automatic status_after_core_reset();
+    int rises;
+    bit ignored;
+    tck_running = 0;
+    @(negedge tck);
+    jtag.set_pins(0, 0);
+    rises = ready_rises;
+    reset_clk_domain(RESET_CLK_CYCLES);
+    wait_ready(1, rises, 2000, "after rst_n");
+    wait_cycles(500);
+    tck_running = 1;
+    jtag.step(0, 0, ignored);
+    jtag.step(0, 0, ignored);
+    expect_mbist_status("after rst_n with tck stopped", 0, 5'b00000, 89'h0);
+  endtask
+
+  // Controller 0 starts and ends while tck runs with the TAP held in Test-Logic-Reset. The TAP
+  // stays there for four more edges after req_ready rises, so that the end is published well
+  // before it leaves.
+  task automatic status_after_logic_reset(input logic [88:0] expected_fail);
+    realtime update_time;
+    int rises = ready_rises;
+    bit ignored;
+    clear_lost();
+    shift_mask(5'b00001, 1);
+    pass_update(update_time);
+    repeat (5) jtag.step(1, 0, ignored);
+    wait_ready(1, rises, 6000, "for the test run in Test-Logic-Reset");
+    repeat (4) jtag.step(1, 0, ignored);
+    jtag.step(0, 0, ignored);
+    expect_mbist_status("after a test run in Test-Logic-Reset", 0, 5'b00001, controller_flags(5'b00001, expected_fail));
   endtask
 
   task automatic run_tap_reset();
