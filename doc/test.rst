@@ -383,7 +383,17 @@ every beat or to serve another ID first. The testbench also holds an APB master 
        L2 model holds a fill back, so that its drain outlasts a status read,
        then controller 4 alone started idle, and again with ``tck`` stopped
        in Update-DR across an ``rst_n`` and restarted 8 cycles after it, so
-       that the test starts within the tag sweep
+       that the test starts within the tag sweep. Then five steps in which
+       the ``tck`` side's status copy falls behind: all five controllers
+       run with ``tck`` stopped low in Run-Test/Idle, restarted 300 cycles
+       after the end with three edges in Run-Test/Idle; controller 4 alone
+       with an 8 ns ``trst_n`` pulse 151 cycles after its Update-DR; test A
+       (controllers 0 to 3) with test B (0, 3 and 4) waiting in Pause-DR,
+       its Update-DR placed from the ports' timing of the test before so
+       that B starts as A ends; ``rst_n`` for 64 cycles with ``tck``
+       stopped, restarted 500 cycles after ``req_ready`` returns;
+       controller 0 with the TAP held in Test-Logic-Reset from its
+       Update-DR until four edges after the end
      - No quad in flight while a test runs, STATUS.MBIST running seen, and
        lines read again after each test. After the first, done 11111 and
        exactly the fail bits listed by ``+fail_bits``. During the second,
@@ -392,7 +402,13 @@ every beat or to serve another ID first. The testbench also holds an APB master 
        STATUS.descriptors lost. The test started in the sweep must end no
        sooner than 256 cycles after ``rst_n`` rises plus the idle test's
        ``req_ready`` low time less 16 cycles, and leaves done 10000 and
-       only the listed flags of 80 to 88.
+       only the listed flags of 80 to 88. The five steps read, in order:
+       busy 0, done 11111 and every listed flag, with STATUS 0x2 after the
+       test; busy 1, done 01111 and the slice flags 1,042 cycles into the
+       test; busy 1, done 00110 and the flags of controllers 1 and 2 1,647
+       cycles into B, with ``req_ready`` low again within 60 cycles of A's
+       end; all 95 bits 0; busy 0, done 00001 and the listed flags of
+       controller 0.
    * - ``tap_reset``
      - power-up with ``tck`` stopped and traffic, then ``tck`` started;
        BYPASS, an unused instruction, ``trst_n`` with ``tck`` running
@@ -463,6 +479,21 @@ every done bit at any start::
 
    ERROR cycle 31343: MBIST_STATUS done 00000 while the shared cache's test waits for the drain, expected 01111
    ERROR cycle 40586: MBIST_STATUS done 10000 after the shared cache's test, expected 11111
+
+The five status copy steps of the ``mbist`` run fail on the RTL of commit
+9e13405, whose copy followed a one-bit toggle::
+
+   ERROR cycle 65881: MBIST_STATUS done 10000 after a test with tck stopped, expected 11111
+   ERROR cycle 73474: MBIST_STATUS busy 0 in a test of controller 4 after trst_n
+   ERROR cycle 84533: MBIST_STATUS done 10000 in test B started as test A ended, expected 00110
+   ERROR cycle 91325: MBIST_STATUS done 11111 after rst_n with tck stopped, expected 00000
+   ERROR cycle 101724: MBIST_STATUS done 11111 after a test run in Test-Logic-Reset, expected 00001
+
+The step with two publishes is narrow. B's request must reach the ``clk``
+side just after A's end, because a request that arrives while a test runs
+is not taken. Placed 3 cycles earlier, B does not start and the
+``req_ready`` check fails. On that RTL a placement 1 cycle later already
+read the right status.
 
 Two checks answer mutants 14 and 28 of the sign-off draw. The ``apb_prdata``
 rule of every run catches a changed bit of the read data's reset value in
