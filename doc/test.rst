@@ -480,20 +480,10 @@ every done bit at any start::
    ERROR cycle 31343: MBIST_STATUS done 00000 while the shared cache's test waits for the drain, expected 01111
    ERROR cycle 40586: MBIST_STATUS done 10000 after the shared cache's test, expected 11111
 
-The five status copy steps of the ``mbist`` run fail on the RTL of commit
-9e13405, whose copy followed a one-bit toggle::
-
-   ERROR cycle 65881: MBIST_STATUS done 10000 after a test with tck stopped, expected 11111
-   ERROR cycle 73474: MBIST_STATUS busy 0 in a test of controller 4 after trst_n
-   ERROR cycle 84533: MBIST_STATUS done 10000 in test B started as test A ended, expected 00110
-   ERROR cycle 91325: MBIST_STATUS done 11111 after rst_n with tck stopped, expected 00000
-   ERROR cycle 101724: MBIST_STATUS done 11111 after a test run in Test-Logic-Reset, expected 00001
-
 The step with two publishes is narrow. B's request must reach the ``clk``
 side just after A's end, because a request that arrives while a test runs
 is not taken. Placed 3 cycles earlier, B does not start and the
-``req_ready`` check fails. On that RTL a placement 1 cycle later already
-read the right status.
+``req_ready`` check fails.
 
 Two checks answer mutants 14 and 28 of the sign-off draw. The ``apb_prdata``
 rule of every run catches a changed bit of the read data's reset value in
