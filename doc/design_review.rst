@@ -8,8 +8,9 @@ time. Findings R2-5 and R2-6 came later, from the first scan stitch and from
 the protocol models, and R2-7 was found in the slice RTL after the plan
 review by analysis and a directed unit test. R2-8 to R2-10 were found later
 by the sign-off timing of the routed slice, by the top testbench and by a
-full sign-off run of the slice, and R2-11 to R2-13 by the crossing and timing
-checks of the top's sign-off. Each finding below has its
+full sign-off run of the slice, R2-11 to R2-13 by the crossing and timing
+checks of the top's sign-off, and R2-14 and R2-15 by directed tests at the
+ports against the interface. Each finding below has its
 failing case, its severity, the fix that the specification now carries and
 the test or run that covers it. Testbench runs are named as ``testbench
 +test=run``.
@@ -291,3 +292,35 @@ the test or run that covers it. Testbench runs are named as ``testbench
      - The copies of the last level are kept apart in synthesis, so that
        each unit reads the copy that the specification gives it.
      - The top's placement stage: run B16 (before the fix) and run B17.
+   * - R2-14
+     - high
+     - The ``clk`` side flipped one status toggle at each publication, and
+       the TAP reloaded MBIST_STATUS only when the synchronized toggle
+       differed from the last one seen. Two publications between two samples
+       taken outside Test-Logic-Reset cancelled out: a test started and
+       ended while ``tck`` was stopped read the status from before it, and
+       so did a test spent with the TAP in Test-Logic-Reset, an ``rst_n``
+       with ``tck`` stopped, or an end and the next start within the
+       synchronizer's latency. A ``trst_n`` during a test cleared the copy
+       until the test ended. A failing part could read as it read before.
+     - The ``clk`` side holds a status request until the TAP acknowledges it
+       and raises it again for a publication that came meanwhile. The
+       acknowledge crosses back through a synchronizer that ``rst_n`` does
+       not clear, the copy loads once for each request outside
+       Test-Logic-Reset, and ``trst_n`` clears only the acknowledge.
+     - ``gatun_ssu_tb +test=mbist``, its five status copy steps; the
+       sign-off crossing check of the top.
+   * - R2-15
+     - medium
+     - With fewer than four lanes the result stage assembled a quad's passes
+       in ``res_vis`` itself, so ``res_vis`` showed lanes of the next quad's
+       first pass while ``res_valid`` was low. In a two-lane run of 200
+       results of alternating visibility it changed between every two of
+       them. The four-lane slice sends each quad in one pass and was not
+       affected.
+     - The passes are assembled in a register of their own, and ``res_vis``
+       loads only when the result is sent. The four-lane netlist is
+       unchanged.
+     - ``make slice-bench-lanes`` (the slice testbench with two lanes, its
+       ``hold`` run and the hold rule in every run); the sign-off
+       equivalence check of the slice.
