@@ -419,7 +419,7 @@ TOP_STAGE_TCL = flow/gatun_ssu/report_stage.tcl flow/gatun_ssu/slice_insertion.t
 .PHONY: top-cts top-route top-final top-routed top-cts-run top-route-run top-final-run
 top-cts: top-place
 	$(STAGE) $(TOP)/cts.stamp --in $(TOP_RESULTS)/3_place.odb $(TOP_LAYOUT_SDC) flow/gatun_ssu/config.mk \
-	    flow/gatun_ssu/cts.tcl flow/gatun_ssu/post_cts.tcl flow/gatun_ssu/clock_leaves.tcl $(TOP_STAGE_TCL) \
+	    flow/gatun_ssu/cts.tcl flow/gatun_ssu/post_cts.tcl flow/gatun_ssu/clock_leaves.tcl flow/gatun_ssu/scan_hops.tcl $(TOP_STAGE_TCL) \
 	    $(SLICE)/views/ssu_slice_slow.lib $(SLICE)/views/ssu_slice_fast.lib \
 	    $(SLICE)/views/ssu_slice_insertion_late_slow.txt $(SLICE)/views/ssu_slice_insertion_late_fast.txt --key '$(FLOW_KEY) $(TOP_CTS_ARGS)' \
 	    --out $(TOP_RESULTS)/4_cts.odb --log $(TOP)/cts.log -- $(MAKE) --no-print-directory top-cts-run

@@ -5,6 +5,8 @@ if {[info exists ::env(ESTIMATE_RULES_TCL)]} {
 }
 
 source [file join [file dirname [info script]] slice_insertion.tcl]
+source [file join [file dirname [info script]] scan_hops.tcl]
+set ::scan_sites [scan_sites [ord::get_db_block]]
 foreach corner $::env(CORNERS) {
     lassign [slice_insertion $corner] early late mean
     utl::info FLW 50 [format "slice clock insertion at %s: %.1f to %.1f ps, register mean %.1f ps" $corner $early $late $mean]

@@ -260,14 +260,16 @@ foreach branch $branches {
 }
 estimate_parasitics -placement
 
-# delay buffers behind the branch while its pins are more than half a buffer early
+# Delay buffers go ahead of the branch buffer while its pins are more than half a buffer early, so
+# that the BUFx12f still drives the sram clock pins. Behind it, a BUFx4f drove the two clock pins of a
+# data sram pair with 205.8 ps of slew at SS (layout B59).
 set sram_delays {}
 foreach branch $branches {
     lassign $branch buffer pins x y
-    set names [lmap iterm $pins { get_pins [[$iterm getInst] getName]/clk }]
+    set input [get_pins [get_full_name $buffer]/A]
     set count 0
     while {[tcl::mathop::+ {*}[lmap iterm $pins { late_arrival $iterm }]] / [llength $pins] < $target - 10.0 && $count < 8} {
-        lappend sram_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $names -location [list $x [expr {$y + 1.0 + $count}]] \
+        lappend sram_delays [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $input -location [list $x [expr {$y + 1.0 + $count}]] \
             -buffer_name sram_clock_delay -net_name sram_clock_delay]
         estimate_parasitics -placement
         incr count
@@ -429,6 +431,7 @@ set ::hold_buffer_cells $hold_cells
 set ::hold_buffer_area $hold_area
 
 detailed_placement
+scan_hops_restore $block $::scan_sites
 check_placement -verbose
 estimate_parasitics -placement
 
