@@ -258,17 +258,26 @@ proc equivalents {master} {
     return [lmap entry [lsort -integer -index 1 $widths] { lindex $entry 0 }]
 }
 
-# cells that only this path uses
-proc exclusive {inst} {
+# A cell on the path whose output has one load may be sized even where its input net is shared, and the
+# net's other loads are then watched too, since a larger cell loads that net more. On B60 a BUFx2 of the
+# long read data wire from a cache sram, behind a buffer with two loads, took 66 ps and left its
+# readout register 0.6 ps short at sign-off.
+proc sizable {inst} {
     set dbinst [$::block findInst [get_full_name $inst]]
-    if {[$dbinst isDoNotTouch]} { return 0 }
+    if {[$dbinst isDoNotTouch]} { return "" }
+    set watched {}
     foreach iterm [$dbinst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} { return 0 }
+        set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terms <= 2} continue
+        if {[$iterm isOutputSignal] || [llength [$net getBTerms]]} { return "" }
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} { lappend watched [pin_name $other] }
+        }
     }
-    return 1
+    return [list sizable $watched]
 }
 
 # slacks that a change at a register can move, in func and in the test modes
@@ -288,21 +297,25 @@ proc register_checks {pin} {
     return $checks
 }
 
-# setup by sizing the register and the cells that only its path uses
+# setup by sizing the register and the cells on its path whose output it alone uses
 proc mend_setup {pin} {
     set checks [register_checks $pin]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         set best [slack_at [get_pins $pin] max slow]
         if {$best >= $::setup_margin} return
-        set before [measure $checks]
         set cells [list [get_cells -of_objects [get_pins $pin]]]
+        set watched $checks
         set path [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -scenes slow] 0]
         foreach point [$path points] {
             set step [$point pin]
             if {[$step is_top_level_port] || [get_property $step direction] ne "output"} continue
             set inst [$step instance]
-            if {[exclusive $inst]} { lappend cells $inst }
+            set found [sizable $inst]
+            if {$found eq ""} continue
+            lappend cells $inst
+            foreach load [lindex $found 1] { lappend watched {*}[func_checks $load through $::setup_margin] }
         }
+        set before [measure $watched]
         set choice {}
         foreach inst $cells {
             set name [get_full_name $inst]
@@ -310,7 +323,7 @@ proc mend_setup {pin} {
             foreach option [equivalents $master] {
                 replace_cell $name $option
                 set now [slack_at [get_pins $pin] max slow]
-                if {$now > $best + 0.2 && [keeps $checks $before [measure $checks]]} {
+                if {$now > $best + 0.2 && [keeps $watched $before [measure $watched]]} {
                     set best $now
                     set choice [list $name $master $option]
                 }
