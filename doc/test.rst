@@ -725,79 +725,31 @@ Results of the Checks
 =====================
 
 ``make test`` runs both testbenches, the slice testbench with two lanes, the
-placement of both levels, the early sign-off checks, the equivalence jobs, the
-floorplan check, the chain check, the shift simulation, the threshold mix, the
-hold-buffer share and the routed-result check of both levels. The chain figures come from the placement
-of commit 0c0dfed, which stitched the RTL of commit ad5f895, and the shift
-simulations ran on its placed netlists.
-
-.. table:: Check results on the placed levels
-
-   ================  ==============================  =================================
-   Check             Slice                           Top
-   ================  ==============================  =================================
-   chain check       pass: 8 chains of 1,254 flops,  pass: 32 chains of 1,399 to 1,435
-                     longest hop 26.9 um             flops (1.41%), 65 lockup latches,
-                                                     longest hop 25.8 um
-   shift simulation  pass: 10,544 bits over 2,572    pass: 48,481 bits over 2,934
-                     cycles                          cycles
-   equivalence       not run                         pass
-   ================  ==============================  =================================
-
-The threshold mix passed on the placements of the work for commit 1013af0
-(run 3b, working tree), with SLVT at 9.2% of the slice's cells, 2.1% of the
-top's own and 8.3% over the hierarchy.
-
-Both levels now go through the clock tree and routing to GDS. The slice
-figures come from run B7 (RTL of commit eab3f13). The top figures come from a
-trial of the top's tree, routing and final stages on one placement of the
-working tree at commit b7fc1bd (run 5 of that trial, repeated as run 6 with
-the same figures, whose report gives the hierarchy skew), before the M8 and
-M9 straps were spaced 1.0 um apart. The slice view it used carried the routed
-slice's insertion.
-
-.. table:: Routed levels (extracted parasitics per corner)
-
-   =====================  ===========================  ==============================
-   Figure                 Slice (run B7)               Top (trial runs 5 and 6)
-   =====================  ===========================  ==============================
-   setup WNS at SS        +8.0 ps                      -86.1 ps
-   hold WNS at FF         -0.2 ps                      -9.7 ps
-   hold cells             2.56% of cell area           9.04% of cell area
-   router violations      0                            76 (2 signal, 74 on the
-                                                       M8 and M9 straps)
-   global-route overflow  22 tracks, all on edges      1,263 tracks, in the SRAM
-                          with free tracks             pin channels and at the
-                                                       L2 pins
-   clock                  registers 237.8 to 254.1 ps  registers 664.9 to 767.8 ps at
-                          at SS, SRAMs 51.7 ps ahead   SS, SRAMs 18.9 ps ahead,
-                                                       hierarchy skew 106.0 ps
-   boundary pairs at FF   not part of the run          16 of 64 over 20 ps
-   =====================  ===========================  ==============================
-
-The routed slice's sign-off slack check failed 6 of 72 items, with hold
-at FF (-2.2 ps, ``cfg_wdata`` into the configuration unit) and setup in
-``mbist`` (-408 ps at SS into the collars' observation registers, -35 ps at
-TT into the bank write data). Since the collar tests ``scan_mode`` ahead of
-its reset (*Gatun-SSU Design Review*, R2-8), the layout timing of a routed
-trial shows no path into the observation registers in ``mbist``, and with the
-repair after the tree seeing the test bus, the bank write data met setup at
-SS with +95.4 ps. A clean clone of commit ad5f895 routed the slice with setup
-268.8 ps short at SS and 173.4 ps at FF and hold 10.0 ps short at SS, because
-the repair after the tree stopped at the scan outputs. That figure predates
-the slice's ungated scan outputs and has not been measured again.
+flow of both levels at full size through detailed routing and the ECO stage,
+the early sign-off checks, the equivalence jobs, the floorplan check, the
+chain check, the shift simulation, the threshold mix, the hold-buffer share,
+the constraint guard and the routed-result check of both levels. ``make
+signoff`` adds the whole sign-off of each level and the checks on its
+exported layouts: flat timing and the boundary register pairs, skew,
+clock-path slew, the IR sum, the timing models against flat timing, and the
+scan, shift, MBIST and reset simulations of the final netlists. The figures
+of the current layouts, each with the run that gave it, are in the README's
+table of targets, and ``runs/`` keeps every run that decided something.
 
 Unmeasured Targets
 ==================
 
-No sign-off check has been run on the routed top, and the routed slice has
-not been checked since the collar change. Static IR drop of either level, DRC
-and LVS, flat timing across the routed hierarchy, the clock-path slew of the
-routed levels, and shift and MBIST simulations on final netlists have no
-figure yet. In the top trial the hold cells (9.04% against 7%), the boundary
-pairs at FF, the SRAM lead (18.9 ps against about 50 ps) and the global-route
-overflow miss their targets. The registers of the north band arrive at 716
-to 768 ps at SS, against 665 to 700 ps in the south two thirds of the die,
-because the routed trunk to the band is slower than the wire estimate on
-which the tree was built. The new testbench runs have not been repeated in
-the four-state simulator.
+Some rules of the design are held by analysis and have no test that can
+fail on them:
+
+* the MBIST status request's settle of 9 ``clk`` cycles, which covers a
+  load of the copy on a request seen from before a ``trst_n`` released with
+  TMS low, and the 9-edge bound in which the copy follows, of which the
+  testbenches saw at most 6 edges;
+* a ``trst_n`` within about three ``clk`` cycles of an MBIST start reaching
+  the ``clk`` side, which can let the sequencer read a start mask that is
+  changing.
+
+The slice testbench with two lanes runs in the four-state simulator only,
+so line and branch coverage and mutants are not measured at two lanes, and
+its reset run starts from unknown registers rather than random ones.
