@@ -55,6 +55,11 @@ set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
 # Setup aims at 5 ps on port paths as well, since the flow read the AXI read data 10 ps worse than sign-off.
 set setup_margin 5
 set hold_margin 5
+# Paths launched by a cache sram aim at 10 ps. Each sram branch buffer drives two clock pins, and the flow
+# read such paths up to 6.9 ps better than sign-off, all of it in the launch clock (B61: upper_data[26]
+# +5.3 ps in the flow, -1.6 ps at sign-off).
+set sram_setup_margin 10
+set setup_targets [dict create]
 set port_setup_margin 15
 set port_hold_margin 15
 set slew_limit 320
@@ -300,9 +305,10 @@ proc register_checks {pin} {
 # setup by sizing the register and the cells on its path whose output it alone uses
 proc mend_setup {pin} {
     set checks [register_checks $pin]
+    set target [expr {[dict exists $::setup_targets $pin] ? [dict get $::setup_targets $pin] : $::setup_margin}]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         set best [slack_at [get_pins $pin] max slow]
-        if {$best >= $::setup_margin} return
+        if {$best >= $target} return
         set cells [list [get_cells -of_objects [get_pins $pin]]]
         set watched $checks
         set path [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -scenes slow] 0]
@@ -345,11 +351,19 @@ proc mend_setup {pin} {
 proc setup_ends {} {
     set pins {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max $::setup_margin] {
+                      -endpoint_path_count 1 -slack_max $::sram_setup_margin] {
         set pin [$path pin]
         if {[$pin is_top_level_port]} continue
         if {[string match DLL* [get_property [$pin instance] ref_name]] || [string match DHL* [get_property [$pin instance] ref_name]]} continue
-        lappend pins [get_full_name $pin] [sta::time_sta_ui [$path slack]]
+        set start [$path startpoint]
+        set target $::setup_margin
+        if {![$start is_top_level_port] && [string match fakeram* [get_property [$start instance] ref_name]]} {
+            set target $::sram_setup_margin
+        }
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack >= $target} continue
+        dict set ::setup_targets [get_full_name $pin] $target
+        lappend pins [get_full_name $pin] $slack
     }
     return $pins
 }
