@@ -209,24 +209,21 @@ command at both levels from a clean checkout (runs S22 and S23) and met every
 own check but the boundary register pairs (31 of 3,771 over 20 ps at FF,
 worst 40.2 ps).
 
-Since then the slice's timing views read the sign-off's parasitics, and the
-top, rebuilt on them, is layout B58 (commit 42442d2). In a working checkout
-the slice signs off (S24) and the top passes every check of the sign-off
-command (S25, whose record check failed on one exact count until S26 recorded
-B58's figures). These own checks miss on B58 (``runs/s24-whole-signoff.rst``):
+The current layouts are the slice of run B49 and the top of run B62, which
+commit abbba01 builds. In a working checkout both pass every check of the
+sign-off command (S28, S30). These own checks miss on B62
+(``runs/b59-repaired-top.rst``):
 
-* Flat timing: hold -5.7 ps at FF in every mode from ``m_axi_arready`` into
-  the shared cache's state registers, which sit on a late leaf of the top's
-  tree; sign-off reads +1.1 ps, because flat timing picks the port's
-  reference register among both levels' registers.
-* Clock-path slew of the top: 99.4 ps at SS on one register tree net, against
-  85 ps.
-* Boundary register pairs: 153 of 3,771 differ by more than 20 ps at FF,
-  worst 27.7 ps.
+* Flat timing: hold -3.0 ps at FF in func, mbist and jtag from
+  ``res_ready[2]`` into the result collection. Flat timing counts the port's
+  budget from the mean of both levels' registers, and the capture register's
+  clock comes 51.5 ps after it at FF; sign-off meets hold on that path.
+* Boundary register pairs: 2 of 3,771 differ by more than 20 ps at FF, worst
+  21.5 ps.
 * The top's model at its reset inputs: ``rst_n``, ``presetn`` and ``trst_n``
   are bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty arc
-  can't hold; the model is up to 456 ps optimistic there at SS. Time these
+  can't hold; the model is up to 444 ps optimistic there at SS. Time these
   three inputs against the hand-off constraints on the netlist and SPEF.
 
-B58 has had no clean-checkout run and no run of ``signoff run --release``;
+B62 has had no clean-checkout run and no run of ``signoff run --release``;
 release 1.0 remains the released layout.

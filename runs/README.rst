@@ -1187,3 +1187,107 @@ their differences, are in ``c1-model-correlation.rst`` (C1).
      - 5,599
      - 76.7%
      - s24-whole-signoff
+   * - B59
+     - 208d602 (working checkout)
+     - gatun_ssu
+     - from synthesis on the repaired MBIST status RTL; ECO
+     - +5.0
+     - 0
+     - +10.2 (FF)
+     - 58 (global route)
+     - 0
+     - 44,779
+     - 5,596
+     - 76.7%
+     - b59-repaired-top
+   * - S27
+     - layout of B49 (9e13405, working checkout)
+     - ssu_slice
+     - whole sign-off, stopped after 34 min (every check run until then passed), because the slice testbench changed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 58,767
+     - 8,338
+     - 63.8%
+     - d1-status-copy-and-result-hold
+   * - B60
+     - 69cb79b
+     - gatun_ssu
+     - from the tree: scan flops back on their sites, SRAM branch delays ahead of the branch buffer; ECO
+     - +2.3 (sign-off -0.6)
+     - 0
+     - +10.0 (FF)
+     - 78 (global route)
+     - 0
+     - 44,366
+     - 5,502
+     - 76.7%
+     - b59-repaired-top
+   * - S28
+     - layout of B49 (2774525, working checkout)
+     - ssu_slice
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.9 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 58,767
+     - 8,338
+     - 63.8%
+     - d1-status-copy-and-result-hold
+   * - B61
+     - 941428c
+     - gatun_ssu
+     - ECO alone on B60, setup sizing with shared input nets watched
+     - +4.3
+     - 0
+     - +10.4 (FF)
+     - 78 (global route)
+     - 0
+     - 44,367
+     - 5,502
+     - 76.7%
+     - b59-repaired-top
+   * - S29
+     - layout of B61 (941428c)
+     - gatun_ssu
+     - whole sign-off with --record, stopped after 13 min at a failed slack check (the rest until then passed)
+     - -1.6 (sign-off)
+     - -0.002
+     - not read
+     - not read
+     - not read
+     - 44,367
+     - 5,502
+     - 76.7%
+     - b59-repaired-top
+   * - B62
+     - abbba01
+     - gatun_ssu
+     - ECO alone on B60, setup on SRAM-launched paths aiming at 10 ps
+     - +5.7
+     - 0
+     - +10.4 (FF)
+     - 78 (global route)
+     - 0
+     - 44,366
+     - 5,502
+     - 76.7%
+     - b59-repaired-top
+   * - S30
+     - layout of B62 (abbba01, working checkout)
+     - gatun_ssu
+     - whole sign-off with --record, SIGNOFF PASS
+     - +6.2 (sign-off; 0.0 at a borrowing lockup latch in shift)
+     - 0
+     - +4.6 (FF, sign-off)
+     - not read
+     - 0 (routing check)
+     - 44,366
+     - 5,502
+     - 76.7%
+     - b59-repaired-top
