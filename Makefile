@@ -440,17 +440,15 @@ top-route-run:
 # the slices' own gds goes into the top's
 top-final: top-route slice-eco
 	$(STAGE) $(TOP)/final.stamp --in $(TOP_RESULTS)/5_route.odb $(SLICE_ECO)/6_final.gds flow/gatun_ssu/config.mk \
-	    flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl scripts/gds_blocks.py $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
-	    --out $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds --log $(TOP)/final.log -- \
+	    flow/gatun_ssu/final.tcl flow/gatun_ssu/final_layers.tcl $(TOP_STAGE_TCL) --key '$(FLOW_KEY)' \
+	    --out $(TOP_RESULTS)/6_final.def --log $(TOP)/final.log -- \
 	    $(MAKE) --no-print-directory top-final-run
 	@cat $(TOP)/orfs/reports/asap7/gatun_ssu/base/final_figures.txt
 
+# The ECO stage starts from this database and writes the GDS that sign-off reads, so no GDS is finished
+# here: with the slices merged in, it took 3 min 40 s of continuous integration's critical path.
 top-final-run:
 	$(ORFS_TOP) do-finish SLICE_GDS=$(SLICE_ECO)/6_final.gds
-	$(ORFS_TOP) do-gds SLICE_GDS=$(SLICE_ECO)/6_final.gds
-	cd $(TOP_RESULTS) && klayout -zz -r $(PROJECT_DIR)/scripts/gds_blocks.py -rd gds=6_final.gds -rd def=6_final.def \
-	    -rd lyt=$(TOP)/orfs/objects/asap7/gatun_ssu/base/klayout.lyt -rd top=gatun_ssu \
-	    -rd blocks="ssu_slice=$(SLICE_ECO)/6_final.gds"
 
 # ECO on the routed top, as on the slice: the routed check, sign-off and the bumps read its results
 TOP_ECO = $(TOP)/orfs/results/asap7/gatun_ssu/eco
